@@ -1,0 +1,408 @@
+..
+   ===========================================================================
+   interface.rst   Gamelan-IOR ports, registers and interface timing
+   ===========================================================================
+
+###################################
+Gamelan-IOR Interface Specification
+###################################
+
+1 Top ports
+===========
+
+The ports of ior_top are listed in the following table, where N is the lane number
+(0 to 3). Each output is driven straight from a register, which is reset to the
+value shown by the reset of its clock domain. Active-low resets are asynchronous
+inputs.
+
+=================  ====  =====  =============  =====  ====================================================
+Port               Dir   Width  Clock          Reset  Description
+=================  ====  =====  =============  =====  ====================================================
+laneN_rx_clk       in    1                     none   receive clock of lane N, 100 MHz +/- 300 ppm
+laneN_rx_rst_n     in    1      async          none   receive reset of lane N
+laneN_rx_data      in    20     laneN_rx_clk   none   two 8b/10b code groups per cycle, bit 0 first
+laneN_credit       out   1      core_clk       0      one-cycle pulse, one credit granted
+laneN_ack          out   1      core_clk       0      one-cycle pulse, one packet accepted (high with credit, a restart request)
+a_ready            in    1      core_clk       none   side A can take a beat two cycles later
+a_marker           in    32     core_clk       none   epoch marker of side A
+a_marker_valid     in    1      core_clk       none   a_marker is valid
+a_marker_ready     out   1      core_clk       0      one-cycle pulse, marker taken
+a_valid            out   1      core_clk       0      a beat is transferred in this cycle
+a_data             out   64     core_clk       0      beat data
+a_addr             out   40     core_clk       0      beat address
+a_kind             out   2      core_clk       0      0 DMA, 1 interrupt, 2 closing (3 does not occur)
+b_*                                                   side B, the same ports as side A
+core_clk           in    1                     none   core clock, 115 MHz
+core_rst_n         in    1      async          none   core reset
+ring_clk           in    1                     none   ring clock, 25 MHz
+ring_rst_n         in    1      async          none   ring reset
+ring_in_data       in    8      ring_clk       none   ring byte in
+ring_in_frame      in    1      ring_clk       none   ring_in_data belongs to a frame
+ring_out_data      out   8      ring_clk       0      ring byte out
+ring_out_frame     out   1      ring_clk       0      ring_out_data belongs to a frame
+scan_clk           in    1                     none   scan shift clock, 25 MHz
+scan_mode          in    1      static         none   0 functional, 1 scan
+scan_enable        in    1      static         none   1 during shift
+scan_in            in    14     scan_clk       none   chain inputs, numbered as in the Specification, section 11
+scan_out           out   14     scan_clk       0      chain outputs (tied to 0 before chain insertion)
+=================  ====  =====  =============  =====  ====================================================
+
+2 Partition ports
+=================
+
+The ports of ior_lane are listed in the following table. All outputs are
+registered. Inputs from the top are registered at the partition pins before use,
+except the clocks, the resets, the scan controls and time_gray, which feeds the
+receive synchronizer and, separately, one core register.
+
+================  ====  =====  ========  =====  =====  ===================================================
+Port              Dir   Width  Clock     Side   Reset  Description
+================  ====  =====  ========  =====  =====  ===================================================
+rx_clk            in    1                south  none   receive clock
+rx_rst_n          in    1      async     south  none   receive reset, synchronized inside
+rx_data           in    20     rx_clk    south  none   two code groups per cycle
+credit            out   1      core_clk  south  0      credit pulse
+ack               out   1      core_clk  south  0      ack pulse
+core_clk          in    1                north  none   core clock, already muxed at the top
+core_rst_n        in    1      core_clk  north  none   core reset, synchronized at the top
+time_gray         in    32     core_clk  north  none   Gray code of time count bits 31:0
+time_high         in    24     core_clk  north  none   time count bits 55:32, same register stage as time_gray
+head_valid        out   1      core_clk  north  0      a head is shown
+head_time         out   56     core_clk  north  0      extended stamp of the head
+head_desc         out   64     core_clk  north  0      descriptor of the head
+head_floor        out   56     core_clk  north  0      timestamp floor of the lane
+head_floor_valid  out   1      core_clk  north  0      the lane is online and head_floor holds
+head_pop          in    1      core_clk  north  none   remove the head
+pay_rd_en         in    1      core_clk  north  none   payload read request
+pay_rd_addr       in    9      core_clk  north  none   payload bank beat address
+pay_rd_valid      out   1      core_clk  north  0      pay_rd_data holds a requested beat
+pay_rd_data       out   64     core_clk  north  0      payload beat
+pay_free          in    1      core_clk  north  none   release payload beats
+pay_free_beats    in    6      core_clk  north  none   number of beats released, 1 to 32
+ring_clk          in    1                north  none   ring clock, already muxed at the top
+ring_rst_n        in    1      ring_clk  north  none   ring reset, synchronized at the top
+ring_in_data      in    8      ring_clk  north  none   ring byte in
+ring_in_frame     in    1      ring_clk  north  none   ring frame in
+ring_out_data     out   8      ring_clk  north  0      ring byte out
+ring_out_frame    out   1      ring_clk  north  0      ring frame out
+scan_clk          in    1                north  none   scan shift clock
+scan_mode         in    1      static    north  none   0 functional, 1 scan
+scan_enable       in    1      static    north  none   1 during shift
+scan_in           in    3      scan_clk  north  none   chains 0 rx, 1 core, 2 ring
+scan_out          out   3      scan_clk  north  0      chains 0 rx, 1 core, 2 ring
+================  ====  =====  ========  =====  =====  ===================================================
+
+The partition has one parameter, shown in the following table.
+
+==========  =======  ========  ========================================
+Parameter   Default  Range     Meaning
+==========  =======  ========  ========================================
+DESC_DEPTH  16       8 to 24   entries of the descriptor queue
+==========  =======  ========  ========================================
+
+3 Lane interface
+================
+
+3.1 Receive data
+----------------
+
+laneN_rx_data is sampled at the rising edge of laneN_rx_clk. It carries two code
+groups per cycle at any bit offset, with bit 0 received first. The symbols, the
+alignment rule, the packet layout and the CRC are given in the Specification,
+section 5. While the lane's receive reset is asserted, and in the restart wait that
+follows, all symbols are dropped.
+
+3.2 Credit and ack
+------------------
+
+laneN_credit and laneN_ack are one-cycle pulses on core_clk, as shown in the
+following table.
+
+======  ======  ==================================================================
+credit  ack     Meaning
+======  ======  ==================================================================
+1       0       one credit granted (at most one every second cycle)
+0       1       one packet accepted and delivered to the descriptor queue
+1       1       restart request
+======  ======  ==================================================================
+
+After a core reset or a receive reset of the lane, the first pulse on these ports is
+a restart request. The request is repeated every 4096 core cycles until the lane has
+received K28.3, and the lane grants no credit before that. Each ack for a packet
+sent before a restart request is pulsed before the request, and a packet without an
+ack by then is not delivered. The obligations of the adapter are given in the
+Integration Notes, section 7.
+
+4 Side ports
+============
+
+4.1 Markers
+-----------
+
+Each side presents its epoch marker on a_marker with a_marker_valid high (b_marker
+and b_marker_valid for side B). The side must hold both unchanged up to and
+including the cycle in which its marker_ready is high. From the next cycle it may
+drop marker_valid or present the next marker. Marker values presented up to and
+including the marker_ready cycle are not used for a further release.
+
+A marker pair is released when both markers are valid and equal and the previous
+epoch has finished draining. a_marker_ready and b_marker_ready are then high for one
+cycle, in the same cycle on both sides. Counting the edge that first samples both
+markers valid and equal as edge 0, marker_ready is high in the cycle after edge 2 if
+the previous epoch has drained. If the markers are both valid but differ, the
+mismatch status is set (top register 0, bit 0), and no marker is taken until they are
+equal.
+
+4.2 Beats
+---------
+
+The side ports have a ready latency of two cycles. In the rules below, t counts core
+cycles.
+
+- a_valid is high in cycle t+2 only if a_ready and b_ready were both high in cycle t.
+- A beat is transferred on both sides in each cycle in which valid is high. A side
+  that held ready high in cycle t must take a beat presented in cycle t+2.
+- a_valid, a_data, a_addr and a_kind equal b_valid, b_data, b_addr and b_kind in
+  every cycle.
+- While valid is low, data, addr and kind hold the last beat.
+- During a core reset and until the first release, valid is low.
+
+A side that drops ready for one cycle therefore stops both sides for one cycle, two
+cycles later. ready may change in any cycle.
+
+4.3 Beat formats
+----------------
+
+The beats take the formats shown in the following table. For a DMA entry, k runs
+from 0 to beats - 1.
+
+=====  ===========  ==================================  ======================================================
+kind   Beat         addr[39:0]                          data[63:0]
+=====  ===========  ==================================  ======================================================
+0      DMA beat k   address + 8k                        payload beat k of the packet
+1      interrupt    address                             data[7:0] vector, data[9:8] lane, data[63:10] zero
+2      closing      number of entries in the epoch      data[31:0] marker, data[63:32] beats of the epoch
+                                                        before the closing beat
+=====  ===========  ==================================  ======================================================
+
+The address of a DMA beat is computed in 40 bits and wraps at 2^40. An empty epoch
+gives a closing beat with addr = 0 and data[63:32] = 0.
+
+4.4 Epoch contents and order
+----------------------------
+
+An epoch holds the descriptors written into the filling bank before its release,
+including a write in the release cycle itself, and at most 256 of them. The first
+epoch after a core reset holds the descriptors merged since the reset. Within an
+epoch the beats appear in entry order, each DMA entry's beats in the order of k, and
+then the closing beat. Epochs follow each other in release order.
+
+While all lanes are online, the entries are in order of stamp, with ties going to
+the lower lane. An offline lane's remaining entries are never placed ahead of an
+older entry of an online lane, but their order against newer entries of other lanes
+is not guaranteed (Specification, section 9.2). A bad packet is not delivered.
+
+The stamp is taken by the lane's receive side from its synchronized time count. The
+delay from an SOP at the pins to its stamp is the same in all lanes to within 4 core
+cycles, given by the bit offset of alignment, the symbol position in the word and the
+synchronizer. Packets whose SOPs reach the pins of different lanes more than 8 core
+cycles (70 ns) apart are therefore delivered in the order of their SOPs, and closer
+ones may be delivered in either order.
+
+5 Partition interfaces to the top
+=================================
+
+5.1 Head port
+-------------
+
+head_valid, head_time, head_desc, head_floor and head_floor_valid are registers. The
+fields of head_desc are given in the following table.
+
+=======  ==============================================================
+Bits     Field
+=======  ==============================================================
+39:0     address
+40       type, 0 DMA write, 1 interrupt
+46:41    beats (DMA 1 to 32, interrupt 0)
+55:47    payload start beat in the lane's payload bank (DMA)
+63:56    vector (interrupt, 0 for DMA)
+=======  ==============================================================
+
+head_pop high in cycle t while head_valid is high removes the head. The removed head
+is still shown in cycle t, head_valid is low in cycle t+1, and the next head, if
+there is one, is shown from cycle t+2. head_pop while head_valid is low is ignored.
+head_floor never decreases while head_floor_valid is high.
+
+5.2 Payload read port
+---------------------
+
+pay_rd_en high in cycle t with pay_rd_addr = A gives pay_rd_valid high in cycle t+3
+with the beat at address A on pay_rd_data. Reads may be requested in each cycle and
+are answered in order, with the same latency. pay_rd_data has no meaning while
+pay_rd_valid is low. Beat k of a DMA descriptor with payload start S is at address
+(S + k) mod 512.
+
+5.3 Payload release
+-------------------
+
+pay_free high in cycle t with pay_free_beats = n releases the oldest n beats of the
+bank. The top releases the beats of each DMA descriptor once they are read, in the
+lane's descriptor order, with n equal to the descriptor's beats.
+
+5.4 Time count
+--------------
+
+time_gray and time_high change together once per core cycle. time_gray is the Gray
+code of bits 31:0 of the 56-bit time count, and time_high is bits 55:32 in binary.
+The count starts from 0 after a core reset.
+
+6 Register ring
+===============
+
+6.1 Frame format
+----------------
+
+The ring carries frames byte by byte on ring_clk. A frame is 6 consecutive bytes with
+ring_in_frame high, laid out as shown in the following table.
+
+=====  ====================================================================
+Byte   Content
+=====  ====================================================================
+0      hop count
+1      bit 7 write, bits 6:0 register address
+2      data bits 7:0
+3      data bits 15:8
+4      data bits 23:16
+5      data bits 31:24
+=====  ====================================================================
+
+The stations are in ring order top, lane 0, lane 1, lane 2 and lane 3, then
+ring_out. A station's position is 0 for the top and N+1 for lane N, and the master
+addresses a station by sending its position as the hop count.
+
+6.2 Station behaviour
+---------------------
+
+Each station delays the ring by one ring cycle. It decrements a hop count other than
+0 and 0xFF and forwards the frame, and it forwards 0xFF unchanged. A station that
+receives hop count 0 takes the frame and performs the access in the register's own
+clock domain. It then sends the frame on with hop count 0xFF, the command byte
+unchanged and the data replaced by the read data (a write returns the written data).
+While busy it forwards nothing and drops whole any frame that starts in that time.
+The master sends one frame at a time and waits for it to return. A frame addressed
+beyond position 4 leaves the ring with its hop count reduced by 5.
+
+With the register's domain clocked and out of reset, the reply starts within 16 ring
+cycles of the frame's last byte, and the station is idle again within 16 ring cycles
+of the reply's last byte. An access to a core register during a core reset completes
+after the reset ends. An access to lane register 4 (receive domain) completes only
+while the lane's receive clock runs and its receive reset is released, and until
+then the ring is held. The master should therefore read lane register 4 only while
+bit 0 of lane register 0 is set.
+
+A register read or write does not block traffic. Unused bits read 0. A read of an
+address beyond the registers below returns 0, and a write to it is ignored.
+
+6.3 Top registers
+-----------------
+
+The top's registers (position 0) are listed in the following table. Writes to a
+counter clear it, whatever the data.
+
+====  ================  ======  ======  =====  ============  ==============================================
+Addr  Name              Bits    Domain  Reset  Access        Description
+====  ================  ======  ======  =====  ============  ==============================================
+0     status            0       core    0      R, W1C        marker mismatch, sticky
+0                       1       core    0      R             an epoch is draining
+1     epochs_released   31:0    core    0      R, W clears   releases since reset
+2     beats_delivered   31:0    core    0      R, W clears   beats transferred on the side ports, closing
+                                                             beats included
+3     last_marker       31:0    core    0      R             marker of the last release
+====  ================  ======  ======  =====  ============  ==============================================
+
+6.4 Lane registers
+------------------
+
+Each lane's registers (position N+1) are listed in the following table.
+
+====  ================  ======  ======  =====  ============  ==============================================
+Addr  Name              Bits    Domain  Reset  Access        Description
+====  ================  ======  ======  =====  ============  ==============================================
+0     status            0       rx      0      R             aligned (read through a synchronizer)
+0                       1       core    0      R             online
+0                       2       core    0      R             restart wait, from restart request to K28.3
+0                       15:8    core    0      R             credits reserved (R)
+1     packets           31:0    core    0      R, W clears   packets delivered
+2     crc_errors        15:0    core    0      R, W clears   packets dropped on CRC, header or length
+3     framing_drops     15:0    core    0      R, W clears   records with status CODE, FRAMING, ORPHAN,
+                                                             ABORT or OVERFLOW
+4     code_errors       15:0    rx      0      R, W clears   code or disparity errors and unexpected K
+                                                             symbols
+====  ================  ======  ======  =====  ============  ==============================================
+
+Counters wrap at their width. Each register is reset by the reset of its own domain,
+and the ring reset clears none of them.
+
+7 Port timing
+=============
+
+The top's port budgets are given in the following table as the external delays of
+the constraints. Inputs are driven by an sg13g2_buf_4 and outputs carry 20 fF.
+
+=======================  ============  =====  ================  ============  ====================
+Ports                    Clock         Mode   Input delay       Output delay  Reference
+=======================  ============  =====  ================  ============  ====================
+laneN_rx_data            laneN_rx_clk  func   4.0 max, 1.0 min                clock at the pin
+laneN_credit, laneN_ack  core_clk      func                     3.5 ns        mean clock arrival
+a_*, b_*                 core_clk      func   4.4 ns            4.7 ns        mean clock arrival
+ring_in_*, ring_out_*    ring_clk      func   16 ns             16 ns         mean clock arrival
+all ports                scan_clk      shift  10 ns             10 ns         mean clock arrival
+=======================  ============  =====  ================  ============  ====================
+
+The shift budget of 10 ns is a quarter of the 40 ns period, left to the tester. The
+budgets of the partition's ports are derived in the Specification, section 14.9.
+
+8 Access after a reset
+======================
+
+Each reset input is synchronized before it is released inside the block. Counting as
+edge 1 the first clock edge of the domain at which the reset input is sampled high,
+the logic leaves reset after edge 2. The resulting first accesses are given in the
+following table.
+
+================  =========================================================================================
+Reset             First transfer
+================  =========================================================================================
+core_rst_n        a_ready, b_ready and the markers are first sampled at edge 3. A marker held from the reset
+                  onward is taken normally. The lanes start with a restart request.
+laneN_rx_rst_n    symbols are dropped until the lane's restart has completed with K28.3. The first packet is
+                  sent with the first credit granted after that.
+ring_rst_n        a frame whose first byte is sampled at edge 4 or later, with ring_in_frame low at edge 3, is
+                  taken. An earlier frame is dropped whole, and the master retries after its time-out.
+================  =========================================================================================
+
+9 Order where requests meet
+===========================
+
+The outcome where two requests meet on one resource in the same cycle is given in
+the following table.
+
+======================================  ==========================================================================
+Requests                                Outcome
+======================================  ==========================================================================
+packer write against payload read       the read wins and the packer waits a cycle. pay_rd_valid keeps its latency
+                                        of three cycles.
+merge write against epoch bank swap     the write goes to the bank that was filling and belongs to the released
+                                        epoch, and it is counted in that epoch's closing beat
+marker pair against a draining epoch    the pair is not released until the drain has sent the closing beat of the
+                                        previous epoch into the drain FIFO. marker_ready stays low and the markers
+                                        wait.
+ring access against traffic             the order is free. A counter read returns its value from some cycle
+                                        during the access, and a counter cleared in the cycle of an increment
+                                        reads 0 or 1 afterwards.
+queue pop against push                  both take effect. A push into an empty queue shows as the head two cycles
+                                        later at the earliest.
+credit against ack                      both pulses are sent, in either order, in different cycles
+mismatch clear against new mismatch     the status bit stays set
+two lanes eligible in the merge         possible only with an offline lane, and the order is free (section 4.4)
+======================================  ==========================================================================
