@@ -1,0 +1,154 @@
+// -----------------------------------------------------------------------------
+// top_merge.sv       Timestamp merge of the four lane heads
+// -----------------------------------------------------------------------------
+
+module top_merge (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_mode,
+  input  logic [3:0]       head_valid,
+  input  logic [3:0][55:0] head_time,
+  input  logic [3:0][63:0] head_desc,
+  input  logic [3:0][55:0] head_floor,
+  input  logic [3:0]       head_floor_valid,
+  output logic [3:0]       head_pop,
+  output logic             wr_en,
+  output logic [63:0]      wr_data,
+  input  logic             full
+);
+
+  logic             active;
+  logic             gclk;
+  logic [3:0]       popped_last;
+  logic [3:0]       bound_valid;
+  logic [3:0][55:0] bound;
+  logic [3:0][3:0]  clear;
+  logic [3:0]       candidate;
+  logic [3:0]       select;
+  logic             allow;
+  logic [1:0]       pop_lane;
+  logic [63:0]      pop_desc;
+
+  // ---------------------------------------------------------------------------
+  // Unit clock gate
+  // ---------------------------------------------------------------------------
+
+  // Enable one cycle ahead from registered state and lane heads. The first
+  // pop after an idle spell is one cycle later, and every register below is
+  // zero whenever the enable is low.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+    end else begin
+      active <= (|head_valid) | (|head_pop) | (|popped_last) | wr_en;
+    end
+  end
+
+  ior_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (active),
+    .scan_mode (scan_mode),
+    .gclk      (gclk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Order test
+  // ---------------------------------------------------------------------------
+
+  // Bound of each lane
+  // An offline lane leaves the floor test, but while it still shows a head
+  // that head bounds the others, so its remaining descriptors keep their
+  // order against the other lanes.
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      bound_valid[j] = head_floor_valid[j] | head_valid[j];
+      bound[j]       = head_floor_valid[j] ? head_floor[j] : head_time[j];
+    end
+  end
+
+  // Pairwise compares, ties to the lower lane
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j == i) begin
+          clear[i][j] = 1'b1;
+        end else if (j < i) begin
+          clear[i][j] = ~bound_valid[j] | (head_time[i] < bound[j]);
+        end else begin
+          clear[i][j] = ~bound_valid[j] | (head_time[i] <= bound[j]);
+        end
+      end
+    end
+  end
+
+  // A lane popped in this or the last cycle still shows its old head, so it
+  // waits. Its stale floor is only older than the real one, which delays the
+  // other lanes but never breaks the order.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      candidate[i] = head_valid[i] & ~popped_last[i] & (&clear[i]);
+    end
+  end
+
+  // At most one pop every second cycle, so the epoch's full flag, which
+  // counts a write in the current cycle, covers every write still on its way.
+  assign allow = ~full & ~(|head_pop);
+
+  always_comb begin
+    select = '0;
+    if (allow) begin
+      if (candidate[0]) begin
+        select = 4'b0001;
+      end else if (candidate[1]) begin
+        select = 4'b0010;
+      end else if (candidate[2]) begin
+        select = 4'b0100;
+      end else if (candidate[3]) begin
+        select = 4'b1000;
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_pop    <= '0;
+      popped_last <= '0;
+    end else begin
+      head_pop    <= select;
+      popped_last <= head_pop;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Epoch entry
+  // ---------------------------------------------------------------------------
+
+  // The lane still shows the popped head in the cycle after head_pop, so the
+  // descriptor is taken then, away from the compare path.
+  always_comb begin
+    pop_lane = 2'd0;
+    pop_desc = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (head_pop[i]) begin
+        pop_lane = 2'(i);
+        pop_desc = head_desc[i];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en   <= 1'b0;
+      wr_data <= '0;
+    end else begin
+      wr_en <= |head_pop;
+      if (|head_pop) begin
+        wr_data[46:0]  <= pop_desc[46:0];
+        wr_data[55:47] <= pop_desc[40] ? {1'b0, pop_desc[63:56]} : pop_desc[55:47];
+        wr_data[57:56] <= pop_lane;
+        wr_data[63:58] <= '0;
+      end
+    end
+  end
+
+endmodule

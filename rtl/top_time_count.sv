@@ -1,0 +1,34 @@
+// -----------------------------------------------------------------------------
+// top_time_count.sv  Free-running 56-bit time count
+// -----------------------------------------------------------------------------
+
+module top_time_count (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic [55:0] count,
+  output logic [31:0] gray,
+  output logic [23:0] high
+);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else begin
+      count <= count + 56'd1;
+    end
+  end
+
+  // Gray and high half of one count value
+  // gray feeds synchronizers in four clock domains, so nothing may sit between
+  // this register and the partition taps, and it must step by one code only.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gray <= '0;
+      high <= '0;
+    end else begin
+      gray <= count[31:0] ^ {1'b0, count[31:1]};
+      high <= count[55:32];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1434 @@
+// ==========================================================================
+// ior_tb.sv
+// Self-checking top-level testbench of ior_top
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module ior_tb;
+  import ior_tb_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+  real core_period = 8.696;
+  real rx_period [LANES] = '{9.997, 9.994, 10.000, 9.991};
+  real rx_phase  [LANES] = '{1.3, 3.7, 6.1, 8.9};
+
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rx_clk [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit   rx_running [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
+
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic rx_rst_n [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = !core_clk;
+  end
+
+  initial forever #20.0 ring_clk = !ring_clk;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
+    initial begin
+      #(rx_phase[lane]);
+      forever begin
+        #(rx_period[lane] / 2.0);
+        rx_clk[lane] = rx_running[lane] ? !rx_clk[lane] : 1'b0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Design and lane adapters
+  // ==========================================================================
+  logic [19:0] rx_data [LANES];
+  logic        lane_credit [LANES];
+  logic        lane_ack [LANES];
+
+  logic        a_ready = 1'b0;
+  logic        b_ready = 1'b0;
+  logic [31:0] a_marker = '0;
+  logic [31:0] b_marker = '0;
+  logic        a_marker_valid = 1'b0;
+  logic        b_marker_valid = 1'b0;
+  logic [63:0] a_data;
+  logic [63:0] b_data;
+  logic [39:0] a_addr;
+  logic [39:0] b_addr;
+  logic [1:0]  a_kind;
+  logic [1:0]  b_kind;
+  logic        a_valid;
+  logic        b_valid;
+  logic        a_marker_ready;
+  logic        b_marker_ready;
+
+  logic [7:0]  ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [13:0] scan_out;
+
+  ior_top dut (
+    .lane0_rx_clk   (rx_clk[0]),
+    .lane0_rx_rst_n (rx_rst_n[0]),
+    .lane0_rx_data  (rx_data[0]),
+    .lane0_credit   (lane_credit[0]),
+    .lane0_ack      (lane_ack[0]),
+    .lane1_rx_clk   (rx_clk[1]),
+    .lane1_rx_rst_n (rx_rst_n[1]),
+    .lane1_rx_data  (rx_data[1]),
+    .lane1_credit   (lane_credit[1]),
+    .lane1_ack      (lane_ack[1]),
+    .lane2_rx_clk   (rx_clk[2]),
+    .lane2_rx_rst_n (rx_rst_n[2]),
+    .lane2_rx_data  (rx_data[2]),
+    .lane2_credit   (lane_credit[2]),
+    .lane2_ack      (lane_ack[2]),
+    .lane3_rx_clk   (rx_clk[3]),
+    .lane3_rx_rst_n (rx_rst_n[3]),
+    .lane3_rx_data  (rx_data[3]),
+    .lane3_credit   (lane_credit[3]),
+    .lane3_ack      (lane_ack[3]),
+    .a_ready        (a_ready),
+    .a_marker       (a_marker),
+    .a_marker_valid (a_marker_valid),
+    .a_data         (a_data),
+    .a_addr         (a_addr),
+    .a_kind         (a_kind),
+    .a_valid        (a_valid),
+    .a_marker_ready (a_marker_ready),
+    .b_ready        (b_ready),
+    .b_marker       (b_marker),
+    .b_marker_valid (b_marker_valid),
+    .b_data         (b_data),
+    .b_addr         (b_addr),
+    .b_kind         (b_kind),
+    .b_valid        (b_valid),
+    .b_marker_ready (b_marker_ready),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_clk       (1'b0),
+    .scan_mode      (1'b0),
+    .scan_enable    (1'b0),
+    .scan_in        (14'b0),
+    .scan_out       (scan_out)
+  );
+
+  int allowed_group [LANES] = '{15, 15, 15, 15};
+  int slips         [LANES] = '{0, 0, 0, 0};
+  int bit_offset    [LANES] = '{0, 7, 13, 4};
+  int credits_held  [LANES];
+  int restarts      [LANES];
+  int acks          [LANES];
+  int next_packet   [LANES];
+  bit in_packet     [LANES];
+  bit finished      [LANES];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    ior_tb_adapter #(.LANE(lane)) u_adapter (
+      .rx_clk        (rx_clk[lane]),
+      .link_rst_n    (rx_rst_n[lane]),
+      .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
+      .credit        (lane_credit[lane]),
+      .ack           (lane_ack[lane]),
+      .rx_data       (rx_data[lane]),
+      .allowed_group (allowed_group[lane]),
+      .slips         (slips[lane]),
+      .initial_delay (bit_offset[lane]),
+      .credits_held  (credits_held[lane]),
+      .restarts      (restarts[lane]),
+      .acks          (acks[lane]),
+      .next_packet   (next_packet[lane]),
+      .in_packet     (in_packet[lane]),
+      .finished      (finished[lane])
+    );
+  end
+
+  // ==========================================================================
+  // Processor sides
+  // ==========================================================================
+  typedef enum int {MARKERS_OFF, MARKERS_PERIODIC, MARKERS_MANUAL} marker_mode_t;
+  typedef enum int {READY_ALWAYS, READY_STALLS} ready_mode_t;
+
+  string        test_name = "workload";
+  bit           checking = 1'b0;
+  marker_mode_t marker_mode = MARKERS_OFF;
+  ready_mode_t  ready_mode = READY_ALWAYS;
+  longint       marker_period = 300;
+  longint       marker_gap = 0;
+  longint       marker_skew = 0;
+  longint       next_marker_at = 0;
+  int           marker_index = 0;
+
+  bit           side_a_present = 1'b0;
+  bit           side_b_present = 1'b0;
+  logic [31:0]  side_a_value = '0;
+  logic [31:0]  side_b_value = '0;
+  bit           next_a_ready = 1'b0;
+  bit           next_b_ready = 1'b0;
+  logic [2:0]   ready_history_a = '0;
+  logic [2:0]   ready_history_b = '0;
+  logic [31:0]  random_state = 32'h2545F491;
+
+  always @(posedge core_clk) begin
+    core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+    #0.01;
+    a_ready = next_a_ready;
+    b_ready = next_b_ready;
+    a_marker_valid = side_a_present;
+    b_marker_valid = side_b_present;
+    a_marker = side_a_value;
+    b_marker = side_b_value;
+  end
+
+  function automatic logic [31:0] marker_value(int index);
+    return 32'h4D00_0000 + 32'(index) * 32'h0001_0111;
+  endfunction
+
+  function automatic bit random_bit(int percent);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Delivery checker
+  // ==========================================================================
+  int      address_map [logic [39:0]];
+  int      current_packet = -1;
+  int      current_beat = 0;
+  int      skip_beats = 0;
+  int      deliveries = 0;
+  int      last_sequence [LANES] = '{-1, -1, -1, -1};
+  longint  newest_sop = 0;
+  longint  exempt_from [LANES] = '{-1, -1, -1, -1};
+  longint  exempt_until [LANES] = '{-1, -1, -1, -1};
+
+  logic [1:0]  held_kind = '0;
+  logic [39:0] held_addr = '0;
+  logic [63:0] held_data = '0;
+
+  bit          pair_present = 1'b0;
+  logic [31:0] pair_value = '0;
+  longint      pair_start = 0;
+  longint      release_pair_start = 0;
+  bit          awaiting_first_beat = 1'b0;
+  longint      release_latency = 0;
+  longint      first_beat_latency = 0;
+
+  logic [31:0] release_markers [$];
+  longint      release_cycles [$];
+  int          releases = 0;
+  int          closings = 0;
+  logic [31:0] last_released_marker = '0;
+  logic [31:0] released_history [$];
+  longint      last_release_cycle = 0;
+  bit          previous_marker_ready = 1'b0;
+  int          epoch_entries = 0;
+  int          epoch_beats = 0;
+  bit          epoch_started = 1'b0;
+  int          epoch_bubbles = 0;
+  int          beats_seen = 0;
+  int          data_beats_seen = 0;
+  int          valid_cycles = 0;
+
+  longint      drain_bits = 0;
+  longint      drain_cycles = 0;
+  int          total_bubbles = 0;
+
+  // Counts since the last core reset, for the ring registers
+  int          releases_since_reset = 0;
+  int          beats_since_reset = 0;
+  int          acks_at_reset [LANES] = '{0, 0, 0, 0};
+
+  function automatic string beat_text(logic [1:0] kind, logic [39:0] address, logic [63:0] data);
+    return $sformatf("kind %0d addr %010h data %016h", kind, address, data);
+  endfunction
+
+  function automatic void start_packet(logic [39:0] address);
+    int p;
+    int lane;
+    if (!address_map.exists(address)) begin
+      fail($sformatf("beat matches no packet: %s", beat_text(a_kind, a_addr, a_data)));
+      return;
+    end
+    p = address_map[address];
+    lane = field_lane(p);
+    if (field_outcome(p) != OUT_DELIVER)
+      fail($sformatf("lane %0d packet %0d delivered though it must be dropped (outcome %0d)",
+                     lane, field_sequence(p), field_outcome(p)));
+    else if (delivered[p])
+      fail($sformatf("lane %0d packet %0d delivered twice", lane, field_sequence(p)));
+    else if (!sent[p])
+      fail($sformatf("lane %0d packet %0d delivered before it was sent", lane, field_sequence(p)));
+    else if (voided[p])
+      fail($sformatf("lane %0d packet %0d delivered though unacknowledged at a restart request",
+                     lane, field_sequence(p)));
+    if (field_sequence(p) <= last_sequence[lane])
+      fail($sformatf("lane %0d packet %0d delivered after packet %0d", lane,
+                     field_sequence(p), last_sequence[lane]));
+
+    // SOPs more than 8 cycles apart keep their order, except behind an offline lane
+    if (sop_cycle[p] + 8 < newest_sop && !(core_cycle >= exempt_from[lane] && core_cycle <= exempt_until[lane]))
+      fail($sformatf("lane %0d packet %0d (start %0d) delivered after a packet started at %0d",
+                     lane, field_sequence(p), sop_cycle[p], newest_sop));
+    current_packet = p;
+    current_beat = 0;
+  endfunction
+
+  function automatic void take_beat();
+    int p;
+    logic [107:0] expected;
+    beats_seen++;
+    beats_since_reset++;
+    held_kind = a_kind;
+    held_addr = a_addr;
+    held_data = a_data;
+    if (awaiting_first_beat) begin
+      awaiting_first_beat = 1'b0;
+      first_beat_latency = core_cycle - release_pair_start;
+    end
+
+    if (a_kind == 2'd2) begin
+      if (current_packet >= 0)
+        fail($sformatf("closing beat inside lane %0d packet %0d",
+                       field_lane(current_packet), field_sequence(current_packet)));
+      current_packet = -1;
+      skip_beats = 0;
+      if (release_markers.size() == 0) begin
+        fail("closing beat with no epoch released");
+      end else begin
+        if (a_addr != 40'(epoch_entries))
+          fail($sformatf("closing beat counts %0d entries, %0d were delivered", a_addr, epoch_entries));
+        if (a_data[63:32] != 32'(epoch_beats))
+          fail($sformatf("closing beat counts %0d beats, %0d were delivered", a_data[63:32], epoch_beats));
+        if (a_data[31:0] != release_markers[0])
+          fail($sformatf("closing beat carries marker %08h, released %08h", a_data[31:0], release_markers[0]));
+        drain_bits += 64 * epoch_beats;
+        drain_cycles += core_cycle - release_cycles[0];
+        epoch_closed(a_addr, epoch_beats);
+        void'(release_markers.pop_front());
+        void'(release_cycles.pop_front());
+      end
+      closings++;
+      epoch_entries = 0;
+      epoch_beats = 0;
+      epoch_started = 1'b0;
+      total_bubbles += epoch_bubbles;
+      epoch_bubbles = 0;
+      return;
+    end
+
+    if (a_kind == 2'd3)
+      fail($sformatf("beat of kind 3: %s", beat_text(a_kind, a_addr, a_data)));
+    epoch_started = 1'b1;
+    epoch_beats++;
+    data_beats_seen++;
+
+    // Rest of a packet that already failed, not reported again
+    if (skip_beats > 0 && current_packet < 0) begin
+      skip_beats--;
+      return;
+    end
+
+    if (current_packet < 0)
+      start_packet(a_addr);
+    if (current_packet < 0)
+      return;
+
+    p = current_packet;
+    expected = beat_pool[field_beat(p) + current_beat];
+    if (a_kind != expected[105:104] || a_addr != expected[103:64] || a_data != expected[63:0]) begin
+      fail($sformatf("lane %0d packet %0d beat %0d: got %s, expected %s", field_lane(p),
+                     field_sequence(p), current_beat, beat_text(a_kind, a_addr, a_data),
+                     beat_text(expected[105:104], expected[103:64], expected[63:0])));
+      skip_beats = field_beats(p) - current_beat - 1;
+      current_packet = -1;
+      return;
+    end
+    current_beat++;
+
+    if (current_beat == field_beats(p)) begin
+      delivered[p] = 1'b1;
+      delivery_index[p] = deliveries++;
+      last_sequence[field_lane(p)] = field_sequence(p);
+      if (sop_cycle[p] > newest_sop)
+        newest_sop = sop_cycle[p];
+      epoch_entries++;
+      current_packet = -1;
+      if (trace)
+        note($sformatf("lane %0d packet %0d delivered", field_lane(p), field_sequence(p)));
+    end
+  endfunction
+
+  function automatic void take_release();
+    if (!(a_marker_valid && b_marker_valid && a_marker == b_marker))
+      fail($sformatf("marker_ready with markers %0b:%08h and %0b:%08h presented",
+                     a_marker_valid, a_marker, b_marker_valid, b_marker));
+    if (previous_marker_ready)
+      fail("marker_ready high for two cycles");
+    release_latency = core_cycle - pair_start;
+    release_pair_start = pair_start;
+    awaiting_first_beat = 1'b1;
+    if (release_latency < 3)
+      fail($sformatf("marker_ready %0d cycles after the pair was presented", release_latency));
+    release_markers.push_back(a_marker);
+    release_cycles.push_back(core_cycle);
+    releases++;
+    releases_since_reset++;
+    last_released_marker = a_marker;
+    last_release_cycle = core_cycle;
+    released_history.push_back(a_marker);
+    side_a_present = 1'b0;
+    side_b_present = 1'b0;
+    next_marker_at = core_cycle + 1 + marker_gap;
+    marker_index++;
+  endfunction
+
+  function automatic void check_cycle();
+    if (a_valid !== b_valid || a_kind !== b_kind || a_addr !== b_addr || a_data !== b_data)
+      fail($sformatf("sides differ: A %0b %s, B %0b %s", a_valid, beat_text(a_kind, a_addr, a_data),
+                     b_valid, beat_text(b_kind, b_addr, b_data)));
+    if (a_marker_ready !== b_marker_ready)
+      fail($sformatf("marker_ready differs: A %0b B %0b", a_marker_ready, b_marker_ready));
+    if (core_reset_edges == 2)
+      core_reset_begin();
+    if (core_reset_edges >= 2 && (a_valid || b_valid || a_marker_ready || b_marker_ready))
+      fail("side port active during core reset");
+    if (core_reset_edges != 1 && !a_valid && (a_kind !== held_kind || a_addr !== held_addr || a_data !== held_data))
+      fail($sformatf("outputs changed while valid was low: %s, last beat %s",
+                     beat_text(a_kind, a_addr, a_data), beat_text(held_kind, held_addr, held_data)));
+
+    if (a_marker_valid && b_marker_valid && a_marker == b_marker) begin
+      if (!pair_present || a_marker != pair_value)
+        pair_start = core_cycle;
+      pair_present = 1'b1;
+      pair_value = a_marker;
+    end else begin
+      pair_present = 1'b0;
+    end
+    if (a_valid && !(ready_history_a[2] && ready_history_b[2]))
+      fail($sformatf("valid without both readies two cycles earlier (A %b B %b)",
+                     ready_history_a, ready_history_b));
+
+    if (a_marker_ready === 1'b1)
+      take_release();
+    if (a_valid === 1'b1) begin
+      valid_cycles++;
+      take_beat();
+    end else if (epoch_started && ready_history_a[2] && ready_history_b[2]) begin
+      epoch_bubbles++;
+    end
+    previous_marker_ready = (a_marker_ready === 1'b1);
+  endfunction
+
+  function automatic int stall_length(input int index);
+    case (index % 8)
+      2:       return 2;
+      3:       return 3;
+      5:       return 4;
+      6:       return 7;
+      default: return 1;
+    endcase
+  endfunction
+
+  // Ready and marker values for the next cycle
+  function automatic void plan_next_cycle();
+    longint next_cycle;
+    longint since_release;
+    int     epoch;
+    int     length;
+    int     offset;
+    bit     stall;
+    next_cycle = core_cycle + 1;
+
+    next_a_ready = 1'b1;
+    next_b_ready = 1'b1;
+    if (ready_mode == READY_STALLS) begin
+      epoch = releases;
+      since_release = next_cycle - last_release_cycle;
+      if (epoch < 32) begin
+        length = stall_length(epoch / 2);
+        offset = (epoch / 2) % 16;
+        stall = 1'b0;
+        for (int j = 0; j < 6; j++)
+          if (since_release >= offset + 19 * j && since_release < offset + 19 * j + length)
+            stall = 1'b1;
+        if (epoch % 2 == 0)
+          next_a_ready = !stall;
+        else
+          next_b_ready = !stall;
+      end else begin
+        next_a_ready = !random_bit(12);
+        next_b_ready = !random_bit(12);
+      end
+    end
+
+    if (marker_mode == MARKERS_PERIODIC) begin
+      if (!side_a_present && next_cycle >= next_marker_at && next_marker_at > 0) begin
+        side_a_present = 1'b1;
+        side_a_value = marker_value(marker_index);
+      end
+      if (!side_b_present && next_cycle >= next_marker_at + marker_skew && next_marker_at > 0) begin
+        side_b_present = 1'b1;
+        side_b_value = marker_value(marker_index);
+      end
+    end
+  endfunction
+
+  always @(negedge core_clk) begin
+    core_cycle++;
+    ready_history_a = {ready_history_a[1:0], a_ready};
+    ready_history_b = {ready_history_b[1:0], b_ready};
+    if (checking)
+      check_cycle();
+    plan_next_cycle();
+  end
+
+  // Per-epoch records
+  int closing_entries [$];
+  int closing_beats [$];
+  int closing_bubbles [$];
+
+  function automatic void epoch_closed(logic [39:0] entries, int beats);
+    closing_entries.push_back(int'(entries));
+    closing_beats.push_back(beats);
+    closing_bubbles.push_back(epoch_bubbles);
+  endfunction
+
+  function automatic void core_reset_begin();
+    held_kind = '0;
+    held_addr = '0;
+    held_data = '0;
+    awaiting_first_beat = 1'b0;
+    for (int p = 0; p < packet_count; p++)
+      if (sent[p] && !delivered[p])
+        optional[p] = 1'b1;
+    current_packet = -1;
+    skip_beats = 0;
+    epoch_entries = 0;
+    epoch_beats = 0;
+    epoch_started = 1'b0;
+    epoch_bubbles = 0;
+    closings += release_markers.size();
+    release_markers.delete();
+    release_cycles.delete();
+    releases_since_reset = 0;
+    beats_since_reset = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      acks_at_reset[lane] = acks[lane];
+  endfunction
+
+  // ==========================================================================
+  // Ring master
+  // ==========================================================================
+  localparam int STATION_TOP = 0;
+
+  int ring_timeouts = 0;
+
+  // Drives from the current falling edge, so a caller that has just released
+  // ring_rst_n puts the hop count in front of the very next rising edge
+  task automatic ring_send(input int station, input bit write, input int register,
+                           input logic [31:0] value);
+    logic [7:0] frame [6];
+    frame[0] = 8'(station);
+    frame[1] = {write, 7'(register)};
+    frame[2] = value[7:0];
+    frame[3] = value[15:8];
+    frame[4] = value[23:16];
+    frame[5] = value[31:24];
+    for (int i = 0; i < 6; i++) begin
+      ring_in_frame = 1'b1;
+      ring_in_data = frame[i];
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic ring_answer(input int timeout, output logic [7:0] frame [6], output bit ok,
+                             output int wait_cycles_seen);
+    int count;
+    count = 0;
+    ok = 1'b0;
+    wait_cycles_seen = 0;
+    for (int t = 0; t < timeout; t++) begin
+      if (trace && ring_out_frame === 1'b1)
+        note($sformatf("ring out %02h", ring_out_data));
+      if (ring_out_frame === 1'b1) begin
+        if (count == 0)
+          wait_cycles_seen = t;
+        frame[count] = ring_out_data;
+        count++;
+        if (count == 6) begin
+          ok = 1'b1;
+          @(negedge ring_clk);
+          if (ring_out_frame === 1'b1)
+            fail("ring frame longer than six bytes");
+          return;
+        end
+      end else if (count > 0) begin
+        fail($sformatf("ring frame of %0d bytes", count));
+        return;
+      end
+      @(negedge ring_clk);
+    end
+  endtask
+
+  task automatic ring_access(input int station, input bit write, input int register,
+                             input logic [31:0] value, output logic [31:0] result,
+                             output bit ok, input int timeout = 200);
+    logic [7:0] frame [6];
+    int reply_wait;
+    ring_send(station, write, register, value);
+    ring_answer(timeout, frame, ok, reply_wait);
+    result = {frame[5], frame[4], frame[3], frame[2]};
+    if (!ok) begin
+      ring_timeouts++;
+      return;
+    end
+
+    // Reply within 16 cycles at the station plus one cycle per station on the way
+    if (reply_wait > 16 + 5)
+      fail($sformatf("ring reply from station %0d started %0d ring cycles after the frame", station, reply_wait));
+    repeat (16) @(negedge ring_clk);
+
+    if (station > 4) begin
+      if (frame[0] != 8'(station - 5) || frame[1] != {write, 7'(register)} || result != value)
+        fail($sformatf("frame beyond the last station came back as %02h %02h %08h", frame[0], frame[1], result));
+      return;
+    end
+    if (frame[0] != 8'hFF)
+      fail($sformatf("ring answer from station %0d has hop count %02h", station, frame[0]));
+    if (frame[1] != {write, 7'(register)})
+      fail($sformatf("ring answer from station %0d has command %02h", station, frame[1]));
+    if (write && result != value)
+      fail($sformatf("ring write answer from station %0d carries %08h, wrote %08h", station, result, value));
+  endtask
+
+  task automatic ring_read(input int station, input int register, output logic [31:0] result);
+    bit ok;
+    @(negedge ring_clk);
+    ring_access(station, 1'b0, register, '0, result, ok);
+    if (!ok)
+      fail($sformatf("no ring answer reading station %0d register %0d", station, register));
+  endtask
+
+  task automatic ring_write(input int station, input int register, input logic [31:0] value);
+    logic [31:0] result;
+    bit ok;
+    @(negedge ring_clk);
+    ring_access(station, 1'b1, register, value, result, ok);
+    if (!ok)
+      fail($sformatf("no ring answer writing station %0d register %0d", station, register));
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  task automatic wait_cycles(input longint count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish(0);
+    wait (1'b0);
+  endtask
+
+  task automatic load_case(input string name);
+    string path;
+    path = {"tests/cases/", name};
+    for (int p = 0; p < MAX_PACKETS; p++)
+      packet_table[p] = '1;
+    $readmemh("tests/cases/code8b10b.hex", code_table);
+    $readmemh({path, ".packets.hex"}, packet_table);
+    if (name != "idle") begin
+      $readmemh({path, ".words.hex"}, word_pool);
+      $readmemh({path, ".beats.hex"}, beat_pool);
+    end
+    clear_state();
+    packet_count = 0;
+    while (packet_count < MAX_PACKETS && packet_table[packet_count][127:124] != 4'hF) begin
+      lane_packets[field_lane(packet_count)].push_back(packet_count);
+      if (address_map.exists(field_address(packet_count)))
+        fail($sformatf("case file repeats address %010h", field_address(packet_count)));
+      address_map[field_address(packet_count)] = packet_count;
+      packet_count++;
+    end
+    if (code_table[{2'(SYM_CONTROL), 1'b0, K28_5}] == '0)
+      fail("code table not loaded");
+    note($sformatf("case %s: %0d packets", name, packet_count));
+  endtask
+
+  task automatic power_up();
+    #100.0;
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+    end
+    wait_cycles(10);
+    checking = 1'b1;
+    wait_cycles(1);
+    core_rst_n = 1'b1;
+    start_base = core_cycle;
+  endtask
+
+  task automatic wait_trained(input int lanes_mask = 4'hF);
+    longint limit;
+    bit     ready;
+    limit = core_cycle + 4000;
+    do begin
+      wait_cycles(1);
+      ready = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (lanes_mask[lane] && credits_held[lane] == 0 && next_packet[lane] == 0)
+          ready = 1'b0;
+    end while (!ready && core_cycle < limit);
+    if (!ready) begin
+      fail("lanes got no credits after reset");
+      finish_run();
+    end
+    note($sformatf("lanes trained at cycle %0d after reset", core_cycle - start_base));
+  endtask
+
+  task automatic start_markers(input longint period, input longint first = 0);
+    marker_period = period;
+    marker_gap = period;
+    next_marker_at = core_cycle + (first > 0 ? first : period);
+    marker_mode = MARKERS_PERIODIC;
+  endtask
+
+  function automatic int missing_packets(input bit print);
+    int count;
+    count = 0;
+    for (int p = 0; p < packet_count; p++)
+      if (field_outcome(p) == OUT_DELIVER && !optional[p] && !voided[p] && !delivered[p]) begin
+        if (print && count < 10)
+          fail($sformatf("lane %0d packet %0d not delivered (sent %0b, acked %0b)", field_lane(p),
+                         field_sequence(p), sent[p], acked[p]));
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic bit traffic_done();
+    for (int lane = 0; lane < LANES; lane++)
+      if (!finished[lane])
+        return 1'b0;
+    return current_packet < 0 && missing_packets(1'b0) == 0;
+  endfunction
+
+  // Keep markers coming until every packet is out, then close one more epoch
+  task automatic finish_traffic(input longint timeout);
+    longint limit;
+    int     target;
+    limit = core_cycle + timeout;
+    if (marker_mode != MARKERS_PERIODIC)
+      start_markers(marker_period > 0 ? marker_period : 300);
+    while (!traffic_done() && core_cycle < limit)
+      wait_cycles(16);
+    if (!traffic_done()) begin
+      for (int lane = 0; lane < LANES; lane++)
+        fail($sformatf("lane %0d: %0d of %0d packets sent, %0d credits held, %0d restarts",
+                       lane, next_packet[lane], lane_packets[lane].size(), credits_held[lane],
+                       restarts[lane]));
+      void'(missing_packets(1'b1));
+      finish_run();
+    end
+    target = releases + 1;
+    while ((releases < target || closings < releases) && core_cycle < limit + 4000)
+      wait_cycles(4);
+    if (closings < releases)
+      fail("last epoch not closed");
+    marker_mode = MARKERS_OFF;
+    wait_cycles(200);
+  endtask
+
+  // Lane and top registers after traffic has stopped
+  task automatic check_registers(input bit exact_errors, input bit [3:0] code_lanes,
+                                 input int code_base [LANES]);
+    logic [31:0] value;
+    int crc_expected;
+    int framing_expected;
+    int code_expected;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      crc_expected = 0;
+      framing_expected = 0;
+      code_expected = 0;
+      for (int i = 0; i < lane_packets[lane].size(); i++) begin
+        int p;
+        p = lane_packets[lane][i];
+        if (!sent[p])
+          continue;
+        crc_expected += (field_outcome(p) inside {OUT_CRC, OUT_HEADER});
+        framing_expected += (field_outcome(p) inside {OUT_CODE, OUT_FRAMING, OUT_ORPHAN, OUT_ABORT});
+        code_expected += (field_edit(p) inside {EDIT_SOP_CODE, EDIT_CODE, EDIT_DISPARITY, EDIT_K23_7, EDIT_K28_3});
+      end
+
+      ring_read(lane + 1, 0, value);
+      if (value[1:0] != 2'b11 || value[2] != 1'b0)
+        fail($sformatf("lane %0d status %08h: not aligned, online and out of restart", lane, value));
+      if (int'(value[15:8]) != credits_held[lane] || credits_held[lane] != DESC_DEPTH)
+        fail($sformatf("lane %0d reserves %0d credits, adapter holds %0d, expected %0d",
+                       lane, value[15:8], credits_held[lane], DESC_DEPTH));
+
+      ring_read(lane + 1, 1, value);
+      if (int'(value) != acks[lane] - acks_at_reset[lane])
+        fail($sformatf("lane %0d counts %0d packets delivered, %0d were acknowledged",
+                       lane, value, acks[lane] - acks_at_reset[lane]));
+
+      if (exact_errors) begin
+        logic [31:0] crc_count;
+        logic [31:0] framing_count;
+        ring_read(lane + 1, 2, crc_count);
+        ring_read(lane + 1, 3, framing_count);
+        if (int'(crc_count) != crc_expected || int'(framing_count) != framing_expected)
+          fail($sformatf("lane %0d counts %0d CRC errors and %0d framing drops, expected %0d and %0d",
+                         lane, crc_count, framing_count, crc_expected, framing_expected));
+        note($sformatf("lane %0d: %0d CRC errors, %0d framing drops", lane, crc_count, framing_count));
+      end
+
+      ring_read(lane + 1, 4, value);
+      if (code_lanes[lane] && int'(value) - code_base[lane] != code_expected)
+        fail($sformatf("lane %0d counts %0d code errors since the start of traffic, expected %0d",
+                       lane, int'(value) - code_base[lane], code_expected));
+    end
+
+    ring_read(STATION_TOP, 0, value);
+    if (value[1] != 1'b0)
+      fail($sformatf("top status %08h: bank still draining", value));
+    ring_read(STATION_TOP, 1, value);
+    if (int'(value) != releases_since_reset)
+      fail($sformatf("top counts %0d epochs released, %0d seen", value, releases_since_reset));
+    ring_read(STATION_TOP, 2, value);
+    if (int'(value) != beats_since_reset)
+      fail($sformatf("top counts %0d beats delivered, %0d seen", value, beats_since_reset));
+    ring_read(STATION_TOP, 3, value);
+    if (releases_since_reset > 0 && value != last_released_marker)
+      fail($sformatf("top last marker %08h, released %08h", value, last_released_marker));
+  endtask
+
+  task automatic check_restarts(input int expected [LANES], input bit at_least [LANES]);
+    for (int lane = 0; lane < LANES; lane++)
+      if (at_least[lane] ? restarts[lane] < expected[lane] : restarts[lane] != expected[lane])
+        fail($sformatf("lane %0d made %0d credit restarts, expected %s%0d", lane, restarts[lane],
+                       at_least[lane] ? "at least " : "", expected[lane]));
+  endtask
+
+  task automatic wait_credits(input int lane, input longint timeout);
+    longint limit;
+    limit = core_cycle + timeout;
+    while (credits_held[lane] == 0 && core_cycle < limit)
+      wait_cycles(1);
+    if (credits_held[lane] == 0)
+      fail($sformatf("lane %0d got no credits back", lane));
+  endtask
+
+  task automatic wait_in_packet(input int lane, input longint earliest);
+    while (core_cycle < earliest || !in_packet[lane])
+      wait_cycles(1);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+  int no_base [LANES] = '{0, 0, 0, 0};
+  int one_restart [LANES] = '{1, 1, 1, 1};
+  bit exact [LANES] = '{0, 0, 0, 0};
+
+  task automatic run_workload();
+    real drain_mbps;
+    power_up();
+    wait_trained();
+    $display("FIGURE load_begin_ns %0.0f", $realtime);
+    start_markers(288, 200);
+    finish_traffic(12000);
+    $display("FIGURE load_end_ns %0.0f", $realtime);
+    drain_mbps = (drain_cycles > 0) ? real'(drain_bits) * 1000.0 / (real'(drain_cycles) * core_period) : 0.0;
+    note($sformatf("%0d epochs, %0d data beats, %0d bubbles with both sides ready", closings,
+                   data_beats_seen, total_bubbles));
+    $display("FIGURE drain_mbps %0.1f", drain_mbps);
+    if (drain_mbps < 6400.0)
+      note("drain rate below the 6400 Mb/s goal");
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_idle();
+    power_up();
+    wait_trained();
+    wait_cycles(200);
+    $display("FIGURE idle_begin_ns %0.0f", $realtime);
+    wait_cycles(1700);
+    $display("FIGURE idle_end_ns %0.0f", $realtime);
+    if (valid_cycles != 0 || releases != 0)
+      fail($sformatf("idle block delivered %0d beats and %0d epochs", valid_cycles, releases));
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  logic [31:0] reset_read_value = '0;
+  longint      reset_read_cycle = 0;
+
+  task automatic run_reset_core();
+    int two [LANES] = '{2, 2, 2, 2};
+    longint limit;
+    longint release_cycle;
+    bit outstanding;
+    power_up();
+    wait_trained();
+    start_markers(200);
+
+    // Reset in mid-drain with credits outstanding
+    limit = core_cycle + 8000;
+    do begin
+      wait_cycles(1);
+      outstanding = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (credits_held[lane] < DESC_DEPTH && in_packet[lane])
+          outstanding = 1'b1;
+    end while (!(core_cycle > start_base + 2500 && a_valid && outstanding) && core_cycle < limit);
+    if (!a_valid)
+      fail("no drain in progress for the core reset");
+    note("core reset asserted");
+    core_rst_n = 1'b0;
+
+    // A top register read issued in the reset completes after it
+    fork
+      begin
+        ring_read(STATION_TOP, 1, reset_read_value);
+        reset_read_cycle = core_cycle;
+      end
+    join_none
+    wait_cycles(60);
+    core_rst_n = 1'b1;
+    release_cycle = core_cycle;
+    note("core reset released");
+    while (reset_read_cycle == 0 && core_cycle < release_cycle + 2000)
+      wait_cycles(1);
+    if (reset_read_cycle <= release_cycle || int'(reset_read_value) > releases_since_reset)
+      fail($sformatf("ring read in core reset answered at cycle %0d with %0d, reset released at %0d",
+                     reset_read_cycle, reset_read_value, release_cycle));
+
+    for (int lane = 0; lane < LANES; lane++)
+      wait_credits(lane, 3000);
+    finish_traffic(12000);
+    check_restarts(two, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_reset_rx();
+    int two [LANES] = '{2, 2, 2, 2};
+    int earlier [LANES];
+    power_up();
+    wait_trained();
+    start_markers(250);
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_in_packet(lane, core_cycle + 300);
+      earlier = restarts;
+      #(1.7 * lane + 0.9);
+      rx_rst_n[lane] = 1'b0;
+      exempt_from[lane] = core_cycle;
+      note($sformatf("lane %0d receive reset asserted", lane));
+      repeat (50) @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+      wait_cycles(20);
+      wait_credits(lane, 3000);
+      exempt_until[lane] = core_cycle + 1000;
+      note($sformatf("lane %0d has credits again", lane));
+      for (int other = 0; other < LANES; other++)
+        if (other != lane && restarts[other] != earlier[other])
+          fail($sformatf("lane %0d restarted during the receive reset of lane %0d", other, lane));
+      wait_cycles(300);
+    end
+
+    finish_traffic(12000);
+    check_restarts(two, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  // A frame that starts within three ring edges of the reset release must be
+  // dropped whole, and the retry after the time-out must be answered
+  task automatic ring_after_reset(input int idle_edges, input bit taken, input int station,
+                                  input int register, output logic [31:0] result);
+    logic [7:0] frame [6];
+    bit ok;
+    int reply_wait;
+    ring_rst_n = 1'b1;
+    repeat (idle_edges) @(negedge ring_clk);
+    ring_send(station, 1'b0, register, '0);
+    ring_answer(60, frame, ok, reply_wait);
+    result = {frame[5], frame[4], frame[3], frame[2]};
+    if (taken && !ok)
+      fail($sformatf("frame starting at ring edge %0d after reset was not answered", idle_edges + 1));
+    if (!taken && ok)
+      fail($sformatf("frame starting at ring edge %0d after reset was answered (%02h %02h)",
+                     idle_edges + 1, frame[0], frame[1]));
+    if (ok) begin
+      repeat (16) @(negedge ring_clk);
+    end else begin
+      @(negedge ring_clk);
+      ring_access(station, 1'b0, register, '0, result, ok);
+      if (!ok)
+        fail($sformatf("retry after ring reset not answered by station %0d", station));
+    end
+  endtask
+
+  task automatic run_reset_ring();
+    logic [31:0] value;
+    int history_start;
+    bit found;
+    power_up();
+    wait_trained();
+    start_markers(250);
+    wait_cycles(600);
+    for (int lane = 0; lane < LANES; lane++)
+      ring_read(lane + 1, 0, value);
+
+    // Reset in mid-frame, new frame sampled at the first edge after release
+    @(negedge ring_clk);
+    fork
+      ring_send(STATION_TOP, 1'b0, 1, '0);
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        note("ring reset asserted in mid-frame");
+      end
+    join
+    repeat (2) begin
+      @(negedge ring_clk);
+      if (ring_out_frame !== 1'b0)
+        fail("ring output framed during ring reset");
+    end
+    history_start = released_history.size() - 1;
+    ring_after_reset(0, 1'b0, STATION_TOP, 3, value);
+    found = 1'b0;
+    for (int i = history_start; i < released_history.size(); i++)
+      if (i >= 0 && released_history[i] == value)
+        found = 1'b1;
+    if (!found)
+      fail($sformatf("ring read after reset returned %08h, last marker %08h", value, last_released_marker));
+
+    // Reset while a station is answering, new frame sampled at edge 4
+    wait_cycles(200);
+    @(negedge ring_clk);
+    ring_send(3, 1'b0, 2, '0);
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    note("ring reset asserted during a station access");
+    repeat (4) @(negedge ring_clk);
+    ring_after_reset(3, 1'b1, 3, 0, value);
+    if (value[1:0] != 2'b11 || value[2] != 1'b0)
+      fail($sformatf("ring read after reset returned lane status %08h", value));
+
+    // Reset with the ring quiet, new frame sampled at edge 2
+    wait_cycles(200);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    repeat (2) @(negedge ring_clk);
+    ring_after_reset(1, 1'b0, 4, 1, value);
+
+    finish_traffic(12000);
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_stalls();
+    power_up();
+    wait_trained();
+    ready_mode = READY_STALLS;
+    start_markers(115);
+    finish_traffic(12000);
+    ready_mode = READY_ALWAYS;
+    note($sformatf("%0d epochs drained under stalls", closings));
+    if (closings < 32)
+      fail($sformatf("only %0d epochs, too few to cover every stall phase", closings));
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic present(input bit side_a, input bit side_b, input logic [31:0] value);
+    @(negedge core_clk);
+    if (side_a) begin
+      side_a_present = 1'b1;
+      side_a_value = value;
+    end
+    if (side_b) begin
+      side_b_present = 1'b1;
+      side_b_value = value;
+    end
+  endtask
+
+  task automatic expect_release(input int count, input longint timeout, input string what);
+    longint limit;
+    limit = core_cycle + timeout;
+    while (releases < count && core_cycle < limit)
+      wait_cycles(1);
+    if (releases < count)
+      fail($sformatf("no release %s", what));
+  endtask
+
+  task automatic run_markers();
+    logic [31:0] value;
+    int count;
+    power_up();
+    wait_trained();
+    marker_mode = MARKERS_MANUAL;
+    wait_cycles(600);
+
+    // One side alone
+    count = releases;
+    present(1'b1, 1'b0, marker_value(100));
+    wait_cycles(150);
+    if (releases != count)
+      fail("epoch released with one marker presented");
+    present(1'b0, 1'b1, marker_value(100));
+    expect_release(count + 1, 40, "after both sides presented the same marker");
+    wait_cycles(20);
+    note($sformatf("marker_ready %0d cycles and first beat %0d cycles after the pair", release_latency,
+                   first_beat_latency));
+    if (release_latency != 3)
+      fail($sformatf("marker_ready %0d cycles after a pair with the drain idle, expected 3", release_latency));
+    if (awaiting_first_beat || first_beat_latency > 12)
+      fail($sformatf("first beat %0d cycles after the markers, limit 12", first_beat_latency));
+    wait_cycles(400);
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b0)
+      fail($sformatf("top status %08h: mismatch flagged with one marker presented", value));
+
+    // Unequal markers
+    count = releases;
+    present(1'b1, 1'b0, marker_value(101));
+    present(1'b0, 1'b1, marker_value(101) ^ 32'h0000_0100);
+    wait_cycles(200);
+    if (releases != count)
+      fail("epoch released with unequal markers");
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("top status %08h: mismatch not flagged", value));
+    ring_write(STATION_TOP, 0, 32'h1);
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("top status %08h: mismatch cleared while the markers still differ", value));
+    if (releases != count)
+      fail("epoch released with unequal markers");
+    present(1'b0, 1'b1, marker_value(101));
+    expect_release(count + 1, 40, "after the markers became equal");
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("top status %08h: mismatch not sticky", value));
+    ring_write(STATION_TOP, 0, 32'h1);
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b0)
+      fail($sformatf("top status %08h: mismatch not cleared", value));
+
+    // Markers back to back, then one side late
+    marker_index = 200;
+    marker_gap = 0;
+    marker_skew = 0;
+    next_marker_at = core_cycle + 1;
+    marker_mode = MARKERS_PERIODIC;
+    count = releases;
+    expect_release(count + 8, 4000, "of back-to-back markers");
+    marker_mode = MARKERS_MANUAL;
+    wait_cycles(100);
+    marker_skew = 37;
+    start_markers(300);
+    marker_gap = 300;
+    count = releases;
+    expect_release(count + 4, 4000, "of skewed markers");
+    marker_skew = 0;
+
+    finish_traffic(12000);
+    ring_read(STATION_TOP, 0, value);
+    if (value[0] != 1'b0)
+      fail($sformatf("top status %08h: mismatch flagged for equal markers", value));
+
+    // Addresses without a register, and a frame past the last station
+    ring_write(2, 6, 32'hA5A5_0001);
+    ring_read(2, 6, value);
+    if (value != 0)
+      fail($sformatf("lane 1 register 6 reads %08h", value));
+    ring_read(STATION_TOP, 4, value);
+    if (value != 0)
+      fail($sformatf("top register 4 reads %08h", value));
+    ring_read(4, 127, value);
+    if (value != 0)
+      fail($sformatf("lane 3 register 127 reads %08h", value));
+    begin
+      bit ok;
+      @(negedge ring_clk);
+      ring_access(7, 1'b0, 3, 32'h1234_5678, value, ok);
+      if (!ok)
+        fail("frame past the last station did not come back");
+    end
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_errors();
+    int abort_lane0 [LANES] = '{2, 1, 1, 1};
+    int base [LANES];
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = -1;
+    power_up();
+    wait_trained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 4, value);
+      base[lane] = int'(value);
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = 15;
+    start_markers(250);
+    finish_traffic(12000);
+    check_restarts(abort_lane0, exact);
+    check_registers(1'b1, 4'hF, base);
+
+    // A write clears a counter whatever the data
+    ring_write(1, 2, 32'hFFFF_FFFF);
+    ring_read(1, 2, value);
+    if (value != 0)
+      fail($sformatf("lane 0 CRC error counter reads %08h after a write", value));
+    ring_write(3, 4, 32'h0);
+    ring_read(3, 4, value);
+    if (value != 0)
+      fail($sformatf("lane 2 code error counter reads %08h after a write", value));
+  endtask
+
+  task automatic run_full();
+    longint limit;
+    longint quiet;
+    logic [31:0] value;
+    bit stalled;
+    power_up();
+    wait_trained();
+
+    // Withhold markers until every lane is out of credits
+    limit = core_cycle + 8000;
+    quiet = 0;
+    while (quiet < 400 && core_cycle < limit) begin
+      wait_cycles(1);
+      stalled = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (credits_held[lane] != 0 || in_packet[lane] || finished[lane])
+          stalled = 1'b0;
+      quiet = stalled ? quiet + 1 : 0;
+    end
+    if (quiet < 400)
+      fail("lanes did not run out of credits with markers withheld");
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 0, value);
+      if (value[15:8] != 8'd0)
+        fail($sformatf("lane %0d reserves %0d credits with its queue or bank full", lane, value[15:8]));
+      note($sformatf("lane %0d stalled after %0d packets", lane, next_packet[lane]));
+    end
+
+    start_markers(100, 1);
+    finish_traffic(12000);
+    if (closing_entries.size() == 0 || closing_entries[0] != 256)
+      fail($sformatf("first epoch holds %0d entries, expected a full bank of 256",
+                     closing_entries.size() > 0 ? closing_entries[0] : -1));
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_drain_single_lane();
+    longint limit;
+    power_up();
+    wait_trained(4'b0100);
+
+    // Fill lane 2's payload bank with markers withheld
+    limit = core_cycle + 6000;
+    while (!(next_packet[2] == 16 && !in_packet[2] && credits_held[2] == 0 && acks[2] == 16) &&
+           core_cycle < limit)
+      wait_cycles(1);
+    if (acks[2] != 16 || credits_held[2] != 0)
+      fail($sformatf("lane 2 bank not full: %0d packets acknowledged, %0d credits", acks[2], credits_held[2]));
+    wait_cycles(300);
+
+    allowed_group[2] = 1;
+    start_markers(700, 1);
+    finish_traffic(12000);
+    if (closing_beats.size() == 0 || closing_beats[0] != 512)
+      fail($sformatf("first epoch holds %0d beats, expected 512", closing_beats.size() > 0 ? closing_beats[0] : -1));
+    else if (closing_bubbles[0] != 0)
+      fail($sformatf("drain of the full bank lost %0d cycles", closing_bubbles[0]));
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  task automatic run_merge_order();
+    int write_packet;
+    int interrupt_packet;
+    int stall_packet;
+    int two_for_lane3 [LANES] = '{1, 1, 1, 2};
+    bit flowed;
+    power_up();
+    write_packet = lane_packets[1][0];
+    interrupt_packet = lane_packets[0][0];
+    stall_packet = lane_packets[3][0];
+
+    // Markers at cycle 1100 after reset, then regular
+    wait_cycles(start_base + 1100 - core_cycle - 1);
+    present(1'b1, 1'b1, marker_value(0));
+    marker_index = 1;
+    marker_gap = 300;
+    expect_release(1, 100, "of the markers at cycle 1100");
+    next_marker_at = core_cycle + 300;
+    marker_mode = MARKERS_PERIODIC;
+
+    note($sformatf("write started at %0d, interrupt at %0d", sop_cycle[write_packet] - start_base,
+                   sop_cycle[interrupt_packet] - start_base));
+    if (!sent[write_packet] || !sent[interrupt_packet] ||
+        sop_cycle[write_packet] - start_base > 1020 || sop_cycle[interrupt_packet] - start_base > 1030)
+      fail("write or interrupt started late, the lanes had no credits");
+
+    // A stopped lane must not hold the others
+    while (!sent[stall_packet])
+      wait_cycles(1);
+    flowed = 1'b0;
+    while (!flowed && core_cycle < sop_cycle[stall_packet] + 1200) begin
+      wait_cycles(1);
+      for (int p = 0; p < packet_count; p++)
+        if (delivered[p] && field_lane(p) != 3 && sop_cycle[p] > sop_cycle[stall_packet] + 32)
+          flowed = 1'b1;
+    end
+    if (!flowed)
+      fail("no other lane delivered a newer packet while lane 3 was stopped");
+
+    finish_traffic(12000);
+    if (!delivered[write_packet] || !delivered[interrupt_packet] ||
+        delivery_index[write_packet] > delivery_index[interrupt_packet])
+      fail("interrupt stamped after the long write was delivered first");
+    check_restarts(two_for_lane3, exact);
+    check_registers(1'b1, 4'h0, no_base);
+  endtask
+
+  function automatic int newer_deliveries(input longint since, input int skip_lane);
+    int count;
+    count = 0;
+    for (int p = 0; p < packet_count; p++)
+      if (delivered[p] && field_lane(p) != skip_lane && sop_cycle[p] > since)
+        count++;
+    return count;
+  endfunction
+
+  task automatic run_offline_restart();
+    int expected [LANES] = '{1, 2, 1, 3};
+    bit at_least [LANES] = '{0, 1, 0, 0};
+    longint hold_start;
+    int earlier;
+    power_up();
+    wait_trained();
+    start_markers(250);
+
+    // Lane 3 held in receive reset
+    wait_in_packet(3, start_base + 1200);
+    #3.3;
+    rx_rst_n[3] = 1'b0;
+    hold_start = core_cycle;
+    exempt_from[3] = core_cycle;
+    exempt_until[3] = core_cycle + 100000;
+    note("lane 3 receive reset held");
+    wait_cycles(920);
+    if (newer_deliveries(hold_start + 100, 3) == 0)
+      fail("lanes 0 to 2 stopped while lane 3 was held in reset");
+    @(negedge rx_clk[3]);
+    rx_rst_n[3] = 1'b1;
+    wait_credits(3, 3000);
+    wait_cycles(300);
+
+    // Lane 3 clock stopped
+    wait_in_packet(3, core_cycle);
+    rx_running[3] = 1'b0;
+    hold_start = core_cycle;
+    note("lane 3 receive clock stopped");
+    wait_cycles(920);
+    if (newer_deliveries(hold_start + 100, 3) == 0)
+      fail("lanes 0 to 2 stopped while lane 3 had no clock");
+    earlier = restarts[3];
+    rx_running[3] = 1'b1;
+    while (restarts[3] == earlier && core_cycle < hold_start + 4000)
+      wait_cycles(1);
+    wait_credits(3, 3000);
+    wait_cycles(300);
+
+    // Bit slips on lane 1 for about 6 us
+    wait_in_packet(1, core_cycle);
+    earlier = restarts[1];
+    note("lane 1 slipping");
+    for (int i = 0; i < 30; i++) begin
+      slips[1]++;
+      wait_cycles(23);
+    end
+    while (restarts[1] == earlier && core_cycle < hold_start + 20000)
+      wait_cycles(1);
+    wait_credits(1, 3000);
+
+    exempt_until[3] = core_cycle + 1000;
+    finish_traffic(12000);
+    check_restarts(expected, at_least);
+    check_registers(1'b0, 4'h0, no_base);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+  initial begin
+    longint watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    trace = $test$plusargs("trace");
+    load_case(test_name);
+    watchdog_ns = 300_000;
+
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: run %s still going after %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":          run_workload();
+      "idle":              run_idle();
+      "reset_core":        run_reset_core();
+      "reset_rx":          run_reset_rx();
+      "reset_ring":        run_reset_ring();
+      "stalls":            run_stalls();
+      "markers":           run_markers();
+      "errors":            run_errors();
+      "full":              run_full();
+      "drain_single_lane": run_drain_single_lane();
+      "merge_order":       run_merge_order();
+      "offline_restart":   run_offline_restart();
+      default:             fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (ring_timeouts != 0)
+      note($sformatf("%0d ring accesses went unanswered", ring_timeouts));
+    finish_run();
+  end
+
+endmodule
