@@ -30,13 +30,13 @@ module ior_reg_bridge (
     .q     (req_sync)
   );
 
-  // Request seen, no access running
+  // New request
   assign start = req_sync & ~ack & ~reg_wr & ~reg_rd;
 
   // Access capture and strobes
-  // write, addr and wdata are asynchronous here. They have been stable since
-  // before req rose, so they are sampled only once req has passed the
-  // synchronizer.
+  // write, addr and wdata are asynchronous but stable while req is high. A
+  // reset of this domain during an access repeats the access afterwards,
+  // because req is still high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_wr    <= 1'b0;

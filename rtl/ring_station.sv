@@ -28,7 +28,6 @@ module ring_station (
 
   state_t      state;
   logic        ack_sync;
-  logic        in_sync;
   logic [2:0]  position;
   logic        frame_pass;
   logic        frame_mine;
@@ -52,22 +51,14 @@ module ring_station (
   // Frame alignment
   // ---------------------------------------------------------------------------
 
-  // After a ring reset the station ignores the ring until in_frame has been
-  // low once, so the tail of a frame cut by the reset is never taken as a
-  // new frame.
-  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-    if (!ring_rst_n) begin
-      in_sync <= 1'b0;
-    end else if (!in_frame) begin
-      in_sync <= 1'b1;
-    end
-  end
-
-  // Byte position, wrapping so that back-to-back frames are split
+  // Byte position in the frame
+  // A frame is accepted from the first cycle after reset. The tail of a frame
+  // cut by a ring reset is then taken for a short frame, which performs no
+  // access because the master leaves a gap after every frame.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       position <= '0;
-    end else if (!in_frame || !in_sync) begin
+    end else if (!in_frame) begin
       position <= '0;
     end else if (position == 3'd5) begin
       position <= '0;
@@ -76,17 +67,15 @@ module ring_station (
     end
   end
 
-  assign first_byte = in_frame & in_sync & (position == 3'd0);
+  assign first_byte = in_frame & (position == 3'd0);
   assign hop_zero   = (in_data == 8'd0);
 
   // Frame ownership
-  // A frame that starts while the station is busy is dropped whole, even if
-  // the station becomes idle before its last byte.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       frame_pass <= 1'b0;
       frame_mine <= 1'b0;
-    end else if (!in_frame || !in_sync) begin
+    end else if (!in_frame) begin
       frame_pass <= 1'b0;
       frame_mine <= 1'b0;
     end else if (first_byte) begin
@@ -99,9 +88,9 @@ module ring_station (
   // Access
   // ---------------------------------------------------------------------------
 
-  // Command and data bytes of an own frame
-  // acc_wdata also holds the read data for the reply. It is overwritten in the
-  // cycle acc_req falls, after the target has sampled it.
+  // Command and data bytes
+  // acc_wdata also carries the read data of the reply. It is overwritten at
+  // the edge that lowers acc_req, long after the target sampled it.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       acc_write <= 1'b0;
@@ -125,9 +114,10 @@ module ring_station (
   end
 
   // Four-phase handshake and reply
-  // A request is raised only while the synchronized ack is low, so an ack
-  // left high by an access cut short by a ring reset is never taken for the
-  // answer to a new request.
+  // req rises only while the synchronized ack is low, so an ack left high by
+  // an access cut short by a ring reset is not taken for a new answer. The
+  // station has no time-out, and a target with a stopped clock keeps it busy
+  // until a ring reset.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state      <= IDLE;
@@ -160,7 +150,6 @@ module ring_station (
             state <= IDLE;
           end
         end
-        default: state <= IDLE;
       endcase
     end
   end

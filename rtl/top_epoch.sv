@@ -18,15 +18,15 @@ module top_epoch (
   input  logic        done
 );
 
-  logic        enable;
-  logic        gclk;
-  logic        fill_bank;
-  logic [8:0]  fill_count;
-  logic        accept;
-  logic        release_epoch;
-  logic        read_bank;
-  logic [1:0]  bank_en;
-  logic [1:0]  bank_wr;
+  logic             enable;
+  logic             gclk;
+  logic             fill_bank;
+  logic [8:0]       fill_count;
+  logic             accept;
+  logic             release_epoch;
+  logic             read_bank;
+  logic [1:0]       bank_en;
+  logic [1:0]       bank_wr;
   logic [1:0][7:0]  bank_addr;
   logic [1:0][63:0] bank_data;
 
@@ -34,9 +34,9 @@ module top_epoch (
   // Unit clock gate
   // ---------------------------------------------------------------------------
 
-  // The enable is the OR of four strobes that all leave flops in the merge,
-  // the boundary and the drain. A write arrives with no warning, so an enable
-  // registered here would lose the first write after an idle spell.
+  // The enable is not registered here, because a write comes with no warning
+  // and a registered enable would lose the first one after an idle spell.
+  // All four terms leave flops in the merge, the boundary and the drain.
   assign enable = wr_en | rd_en | swap | done;
 
   ior_clock_gate u_clock_gate (
@@ -50,15 +50,14 @@ module top_epoch (
   // Filling bank
   // ---------------------------------------------------------------------------
 
-  // full counts a write in the current cycle
+  // Full, counting this cycle's write
   assign full   = fill_count[8] | ((fill_count == 9'd255) & wr_en);
   assign accept = wr_en & ~fill_count[8];
 
-  // A swap while the other bank still drains is ignored
+  // Swap only while idle
   assign release_epoch = swap & ~busy;
 
-  // The write in the swap cycle still goes to the old bank and is counted in
-  // its entries, because fill_bank changes only at the end of that cycle.
+  // Swap-cycle write stays in the closed epoch
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       fill_bank  <= 1'b0;
@@ -87,7 +86,7 @@ module top_epoch (
     end
   end
 
-  // Bank of the last read, so rd_data holds across a swap
+  // Bank of the last read
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       read_bank <= 1'b0;
@@ -101,9 +100,8 @@ module top_epoch (
   // ---------------------------------------------------------------------------
 
   // Port steering
-  // Each bank only writes while it fills and only reads while it drains, so
-  // the address mux is switched by fill_bank alone. A read in the swap cycle
-  // would still address the bank drained before.
+  // A read in the swap cycle would still address the bank drained before, so
+  // the drain must start reading one cycle after the swap at the earliest.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       if (fill_bank == 1'(b)) begin
@@ -136,7 +134,9 @@ module top_epoch (
     .rd_data (bank_data[1])
   );
 
-  // Read data straight from the bank, registered by the reader at once
+  // Unregistered read data
+  // The reader registers it at once, which keeps the read latency at one
+  // cycle after a 5.2 ns access.
   assign rd_data = bank_data[read_bank];
 
 endmodule

@@ -33,9 +33,8 @@ module top_merge (
   // Unit clock gate
   // ---------------------------------------------------------------------------
 
-  // Enable one cycle ahead from registered state and lane heads. The first
-  // pop after an idle spell is one cycle later, and every register below is
-  // zero whenever the enable is low.
+  // The enable is registered, so the first pop after an idle spell comes one
+  // cycle late. Every gated register is zero while the enable is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
@@ -56,9 +55,8 @@ module top_merge (
   // ---------------------------------------------------------------------------
 
   // Bound of each lane
-  // An offline lane leaves the floor test, but while it still shows a head
-  // that head bounds the others, so its remaining descriptors keep their
-  // order against the other lanes.
+  // An offline lane has no floor, but a head it still shows bounds the other
+  // lanes, so its remaining descriptors keep their order.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
       bound_valid[j] = head_floor_valid[j] | head_valid[j];
@@ -81,17 +79,17 @@ module top_merge (
     end
   end
 
-  // A lane popped in this or the last cycle still shows its old head, so it
-  // waits. Its stale floor is only older than the real one, which delays the
-  // other lanes but never breaks the order.
+  // A lane popped in this or the last cycle may still show the old head, so
+  // it waits. Its stale floor is older than the real one and only delays the
+  // other lanes.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       candidate[i] = head_valid[i] & ~popped_last[i] & (&clear[i]);
     end
   end
 
-  // At most one pop every second cycle, so the epoch's full flag, which
-  // counts a write in the current cycle, covers every write still on its way.
+  // Pops are at least two cycles apart, so the epoch's full flag, which
+  // counts the write of the current cycle, covers every write on its way.
   assign allow = ~full & ~(|head_pop);
 
   always_comb begin
@@ -123,8 +121,9 @@ module top_merge (
   // Epoch entry
   // ---------------------------------------------------------------------------
 
-  // The lane still shows the popped head in the cycle after head_pop, so the
-  // descriptor is taken then, away from the compare path.
+  // Entry one cycle after the pop
+  // The lane still shows the popped head then, and the descriptor mux stays
+  // off the compare path.
   always_comb begin
     pop_lane = 2'd0;
     pop_desc = '0;

@@ -19,8 +19,8 @@ module top_time_count (
   end
 
   // Gray and high half of one count value
-  // gray feeds synchronizers in four clock domains, so nothing may sit between
-  // this register and the partition taps, and it must step by one code only.
+  // gray feeds synchronizers in four clock domains, so it is taken straight
+  // from this register and steps by exactly one bit per cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gray <= '0;

@@ -1,0 +1,82 @@
+# ==============================================================================
+# config.mk            Lane partition flow settings
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = ior_lane
+export DESIGN_NICKNAME = ior_lane
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(filter-out %/ior_top.sv,$(wildcard $(PROJECT_ROOT)/rtl/ior_*.sv)) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/lane_*.sv) \
+                       $(wildcard $(PROJECT_ROOT)/rtl/ring_station.sv)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/ior_lane.func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(foreach s,$(SRAMS),$(SRAM_DIR)/lef/$(s).lef)
+export ADDITIONAL_GDS       = $(foreach s,$(SRAMS),$(SRAM_DIR)/gds/$(s).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where setup is signed off.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Yosys gates every group of at least CLOCK_GATE_MIN_FLOPS registers that
+# share a clock and an enable, ahead of flop mapping.
+export SYNTH_SCRIPT         = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_CELL      = sg13g2_slgcp_1
+export CLOCK_GATE_TEST_PORT = scan_mode
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+export CORE_WIDTH         = 880.0
+export CORE_MARGIN        = 10.0
+# Repair and timing-driven placement add buffers, in percent of the cell area
+# after the scan swap. The core is sized for the utilization after them.
+export TARGET_UTILIZATION = 52
+export PLACE_GROWTH       = 8
+export MACRO_HALO         = 20.0
+export MAIN_BAND_SHARE    = 0.55
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export PIN_LAYER_V        = Metal4
+export PIN_LAYER_H        = Metal3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_FLOPS  = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_CHAINS = rx_clk:0 core_clk:1 ring_clk:2
+export SCAN_BAND   = 30.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60

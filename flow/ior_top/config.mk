@@ -1,0 +1,91 @@
+# ==============================================================================
+# config.mk            Top level flow settings
+# ==============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_256x64_c2_bm_bist
+LANE_DIR     := $(PROJECT_ROOT)/build/flow/ior_lane/abstract
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = ior_top
+export DESIGN_NICKNAME = ior_top
+export PLATFORM        = ihp-sg13g2
+
+# The partition's RTL gives its ports. Synthesis keeps it as a black box, and
+# the stages read it as a hardened block.
+export VERILOG_FILES          = $(wildcard $(PROJECT_ROOT)/rtl/*.sv)
+export SYNTH_BLACKBOXES       = ior_lane
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/ior_top/canonicalize.tcl
+export SDC_FILE               = $(PROJECT_ROOT)/constraints/ior_top.func.sdc
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+export CORNERS              = slow fast
+export ADDITIONAL_LEFS      = $(foreach s,$(SRAMS),$(SRAM_DIR)/lef/$(s).lef) \
+                              $(wildcard $(LANE_DIR)/ior_lane.lef)
+export ADDITIONAL_GDS       = $(foreach s,$(SRAMS),$(SRAM_DIR)/gds/$(s).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) \
+                              $(wildcard $(LANE_DIR)/ior_lane_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib) \
+                              $(wildcard $(LANE_DIR)/ior_lane_fast.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib)
+
+# Synthesis maps against the slow corner, where setup is signed off. It reads
+# the partition's SRAM views, only so that the partition's wrappers parse, and
+# never the partition's own view, which would clash with its RTL black box.
+LANE_SRAMS       := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+export LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                    $(foreach s,$(SRAMS) $(LANE_SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# Yosys gates every group of at least CLOCK_GATE_MIN_FLOPS registers that
+# share a clock and an enable, ahead of flop mapping.
+export SYNTH_SCRIPT         = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export CLOCK_GATE_CELL      = sg13g2_slgcp_1
+export CLOCK_GATE_TEST_PORT = scan_mode
+export CLOCK_GATE_MIN_FLOPS = 4
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Partitions in a row along the south edge, lane 0 west, with plain channels
+# between them. The die is twice as wide as it is high.
+export PARTITION_CHANNEL  = 40.0
+export PARTITION_MARGIN   = 40.0
+export EPOCH_GAP          = 100.0
+export CORE_MARGIN        = 10.0
+export MACRO_HALO         = 20.0
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+export PIN_LAYER_V        = Metal4
+export PIN_LAYER_H        = Metal3
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+export SCAN_FLOPS  = sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2 \
+                     sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2
+export SCAN_CHAINS = core_clk:12 ring_clk:13
+export SCAN_BAND   = 30.0
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY = 0.60

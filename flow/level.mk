@@ -1,0 +1,120 @@
+# ==============================================================================
+# level.mk             Stage chain of one level, saved per stage
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ROOT          := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+DESIGN_CONFIG := $(ROOT)/flow/$(LEVEL)/config.mk
+
+include $(DESIGN_CONFIG)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+include $(PLATFORM_DIR)/config.mk
+
+export ROOT
+export LEVEL
+export NUM_CORES  ?= 4
+export WORK_HOME  := $(ROOT)/build/flow/$(LEVEL)
+export SYNTH_DIR  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+export STAGE_DIR  := $(WORK_HOME)/stages
+export REPORT_DIR := $(WORK_HOME)/reports/stages
+export SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
+
+SCRIPTS := $(ROOT)/flow/scripts
+OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+# Each stage reads the previous database and writes its own, so a change to one
+# script reruns the chain from that stage on. A level's own script of the same
+# name replaces the shared one.
+stage_script = $(firstword $(wildcard $(ROOT)/flow/$(LEVEL)/$(1).tcl) $(SCRIPTS)/$(1).tcl)
+
+define stage_rule
+$(STAGE_DIR)/$(1).odb: $(2) $(call stage_script,$(3)) $(SCRIPTS)/load.tcl \
+                       $(DESIGN_CONFIG) $(SDC_FILE)
+	@mkdir -p $(STAGE_DIR) $(REPORT_DIR)
+	STAGE=$(1) STAGE_IN=$(2) STAGE_OUT=$$@ \
+	  $(OPENROAD) $(call stage_script,$(3)) 2>&1 | tee $(STAGE_DIR)/$(1).log
+	$(SCRIPTS)/check_log.sh $(STAGE_DIR)/$(1).log
+endef
+
+$(eval $(call stage_rule,2_1_floorplan,$(SYNTH_DIR)/1_2_yosys.v,floorplan))
+$(eval $(call stage_rule,2_2_macros,$(STAGE_DIR)/2_1_floorplan.odb,macros))
+$(eval $(call stage_rule,2_3_pins,$(STAGE_DIR)/2_2_macros.odb,pins))
+$(eval $(call stage_rule,2_4_rows,$(STAGE_DIR)/2_3_pins.odb,rows))
+$(eval $(call stage_rule,2_5_scan_swap,$(STAGE_DIR)/2_4_rows.odb,scan_swap))
+$(eval $(call stage_rule,2_6_pdn,$(STAGE_DIR)/2_5_scan_swap.odb,pdn))
+$(eval $(call stage_rule,3_1_global_place,$(STAGE_DIR)/2_6_pdn.odb,global_place))
+$(eval $(call stage_rule,3_2_scan_chains,$(STAGE_DIR)/3_1_global_place.odb,scan_chains))
+$(eval $(call stage_rule,3_3_place,$(STAGE_DIR)/3_2_scan_chains.odb,detail_place))
+
+.PHONY: floorplan place
+floorplan: $(STAGE_DIR)/2_6_pdn.odb
+place: $(STAGE_DIR)/3_3_place.odb
+
+# ------------------------------------------------------------------------------
+# Abstract for the level above
+# ------------------------------------------------------------------------------
+
+.PHONY: abstract
+abstract: $(WORK_HOME)/abstract/$(DESIGN_NAME).lef
+
+# Views come from the placed database and a trial clock tree, so they serve
+# the top's floorplan and placement only. The routed block's views replace them.
+$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/3_3_place.odb $(SCRIPTS)/abstract.tcl
+	@mkdir -p $(dir $@)
+	for corner in fast typ slow; do \
+	  VIEW_CORNER=$$corner STAGE=abstract STAGE_IN=$< STAGE_OUT=$@ \
+	    $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee $(WORK_HOME)/abstract/$$corner.log || exit 1; \
+	done
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan check
+# ------------------------------------------------------------------------------
+
+CHECK = $(OPENROAD) $(ROOT)/scripts/check_floorplan.tcl
+
+.PHONY: check check-bad
+check: $(STAGE_DIR)/3_3_place.odb
+	CHECK_DB=$< $(CHECK) 2>&1 | tee $(REPORT_DIR)/check_floorplan.log
+
+# The damaged copy must fail, and on each of its planted faults
+BAD_CASE := $(ROOT)/tests/cases/floorplan_damage.tcl
+BAD_DB   := $(WORK_HOME)/bad/3_3_place.odb
+
+check-bad: $(STAGE_DIR)/3_3_place.odb $(BAD_CASE)
+	@mkdir -p $(dir $(BAD_DB))
+	STAGE_IN=$< STAGE_OUT=$(BAD_DB) $(OPENROAD) $(BAD_CASE) 2>&1 | tee $(WORK_HOME)/bad/damage.log
+	if CHECK_DB=$(BAD_DB) $(CHECK) > $(WORK_HOME)/bad/check.log 2>&1; then \
+	  echo "check_floorplan passed a damaged database"; exit 1; fi
+	grep -q "FAIL macro_orientation" $(WORK_HOME)/bad/check.log
+	grep -q "FAIL pin_side" $(WORK_HOME)/bad/check.log
+	grep -q "FAIL routing_layers" $(WORK_HOME)/bad/check.log
+	grep -q "FAIL scan_chain" $(WORK_HOME)/bad/check.log
+	@echo "check_floorplan failed the damaged database as it should"
+
+# The flow's own checks, each on a planted fault
+FLOW_CASE := $(ROOT)/tests/cases/flow_faults.tcl
+
+.PHONY: check-flow-bad
+check-flow-bad: $(STAGE_DIR)/3_3_place.odb $(FLOW_CASE)
+	@mkdir -p $(WORK_HOME)/bad
+	STAGE=flow_faults STAGE_IN=$< $(OPENROAD) $(FLOW_CASE) > $(WORK_HOME)/bad/flow_faults.log 2>&1
+	grep -q "flow checks caught 3 of 3 faults" $(WORK_HOME)/bad/flow_faults.log
+	if $(SCRIPTS)/check_log.sh $(WORK_HOME)/bad/flow_faults.log > /dev/null; then \
+	  echo "check_log.sh passed a constraint that matches nothing"; exit 1; fi
+	@echo "the flow's checks stopped every planted fault"
+
+# ------------------------------------------------------------------------------
+# Any script on any database of this level
+# ------------------------------------------------------------------------------
+
+.PHONY: run
+run:
+	@mkdir -p $(REPORT_DIR)
+	STAGE=run STAGE_IN=$(DB) $(OPENROAD) $(SCRIPT)

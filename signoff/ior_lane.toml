@@ -1,0 +1,110 @@
+# ==============================================================================
+# ior_lane.toml        Lane partition sign-off configuration
+# ==============================================================================
+
+include = "signoff/ior_lane.limits.toml"
+design  = "designs/ior_lane.json"
+
+[files]
+synth = "build/flow/ior_lane/results/ihp-sg13g2/ior_lane/base/1_2_yosys.v"
+odb   = "build/flow/ior_lane/stages/6_final.odb"
+gds   = "build/flow/ior_lane/stages/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ior_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ior_lane.shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# The partition's share of the top's core cycle, derived in the func SDC
+[[timing.port]]
+name     = "rx_data"
+modes    = ["func"]
+input_ns = [0.7, 4.3]
+against  = "pin"
+
+[[timing.port]]
+name     = ["time_gray", "time_high", "core_rst_n"]
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = ["credit", "ack"]
+modes     = ["func"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+
+[[timing.port]]
+name      = ["head_*", "pay_*", "scan_in", "scan_out"]
+modes     = ["func"]
+input_ns  = [0.0, 5.2]
+output_ns = [0.0, 5.2]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name    = "*"
+driver  = "sg13g2_buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["time_gray"]
+to     = ["u_rx.u_time_sync.u_gray_sync.stage1"]
+reason = "Gray time count, launched by the top's core registers beside the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic.word_wr_gray_q", "u_elastic.word_rd_gray_q", "u_elastic.rec_wr_gray_q",
+          "u_elastic.rec_rd_gray_q", "u_elastic.flush_req_q", "u_elastic.flush_ack_q",
+          "u_elastic.snap_req_q", "u_elastic.snap_ack_q", "u_elastic.ready_q"]
+reason = "elastic buffer Gray pointers and four-phase handshake flags"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+modes  = ["func"]
+reason = "raw lane reset, released through u_rx_reset_sync"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "chains are stitched by location after global placement"
