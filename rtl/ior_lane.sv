@@ -81,6 +81,7 @@ module ior_lane #(
   logic        rx_restart_wait;
   logic        code_error_clear;
   logic [15:0] code_error_count;
+  logic        restart_toggle;
 
   lane_rx u_rx (
     .rx_clk           (rx_clock),
@@ -88,6 +89,7 @@ module ior_lane #(
     .rx_data          (rx_data),
     .time_gray        (time_gray),
     .flush            (rx_flush),
+    .restart_toggle   (restart_toggle),
     .word_full        (rx_word_full),
     .record_full      (rx_record_full),
     .word_wr          (rx_word_wr),
@@ -118,6 +120,7 @@ module ior_lane #(
   logic [31:0] rx_floor;
   logic        rx_floor_valid;
   logic        restart_req;
+  logic        flush_busy;
   logic        lane_offline;
 
   lane_elastic u_elastic (
@@ -147,6 +150,7 @@ module ior_lane #(
     .rx_floor         (rx_floor),
     .rx_floor_valid   (rx_floor_valid),
     .restart_req      (restart_req),
+    .flush_busy       (flush_busy),
     .lane_offline     (lane_offline)
   );
 
@@ -179,6 +183,8 @@ module ior_lane #(
 
   logic        consumed;
   logic [2:0]  consumed_status;
+  logic [31:0] consumed_stamp;
+  logic [31:0] time_low;
   logic [4:0]  reserved;
   logic        restart_wait;
 
@@ -255,6 +261,8 @@ module ior_lane #(
     .space_ok            (space_ok),
     .consumed            (consumed),
     .consumed_status     (consumed_status),
+    .consumed_stamp      (consumed_stamp),
+    .time_low            (time_low),
     .restart_wait        (restart_wait),
     .head_floor          (head_floor),
     .head_floor_valid    (head_floor_valid),
@@ -329,12 +337,16 @@ module ior_lane #(
     .used_beats      (used_beats),
     .consumed        (consumed),
     .consumed_status (consumed_status),
+    .consumed_stamp  (consumed_stamp),
     .pushed          (push),
+    .flush           (flush_busy),
     .restart_req     (restart_req),
+    .time_low        (time_low),
     .credit          (credit),
     .ack             (ack),
     .reserved        (reserved),
-    .restart_wait    (restart_wait)
+    .restart_wait    (restart_wait),
+    .restart_toggle  (restart_toggle)
   );
 
   // ===========================================================================

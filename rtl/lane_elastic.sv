@@ -32,6 +32,7 @@ module lane_elastic (
   output logic [31:0] rx_floor,
   output logic        rx_floor_valid,
   output logic        restart_req,
+  output logic        flush_busy,
   output logic        lane_offline
 );
 
@@ -344,6 +345,10 @@ module lane_elastic (
 
   assign flushing = flush_state_q != FLUSH_IDLE;
   assign usable   = !flushing && ready_core;
+
+  // Credits stop in the cycle a flush cause is seen, one cycle ahead of the
+  // flush state, and resume only after the restart request that ends it.
+  assign flush_busy = flushing || !ready_core || watchdog_fire;
 
   // ---------------------------------------------------------------------------
   // Flush sequence

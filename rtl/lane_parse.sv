@@ -45,6 +45,8 @@ module lane_parse #(
 
   output logic        consumed,
   output logic [2:0]  consumed_status,
+  output logic [31:0] consumed_stamp,
+  output logic [31:0] time_low,
   input  logic        restart_wait,
 
   output logic [55:0] head_floor,
@@ -453,6 +455,8 @@ module lane_parse #(
 
   assign consumed        = rec_pop;
   assign consumed_status = record_status;
+  assign consumed_stamp  = record_stamp;
+  assign time_low        = now[31:0];
 
   assign push_time = stamp_zero ? 56'd0 : {stamp_high, record_stamp};
 

@@ -10,6 +10,7 @@ module lane_rx (
 
   // elastic buffer, receive side
   input  logic        flush,
+  input  logic        restart_toggle,
   input  logic        word_full,
   input  logic        record_full,
   output logic        word_wr,
@@ -38,6 +39,7 @@ module lane_rx (
   logic        error1;
   logic        decoded_valid;
   logic [31:0] time_now;
+  logic        toggle_rx;
 
   lane_align u_align (
     .clk         (rx_clk),
@@ -73,6 +75,13 @@ module lane_rx (
     .time_now  (time_now)
   );
 
+  ior_sync #(.WIDTH(1)) u_toggle_sync (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (restart_toggle),
+    .q     (toggle_rx)
+  );
+
   lane_rx_frame u_frame (
     .clk              (rx_clk),
     .rst_n            (rx_rst_n),
@@ -85,6 +94,7 @@ module lane_rx (
     .valid            (decoded_valid),
     .time_now         (time_now),
     .flush            (flush),
+    .restart_toggle   (toggle_rx),
     .word_full        (word_full),
     .record_full      (record_full),
     .word_wr          (word_wr),

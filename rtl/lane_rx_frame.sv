@@ -18,6 +18,7 @@ module lane_rx_frame (
 
   // elastic buffer, receive side
   input  logic        flush,
+  input  logic        restart_toggle,
   input  logic        word_full,
   input  logic        record_full,
   output logic        word_wr,
@@ -61,6 +62,12 @@ module lane_rx_frame (
   localparam logic [8:0] MAX_BYTES = 9'd268;
   localparam logic [7:0] MAX_AGE   = 8'd191;
   localparam logic [3:0] GUARD     = 4'd8;
+
+  // K28.3 is ignored for 72 cycles after a new restart request is seen. That
+  // covers the adapter's 64-cycle round trip at the pins, the six-cycle
+  // symbol pipeline ahead of the framing stage and two cycles of margin, so
+  // an accepted K28.3 answers the newest request.
+  localparam logic [6:0] ACK_GUARD = 7'd72;
 
   typedef struct packed {
     logic waiting;
@@ -151,9 +158,9 @@ module lane_rx_frame (
 
   // A skip is dropped everywhere. An error symbol neither starts nor ends an
   // orphan run, so a packet that lost its SOP returns exactly one record.
-  // An empty packet (SOP followed by SOP or EOP) writes no record, because
-  // the adapter never sends one. K28.3 outside the restart wait ends an
-  // orphan run and marks a packet as CODE.
+  // K28.3 outside the restart wait ends an orphan run and marks a packet as
+  // CODE. An empty packet (SOP followed by SOP or EOP) also ends with a
+  // record, because the adapter spent a credit on it.
   function automatic step_t frame_step(input frame_t state, input symbol_t symbol,
                                        input logic guard, input logic at_limit,
                                        input logic ack_allowed);
@@ -185,8 +192,8 @@ module lane_rx_frame (
 
         SYM_SOP: begin
           if (!guard) begin
-            result.packet_end      = state.in_packet && !state.empty;
-            result.sop_end         = state.in_packet && !state.empty;
+            result.packet_end      = state.in_packet;
+            result.sop_end         = state.in_packet;
             result.orphan_end      = state.in_orphan;
             result.start           = 1'b1;
             result.state.in_packet = 1'b1;
@@ -197,7 +204,7 @@ module lane_rx_frame (
         end
 
         SYM_EOP: begin
-          result.packet_end      = state.in_packet && !state.empty;
+          result.packet_end      = state.in_packet;
           result.orphan_end      = state.in_orphan;
           result.state.in_packet = 1'b0;
           result.state.in_orphan = 1'b0;
@@ -243,6 +250,12 @@ module lane_rx_frame (
   logic [6:0]  words_q;
   logic [1:0]  pack_count_q;
   logic [23:0] pack_q;
+  logic        toggle_seen_q;
+  logic [6:0]  ack_guard_q;
+  logic        hold_valid_q;
+  logic [31:0] hold_stamp_q;
+  logic [6:0]  hold_words_q;
+  logic [2:0]  hold_status_q;
 
   // ---------------------------------------------------------------------------
   // Stage 2: events of the cycle
@@ -251,6 +264,7 @@ module lane_rx_frame (
   logic  record_accept;
   logic  record_stuck;
   logic  link_lost;
+  logic  restart_seen;
   logic  age_abort;
   logic  live;
   logic  guard_active;
@@ -260,13 +274,16 @@ module lane_rx_frame (
   step_t step0;
   step_t step1;
 
+  // Every change of the request toggle is a new restart request from the
+  // core side, and the symbols of that cycle are dropped.
   assign record_accept = record_valid && !record_full;
   assign record_stuck  = record_valid && record_full;
   assign link_lost     = !valid_q && linked_q;
+  assign restart_seen  = restart_toggle != toggle_seen_q;
   assign age_abort     = valid_q && frame_q.in_packet && age_q == MAX_AGE;
-  assign live          = valid_q && !age_abort;
+  assign live          = valid_q && !age_abort && !restart_seen;
   assign guard_active  = guard_q != 4'd0;
-  assign ack_allowed   = frame_q.waiting && !owed_q && !record_stuck;
+  assign ack_allowed   = frame_q.waiting && !owed_q && !record_stuck && !hold_valid_q && ack_guard_q == 7'd0;
   assign at_limit0     = bytes_q == MAX_BYTES;
 
   assign step0 = frame_step(frame_q, class0_q, guard_active, at_limit0, ack_allowed);
@@ -341,7 +358,7 @@ module lane_rx_frame (
   // A packet writes its first word only while no record waits for the queue,
   // so every packet with words in the buffer finds the record slot free.
   assign word_complete = complete0 || complete1;
-  assign word_fail     = word_full || blocked_q || (words_q == 7'd0 && record_stuck);
+  assign word_fail     = word_full || blocked_q || (words_q == 7'd0 && (record_stuck || hold_valid_q));
   assign word_ok       = word_complete && !word_fail;
   assign written0      = complete0 && !word_fail;
 
@@ -350,20 +367,26 @@ module lane_rx_frame (
   // ---------------------------------------------------------------------------
 
   logic        record_new;
+  logic        extra_new;
   logic [31:0] stamp_new;
   logic [6:0]  words_new;
   logic [2:0]  status_new;
   logic        overflow_mid;
+  logic        slot_free;
+  logic        hold_to_slot;
+  logic        new_to_slot;
+  logic        new_to_hold;
+  logic        extra_to_hold;
   logic        restart_now;
   logic        record_lost;
 
   assign overflow_mid = overflow_q || record_full || (complete0 && word_fail);
 
-  function automatic logic [2:0] end_status(input logic code, input logic sop_end,
+  function automatic logic [2:0] end_status(input logic code, input logic framing,
                                             input logic misaligned, input logic overflow);
     if (code) begin
       end_status = STATUS_CODE;
-    end else if (sop_end || misaligned) begin
+    end else if (framing || misaligned) begin
       end_status = STATUS_FRAMING;
     end else if (overflow) begin
       end_status = STATUS_OVERFLOW;
@@ -372,14 +395,16 @@ module lane_rx_frame (
     end
   endfunction
 
-  // Symbol 0 and symbol 1 never both end something, because a packet that
-  // starts at symbol 0 and ends at symbol 1 is empty and writes no record.
+  // Symbol 1 can end a second record only when symbol 0 ended one with an
+  // SOP and symbol 1 ends the new packet empty. That FRAMING record goes to
+  // the holding register and carries the stamp of this cycle.
   always_comb begin
     record_new = 1'b1;
+    extra_new  = 1'b0;
     stamp_new  = run_stamp_q;
     words_new  = words_q;
     status_new = STATUS_CODE;
-    if (link_lost) begin
+    if (link_lost || restart_seen) begin
       // the words already written still need a record
       record_new = frame_q.in_packet && !frame_q.empty;
     end else if (age_abort) begin
@@ -391,28 +416,43 @@ module lane_rx_frame (
       words_new  = '0;
       status_new = STATUS_RESTART_ACK;
     end else if (step0.orphan_end || step1.orphan_end) begin
+      extra_new  = step1.packet_end;
       words_new  = '0;
       status_new = STATUS_ORPHAN;
     end else if (step0.aborted) begin
       status_new = STATUS_ABORT;
     end else if (step0.packet_end) begin
-      status_new = end_status(frame_q.code, step0.sop_end, pack_count_q != 2'd0,
+      extra_new  = step1.packet_end;
+      status_new = end_status(frame_q.code, step0.sop_end || frame_q.empty, pack_count_q != 2'd0,
                               overflow_q || record_full);
     end else if (step1.aborted) begin
       words_new  = words_q + 7'(written0);
       status_new = STATUS_ABORT;
     end else if (step1.packet_end) begin
-      words_new  = words_q + 7'(written0);
-      status_new = end_status(step0.state.code, step1.sop_end, count_mid != 2'd0, overflow_mid);
+      if (start0) begin
+        stamp_new = time_now;
+        words_new = '0;
+      end else begin
+        words_new = words_q + 7'(written0);
+      end
+      status_new = end_status(step0.state.code, step1.sop_end || step0.state.empty, count_mid != 2'd0,
+                              overflow_mid);
     end else begin
       record_new = 1'b0;
     end
   end
 
-  // A record that finds the output slot still waiting for the queue is lost.
-  // It never holds words, and the restart that follows returns its credit.
-  assign restart_now = owed_q && !record_new && !record_stuck && !link_lost;
-  assign record_lost = record_new && record_stuck;
+  // The output slot and the holding register keep records in order. A record
+  // that finds both taken is lost and the receive side owes a RESTART record.
+  // A lost record never holds words, because a packet writes its first word
+  // only while both are free.
+  assign slot_free     = !record_stuck;
+  assign hold_to_slot  = hold_valid_q && slot_free;
+  assign new_to_slot   = record_new && slot_free && !hold_valid_q;
+  assign new_to_hold   = record_new && (hold_valid_q ? slot_free : !slot_free);
+  assign extra_to_hold = extra_new && new_to_slot;
+  assign record_lost   = (record_new && !new_to_slot && !new_to_hold) || (extra_new && !extra_to_hold);
+  assign restart_now   = owed_q && !record_new && slot_free && !hold_valid_q && !link_lost;
 
   // ---------------------------------------------------------------------------
   // Stage 2: state update
@@ -420,24 +460,32 @@ module lane_rx_frame (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_q      <= '{waiting: 1'b1, default: 1'b0};
-      overflow_q   <= 1'b0;
-      blocked_q    <= 1'b0;
-      owed_q       <= 1'b0;
-      linked_q     <= 1'b0;
-      guard_q      <= GUARD;
-      run_stamp_q  <= '0;
-      bytes_q      <= '0;
-      age_q        <= '0;
-      words_q      <= '0;
-      pack_count_q <= '0;
-      pack_q       <= '0;
+      frame_q.waiting   <= 1'b1;
+      frame_q.in_packet <= 1'b0;
+      frame_q.in_orphan <= 1'b0;
+      frame_q.code      <= 1'b0;
+      frame_q.empty     <= 1'b0;
+      overflow_q        <= 1'b0;
+      blocked_q         <= 1'b0;
+      owed_q            <= 1'b0;
+      linked_q          <= 1'b0;
+      guard_q           <= GUARD;
+      run_stamp_q       <= '0;
+      bytes_q           <= '0;
+      age_q             <= '0;
+      words_q           <= '0;
+      pack_count_q      <= '0;
+      pack_q            <= '0;
     end else if (flush) begin
-      frame_q      <= '{waiting: 1'b1, default: 1'b0};
-      owed_q       <= 1'b0;
-      linked_q     <= 1'b0;
-      guard_q      <= GUARD;
-      pack_count_q <= '0;
+      frame_q.waiting   <= 1'b1;
+      frame_q.in_packet <= 1'b0;
+      frame_q.in_orphan <= 1'b0;
+      frame_q.code      <= 1'b0;
+      frame_q.empty     <= 1'b0;
+      owed_q            <= 1'b0;
+      linked_q          <= 1'b0;
+      guard_q           <= GUARD;
+      pack_count_q      <= '0;
     end else begin
       linked_q <= valid_q;
 
@@ -445,19 +493,21 @@ module lane_rx_frame (
         guard_q <= guard_q - 4'd1;
       end
 
-      // loss of alignment, lost record, time limit
+      // loss of alignment, lost record, restart request, time limit
+      if (link_lost || record_lost || restart_seen || age_abort) begin
+        frame_q.waiting   <= 1'b1;
+        frame_q.in_packet <= 1'b0;
+        frame_q.in_orphan <= 1'b0;
+        frame_q.code      <= 1'b0;
+        frame_q.empty     <= 1'b0;
+      end else if (live) begin
+        frame_q <= step1.state;
+      end
+
       if (link_lost || record_lost) begin
-        frame_q <= '{waiting: 1'b1, default: 1'b0};
-        owed_q  <= 1'b1;
-      end else if (age_abort) begin
-        frame_q <= '{waiting: 1'b1, default: 1'b0};
-      end else begin
-        if (live) begin
-          frame_q <= step1.state;
-        end
-        if (restart_now) begin
-          owed_q <= 1'b0;
-        end
+        owed_q <= 1'b1;
+      end else if (restart_now) begin
+        owed_q <= 1'b0;
       end
 
       // packet counters
@@ -494,6 +544,24 @@ module lane_rx_frame (
   end
 
   // ---------------------------------------------------------------------------
+  // Restart request toggle
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      toggle_seen_q <= 1'b0;
+      ack_guard_q   <= '0;
+    end else begin
+      toggle_seen_q <= restart_toggle;
+      if (restart_seen) begin
+        ack_guard_q <= ACK_GUARD;
+      end else if (ack_guard_q != 7'd0) begin
+        ack_guard_q <= ack_guard_q - 7'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
 
@@ -515,7 +583,12 @@ module lane_rx_frame (
       record_status <= STATUS_GOOD;
     end else if (flush) begin
       record_valid <= 1'b0;
-    end else if (record_new && !record_stuck) begin
+    end else if (hold_to_slot) begin
+      record_valid  <= 1'b1;
+      record_stamp  <= hold_stamp_q;
+      record_words  <= hold_words_q;
+      record_status <= hold_status_q;
+    end else if (new_to_slot) begin
       record_valid  <= 1'b1;
       record_stamp  <= stamp_new;
       record_words  <= words_new;
@@ -527,6 +600,29 @@ module lane_rx_frame (
       record_status <= STATUS_RESTART;
     end else if (record_accept) begin
       record_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid_q  <= 1'b0;
+      hold_stamp_q  <= '0;
+      hold_words_q  <= '0;
+      hold_status_q <= STATUS_GOOD;
+    end else if (flush) begin
+      hold_valid_q <= 1'b0;
+    end else if (new_to_hold) begin
+      hold_valid_q  <= 1'b1;
+      hold_stamp_q  <= stamp_new;
+      hold_words_q  <= words_new;
+      hold_status_q <= status_new;
+    end else if (extra_to_hold) begin
+      hold_valid_q  <= 1'b1;
+      hold_stamp_q  <= time_now;
+      hold_words_q  <= '0;
+      hold_status_q <= STATUS_FRAMING;
+    end else if (hold_to_slot) begin
+      hold_valid_q <= 1'b0;
     end
   end
 

@@ -22,8 +22,8 @@ module lane_time_sync (
   // Gray to binary
   always_comb begin
     prefix = gray_sync;
-    for (int span = 1; span < 32; span = span * 2) begin
-      prefix = prefix ^ (prefix >> span);
+    for (int level = 0; level < 5; level++) begin
+      prefix = prefix ^ (prefix >> (1 << level));
     end
   end
 
