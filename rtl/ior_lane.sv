@@ -395,12 +395,30 @@ module ior_lane #(
   // ---------------------------------------------------------------------------
   // Domain select
   // ---------------------------------------------------------------------------
-  // acc_addr is stable from before acc_req rises until after acc_ack falls,
-  // and the bridge that was not selected keeps its ack low, so the OR below
-  // cannot glitch ahead of the station's synchronizer.
-  assign core_req  = acc_req & ~acc_addr[3];
-  assign rx_req    = acc_req & acc_addr[3];
-  assign acc_ack   = core_ack | rx_ack;
+  // Each bridge gets its own registered request, and each answer is
+  // synchronized on its own before the two are merged, so that every first
+  // synchronizer stage sees exactly one flop of another domain.
+  logic       core_ack_ring;
+  logic       rx_ack_ring;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      core_req <= 1'b0;
+      rx_req   <= 1'b0;
+    end else begin
+      core_req <= acc_req & ~acc_addr[3];
+      rx_req   <= acc_req & acc_addr[3];
+    end
+  end
+
+  ior_sync #(.WIDTH(2)) u_ack_sync (
+    .clk   (ring_clk),
+    .rst_n (ring_rst_n),
+    .d     ({core_ack, rx_ack}),
+    .q     ({core_ack_ring, rx_ack_ring})
+  );
+
+  assign acc_ack   = core_ack_ring | rx_ack_ring;
   assign acc_rdata = acc_addr[3] ? rx_rdata : core_rdata;
 
   ior_reg_bridge u_core_bridge (
