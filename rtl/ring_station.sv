@@ -24,7 +24,9 @@ module ring_station (
     RELEASE
   } state_t;
 
-  localparam logic [7:0] HOP_DONE = 8'hFF;
+  localparam logic [7:0] HOP_DONE    = 8'hFF;
+  localparam logic [7:0] HOP_TIMEOUT = 8'hFE;
+  localparam logic [6:0] WAIT_LIMIT  = 7'd64;
 
   state_t      state;
   logic        ack_sync;
@@ -32,6 +34,8 @@ module ring_station (
   logic        frame_pass;
   logic        frame_mine;
   logic [2:0]  send_index;
+  logic [6:0]  wait_cycles;
+  logic        timed_out;
   logic        first_byte;
   logic        hop_zero;
   logic        forward;
@@ -115,27 +119,40 @@ module ring_station (
 
   // Four-phase handshake and reply
   // req rises only while the synchronized ack is low, so an ack left high by
-  // an access cut short by a ring reset is not taken for a new answer. The
-  // station has no time-out, and a target with a stopped clock keeps it busy
-  // until a ring reset.
+  // an access cut short by a ring reset is not taken for a new answer.
+  // The wait is counted from the first ACCESS cycle and req rises one cycle
+  // later, so a time-out leaves req high for exactly WAIT_LIMIT ring cycles.
+  // A time-out also ends in RELEASE, so no frame is taken while a late ack is
+  // high. An ack still inside the target's synchronizer at that point is not
+  // seen, and the next frame may then be loaded under it.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      state      <= IDLE;
-      acc_req    <= 1'b0;
-      send_index <= '0;
+      state       <= IDLE;
+      acc_req     <= 1'b0;
+      send_index  <= '0;
+      wait_cycles <= '0;
+      timed_out   <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          wait_cycles <= '0;
           if (frame_mine && in_frame && position == 3'd5) begin
             state <= ACCESS;
           end
         end
         ACCESS: begin
-          if (!acc_req && !ack_sync) begin
+          wait_cycles <= wait_cycles + 7'd1;
+          if (!acc_req && !ack_sync && wait_cycles != WAIT_LIMIT) begin
             acc_req <= 1'b1;
           end else if (acc_req && ack_sync) begin
             acc_req    <= 1'b0;
             send_index <= '0;
+            timed_out  <= 1'b0;
+            state      <= SEND;
+          end else if (wait_cycles == WAIT_LIMIT) begin
+            acc_req    <= 1'b0;
+            send_index <= '0;
+            timed_out  <= 1'b1;
             state      <= SEND;
           end
         end
@@ -160,21 +177,25 @@ module ring_station (
 
   assign forward = first_byte ? ((state == IDLE) & ~hop_zero) : (frame_pass & in_frame);
 
+  // Replies, including time-outs, pass with their hop count unchanged
   always_comb begin
     forward_data = in_data;
-    if (first_byte && in_data != HOP_DONE) begin
+    if (first_byte && in_data != HOP_DONE && in_data != HOP_TIMEOUT) begin
       forward_data = in_data - 8'd1;
     end
   end
 
+  // Reply bytes
+  // A timed-out reply sends zero data but leaves acc_wdata alone, so a target
+  // that wakes up late still writes the data the master sent.
   always_comb begin
     case (send_index)
-      3'd0:    send_data = HOP_DONE;
+      3'd0:    send_data = timed_out ? HOP_TIMEOUT : HOP_DONE;
       3'd1:    send_data = {acc_write, acc_addr};
-      3'd2:    send_data = acc_wdata[7:0];
-      3'd3:    send_data = acc_wdata[15:8];
-      3'd4:    send_data = acc_wdata[23:16];
-      default: send_data = acc_wdata[31:24];
+      3'd2:    send_data = timed_out ? 8'd0 : acc_wdata[7:0];
+      3'd3:    send_data = timed_out ? 8'd0 : acc_wdata[15:8];
+      3'd4:    send_data = timed_out ? 8'd0 : acc_wdata[23:16];
+      default: send_data = timed_out ? 8'd0 : acc_wdata[31:24];
     endcase
   end
 

@@ -65,16 +65,16 @@ module top_merge (
   end
 
   // Pairwise compares, ties to the lower lane
-  always_comb begin
-    for (int i = 0; i < 4; i++) begin
-      for (int j = 0; j < 4; j++) begin
-        if (j == i) begin
-          clear[i][j] = 1'b1;
-        end else if (j < i) begin
-          clear[i][j] = ~bound_valid[j] | (head_time[i] < bound[j]);
-        end else begin
-          clear[i][j] = ~bound_valid[j] | (head_time[i] <= bound[j]);
-        end
+  // Generated rather than looped in always_comb, because Icarus rejects a
+  // loop variable as the index of a two-dimensional target.
+  for (genvar i = 0; i < 4; i++) begin : g_lane
+    for (genvar j = 0; j < 4; j++) begin : g_other
+      if (j == i) begin : g_self
+        assign clear[i][j] = 1'b1;
+      end else if (j < i) begin : g_lower
+        assign clear[i][j] = ~bound_valid[j] | (head_time[i] < bound[j]);
+      end else begin : g_higher
+        assign clear[i][j] = ~bound_valid[j] | (head_time[i] <= bound[j]);
       end
     end
   end
