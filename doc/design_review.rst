@@ -13,56 +13,59 @@ Gamelan-IOR Design Review
 The plan was reviewed against the requirements alone before design work. Concrete
 cases were worked through it step by step and its budgets were recomputed, and each
 fault below is shown by its failing case. The results are given in the following
-table.
+table. Runs named ``+test=NAME`` are runs of the top testbench, and the status
+column is explained in section 4.
 
-=====  ========================================  ========  ========================================  ========================  ==============
+=====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
-=====  ========================================  ========  ========================================  ========================  ==============
-DR-1   Only lane 2 receives at full rate, and    high      Drain reads win the payload bank and the  +test=drain_single_lane   fixed in
-       an epoch of ten 32-beat packets from it             packer's input waits in the elastic                                 specification,
-       is released. With the packer first at               buffer (1,024 bytes, records in a                                   test planned
+=====  ========================================  ========  ========================================  ========================  ==================
+DR-1   Only lane 2 receives at full rate, and    high      Drain reads win the payload bank and the  +test=drain_single_lane   bench run written
+       an epoch of ten 32-beat packets from it             packer's input waits in the elastic
+       is released. With the packer first at               buffer (1,024 bytes, records in a
        the payload bank, 320 beats take about              16-entry queue). The worst case of 890
        410 cycles (0.78 beats per cycle).                  bytes is derived in the Specification,
                                                            section 14.1.
-DR-2   Lane 1 stamps a 32-beat write at 1000,    high      Each lane reports a floor that never      +test=merge_order         fixed in
-       at its head near 1165. Lane 0 stamps an             decreases, and a head is popped only                                specification,
-       interrupt at 1010, at its head near                 when it is no newer than every other                                test planned
+DR-2   Lane 1 stamps a 32-beat write at 1000,    high      Each lane reports a floor that never      +test=merge_order         bench run written
+       at its head near 1165. Lane 0 stamps an             decreases, and a head is popped only
+       interrupt at 1010, at its head near                 when it is no newer than every other
        1030. Popping valid heads puts 1010                 lane's floor. An overlong packet is
        first, in another epoch if the markers              aborted.
        match at 1100.
-DR-3   A drops a_ready in cycle 20 only. Edge    high      Ready latency of two, and one enable      +test=stalls              fixed in
-       21 still loads beat n from the readies              formed from both registered readies for                             specification,
-       of cycle 19, so with a ready latency of             both sides.                                                         test planned
+DR-3   A drops a_ready in cycle 20 only. Edge    high      Ready latency of two, and one enable      +test=stalls              bench run written
+       21 still loads beat n from the readies              formed from both registered readies for
+       of cycle 19, so with a ready latency of             both sides.
        one B takes beat n twice.
-DR-4   Lane 2's bank holds 10 packets and its    high      Each reset now ends in a credit           +test=reset_core          fixed in
-       adapter 6 credits. A core reset alone               restart, which voids the adapter's                                  specification,
-       clears lane_credit, which grants 16                 credits before any new grant (see                                   test planned
-       credits again, so the adapter holds 22              below).
-       for 16 buffers.
-DR-5   A code violation replaces an SOP. The     high      Each packet sent returns its credit       +test=errors              fixed in
-       packet is dropped as a framing error, no            once. A data run without SOP is one                                 specification,
-       credit returns, and after 16 such errors            ORPHAN record and returns one credit.                               test planned
-       the lane stops.
-DR-6   At DESC_DEPTH 8 with 16 credits per       medium    A credit reserves one queue entry and 32  +test=full at DESC_DEPTH  fixed in
-       bank, packet 9 finds no queue entry, the            beats, and the unused part returns at     8 and 24                  specification,
-       parser stalls and the elastic buffer                the packet's end (Specification, section                            test planned
+DR-4   Lane 2's bank holds 10 packets and its    high      Every reset of a lane's logic ends in a   +test=reset_core,         bench runs written
+       adapter 6 credits. A core reset alone               flush and a credit restart. No credit is  +test=reset_rx
+       clears lane_credit, which grants 16                 granted from the cycle the flush cause
+       credits again, so the adapter holds 22              is seen until the adapter's K28.3 has
+       for 16 buffers.                                     completed the restart, and the restart
+                                                           voids the adapter's credits.
+DR-5   A code violation replaces an SOP. The     high      Each packet sent returns its credit       +test=errors              bench run written
+       packet is dropped as a framing error, no            once. A data run without SOP is one
+       credit returns, and after 16 such errors            ORPHAN record, which ends one credit
+       the lane stops.                                     and starts a credit restart.
+DR-6   At DESC_DEPTH 8 with 16 credits per       medium    A credit reserves one queue entry and 32  +test=full, unit bench    bench run and unit
+       bank, packet 9 finds no queue entry, the            beats, and the unused part returns at     of the lane credits at    bench written
+       parser stalls and the elastic buffer                the packet's end (Specification, section  DESC_DEPTH 8, 16 and 24
        overflows with credited packets.                    14.3).
-DR-7   An asynchronous core reset drops a_valid  medium    The core reset is synchronized once at    +test=reset_core          fixed in
-       8.3 ns and b_valid 9.2 ns after an edge,            the top and reaches every core register                             specification,
-       so B takes a beat that A does not.                  asserted and released at a core edge.                               test planned
-DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  fixed in
-       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   specification,
-       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    runs planned
-DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          runs planned
-       the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of
-       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths
+DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync asserts and releases    +test=reset_core          bench run written
+       8.3 ns and b_valid 9.2 ns after an edge,            the core reset at a core edge, two edges
+       so B takes a beat that A does not.                  after the pin, so every core register
+                                                           enters reset in the same cycle.
+DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  placed timing run,
+       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   routed and flat
+       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    timing planned
+DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          placed timing run,
+       the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of   routed and flat
+       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            timing planned
                                                            paths must sit within the sign-off
                                                            window of that mean.
-DR-10  The payload bank's 6.5 ns output was      none      Not taken. The beat is registered beside  flat timing of the        runs planned
-       taken to the top in one cycle.                      the bank and the trip to the top has a    payload path at both
-                                                           cycle of its own (Specification, section  corners
-                                                           8.5, edges 7 and 8).
-=====  ========================================  ========  ========================================  ========================  ==============
+DR-10  The payload bank's 6.5 ns output was      none      Not taken. The beat is registered beside  flat timing of the        placed timing run,
+       taken to the top in one cycle.                      the bank and the trip to the top has a    payload path at both      routed and flat
+                                                           cycle of its own (Specification, section  corners                   timing planned
+                                                           8.5, edges 8 and 9).
+=====  ========================================  ========  ========================================  ========================  ==================
 
 The first fix of DR-4 made the adapter's credit count belong to the link, cleared
 only by that lane's receive reset. It has been replaced. Any reset of a lane's
@@ -76,33 +79,78 @@ credit can therefore not be granted twice (Specification, section 7.2).
 The revised plan was reviewed again in the same way, which gave the five cases in
 the following table.
 
-=====  ========================================  ========  ========================================  ========================  ==============
+=====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
-=====  ========================================  ========  ========================================  ========================  ==============
-C1     A stalls for one cycle while B is ready,  high      The valid register loads every cycle      +test=stalls              fixed in
-       and B accepts the same beat twice.                  from both registered readies, so a side                             specification,
-                                                           accepts exactly when valid is high.                                 test planned
-C2     Lane 3's receive clock stops during       high      A watchdog of 256 core cycles, or the     +test=offline_lane        fixed in
-       traffic. Its floor stops rising and the             lane's receive reset, takes the lane                                specification,
-       merge holds all lanes.                              offline, and an offline lane no longer                              test planned
-                                                           bounds the merge.
-C3     A bit slip loses alignment mid-packet.    high      A loss of alignment forces a credit       +test=restart             fixed in
-       The packet and its credit are lost, and             restart, which the adapter acknowledges                             specification,
-       repeated slips use up the adapter's                 with K28.3.                                                         test planned
-       credits.
-C4     The side ports carry no kind, so a side   high      a_kind and b_kind mark each beat as DMA,  +test=workload, which     fixed in
-       cannot tell a closing beat or an                    interrupt or closing.                     checks a_kind             specification,
-       interrupt from DMA data.                                                                                                test planned
-C5     A descriptor that waits more than 2^31    high      Stamps are extended to 56 bits on the     unit test of the          fixed in
-       cycles (18.7 s), for example while the              core side and compared as unsigned        extension and the merge   specification,
-       sides present no marker, compares as                numbers.                                  compare across 2^31 and   test planned
-       newer than a fresh floor modulo 2^32 and                                                      2^32 (tests/unit)
+=====  ========================================  ========  ========================================  ========================  ==================
+C1     A stalls for one cycle while B is ready,  high      The valid register loads every cycle      +test=stalls              bench run written
+       and B accepts the same beat twice.                  from both registered readies, so a side
+                                                           accepts exactly when valid is high.
+C2     Lane 3's receive clock stops during       high      A watchdog of 256 core cycles, or the     +test=offline_restart     bench run written
+       traffic. Its floor stops rising and the             lane's receive reset, takes the lane
+       merge holds all lanes.                              offline. An offline lane bounds the
+                                                           merge only by a head it still shows, and
+                                                           a ring access to its receive registers
+                                                           ends in the station's time-out.
+C3     A bit slip loses alignment mid-packet.    high      Alignment loss and every FRAMING, ORPHAN  +test=offline_restart,    bench runs written
+       The packet and its credit are lost, and             or ABORT record force a credit restart.   +test=errors
+       repeated slips use up the adapter's                 The receive side ignores K28.3 for 72
+       credits.                                            receive cycles after each request, and
+                                                           the core side takes a RESTART_ACK only
+                                                           if it is stamped 32 core cycles after
+                                                           the latest request. No credit is
+                                                           granted during a flush.
+C4     The side ports carry no kind, so a side   high      a_kind and b_kind mark each beat as DMA,  +test=workload, which     bench run written
+       cannot tell a closing beat or an                    interrupt or closing.                     checks a_kind
+       interrupt from DMA data.
+C5     A descriptor that waits more than 2^31    high      Stamps are extended to 56 bits on the     unit benches of the       unit benches
+       cycles (18.7 s), for example while the              core side and compared as unsigned        merge compare and the     written
+       sides present no marker, compares as                numbers.                                  stamp extension, at ages
+       newer than a fresh floor modulo 2^32 and                                                      just under 2^31 and 2^32
        is misordered.
-=====  ========================================  ========  ========================================  ========================  ==============
+=====  ========================================  ========  ========================================  ========================  ==================
 
-3 Status
+3 Protocol model findings
+=========================
+
+The model runs of the drain found two faults in its first design, and the floor
+snapshot rule was corrected while the models were written. They are given in the
+following table. The scenarios are written out in the Gamelan-IOR protocol models,
+sections 5 and 6.
+
+=====  ========================================  ========  ========================================  ========================  ==================
+ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
+=====  ========================================  ========  ========================================  ========================  ==================
+M1     Both readies drop for one cycle as the    medium    Each edge has a two-entry skid, and the   drain_pipeline model,     model passes,
+       first beat of an epoch reaches the                  centre loads its beat register from a     seeded fault of a         top_drain still
+       centre. The centre, which pops on its               copy of the edge skid count instead of    one-entry skid            pops on the
+       delayed enable, misses one cycle, and               on the delayed enable.                                              delayed enable
+       valid is low once inside the epoch.
+M2     An epoch starts with an interrupt and a   medium    Every token completes 4 cycles after      drain_pipeline model      model passes,
+       2-beat DMA entry. The interrupt beat,               issue, whatever its kind.                                           fixed in top_drain
+       complete at issue, leaves 4 cycles ahead
+       of the DMA beats, a gap in the epoch.
+M3     Records keep arriving during a floor      medium    A snapshot is applied once the            argued, not modelled      fixed in
+       handshake, so the record pointer passes             synchronized record pointer has reached                             lane_elastic
+       the value carried with the snapshot. An             or passed the carried pointer.
+       equality test never applies it, and the
+       lane goes offline after 256 cycles.
+=====  ========================================  ========  ========================================  ========================  ==================
+
+4 Status
 ========
 
-All fixes above are part of the specification. No test or run named here has been
-run yet, so all are marked planned. Test names are the ``+test=NAME`` runs of the
-top testbench.
+All fixes above are part of the specification. The status column states only what
+exists now, as follows.
+
+- "bench run written" means that the named run of the top testbench exists. The
+  twelve runs (workload, idle, reset_core, reset_rx, reset_ring, stalls, markers,
+  errors, full, drain_single_lane, merge_order and offline_restart) are written and
+  are being brought to pass, so no row claims a passing test. The unit benches in
+  tests/unit are in the same state.
+- "model passes" means that the Murphi models drain_pipeline and epoch_messages ran
+  without error with the sizes of the Specification, sections 8.3 and 8.4. The
+  replays of M1 and M2 as runs of the top testbench are not written yet.
+- "placed timing run" means that placed timing exists for both levels. In the
+  placement runs of the second flow pass, with ideal clocks at the slow corner, the
+  worst setup slack was +0.087 ns in ior_lane and +0.222 ns in ior_top. Routed
+  timing and flat timing have not been run and are planned.

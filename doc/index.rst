@@ -18,4 +18,5 @@ processor sides in the same cycles.
    specification
    interface
    integration
+   protocol_models
    design_review

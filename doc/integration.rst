@@ -37,21 +37,25 @@ The block has one active-low reset per clock domain, as shown in the following t
 Each is synchronized inside the block and can be asserted and released at any time
 with respect to its clock.
 
-===============  ============  ==============================================================
+===============  ============  =======================================================================
 Reset            Domain        Synchronized
-===============  ============  ==============================================================
-core_rst_n       core_clk      once at the top, asserted and released at a core clock edge
-laneN_rx_rst_n   laneN_rx_clk  in partition N, asserted at once and released after two edges
-ring_rst_n       ring_clk      once at the top, asserted at once and released after two edges
-===============  ============  ==============================================================
+===============  ============  =======================================================================
+core_rst_n       core_clk      once at the top, asserted and released two core edges after the pin
+laneN_rx_rst_n   laneN_rx_clk  in partition N, asserted at once and released two receive edges after
+                               the pin
+ring_rst_n       ring_clk      once at the top, asserted at once and released two ring edges after
+                               the pin
+===============  ============  =======================================================================
 
 A reset must be held low for at least 4 cycles of its domain's clock with the clock
-running. The domains may leave reset in any order, because each reset of a lane's
-logic ends in a flush of the elastic buffer and a credit restart with the adapter.
-At power-up all resets are asserted with the clocks running and then released. The
-lanes then send restart requests, the adapters answer with K28.3, and credits are
-granted. What a reset of one domain alone does
-is given in the Specification, section 9.
+running. The core reset in particular is seen only at core clock edges, so a shorter
+pulse can be missed. The domains may leave reset in any order, because each reset of
+a lane's logic ends in a flush of the elastic buffer and a credit restart with the
+adapter. At power-up all resets are asserted with the clocks running and then
+released. The lanes then send restart requests, the adapters answer with K28.3, and
+credits are granted. The guard of the restart wait makes this training about 78
+receive cycles longer than it would be without the guard. What a reset of one domain
+alone does is given in the Specification, section 9.
 
 3 Scan
 ======
@@ -80,8 +84,9 @@ domains become paths on one clock and are not checked.
 4 Pins and placement
 ====================
 
-The die is a 2:1 rectangle, estimated at 3.8 mm by 1.9 mm and fixed at RTL freeze.
-The pins are placed on the edges shown in the following table.
+The die is a 2:1 rectangle, fixed at RTL freeze. It is 3,820.32 um by 1,908.90 um in
+the ior_top placement run of the second flow pass. The pins are placed on the edges
+shown in the following table.
 
 ======  =====  ==================================================================================
 Edge    Pins   Ports
@@ -143,11 +148,16 @@ An I/O adapter on lane N must follow these rules:
 4. Each pulse of laneN_ack alone accepts the oldest packet not yet acknowledged.
 5. A cycle with laneN_credit and laneN_ack both high is a restart request. The
    adapter then stops sending, discards all credits it holds, takes all packets
-   without an ack as not delivered, sends K28.3 and waits for new credits. It
-   answers each restart request in this way.
-6. It sends K28.3 only in answer to a restart request and never inside a packet.
+   sent without an ack as not delivered, sends K28.3 and waits for new credits.
+6. It answers each restart request, repeats included, and sends K28.3 only after it
+   has seen the request. Once a newer request arrives it stops answering an older
+   one.
+7. From a request at laneN_credit and laneN_ack to its K28.3 at laneN_rx_data, less
+   than 64 receive cycles pass.
+8. It sends K28.3 only in answer to a restart request and never inside a packet.
 
-Whether a packet that was not delivered is sent again is the adapter's choice.
+A restart voids every credit the adapter held and every packet it sent without an
+ack before the request. Whether such a packet is sent again is the adapter's choice.
 
 8 Processor side obligations
 ============================
@@ -171,8 +181,10 @@ Each processor side must follow these rules:
 The ring master must follow these rules:
 
 1. It sends one frame at a time and waits for the frame to return with hop count
-   0xFF, using a time-out and a retry for a frame lost to a ring reset.
-2. After a ring reset it starts its first frame as given in the Interface
+   0xFF or 0xFE, using its own time-out and a retry for a frame lost to a ring reset.
+2. It leaves at least 2 idle ring cycles, with ring_in_frame low, between frames.
+3. It takes a reply with hop count 0xFE as a register that did not answer within 64
+   ring cycles, for example lane register 8 or 9 while the lane's receive clock is
+   stopped. The data of such a reply are 0, and a write may still take effect later.
+4. After a ring reset it starts its first frame as given in the Interface
    Specification, section 8.
-3. It reads lane register 4 only while the lane is aligned (lane register 0, bit 0),
-   because the access waits for the lane's receive clock.

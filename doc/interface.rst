@@ -110,7 +110,8 @@ laneN_rx_data is sampled at the rising edge of laneN_rx_clk. It carries two code
 groups per cycle at any bit offset, with bit 0 received first. The symbols, the
 alignment rule, the packet layout and the CRC are given in the Specification,
 section 5. While the lane's receive reset is asserted, and in the restart wait that
-follows, all symbols are dropped.
+follows, all symbols are dropped except a K28.3 after the guard (Specification,
+section 7.2).
 
 3.2 Credit and ack
 ------------------
@@ -121,17 +122,30 @@ following table.
 ======  ======  ==================================================================
 credit  ack     Meaning
 ======  ======  ==================================================================
-1       0       one credit granted (at most one every second cycle)
+1       0       one credit granted
 0       1       one packet accepted and delivered to the descriptor queue
 1       1       restart request
 ======  ======  ==================================================================
 
-After a core reset or a receive reset of the lane, the first pulse on these ports is
-a restart request. The request is repeated every 4096 core cycles until the lane has
-received K28.3, and the lane grants no credit before that. Each ack for a packet
-sent before a restart request is pulsed before the request, and a packet without an
-ack by then is not delivered. The obligations of the adapter are given in the
-Integration Notes, section 7.
+The pulses follow these rules:
+
+- At most one credit is granted every second cycle, and an ack that is owed goes out
+  before a grant.
+- An ack is pulsed for each packet pushed into the descriptor queue, in packet order.
+- A restart request is sent at the end of every flush and after every consumed
+  FRAMING, ORPHAN, ABORT or RESTART record, but never while a flush runs. A flush
+  follows every core reset, receive reset and watchdog expiry. The request is
+  repeated every 4096 core cycles until a K28.3 received after the guard of 72
+  receive cycles completes the restart.
+- No credit is granted from the cycle in which the lane sees a receive reset, a
+  watchdog expiry or the start of a flush, until the restart has completed. After a
+  core reset no credit is granted before the first restart has completed.
+- Acks owed for packets whose records were consumed before a restart request are
+  pulsed before the request. A packet whose record is consumed after the request
+  and before the restart has completed gets no ack and is not delivered.
+
+The restart and its guard are specified in the Specification, section 7.2, and the
+obligations of the adapter in the Integration Notes, section 7.
 
 4 Side ports
 ============
@@ -145,11 +159,12 @@ including the cycle in which its marker_ready is high. From the next cycle it ma
 drop marker_valid or present the next marker. Marker values presented up to and
 including the marker_ready cycle are not used for a further release.
 
-A marker pair is released when both markers are valid and equal and the previous
-epoch has finished draining. a_marker_ready and b_marker_ready are then high for one
-cycle, in the same cycle on both sides. Counting the edge that first samples both
-markers valid and equal as edge 0, marker_ready is high in the cycle after edge 2 if
-the previous epoch has drained. If the markers are both valid but differ, the
+A marker pair is released when both markers are valid and equal and the drain has
+issued the closing token of the previous epoch (Specification, section 8.2).
+a_marker_ready and b_marker_ready are then high for one cycle, in the same cycle on
+both sides. Counting the edge that first samples both markers valid and equal as
+edge 0, marker_ready is high in the cycle after edge 2 if no earlier epoch holds the
+drain. If the markers are both valid but differ, the
 mismatch status is set (top register 0, bit 0), and no marker is taken until they are
 equal.
 
@@ -166,9 +181,12 @@ cycles.
   every cycle.
 - While valid is low, data, addr and kind hold the last beat.
 - During a core reset and until the first release, valid is low.
+- From the first beat of an epoch to its closing beat, valid is high in every cycle
+  t+2 for which both readies were high in cycle t.
 
 A side that drops ready for one cycle therefore stops both sides for one cycle, two
-cycles later. ready may change in any cycle.
+cycles later. ready may change in any cycle. The delay from the markers to the first
+beat of an epoch is given in the Specification, section 8.5.
 
 4.3 Beat formats
 ----------------
@@ -246,8 +264,10 @@ pay_rd_valid is low. Beat k of a DMA descriptor with payload start S is at addre
 -------------------
 
 pay_free high in cycle t with pay_free_beats = n releases the oldest n beats of the
-bank. The top releases the beats of each DMA descriptor once they are read, in the
-lane's descriptor order, with n equal to the descriptor's beats.
+bank. The top releases the beats of each DMA descriptor in the lane's descriptor
+order, with n equal to the descriptor's beats, once the last beat has returned. At
+the partition pins pay_free is therefore high 4 cycles after the descriptor's last
+pay_rd_en, and never in the cycle of a read of the same beats.
 
 5.4 Time count
 --------------
@@ -284,30 +304,35 @@ addresses a station by sending its position as the hop count.
 ---------------------
 
 Each station delays the ring by one ring cycle. It decrements a hop count other than
-0 and 0xFF and forwards the frame, and it forwards 0xFF unchanged. A station that
-receives hop count 0 takes the frame and performs the access in the register's own
-clock domain. It then sends the frame on with hop count 0xFF, the command byte
-unchanged and the data replaced by the read data (a write returns the written data).
-While busy it forwards nothing and drops whole any frame that starts in that time.
-The master sends one frame at a time and waits for it to return. A frame addressed
-beyond position 4 leaves the ring with its hop count reduced by 5.
+0, 0xFE and 0xFF and forwards the frame, and it forwards 0xFE and 0xFF unchanged. A
+station that receives hop count 0 takes the frame and performs the access in the
+register's own clock domain. It then sends the frame on with hop count 0xFF, the
+command byte unchanged and the data replaced by the read data (a write returns the
+written data). While busy it forwards nothing and drops whole any frame that starts
+in that time. A frame addressed beyond position 4 leaves the ring with its hop count
+reduced by 5.
+
+If the register's domain does not answer within 64 ring cycles, the station sends
+the frame on with hop count 0xFE and data 0. This happens, for example, for lane
+registers 8 and 9 while the lane's receive clock is stopped. The station then takes no new access until
+the late answer has cleared. A write that timed out may still take effect when the
+domain answers later.
 
 With the register's domain clocked and out of reset, the reply starts within 16 ring
 cycles of the frame's last byte, and the station is idle again within 16 ring cycles
-of the reply's last byte. An access to a core register during a core reset completes
-after the reset ends. An access to lane register 4 (receive domain) completes only
-while the lane's receive clock runs and its receive reset is released, and until
-then the ring is held. The master should therefore read lane register 4 only while
-bit 0 of lane register 0 is set.
+of the reply's last byte. An access to a core register during a core reset is
+answered after the reset ends or by the time-out, whichever comes first.
 
-A register read or write does not block traffic. Unused bits read 0. A read of an
-address beyond the registers below returns 0, and a write to it is ignored.
+The ring master sends one frame at a time, waits for it to return with hop count
+0xFF or 0xFE, and leaves at least 2 idle ring cycles (ring_in_frame low) between
+frames. A register read or write does not block traffic. Unused bits read 0. A read
+of an address beyond the registers below returns 0, and a write to it is ignored.
 
 6.3 Top registers
 -----------------
 
 The top's registers (position 0) are listed in the following table. Writes to a
-counter clear it, whatever the data.
+counter clear it, whatever the data, and counters wrap at their width.
 
 ====  ================  ======  ======  =====  ============  ==============================================
 Addr  Name              Bits    Domain  Reset  Access        Description
@@ -315,33 +340,44 @@ Addr  Name              Bits    Domain  Reset  Access        Description
 0     status            0       core    0      R, W1C        marker mismatch, sticky
 0                       1       core    0      R             an epoch is draining
 1     epochs_released   31:0    core    0      R, W clears   releases since reset
-2     beats_delivered   31:0    core    0      R, W clears   beats transferred on the side ports, closing
-                                                             beats included
+2     beats_delivered   31:0    core    0      R, W clears   beats transferred on side A, closing beats
+                                                             included
 3     last_marker       31:0    core    0      R             marker of the last release
 ====  ================  ======  ======  =====  ============  ==============================================
+
+A mismatch seen in the cycle of a clearing write keeps bit 0 set.
 
 6.4 Lane registers
 ------------------
 
-Each lane's registers (position N+1) are listed in the following table.
+Each lane's registers (position N+1) are listed in the following table. An address
+with bit 3 set is answered by the lane's receive domain, and any other address by
+its core domain.
 
 ====  ================  ======  ======  =====  ============  ==============================================
 Addr  Name              Bits    Domain  Reset  Access        Description
 ====  ================  ======  ======  =====  ============  ==============================================
-0     status            0       rx      0      R             aligned (read through a synchronizer)
+0     core_status       0       core    0      R             reads 0
 0                       1       core    0      R             online
-0                       2       core    0      R             restart wait, from restart request to K28.3
-0                       15:8    core    0      R             credits reserved (R)
-1     packets           31:0    core    0      R, W clears   packets delivered
-2     crc_errors        15:0    core    0      R, W clears   packets dropped on CRC, header or length
-3     framing_drops     15:0    core    0      R, W clears   records with status CODE, FRAMING, ORPHAN,
-                                                             ABORT or OVERFLOW
-4     code_errors       15:0    rx      0      R, W clears   code or disparity errors and unexpected K
-                                                             symbols
+0                       2       core    1      R             restart wait, from a restart trigger or flush
+                                                             until the restart has completed
+0                       15:8    core    0      R             credits reserved (R, 0 to 16)
+1     packets           31:0    core    0      R, W clears   packets delivered to the descriptor queue,
+                                                             wraps
+2     crc_errors        15:0    core    0      R, W clears   GOOD records with a CRC mismatch, saturates
+3     framing_drops     15:0    core    0      R, W clears   CODE, FRAMING, ORPHAN, ABORT and OVERFLOW
+                                                             records, and GOOD records with a correct CRC
+                                                             that fail the header or length check,
+                                                             saturates
+8     rx_status         0       rx      0      R             aligned
+8                       1       rx      1      R             receive side in its restart wait
+9     code_errors       15:0    rx      0      R, W clears   code errors while aligned (Specification,
+                                                             section 5.1), saturates
 ====  ================  ======  ======  =====  ============  ==============================================
 
-Counters wrap at their width. Each register is reset by the reset of its own domain,
-and the ring reset clears none of them.
+GOOD records dropped during a restart wait count in neither crc_errors nor
+framing_drops. Each register is reset by the reset of its own domain, and the ring
+reset clears none of them.
 
 7 Port timing
 =============
@@ -367,18 +403,23 @@ budgets of the partition's ports are derived in the Specification, section 14.9.
 
 Each reset input is synchronized before it is released inside the block. Counting as
 edge 1 the first clock edge of the domain at which the reset input is sampled high,
-the logic leaves reset after edge 2. The resulting first accesses are given in the
+the logic leaves reset after edge 2, and the first access after that is accepted.
+The core reset is also asserted at a core edge. Counting as edge 1 the first core
+edge at which core_rst_n is sampled low, the core registers reset after edge 2, and
+a_valid, b_valid, a_marker_ready and b_marker_ready are low from that cycle on. A
+beat presented before then is a normal transfer. core_rst_n must stay low for at
+least 4 core cycles. The first transfers after each reset are given in the
 following table.
 
 ================  =========================================================================================
 Reset             First transfer
 ================  =========================================================================================
 core_rst_n        a_ready, b_ready and the markers are first sampled at edge 3. A marker held from the reset
-                  onward is taken normally. The lanes start with a restart request.
-laneN_rx_rst_n    symbols are dropped until the lane's restart has completed with K28.3. The first packet is
-                  sent with the first credit granted after that.
-ring_rst_n        a frame whose first byte is sampled at edge 4 or later, with ring_in_frame low at edge 3, is
-                  taken. An earlier frame is dropped whole, and the master retries after its time-out.
+                  onward is taken normally. The lanes start in their restart wait and send a restart request.
+laneN_rx_rst_n    symbols are dropped until the lane's restart has completed with K28.3 after the guard. The
+                  first packet is sent with the first credit granted after that.
+ring_rst_n        a frame whose first byte is sampled at edge 3 or later is taken. The tail of a frame cut by
+                  the reset performs no access, and the master retries the frame after its own time-out.
 ================  =========================================================================================
 
 9 Order where requests meet
@@ -392,17 +433,24 @@ Requests                                Outcome
 ======================================  ==========================================================================
 packer write against payload read       the read wins and the packer waits a cycle. pay_rd_valid keeps its latency
                                         of three cycles.
+pay_free against payload read           pay_free is sent 4 cycles after the last read of the descriptor, so it
+                                        never meets a read of the same beats
 merge write against epoch bank swap     the write goes to the bank that was filling and belongs to the released
                                         epoch, and it is counted in that epoch's closing beat
-marker pair against a draining epoch    the pair is not released until the drain has sent the closing beat of the
-                                        previous epoch into the drain FIFO. marker_ready stays low and the markers
-                                        wait.
+drain read against swap-cycle write     the write is made at the swap edge and the read one edge later, so they
+                                        never meet on the bank port
+marker pair against a draining epoch    the pair is not released until the drain has issued the closing token of
+                                        the previous epoch. marker_ready stays low and the markers wait. The
+                                        closing beat may still be in the drain FIFO at the release.
+marker compare against a release        compares in the swap cycle and the 2 cycles after it are ignored
 ring access against traffic             the order is free. A counter read returns its value from some cycle
                                         during the access, and a counter cleared in the cycle of an increment
                                         reads 0 or 1 afterwards.
 queue pop against push                  both take effect. A push into an empty queue shows as the head two cycles
                                         later at the earliest.
-credit against ack                      both pulses are sent, in either order, in different cycles
+credit against ack                      the ack goes first, and the credit follows in a later cycle
+restart request against ack             acks owed for consumed packets go first, then the request
+restart request against flush           the request waits for the end of the flush, which sends one
 mismatch clear against new mismatch     the status bit stays set
 two lanes eligible in the merge         possible only with an offline lane, and the order is free (section 4.4)
 ======================================  ==========================================================================

@@ -46,24 +46,20 @@ that write is made at edge 2 and the read at edge 3.
 
 The sizes and rules that the RTL must follow are given in the following table.
 
-=============================  =========  ============================================
-Item                           Value      Reason
-=============================  =========  ============================================
-Tokens issued per cycle        1          the sides take one beat per cycle
-Entry read-ahead               4          read loop of 4 cycles at one entry per cycle
-Drain FIFO depth               8          refill loop of 6 cycles after a stall, plus
-                                          the skid, with margin
-FIFO space test                registered slots used + reserved < 8, the pop of
-                                          the same cycle is not counted
-Payload requests in flight     up to 4    any lanes, returns in issue order
-pay_free                       same cycle as the entry's last pay_rd_en
-done (draining bank empty)     registered pulse in the cycle after the closing
-                                          token is issued
-Skid depth at each edge        2          the centre sees the enable one cycle late
-Centre load rule               skid copy + beat register valid < 2, and the FIFO
-                                          head complete
-Boundary ignore window         2 cycles   after the release decision
-=============================  =========  ============================================
+==========================  =====================  =================================================================
+Item                        Value                  Reason
+==========================  =====================  =================================================================
+Tokens issued per cycle     1                      the sides take one beat per cycle
+Entry read-ahead            4                      read loop of 4 cycles at one entry per cycle
+Drain FIFO depth            8                      refill loop of 6 cycles after a stall, plus the skid, with margin
+FIFO space test             used + reserved < 8    registered counts, the pop of the same cycle not counted
+Payload requests in flight  up to 4                any lanes, returns in issue order
+pay_free                    last request           same cycle as the entry's last pay_rd_en
+done (draining bank empty)  pulse                  registered, in the cycle after the closing token is issued
+Skid depth at each edge     2                      the centre sees the enable one cycle late
+Centre load rule            skid copy + valid < 2  with the FIFO head complete
+Boundary ignore window      2 cycles               after the release decision
+==========================  =====================  =================================================================
 
 pay_free is safe in the cycle of the last request because the lane registers both at its
 pins at the same edge, the read takes the bank port in the next cycle and reads always

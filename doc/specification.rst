@@ -19,14 +19,15 @@ either side holds both. An epoch is released when both sides present the same
 epoch marker, which is their instruction-count boundary.
 
 The block is built in IHP SG13G2 for a core clock of 115 MHz. It is made of four
-copies of one hardened lane partition and a top, about 62,000 standard cells and
-10 SRAM macros in all. The timing targets apply at the slow corner (1.08 V, 125 C)
-with 5% OCV, and hold is also checked at the fast corner. Where this specification and the
-requirements differ, the requirements apply.
+copies of one hardened lane partition and a top, planned at about 62,000 standard
+cells and 10 SRAM macros in all. The timing targets apply at the slow corner
+(1.08 V, 125 C) with 5% OCV, and hold is also checked at the fast corner. Where this
+specification and the requirements differ, the requirements apply.
 
 The ports, registers and the timing seen at the pins are given in the Gamelan-IOR
 Interface Specification. Chip-level obligations are given in the Gamelan-IOR
-Integration Notes.
+Integration Notes, and the model checking of the epoch protocol and the drain in
+the Gamelan-IOR protocol models.
 
 2 Levels and instances
 ======================
@@ -44,9 +45,10 @@ top             ior_top   (top)               ior_top       10,000
 The partition is hardened once and placed four times. The copies are identical and
 carry no strap, and the register ring addresses them by position. Instance u_laneN
 receives lane N. The partition has one parameter, DESC_DEPTH, the depth of its
-descriptor queue. It is 16 in this design, and any value from 8 to 24 is supported
+descriptor queue. It is 16 in the RTL, and any value from 8 to 24 is supported
 (section 14.3). Partition units are named ``lane_*``, top units ``top_*``, and the
-wrappers that hold kit cells, synchronizers and SRAMs ``ior_*``.
+wrappers that hold kit cells, synchronizers and SRAMs ``ior_*``. The measured sizes
+are given in section 14.10.
 
 3 Clocks and modes
 ==================
@@ -94,14 +96,15 @@ Unit             Clock       Function
 lane_align       rx          finds the comma in the 20-bit word and aligns two 10-bit symbols per cycle
 lane_decode      rx          two 8b/10b decoders with running disparity and code-error flags
 lane_time_sync   rx          two-flop synchronizer on time_gray, then Gray to binary
-lane_rx_frame    rx          drops skips, frames packets, packs four data bytes per word, writes one record per packet
+lane_rx_frame    rx          drops skips, frames packets, packs four data bytes per word, writes one record per
+                             packet, keeps the restart wait and its guard
 lane_elastic     rx / core   256x32 two-port SRAM and 16-entry record queue with Gray pointers, floor snapshot,
                              flush handshake and watchdog
 lane_parse       core        stamp extension, CRC-32 at 32 bits per cycle, header and length check, lane floor
 lane_desc_queue  core        DESC_DEPTH descriptors, each a 56-bit stamp and a 64-bit descriptor, in flops
 lane_payload     core        packs payload into 64-bit beats, 512x64 single-port bank used as a ring buffer
 lane_credit      core        credit, ack and restart request, registered beside the south pins
-ring_station     ring        register access for the lane
+ring_station     ring        register access for the lane, with bridges into the core and receive domains
 ===============  ==========  ===============================================================================
 
 The receive side aligns and decodes the symbols, drops skips and writes the data
@@ -136,8 +139,10 @@ top_time_tap          one register stage of the time count beside each partition
 top_merge             pops the oldest eligible lane head and writes one entry into the filling epoch bank
 top_epoch             two 256x64 single-port banks, one filling and one draining, swapped at release
 top_boundary          captures both markers, releases the closed epoch, flags a marker mismatch
-top_drain             reads entries ahead, fetches payload from up to two lanes at once, forms beats
-top_side              ready, skid and output registers of one side, placed twice (A west, B east)
+top_drain             reads entries ahead, issues one token per cycle, fetches payload from any lane, keeps the
+                      drain FIFO and the beat register at the centre
+top_side              ready register, two-entry skid and output registers of one side, placed twice (A west,
+                      B east)
 ring_station          register access for the top, first station on the ring
 ====================  ======================================================================================
 
@@ -170,7 +175,8 @@ K27.7        start of packet (SOP)
 K29.7        end of packet (EOP)
 K28.3        credit restart acknowledge from the adapter
 Dxx.y        data byte
-other        any other K symbol, and any code or disparity error, is a code error
+other        code error (invalid code group, disparity error, or a K symbol with
+             no meaning on the link)
 ===========  =================================================================
 
 The word boundary may sit at any bit offset. The lane is aligned at an offset when
@@ -179,9 +185,16 @@ at that offset (mod 10) and no comma is found at another offset. Alignment is lo
 when a comma is found at another offset, or when three consecutive words each hold
 a code error. A loss of alignment forces a credit restart (section 7.2).
 
+The code error counter (lane register 9) counts code errors while the lane is
+aligned. A known K symbol in the wrong place is not a code error. It marks the
+packet's record instead, as listed below.
+
+- K28.3 inside a packet makes the packet a CODE record.
+- SOP inside a packet ends the first packet as a FRAMING record and starts the next.
+- EOP or K28.3 outside a packet ends an orphan run, and is otherwise dropped.
+
 Skips may appear between packets and inside a packet. A skip inside a packet is
-dropped and does not end it. Outside the restart wait, a K28.3 between packets is
-dropped and a K28.3 inside a packet is a code error.
+dropped and does not end it.
 
 5.2 Packet
 ----------
@@ -219,8 +232,8 @@ packet.
 -------------------
 
 Records pass from the receive side to the core side through the record queue in
-the order written. A packet's record is written after its last data
-word. The record holds the fields in the following table.
+the order written. A packet's record is written after its last data word. The
+record holds the fields in the following table.
 
 =======  ====  ================================================================
 Field    Bits  Content
@@ -230,27 +243,33 @@ words    7     words written to the elastic buffer for this record (0 to 127)
 status   3     one of the codes below
 =======  ====  ================================================================
 
-The status codes are given in the following table.
+The status codes are given in the following table. The records marked with a
+restart in the last column leave the adapter's packet count uncertain and start a
+credit restart when the parser consumes them (section 7.2).
 
 ====  ===========  ====================================================================  =========================================
 Code  Status       Cause                                                                 Core side
 ====  ===========  ====================================================================  =========================================
 0     GOOD         SOP to EOP without code error, a whole number of words, at most 268   check header, length and CRC, then
                    bytes                                                                 deliver or drop
-1     CODE         code or disparity error, or an unexpected K symbol, inside the        drop
-                   packet
-2     FRAMING      EOP not on a word boundary, or SOP inside a packet, which ends the    drop
-                   first packet (the new SOP starts the next)
-3     ORPHAN       run of data symbols outside a packet, ended by the next SOP, EOP or   drop, counts as one packet
-                   K28.3 (words = 0, nothing written)
+1     CODE         code or disparity error, unknown K symbol or K28.3 inside the         drop
+                   packet, or a packet cut by a restart request
+2     FRAMING      EOP not on a word boundary, SOP inside a packet (ends the first       drop, then credit restart
+                   packet, the new SOP starts the next), or an empty packet (SOP
+                   followed at once by EOP or SOP)
+3     ORPHAN       run of data symbols outside a packet, ended by the next SOP, EOP or   drop, counts as one packet, then credit
+                   K28.3 (words = 0, nothing written)                                    restart
 4     ABORT        packet longer than 268 bytes or older than 192 receive cycles         drop, then credit restart
-5     RESTART      alignment lost, no packet                                             credit restart
-6     RESTART_ACK  K28.3 received in the restart wait                                    restart complete, granting resumes
+5     RESTART      alignment lost, or a record lost because the record queue was full    credit restart
+                   (no packet)
+6     RESTART_ACK  K28.3 received after the guard of the restart wait                    restart complete if fresh (section 7.2)
 7     OVERFLOW     elastic buffer or record queue full during the packet                 drop
 ====  ===========  ====================================================================  =========================================
 
 Skips and code errors inside an orphan run are dropped and do not end it. One
-packet with a damaged SOP thus yields one ORPHAN record and returns one credit.
+packet with a damaged SOP thus yields exactly one ORPHAN record. A packet in progress
+with at least one data byte when the receive side sees a restart request is cut
+with a CODE record. An orphan run cut in the same way writes nothing.
 
 6 Timestamps and the floor
 ==========================
@@ -296,10 +315,16 @@ that lane's head. head_floor is the first of the following that exists:
 The receive side offers rx_floor continuously. It is the stamp of the packet in
 progress if there is one, else its synchronized time count. A snapshot crosses to
 the core side by a four-phase request and acknowledge, together with the record
-write pointer at the moment of the snapshot. The core side uses a snapshot only once
-its synchronized record write pointer equals the pointer carried with it. Any
-record still in flight is then no older than the snapshot, and no record that will
-still appear has a stamp below the floor in use.
+write pointer taken at the same receive edge. A record written after that edge
+belongs to the packet then in progress, whose stamp is the floor, or to a later
+packet with a larger stamp. A record written before it can be older than the floor.
+
+The core side therefore applies a snapshot only once its synchronized record write
+pointer has reached or passed the carried pointer. The pointers count modulo 64 for
+the 16 entries, so the test is a difference below 32. An equality test would miss
+the pointer whenever records keep arriving during the handshake, and the floor would
+then stall until the watchdog takes the lane offline. The reasoning is given in the
+Gamelan-IOR protocol models, section 6.
 
 head_floor never decreases while the lane is online, so a delayed copy is always
 safe and only delays the merge. head_floor_valid is low while the lane is offline
@@ -316,47 +341,67 @@ A credit stands for one descriptor queue entry and 32 beats of payload space.
 lane_credit keeps R, the number of credits granted and not yet consumed. A record
 consumed by the parser ends one credit, whatever its status, except RESTART and
 RESTART_ACK. R does not go below zero. A credit is granted, as a one-cycle pulse on
-``credit``, when the lane is not restarting and
+``credit``, when no restart is pending and
 
    used_entries + R < DESC_DEPTH   and   used_beats + 32 x (R + 1) <= 512
 
 with at most one grant every second cycle. used_entries counts descriptors in the
 queue and used_beats counts payload beats from their write until their release by
 pay_free. ``ack`` pulses once for each descriptor pushed. credit and ack are high
-together only for a restart request.
+together only for a restart request. A pending ack goes out before a grant.
+
+No credit is granted from the cycle in which the core side sees a receive reset, a
+watchdog expiry or the start of any flush, until the restart that follows has
+completed.
 
 Because a packet's unused reservation returns when its record is consumed, all
 queue entries can be used at any DESC_DEPTH from 8 to 24 (section 14.3).
 
-A line error that turns a data symbol into an SOP splits one packet into two
-records, which end two credits. R then stays one below the adapter's count, and the
-lane can grant one credit more than it has reserved space for. The surplus is not
-detected and lasts until the next credit restart. A packet that then finds no space
-waits in the elastic buffer and can end as an OVERFLOW drop.
-
 7.2 Credit restart
 ------------------
 
-The lane starts a credit restart when lane_elastic finishes a flush, and when the
-parser consumes an ABORT or RESTART record. It then stops granting and sends a
-restart request, one cycle with credit and ack both high. The request is repeated
-every 4096 core cycles (35.6 us) until a RESTART_ACK record is consumed. At that
-point R is set to zero and granting resumes.
+A credit restart clears the credit count at both ends of the link. It is started by
+the following events:
 
-An adapter that sees a restart request stops sending, discards its credits, sends
-K28.3 and waits for new credits. A restart voids all credits the adapter held and
-all packets it sent without an ack. The ack of each delivered packet is therefore
-pulsed before the restart request, and a packet not acknowledged by then is not
-delivered.
+- the end of the flush that follows a receive reset, a core reset or a watchdog
+  expiry
+- a consumed FRAMING, ORPHAN, ABORT or RESTART record
 
-The receive side enters its restart wait on a receive reset, on a flush, on a loss
-of alignment and after an ABORT. In the restart wait it drops all symbols, except
-that a K28.3 seen while aligned writes a RESTART_ACK record and ends the wait.
+A data symbol corrupted into an SOP, or a lost SOP or EOP, would otherwise leave the
+adapter's count one off in either direction, and these records are the ones such
+faults produce. CODE and OVERFLOW records, and GOOD records that fail the CRC,
+header or length check, only drop the packet and end its credit.
+
+On a trigger the lane stops granting and sends a restart request, one cycle with
+credit and ack both high. Acks still owed for pushed descriptors are pulsed before
+it. No request is sent while a flush runs, because the end of the flush sends one.
+The request is repeated every 4096 core cycles (35.6 us) until the restart has
+completed, and each request, repeats included, toggles a signal toward the receive
+side.
+
+On each toggle the receive side cuts the packet in progress (section 5.3), enters
+the restart wait again and ignores K28.3 for 72 receive cycles. The guard covers the
+adapter's round trip of less than 64 receive cycles at the pins, the six-cycle
+symbol pipeline ahead of the framing stage and 2 cycles of margin. Only a K28.3 seen
+while aligned after the guard writes a RESTART_ACK record and ends the wait. The
+core side accepts a RESTART_ACK record only if its stamp is at least 32 core cycles
+later than the latest request. An acknowledge of an older request is stamped within
+a few cycles of the newer request and is dropped. The receive side's guard of 72
+receive cycles is 83 core cycles, so a fresh acknowledge always passes. When a
+RESTART_ACK is accepted, R is set to zero and granting resumes.
+
+From a request to the RESTART_ACK that completes it, every record the parser
+consumes is dropped, good packets included. A good packet dropped in this way gets
+no ack, is not delivered and is not counted in the lane registers. A restart therefore voids
+exactly the credits the adapter held and the packets it sent without an ack before
+the request. The adapter's obligations are listed in the Gamelan-IOR Integration
+Notes, section 7.
 
 Because a core reset and a receive reset both end in a flush, any reset of a
 lane's logic ends in a credit restart. The adapter's count is therefore cleared by
 the same handshake whichever domain was reset, and a credit can no longer be
-granted twice (DR-4).
+granted twice (DR-4). A lane leaves reset in its restart wait, and the guard makes
+start-up training about 78 receive cycles longer.
 
 8 Epoch protocol
 ================
@@ -367,15 +412,20 @@ granted twice (DR-4).
 Each core cycle top_merge may pop lane i when all of the following hold:
 
 - head_valid of lane i is high and lane i was not popped in the last 2 cycles
+- no lane was popped in the last cycle
 - for each other lane j that has a bound, head_time of lane i is at most the
   bound of lane j, and strictly below it for j < i (ties go to the lower lane)
 - the filling epoch bank holds fewer than 256 entries
 
-A lane's bound is its head_floor while head_floor_valid is high. An offline lane
-that still shows a valid head is bounded by that head_time. The merge pops at most
-one lane every second cycle. With all lanes online at most one lane is eligible,
-so the order is fixed by the rule. The popped descriptor is written into the
-filling bank as one 64-bit entry, laid out as in the following table.
+A lane's bound is its head_floor while head_floor_valid is high. A lane whose floor
+is invalid but which still shows a valid head bounds the other lanes by that
+head_time. A lane's next head and floor show two cycles after its pop, and until
+then its stale floor holds the other lanes back. While all lanes are online the
+merge therefore pops at most once every 3 core cycles, and at most one lane is
+eligible, so the order is fixed by the rule. The rate is derived in section 14.4.
+
+The popped descriptor is written into the filling bank one cycle after the pop, as
+one 64-bit entry laid out as in the following table.
 
 =======  ================================================================
 Bits     Content
@@ -388,17 +438,28 @@ Bits     Content
 63:58    0
 =======  ================================================================
 
+Because each lane stamps its packets from its own synchronized count, the order is
+exact only for packets whose SOPs are far enough apart, as given in the Gamelan-IOR
+Interface Specification, section 4.4.
+
 8.2 Markers and release
 -----------------------
 
 top_boundary registers each side's marker and marker_valid at its own edge and
-compares them at the centre one cycle later. The closed epoch is released when both
-markers are valid and equal and the draining bank is empty, which means the drain
-has finished and has sent its closing beat into the drain FIFO. At the release the
-banks swap. A merge write in the swap cycle goes to the bank that was filling and
-belongs to the released epoch. marker_ready pulses for one cycle on both sides
-together, and marker values registered up to the end of that cycle are not used for
-a further release.
+compares them at the centre in the next cycle. The closed epoch is released when
+both markers are valid and equal and the draining bank is empty, which means the
+drain has issued the closing token of the previous epoch. The closing beat itself
+may still be in the drain FIFO. At the release the banks swap. A merge write in the
+swap cycle goes to the bank that was filling and belongs to the released epoch.
+marker_ready pulses for one cycle on both sides together.
+
+The registered markers are stale for the cycles in which the sides have not yet
+seen marker_ready, and the compare is ignored then. busy rises only at the edge
+that ends the swap cycle, so without this window the compare in the swap cycle would
+release the same marker again. The compare is ignored in the swap cycle and the 2
+cycles after it, which are the compares of the markers captured at edges 1 to 3 of
+section 8.5. Marker values presented up to and including the marker_ready cycle are
+therefore never used for a further release.
 
 Two valid markers that differ set the sticky mismatch status (top register 0), and
 no marker is accepted until they are equal.
@@ -406,14 +467,42 @@ no marker is accepted until they are equal.
 8.3 Drain
 ---------
 
-top_drain reads entries of the draining bank ahead, requests payload from up to two
-lanes at once and keeps a drain FIFO. A DMA entry of n beats gives n beats of kind
-0. An interrupt entry gives one beat of kind 1. After the last entry the drain adds
-one closing beat of kind 2, which carries the marker, the number of entries and the
-number of beats of the epoch. An empty epoch drains as its closing beat alone. Once
-all payload beats of a DMA entry are read, the drain releases them with pay_free to
-that lane. The drain keeps one beat per core cycle across entry boundaries. The
-beat formats are given in the Gamelan-IOR Interface Specification, section 4.3.
+top_drain turns the entries of the draining bank into tokens, one for each DMA
+beat, one for each interrupt and one closing token for the epoch. At most one token
+is issued per core cycle, in entry order, whatever the lanes of the entries. The
+drain is built as follows.
+
+- At the swap it reads entry 0 before the entry count is known, and drops the
+  result when the epoch is empty. Further entries are read while the reads in
+  flight and the entries held number fewer than 4, counted from registers. The read
+  loop takes 4 cycles from decision to a usable entry, so a read-ahead of 4 sustains
+  one single-beat entry per cycle.
+- A token is issued only when the registered count of full and reserved slots of
+  the drain FIFO is below 8, and it takes its slot at issue. The FIFO has 8 slots.
+- A DMA token raises pay_rd_en of the entry's lane with pay_rd_addr = (start + k)
+  mod 512. Each lane returns payload 3 cycles after the request is at its pin, so
+  returns arrive in issue order and at most one per cycle, with up to 4 requests in
+  flight over any lanes. A tag pipeline beside the requests carries the slot, the
+  lane and a DMA flag.
+- Every token completes 4 cycles after issue, whatever its kind. DMA data are
+  written into the slot then. Interrupt and closing slots are written at issue and
+  marked complete at the same stage, so an interrupt never overtakes the payload of
+  the entry behind it.
+- The closing token takes the marker, the beat count and the entry count of its
+  epoch into its slot at issue, because the closing tokens of two back-to-back empty
+  epochs can be in flight together.
+- The FIFO pops in order, and only a complete head slot.
+- pay_free with the entry's beat count goes to the lane when the entry's last beat
+  has returned to the top, 4 cycles after the entry's last pay_rd_en.
+- done is a registered one-cycle pulse in the cycle after the closing token was
+  issued. busy in top_epoch falls at the edge after done, so the next epoch can be
+  released while the closing beat is in the FIFO, and its tokens queue behind it.
+
+A DMA entry of n beats gives n beats of kind 0, an interrupt entry one beat of kind
+1 and the closing token one beat of kind 2, which carries the marker, the number of
+entries and the number of beats of the epoch. An empty epoch drains as its closing
+beat alone. The beat formats are given in the Gamelan-IOR Interface Specification,
+section 4.3.
 
 8.4 Side ports and the common stall
 -----------------------------------
@@ -426,41 +515,64 @@ every cycle with the enable ANDed with beat availability, while data, address an
 kind load only with a beat and hold otherwise. valid in cycle t+2 is therefore high
 only if both readies were high in cycle t, and a side accepts a beat exactly when
 valid is high. Both sides show identical valid, data, addr and kind in every cycle.
-A skid register at each edge holds the beat that the centre sends before it sees the
-stall. The cycle-level rules are in the Gamelan-IOR Interface Specification,
-section 4.2.
 
-Each copy of the enable stays local and drives about 125 output and skid flops at
-its edge. The crossing of the other side's ready is budgeted in section 14.8.
+Every signal between the centre and an edge has a register at each end, so the
+centre sees the enable of cycle t in cycle t+1. At the onset of a stall two beats
+are already on their way to the edges, one in the centre's beat register L and one
+that L loads in the first stall cycle. Each edge therefore has a two-entry skid. An
+edge loads its output register from the skid first and from L otherwise, and while
+the enable is low it places the beat from L in the skid.
+
+The centre does not pop the FIFO on its delayed enable, because that leaves a
+one-cycle bubble inside an epoch after a stall (Gamelan-IOR protocol models, section
+5). It keeps a copy of the skid count of the edges, updated from the delayed enable
+as
+
+   skid(t) = skid(t-1) + L(t-1) - (en(t-1) and skid(t-1) + L(t-1) > 0)
+
+and loads L when skid + L < 2 and the FIFO head is complete. With a one-entry skid
+this rule gives half rate.
+
+Each copy of the enable stays local and drives the load enables of its edge's output
+registers. The crossing of the other side's ready is budgeted in section 14.8. The
+cycle-level rules at the ports are in the Gamelan-IOR Interface Specification,
+section 4.2.
 
 8.5 Marker to first beat
 ------------------------
 
 The requirements allow at most 12 core cycles from the epoch marker to the first
-beat, without contention. The following table counts core edges from the edge at
-which both markers are first sampled valid and equal, for an epoch whose first entry
-is a DMA write and with both readies held high. The payload read in the partition
-takes three edges (pin register, SRAM, data register).
+beat, without contention. The following table counts core edges from edge 0, at
+which both markers are first captured valid and equal, for an epoch whose first
+entry is a DMA write, with both readies held high and no older epoch in the drain.
 
 ====  ================================================================================
-Edge  Event
+Edge  Register loaded
 ====  ================================================================================
 0     markers captured at the west and east edges
-1     comparison and release registered at the centre, banks swap
-2     marker_ready registered at both edges, draining bank clocked with the first address
-3     first entry captured from the epoch bank (about 5.2 ns access)
-4     payload read request (pay_rd_en, pay_rd_addr) launched from the top
-5     request captured in the partition's pin register
-6     payload bank clocked with the address
-7     beat captured beside the payload bank (about 6.4 ns access), drives pay_rd_data
-8     beat captured at the top, a full cycle for up to 2 mm of wire
-9     beat formed at the centre
-10    beat in the output registers of both sides, a_valid and b_valid high
+1     compare and release at the centre (swap pulse)
+2     marker_ready at both edges, epoch bank swap, drain read of entry 0 registered
+      (speculative)
+3     epoch bank samples the address
+4     bank data registered in the entry buffer (about 5.2 ns access)
+5     first token issued, payload request (pay_rd_en, pay_rd_addr) registered toward
+      the lane and a drain FIFO slot reserved
+6     partition pin register
+7     payload bank read (about 6.4 ns access)
+8     partition data register (pay_rd_valid, pay_rd_data)
+9     data in the drain FIFO slot, a full cycle for up to 2 mm of wire to the centre
+10    centre beat register L
+11    output registers of both sides, a_valid and b_valid high
 ====  ================================================================================
 
-The first beat is presented after edge 10, so 2 of the 12 allowed cycles remain. An
-epoch that starts with an interrupt, or is empty, needs no payload read and is held
-to the same limit.
+The first beat is presented after edge 11, one cycle inside the limit of 12. An
+epoch whose first entry is an interrupt takes the same 11 edges, because every token
+completes 4 cycles after issue. An empty epoch issues its closing token at edge 3,
+and its closing beat is presented after edge 9.
+
+The read of entry 0 at edge 2 cannot meet the swap-cycle merge write on the single
+bank port, because that write is made at edge 2 and the bank samples the read at
+edge 3.
 
 9 Resets
 ========
@@ -469,12 +581,28 @@ to the same limit.
 -----------------------
 
 Each clock domain has its own reset, released through a synchronizer in that domain.
-The core reset is synchronized once at the top (u_core_reset_sync) and its output
-drives the core_rst_n input of each partition. It reaches all core registers
-asserted and released at a core clock edge and is timed as recovery and removal, so
-both side edges drop valid and marker_ready in the same cycle (DR-7). The ring reset
-is also synchronized once at the top and passed to the partitions. The receive reset of each lane is
-synchronized inside the partition (u_rx_reset_sync) on the muxed receive clock.
+The core reset is synchronized once at the top by u_core_reset_sync, which asserts
+and releases its output at a core clock edge. The output drives the core_rst_n
+input of each partition and reaches every core register, timed as recovery and
+removal. Both side edges therefore drop valid and marker_ready in the same cycle
+(DR-7). The ring reset is synchronized once at the top and passed to the
+partitions. The receive reset of each lane is synchronized inside the partition
+(u_rx_reset_sync) on the muxed receive clock. The ring and receive synchronizers
+assert at once and release at a clock edge.
+
+A reset ends when its synchronizer releases the logic, as given in the following
+table. Edges are counted on the domain's own clock.
+
+==========  ===================================================  ===================================================
+Reset       Takes effect                                         Ends
+==========  ===================================================  ===================================================
+core_rst_n  two core edges after core_rst_n falls                two core edges after core_rst_n rises
+ring_rst_n  when ring_rst_n falls                                two ring edges after ring_rst_n rises
+rx_rst_n    when rx_rst_n falls                                  two receive edges after rx_rst_n rises
+==========  ===================================================  ===================================================
+
+The first access after a reset ends is accepted. core_rst_n must be held low for at
+least 4 core cycles.
 
 The following table states what a reset of one domain alone does, and what the
 lane watchdog does.
@@ -484,21 +612,22 @@ Reset                 Effect
 ====================  ===========================================================================================
 laneN_rx_rst_n        Lane N loses alignment and drops the packet in progress. Its receive pointers go to zero, and
                       its receive side enters the restart wait and waits for the flush. The core side sees the
-                      synchronized reset, takes the lane offline and flushes the elastic buffer. Complete
-                      descriptors and payload already in the lane are kept and delivered. After the flush the lane
-                      sends a restart request, and it returns online at the first floor snapshot after the flush.
-                      The lane's code error counter clears and its aligned status drops.
+                      synchronized reset, stops granting, takes the lane offline and flushes the elastic buffer.
+                      Complete descriptors and payload already in the lane are kept and delivered. After the flush
+                      the lane sends a restart request, and it returns online at the first floor snapshot applied
+                      after the flush. Lane registers 8 and 9 reset.
 core_rst_n            All core registers reset: lane queues, payload pointers, credit state, parser, merge, epoch
                       banks, boundary, drain, side registers and the time count. Descriptors and payload held in
                       the block are lost. a_valid, b_valid, a_marker_ready and b_marker_ready drop in the same
-                      cycle. Each lane's flush handshake starts in its request state, so all receive sides drop
-                      their packets in progress and enter the restart wait, and each lane then sends a restart
-                      request. Core-domain counters and the mismatch status clear.
+                      cycle. Each lane leaves reset in its restart wait, and its flush handshake starts in the
+                      request state, so all receive sides drop their packets in progress and enter the restart
+                      wait. Each lane then sends a restart request, which voids the credits the adapter still
+                      holds. Core-domain counters and the mismatch status clear.
 ring_rst_n            Only frames on the ring are lost. Registers and counters live in the domain that uses them
-                      and keep their values. A station takes a new frame only after ring_in_frame has been low for
-                      one cycle after the reset.
-watchdog              No reset. After 256 core cycles without a completed floor handshake, lane N goes offline and
-                      flushes as after its receive reset, but its receive side keeps its alignment (section 9.2).
+                      and keep their values. A station takes a frame from the first ring cycle after its reset
+                      ends. The tail of a frame cut by the reset is taken as a short frame and performs no access.
+watchdog              No reset. After 256 core cycles without a floor snapshot, lane N goes offline and flushes as
+                      after its receive reset, but its receive side keeps its alignment (section 9.2).
 ====================  ===========================================================================================
 
 No port accepts a transfer while the logic behind it is in reset. During a core reset
@@ -510,20 +639,26 @@ synchronizers pass their raw inputs, controlled by scan_mode.
 9.2 Offline lane
 ----------------
 
-The core side counts core cycles since the last completed floor handshake. When 256
+The core side counts core cycles since the last floor snapshot it received. When 256
 cycles pass, or when the synchronized receive reset is asserted, the lane goes
 offline. head_floor_valid drops and a flush is requested. The lane then no longer
-holds back the merge. Descriptors and payload already complete in the lane are kept and
-delivered, and the records left in the elastic buffer are discarded by the flush. If
-the receive clock has stopped, the flush waits for it to run again. The lane comes
-back online at the first floor snapshot completed after the flush.
+holds back the merge by its floor. Descriptors and payload already complete in the
+lane are kept and delivered, and the records left in the elastic buffer are
+discarded by the flush. If the receive clock has stopped, the flush waits for it to
+run again. The lane comes back online at the first floor snapshot applied after the
+flush.
 
 While all lanes are online, descriptors enter the epoch banks in stamp order with
-ties to the lower lane. An offline lane's remaining descriptors are never written
-ahead of an older descriptor of an online lane. In the cycle between two heads of an
-offline lane that lane gives no bound, so another lane may pass with a newer
-descriptor, and the order of an offline lane's descriptors against newer ones of
-other lanes is not guaranteed.
+ties to the lower lane. An offline lane that still shows a head bounds the other
+lanes by that head's stamp, so its remaining descriptors are never written ahead of
+an older descriptor of an online lane. In the cycle between two heads of an offline
+lane that lane gives no bound, so another lane may pass with a newer descriptor, and
+the order of an offline lane's descriptors against newer ones of other lanes is not
+guaranteed.
+
+A ring access to lane register 8 or 9 of a lane whose receive clock has stopped is
+answered by the station's time-out (Gamelan-IOR Interface Specification, section
+6.2), and the other registers of the lane stay readable.
 
 10 Clock-domain crossings
 =========================
@@ -538,14 +673,15 @@ Signal                           Direction     Method
 time_gray[31:0]                  core to rx    Gray count, two-flop synchronizer in lane_time_sync
 elastic buffer write pointer     rx to core    Gray count, two-flop synchronizer
 elastic buffer read pointer      core to rx    Gray count, two-flop synchronizer
-record queue pointers            both ways     Gray counts, two-flop synchronizers
+record queue pointers            both ways     Gray counts modulo 64, two-flop synchronizers
+record array                     rx to core    read after the synchronized pointer shows the entry
 rx_floor and record pointer      rx to core    four-phase handshake, data held
 flush_req, flush_ack             both ways     single bits, two-flop synchronizers
 receive reset seen by the core   rx to core    single bit, two-flop synchronizer
-aligned status                   rx to ring    single bit, two-flop synchronizer
+restart request toggle           core to rx    single bit, two-flop synchronizer
 ring register access             ring to core  four-phase handshake, data held (ior_reg_bridge)
-ring access to code_errors       ring to rx    four-phase handshake, data held (ior_reg_bridge)
-reset release                    per domain    ior_reset_sync in the destination domain
+ring access to registers 8, 9    ring to rx    four-phase handshake, data held (ior_reg_bridge)
+reset release                    per domain    reset synchronizer in the destination domain
 ===============================  ============  ==================================================
 
 Elastic buffer data cross through the two-port SRAM and are read only after the
@@ -582,10 +718,12 @@ SCE = scan_mode.
 Idle standard-cell power must be at most 15% of the power at full load. Idle means
 trained lanes that send skips only, with both sides parked at a boundary. Because the
 clock trees are most of what remains at that load, each unit that is idle then has a
-clock gate at its root (ior_clock_gate, an sg13g2_slgcp_1 with SCE from scan_mode),
-and synthesis adds fine-grained gates for register enables. The receive front end,
-the synchronizers with the floor handshake and the watchdog, and the time count run
-at idle. The root gates count in the insertion budgets of section 14.6. The idle and
+clock gate at its root (ior_clock_gate, an sg13g2_slgcp_1 with SCE from scan_mode).
+Synthesis adds a gate (sg13g2_slgcp_1, SCE on scan_mode) for every register enable
+shared by at least 4 registers. The kit has no enable flop, and a gate costs less
+area than the enable multiplexers of 4 registers. The receive front end, the core side of the
+elastic buffer with the floor handshake and the watchdog, and the time count run at
+idle. The root gates count in the insertion budgets of section 14.6. The idle and
 full-load figures come from the idle and workload runs of the top testbench.
 
 13 Floorplan
@@ -596,9 +734,10 @@ full-load figures come from the idle and workload runs of the top testbench.
 
 The die is a 2:1 rectangle, fixed at RTL freeze from the measured partition size.
 The four partitions sit in a row along the south edge, lane 0 at the west, with
-plain channels of 40 um between them, below the 60 um allowed. Four partitions of
-900 um and three channels take 3,720 um, so the first estimate of the die is 3.8 mm
-by 1.9 mm. The top's logic fills the band of about 0.9 mm north of the partitions.
+plain channels of 40 um between them, below the 60 um allowed. The top's logic
+fills the band north of the partitions. The die of the ior_top placement run of the
+second flow pass is 3,820.32 um by 1,908.90 um, with a band of 627.48 um north of
+the row.
 
 The top's pins are placed on the edges shown in the following table.
 
@@ -620,12 +759,13 @@ and side B's at the east edge.
 13.2 Partition
 --------------
 
-Each partition is about 900 um by 1,000 um, sized at the first synthesis for a
-standard-cell utilization of 52%, counted as standard-cell area over core area less
-the macro footprints. Both SRAMs keep their unrotated orientation, which lets
-Metal5 straps cross their Metal4 supply pins. Their pins lie along one long edge,
-which is the south edge in R0. The partition is arranged from south to north as
-follows:
+The partition is 900 um wide and its height is set by a standard-cell utilization
+of 52%, counted as standard-cell area over core area less the macro footprints. The
+plan's estimate of 900 um by 1,000 um assumed fewer flops than the RTL holds. The
+measured outlines are given in section 14.10. Both SRAMs keep their unrotated
+orientation, which lets Metal5 straps cross their Metal4 supply pins. Their pins lie
+along one long edge, which is the south edge in R0. The partition is arranged from
+south to north as follows:
 
 - The elastic buffer (702.8 um by 137.0 um) is placed against the south edge,
   mirrored (MX) so its pins face north. Lane pins reach the logic through side
@@ -645,7 +785,19 @@ edge and all other pins on its north edge.
 ---------------
 
 Partitions route Metal1 to Metal5, with their grid on Metal5 and TopMetal1 and their
-supply pins on TopMetal1. The top routes up to TopMetal1 and adds TopMetal2 for
+supply pins on TopMetal1. The partition grid has the layers in the following table.
+
+=========  ===========  ==============================================================
+Layer      Direction    Use
+=========  ===========  ==============================================================
+Metal1     horizontal   standard-cell rails
+Metal5     horizontal   straps 2 um wide, one net every 52.92 um, and the SRAM grids
+                        over the macros' Metal4 supply pins
+TopMetal1  vertical     straps in VDD and VSS pairs 77.86 um apart, also the supply pins
+=========  ===========  ==============================================================
+
+check_power_grid found the grid connected on VDD and VSS in the ior_lane placement
+run of the second flow pass. The top routes up to TopMetal1 and adds TopMetal2 for
 power, joining each partition's TopMetal1 pins. The static IR-drop limit of 3% per
 rail is divided between the levels (section 14.7).
 
@@ -677,6 +829,10 @@ credit rule limits a lane to 16 credited packets in flight, which is also the de
 of the record queue. A packet is aborted at 192 receive cycles. The longest packet
 takes 135 cycles, which leaves 57 cycles for skips inside a packet.
 
+The payload of an entry is released 4 cycles after its last read request (section
+8.3), so a lane sees freed space 4 core cycles later than it would with a release at
+the request.
+
 14.3 Credits at DESC_DEPTH 8 to 24
 ----------------------------------
 
@@ -698,13 +854,22 @@ DESC_DEPTH  Credits, lane empty     Limited by           1-beat packets queued  
 At depth 8, the case of DR-6, the ninth credit is not granted until an entry is free,
 so the elastic buffer never holds a credited packet that has no queue entry.
 
-14.4 Drain rate
----------------
+14.4 Drain and merge rates
+--------------------------
 
 The drain sends one 64-bit beat per core cycle, 7.36 Gb/s. The four lanes carry
 6.4 Gb/s of line data at 1.6 Gb/s each, so the drain has 15% in hand for closing beats,
 interrupt beats and packet overhead. The target for the workload run of the top
 testbench is a measured drain rate (FIGURE drain_mbps) of at least 6,400 Mb/s.
+
+The merge pops at most one descriptor every 3 core cycles (section 8.1). The
+shortest DMA packet (one beat) takes 22 symbols with its SOP and EOP, 11 receive
+cycles or 12.65 core cycles, so four lanes of DMA writes of any length offer at most
+one packet every 3.16 core cycles and pass at line rate. An interrupt packet takes 14
+symbols, 7 receive cycles or 8.05 core cycles, so four lanes of back-to-back
+interrupts offer one every 2.01 core cycles. The merge holds such a stream back
+through the credits to about 2/3 of line rate, or 3/4 when the adapters leave one
+receive cycle of skips between packets.
 
 14.5 Gray buses
 ---------------
@@ -759,103 +924,172 @@ about 3.7 mm of die. TopMetal1 runs north to south only and TopMetal2 carries po
 so the crossing runs on Metal5 with a repeater about every millimetre (DR-8). It is
 estimated at about 3 ns of the 8.4 ns left of the core period after uncertainty,
 which leaves about 5.4 ns for the launch register, the AND gate and the buffer tree
-to about 125 flops. The path is checked in placed and routed timing and in flat
-timing.
+to the output registers of one edge. The path is checked in placed and routed timing
+and in flat timing.
 
 14.9 Partition port budgets
 ---------------------------
 
-Because the partition is hardened alone, its port budgets are derived from the top's. For
-core signals that are registered at the partition pin, and for registered outputs,
-the top may use 60% of the period (5.22 ns) and the partition keeps 40% (3.48 ns).
-The same split is used for the ring and for scan shift at 40 ns (24 ns to the top).
-The following table gives the external delay for each port group in the partition's
+Because the partition is hardened alone, its port budgets are derived from the
+top's. A core port that is registered at the partition pin, and a registered output,
+get 60% of the core period outside the partition, 5.2 ns of 8.696 ns. The top spends
+that less 0.8 ns of core skew across the hierarchy, which leaves it 4.4 ns of wire and
+logic, and the partition keeps 8.696 - 0.26 - 5.2 = 3.2 ns. All budgets count from
+the mean clock arrival, except those of rx_data, which are held against the rx_clk
+pin. The following table gives the external delays of the partition's functional
 constraints.
 
-=====================  ====================================  ===========  ====================  ==============================================
-Group                  Ports                                 Clock        External delay        Reason
-=====================  ====================================  ===========  ====================  ==============================================
-lane data              rx_data                               rx_clk       in 4.2 max, 0.8 min   requirement of 4.0 and 1.0 ns against the pin,
-                                                                                                with 0.2 ns for the top's clock-to-data skew
-lane outputs           credit, ack                           core_clk     out 5.22              leaves 1.72 ns of wire for the top's 3.5 ns
-head port              head_valid, head_time, head_desc,     core_clk     out 5.22              registered outputs, captured at the top
-                       head_floor, head_floor_valid
-payload read data      pay_rd_valid, pay_rd_data             core_clk     out 5.22              registered outputs, captured at edge 8
-top requests           head_pop, pay_rd_en, pay_rd_addr,     core_clk     in 5.22               registered at the partition pin
-                       pay_free, pay_free_beats, time_high
-time count to core     time_gray                             core_clk     in 4.0                top share of the Gray budget
-time count to rx       time_gray                             crossing     max delay 2.0         partition share of the Gray budget
-core reset             core_rst_n                            core_clk     in 3.48               fans out inside, 60% kept for recovery
-receive reset          rx_rst_n                              async        max delay 2.0         raw input to u_rx_reset_sync
-ring                   ring_in_*, ring_out_*, ring_rst_n     ring_clk     in and out 24         registered at the station
-scan                   scan_in, scan_out                     scan_clk     in and out 24         shift mode only
-scan controls          scan_mode, scan_enable                none         constant per mode     case analysis
-=====================  ====================================  ===========  ====================  ==============================================
+==========================================  =======  ===========  ===========  ==========  ==========================================
+Ports                                       Clock    In max/min   Out max/min  Inside      Reason
+==========================================  =======  ===========  ===========  ==========  ==========================================
+head_pop, pay_rd_en, pay_rd_addr,           core     5.2 / 0.0                 3.2 ns      registered at the partition pin
+pay_free, pay_free_beats
+head_valid, head_time, head_desc,           core                  5.2 / 0.0    3.2 ns      registered outputs
+head_floor, head_floor_valid,
+pay_rd_valid, pay_rd_data
+time_gray, time_high                        core     4.0 / 0.0                 4.4 ns      leaves each Gray bit 2.0 ns of the 6.0 ns
+                                                                                           bound to its first synchronizer stage
+core_rst_n                                  core     4.0 / 0.0                 4.4 ns      recovery and removal at every core register
+credit, ack                                 core                  4.9 / 0.0    3.5 ns      the top's 3.5 ns, plus 0.6 ns of wire and
+                                                                                           buffer and 0.8 ns of skew
+rx_data                                     rx pin   4.3 / 0.7                 5.4 ns      the top's 4.0 and 1.0 ns, widened 0.3 ns
+                                                                                           each way for wire mismatch at the top
+ring_rst_n, ring_in_data, ring_in_frame,    ring     24.0 / 0.0   24.0 / 0.0   15.2 ns     two stations and a channel share one 40 ns
+ring_out_data, ring_out_frame                                                              cycle
+scan_in, scan_out (func)                    chain    5.2 / 0.0    5.2 / 0.0                on the tree of each chain
+every port (shift)                          scan     10.0 / 0.0   10.0 / 0.0               the tester's quarter of the 40 ns period
+rx_rst_n                                    none                                           raw reset, set_max_delay 6.0 ns without
+                                                                                           clock latency, no hold
+==========================================  =======  ===========  ===========  ==========  ==========================================
+
+Drivers are sg13g2_buf_4 and loads 20 fF on every port, and cells and nets carry a
+5% early and late derate. In shift mode scan_mode and scan_enable are 1 by case
+analysis and scan_clk is defined on the partition's scan_clk, core_clk and ring_clk
+ports, because the top muxes the core and ring clocks, while the partition muxes
+its receive clock itself.
 
 14.10 Sizes
 -----------
 
-The planned sizes are given in the following table. Measured figures will be added
-from the first synthesis.
+The planned and measured sizes are given in the following table. Each measured
+figure names the run that produced it. The second flow pass adds the synthesis clock
+gates of section 12.
 
-+--------------------------+-------------------+-------------+-----------------+
-| Item                     | Partition (each)  | Top         | Block           |
-+==========================+===================+=============+=================+
-| standard cells, planned  | 13,000            | 10,000      | 62,000          |
-+--------------------------+-------------------+-------------+-----------------+
-| standard cells, measured | to be measured at first synthesis                 |
-+--------------------------+-------------------+-------------+-----------------+
-| SRAM macros              | 2                 | 2           | 10              |
-+--------------------------+-------------------+-------------+-----------------+
-| outline                  | 900 um x 1,000 um | north band  | 3.8 mm x 1.9 mm |
-|                          | (planned)         | (0.9 mm)    | (estimate)      |
-+--------------------------+-------------------+-------------+-----------------+
++------------------------------------------+----------------------+------------------+--------------------+
+| Item                                     | Partition (each)     | Top              | Block              |
++==========================================+======================+==================+====================+
+| standard cells, planned                  | 13,000               | 10,000           | 62,000             |
++------------------------------------------+----------------------+------------------+--------------------+
+| standard cells at DESC_DEPTH 16,         | 16,030               | 12,519           | 76,639             |
+| placement runs of the second flow pass   |                      |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which logic cells                     | 14,955               | 11,324           |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which flops                           | 4,863                | 2,787            |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which synthesis clock gates           | 98                   | 60               |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| final DESC_DEPTH and standard cells      | to be added          | to be added      | to be added        |
++------------------------------------------+----------------------+------------------+--------------------+
+| SRAM macros                              | 2                    | 2                | 10                 |
++------------------------------------------+----------------------+------------------+--------------------+
+| outline, planned                         | 900 um x 1,000 um    | band of 0.9 mm   | 3.8 mm x 1.9 mm    |
++------------------------------------------+----------------------+------------------+--------------------+
+| outline, ior_lane placement run of the   | 900 um x 1,372 um,   |                  |                    |
+| first flow pass                          | 51.3% placed         |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| outline, placement runs of the second    | 900.00 um x          | band of 627.48   | 3,820.32 um x      |
+| flow pass                                | 1,258.74 um, 50.9%   | um               | 1,908.90 um (2:1)  |
+|                                          | placed               |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
 
-The partition outline leaves 653,600 um2 beside its two macros. At 52% that holds
-339,900 um2 of standard cells, about 26 um2 for each of the 13,000 planned cells.
+The cell counts of the second flow pass include 1,071 buffers, 2 ties and the 2
+SRAMs in the partition. In the same flow pass, a synthesis of the partition RTL
+without the synthesis clock gates gave 22,420 logic cells, because every shared
+register enable then becomes a multiplexer. The block total is four partitions and the top, and it is
+above the plan's 62,000 cells. The partition outline is 900 um wide in both passes,
+and its height follows the utilization target of 52%.
 
 15 Protocol models
 ==================
 
-Because ordering is a main job of this block, the epoch protocol and the lane floor
-are model-checked in Murphi before top_boundary and top_drain are written. The
-models are run with ``make model`` outside CI. They are kept at the smallest size at
-which requests collide (two lanes, two entries per epoch, packets of one and two
-beats), and a model that runs past five minutes is cut down.
+15.1 Models
+-----------
 
-15.1 Message model
-------------------
+Two Murphi models check the epoch protocol and the drain at the smallest size at
+which requests collide. They are run with ``make model`` outside CI, and a model
+that runs past five minutes is cut down. Both are described in the Gamelan-IOR
+protocol models, sections 2 and 3.
 
-The message model covers the two sides, the markers, the release, the beats, stalls
-on either side, the floor snapshot of a lane and a reset of each domain alone. A
-message that a state does not expect is an error. The properties checked are listed
-in the following table.
+The epoch message model (epoch_messages) is cycle based, with a choice of inputs at
+every core edge: both readies, each side's marker action, a merge write and a core
+reset. It contains the marker capture and compare, the ignore window, the mismatch
+status, busy and done, both epoch banks with the swap, a drain source of one token
+per cycle, the centre beat register with its skid copy, and both edges. It checks
+that both sides show the same valid and beat in every cycle, that valid is high only
+when both readies were high two cycles earlier, that marker_ready comes on both sides
+together and only for a presented marker, that each release is accepted once, and
+that every descriptor merged up to and including the swap cycle is delivered once,
+in order, in its epoch, followed by one correct closing beat. Its size cuts are two
+sides, markers 0 to 2, epochs of up to 2 descriptors of 1 or 2 beats and 2 releases
+per run. It leaves out the payload latency, the read-ahead, the time stamps and the
+merge order.
 
-==========  =========================================================================
-Property    Check
-==========  =========================================================================
-ownership   each marker pair releases one epoch, each beat of it is taken once per side
-data        both sides receive the same beats in the same cycles, and the closing beat
-            counts the entries and beats of its epoch
-order       descriptors leave the merge in stamp order, and no record still in flight
-            has a stamp below the floor in use
-deadlock    from each reachable state with a marker pair pending and both sides ready,
-            a release is reachable
-==========  =========================================================================
+The drain pipeline model (drain_pipeline) contains top_drain cycle by cycle, from the
+speculative first read through the entry buffer, the request stage, the tag pipeline
+and two lanes with pin, bank and output registers, to the drain FIFO, the centre
+beat register and both edges. It checks the order and content of every beat and
+closing beat, that a FIFO slot is reserved before its return, that pay_free reaches
+each lane once per DMA entry and that the packer never overwrites an unread beat,
+that valid never drops while both sides are ready from an epoch's first beat to its
+closing beat, and that the first beat comes within 11 edges of edge 0. Its size cuts
+are two lanes, epochs of up to 2 entries (interrupt, or DMA of 1, 2 or 10 beats), no
+payload address wrap and 2 releases per run, with the same ready for both sides.
 
-15.2 Pipeline model
--------------------
-
-The pipeline model follows the drain cycle by cycle: epoch bank read, payload
-request, the three-edge partition read, the drain FIFO, the skid registers and the
-output registers with a ready latency of two. It holds all the pipeline's tables and
-only the stalls and bypasses stated in this specification. It checks that no beat is
-lost or duplicated under any pattern of readies, that the drain FIFO and skid
-registers do not overflow, and that both sides show identical outputs in each
-cycle.
-
-15.3 Results
+15.2 Results
 ------------
 
-The results, the decisions the models required and the tests made from any
-counterexample are recorded here after the model runs.
+Both models pass with the sizes of section 8.3 and 8.4. drain_pipeline explored
+1,698,346 states and epoch_messages 1,211,294 states, without error and with all
+covers hit. The seeded faults of a one-entry skid, a read-ahead of 1, a FIFO of 5
+slots and no ignore window each report an error. The figures and the runs are given
+in the Gamelan-IOR protocol models, sections 4 and 5.
+
+The following points are not covered by the models.
+
+- Liveness was removed from both models, because its proof did not finish within
+  the time limit. The drain model checks progress as an invariant instead, and the
+  epoch model has no progress check.
+- A read-ahead of 3 is not caught, because an epoch has only 2 entries. The
+  read-ahead of 4 rests on the loop count of section 8.3.
+- FIFO depths of 6 and 7 and an ignore window of 1 were not run, so the smallest
+  safe sizes are not known.
+- The floor snapshot order of section 6.2 was argued, not modelled.
+
+The model runs changed the design in two places. The centre no longer pops on its
+delayed enable, which left a bubble after a stall, and every token completes 4
+cycles after issue, because an interrupt that completed at issue left a gap ahead of
+the payload behind it. Both are written
+as scenarios for the top testbench in the Gamelan-IOR protocol models, section 5.
+
+15.3 Models and RTL
+-------------------
+
+The RTL differs from the models in the points of the following table.
+
+======================  ==============================  ===============================================
+Item                    Models                          RTL
+======================  ==============================  ===============================================
+pay_free                with the entry's last           when the entry's last beat has returned, 4
+                        pay_rd_en                       cycles later. This is later and therefore also
+                                                        safe, and it does not rely on reads winning the
+                                                        payload bank port.
+ignore window           2 cycles after the release      the swap cycle and 2 cycles after it (3
+                        decision                        cycles). The third cycle compares markers
+                                                        captured while the sides still hold the
+                                                        released marker, so no new marker is lost.
+centre load rule        skid copy plus L below 2        top_drain still loads L on the delayed enable,
+                                                        the rule the drain model rejected, so a stall
+                                                        can leave a one-cycle bubble inside an epoch.
+                                                        Section 8.4 gives the rule the design requires.
+======================  ==============================  ===============================================

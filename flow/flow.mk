@@ -53,7 +53,8 @@ $(addprefix check-floorplan-,$(FLOW_LEVELS)): check-floorplan-%: place-%
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* check
 
 # A placed lane with its elastic buffer turned, one pin on the wrong edge,
-# another on TopMetal2 and a chain cut must fail the check.
+# another on TopMetal2, a chain cut and a clock gate's test enable tied low
+# must fail the check.
 check-floorplan-bad: place-ior_lane
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane check-bad
 

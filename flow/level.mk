@@ -96,6 +96,7 @@ check-bad: $(STAGE_DIR)/3_3_place.odb $(BAD_CASE)
 	grep -q "FAIL pin_side" $(WORK_HOME)/bad/check.log
 	grep -q "FAIL routing_layers" $(WORK_HOME)/bad/check.log
 	grep -q "FAIL scan_chain" $(WORK_HOME)/bad/check.log
+	grep -q "FAIL clock_gates" $(WORK_HOME)/bad/check.log
 	@echo "check_floorplan failed the damaged database as it should"
 
 # The flow's own checks, each on a planted fault

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module ior_lane #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic        rx_clk,
   input  logic        rx_rst_n,

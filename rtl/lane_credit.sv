@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module lane_credit #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        rst_n,

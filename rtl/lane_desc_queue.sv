@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module lane_desc_queue #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        file_clk,

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module lane_parse #(
-  parameter int DESC_DEPTH = 16
+  parameter int DESC_DEPTH = 8
 ) (
   input  logic        clk,
   input  logic        packet_clk,

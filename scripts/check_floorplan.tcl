@@ -377,6 +377,22 @@ foreach flop $scan_flops {
 result scan_chain [expr {![llength $chain_faults]}] \
   [format "%d scan flops, %d faults %s" [llength $scan_flops] [llength $chain_faults] [lrange $chain_faults 0 4]]
 
+# Every clock gate, from the RTL or from synthesis, opens in scan mode
+set gates       0
+set gate_faults {}
+foreach inst $cells {
+  if {[$inst findITerm GCLK] eq "NULL"} continue
+  incr gates
+  if {[catch {source_port [$inst findITerm SCE]} source]} {
+    set source "a cell the trace does not follow"
+  }
+  if {$source ne "scan_mode"} {
+    lappend gate_faults "[$inst getName] SCE from $source"
+  }
+}
+result clock_gates [expr {$gates && ![llength $gate_faults]}] \
+  [format "%d clock gates, %d without scan_mode on SCE %s" $gates [llength $gate_faults] [lrange $gate_faults 0 4]]
+
 # ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------

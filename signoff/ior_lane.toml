@@ -80,6 +80,7 @@ load_ff = 20
 # Crossings
 # ------------------------------------------------------------------------------
 
+# Names are the registers' output nets in the placed netlist.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["time_gray"]
@@ -88,11 +89,45 @@ reason = "Gray time count, launched by the top's core registers beside the pins"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_elastic.word_wr_gray_q", "u_elastic.word_rd_gray_q", "u_elastic.rec_wr_gray_q",
-          "u_elastic.rec_rd_gray_q", "u_elastic.flush_req_q", "u_elastic.flush_ack_q",
-          "u_elastic.snap_req_q", "u_elastic.snap_ack_q", "u_elastic.ready_q"]
-reason = "elastic buffer Gray pointers and four-phase handshake flags"
+from   = ["u_elastic.u_word_wr_sync.d", "u_elastic.u_word_rd_sync.d",
+          "u_elastic.rec_wr_gray_q", "u_elastic.rec_rd_gray_q"]
+reason = "elastic buffer and record queue Gray pointers, one bit changes a step"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_elastic.flush_req_q", "u_elastic.flush_ack_q", "u_elastic.ready_q",
+          "u_elastic.snapshot_req_q", "u_elastic.snapshot_ack_q", "restart_toggle"]
+reason = "four-phase flush and floor snapshot handshakes, and the restart toggle level"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_req", "rx_req", "core_ack", "rx_ack"]
+reason = "each bridge's ring access request and acknowledge, four-phase"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic.records_q"]
+to     = ["rec_stamp", "rec_words", "rec_status"]
+reason = "record array entries are read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_elastic.snapshot_pointer_q", "u_elastic.snapshot_floor_q"]
+to     = ["u_elastic.pending_pointer_q", "u_elastic.pending_floor_q"]
+reason = "floor snapshot, held stable while the snapshot request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acc_write", "acc_addr"]
+reason = "ring command and address, held stable while the request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["core_rdata", "rx_rdata"]
+to     = ["acc_wdata"]
+reason = "bridge read data, held stable while its acknowledge is up"
+
+# scan_mode bypasses u_rx_reset_sync, but crossings are searched in func only.
 [[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n"]

@@ -57,6 +57,56 @@ input_ns  = [0.0, 5.2]
 output_ns = [0.0, 5.2]
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Names are the registers' output nets in the placed netlist. Crossings inside
+# the partitions are listed in their own configuration.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["acc_req", "acc_ack"]
+reason = "ring access request and the register bridge's acknowledge, four-phase"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acc_write", "acc_addr", "acc_wdata"]
+to     = ["reg_wr", "reg_rd", "reg_addr", "reg_wdata"]
+reason = "ring command, address and write data, held stable while the request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["acc_rdata"]
+to     = ["acc_wdata"]
+reason = "bridge read data, held stable while its acknowledge is up"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_time_tap*.gray_out"]
+to     = ["u_lane*.time_gray"]
+reason = "Gray time count into each partition, whose own synchronizer u_rx.u_time_sync is checked in the partition's configuration"
+
+# The reset synchronizers pass their raw input in scan mode, but crossings are
+# searched in func only.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+modes  = ["func"]
+reason = "raw core reset, asserted and released at a core edge by u_core_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+modes  = ["func"]
+reason = "raw ring reset, released through u_ring_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from   = ["lane*_rx_rst_n"]
+to     = ["u_lane*.rx_rst_n"]
+modes  = ["func"]
+reason = "raw lane reset, passed to its partition, which releases it through its own u_rx_reset_sync"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 

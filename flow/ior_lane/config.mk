@@ -42,8 +42,8 @@ export SYNTH_HIERARCHICAL = 0
 export ABC_AREA           = 1
 export REMOVE_ABC_BUFFERS = 1
 
-# Yosys gates every group of at least CLOCK_GATE_MIN_FLOPS registers that
-# share a clock and an enable, ahead of flop mapping.
+# Register enables become clock gates. One gate (31 um2) costs less than
+# the enable muxes (18 um2 each) from four registers on.
 export SYNTH_SCRIPT         = $(PROJECT_ROOT)/flow/scripts/synth.tcl
 export CLOCK_GATE_CELL      = sg13g2_slgcp_1
 export CLOCK_GATE_TEST_PORT = scan_mode

@@ -13,6 +13,11 @@ estimate_parasitics -placement
 
 repair_design
 
+# repair_design can leave a buf_1 on a long net of high fanout (245 fF on the
+# top's head_floor_valid, 1.5 ns of slew). Setup repair sizes such drivers up
+# now, so that the placed figure is not a full nanosecond pessimistic.
+repair_timing -setup -skip_pin_swap
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

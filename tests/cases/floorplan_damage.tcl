@@ -1,5 +1,5 @@
 # ==============================================================================
-# floorplan_damage.tcl Placed lane with four planted floorplan faults
+# floorplan_damage.tcl Placed lane with five planted floorplan faults
 # ==============================================================================
 
 # Each fault must make scripts/check_floorplan.tcl fail its own item:
@@ -7,6 +7,7 @@
 #   pin_side           credit moved from the south edge to the east edge
 #   routing_layers     ack moved up to TopMetal2
 #   scan_chain         the second flop of chain 1 fed from scan_in[1]
+#   clock_gates        one clock gate's SCE tied low
 
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
@@ -57,5 +58,20 @@ foreach term [[[$first findITerm Q] getNet] getITerms] {
   }
 }
 [$second findITerm SCD] connect $scan_in
+
+# Clock gate
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    set gate $inst
+    break
+  }
+}
+set low [odb::dbNet_create $block damage_tie_low]
+set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tielo] damage_tie]
+[$tie findITerm L_LO] connect $low
+$tie setLocation {*}[$gate getLocation]
+$tie setPlacementStatus PLACED
+[$gate findITerm SCE] disconnect
+[$gate findITerm SCE] connect $low
 
 write_db $::env(STAGE_OUT)
