@@ -98,6 +98,10 @@ module top_drain (
   logic [2:0]       fifo_read;
   logic [3:0]       fifo_count;
   logic             centre_enable;
+  logic [1:0]       skid_last;
+  logic             feed_last;
+  logic [1:0]       skid_owed;
+  logic [1:0]       skid_count;
   logic             send;
 
   // ---------------------------------------------------------------------------
@@ -105,18 +109,24 @@ module top_drain (
   // ---------------------------------------------------------------------------
 
   // awake covers every cycle after one with any work in flight, and swap
-  // covers the first cycle of an epoch.
+  // covers the first cycle of an epoch. The skid copy stays on the free
+  // clock, because the edges keep counting their skid while the drain sleeps
+  // and a missed step would never be recovered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       awake          <= 1'b0;
       ready_a_centre <= 1'b0;
       ready_b_centre <= 1'b0;
+      skid_last      <= 2'd0;
+      feed_last      <= 1'b0;
     end else begin
       awake          <= swap | draining | read_tag | rd_en | done |
                         (entry_count != 3'd0) | (fifo_count != 4'd0) |
                         (|tag_valid) | feed_valid | (|pay_rd_en) | (|pay_free);
       ready_a_centre <= ready_a_q;
       ready_b_centre <= ready_b_q;
+      skid_last      <= skid_count;
+      feed_last      <= feed_valid;
     end
   end
 
@@ -371,10 +381,14 @@ module top_drain (
   // Beat register toward both edges
   // ---------------------------------------------------------------------------
 
-  // The centre sees the common enable one cycle after the edges do, so each
-  // edge keeps two skid slots for the beats already on their way.
+  // The beat register loads while the edge skid count and its own beat leave
+  // a skid slot free, not on the enable. The centre sees the enable a cycle
+  // after the edges do, and loading on it leaves a hole inside the epoch
+  // when a one-cycle stall meets the epoch's first beat.
   assign centre_enable = ready_a_centre & ready_b_centre;
-  assign send          = centre_enable & slot_complete[fifo_read];
+  assign skid_owed     = skid_last + {1'b0, feed_last};
+  assign skid_count    = skid_owed - {1'b0, centre_enable & (skid_owed != 2'd0)};
+  assign send          = slot_complete[fifo_read] & ({1'b0, skid_count} + {2'b00, feed_valid} < 3'd2);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
