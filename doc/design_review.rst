@@ -121,9 +121,9 @@ sections 5 and 6.
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
 M1     Both readies drop for one cycle as the    medium    Each edge has a two-entry skid, and the   drain_pipeline model,     model passes,
-       first beat of an epoch reaches the                  centre loads its beat register from a     seeded fault of a         top_drain still
-       centre. The centre, which pops on its               copy of the edge skid count instead of    one-entry skid            pops on the
-       delayed enable, misses one cycle, and               on the delayed enable.                                              delayed enable
+       first beat of an epoch reaches the                  centre loads its beat register from a     seeded fault of a         fixed in
+       centre. The centre, which pops on its               copy of the edge skid count instead of    one-entry skid            top_drain
+       delayed enable, misses one cycle, and               on the delayed enable.
        valid is low once inside the epoch.
 M2     An epoch starts with an interrupt and a   medium    Every token completes 4 cycles after      drain_pipeline model      model passes,
        2-beat DMA entry. The interrupt beat,               issue, whatever its kind.                                           fixed in top_drain

@@ -1088,8 +1088,4 @@ ignore window           2 cycles after the release      the swap cycle and 2 cyc
                         decision                        cycles). The third cycle compares markers
                                                         captured while the sides still hold the
                                                         released marker, so no new marker is lost.
-centre load rule        skid copy plus L below 2        top_drain still loads L on the delayed enable,
-                                                        the rule the drain model rejected, so a stall
-                                                        can leave a one-cycle bubble inside an epoch.
-                                                        Section 8.4 gives the rule the design requires.
 ======================  ==============================  ===============================================
