@@ -24,6 +24,10 @@ EDIT_CUT_STALL = 6
 EDIT_K23_7 = 7
 EDIT_K28_3 = 8
 EDIT_SKIP = 9
+EDIT_EMPTY = 10
+
+# Gap that holds a packet until the restart caused by the one before it
+GAP_WAIT = 4095
 
 # Outcomes the bench expects
 DELIVER = 0
@@ -80,6 +84,8 @@ class Case:
         data = packet.wire_bytes()
         if edit in (EDIT_CUT_SOP, EDIT_CUT_STALL):
             data = data[:position]
+        if edit == EDIT_EMPTY:
+            data = b""
         symbols = model.data_symbols(data)
         if edit in (EDIT_CODE, EDIT_DISPARITY):
             symbols[position] = model.Symbol(0, error=True)
@@ -219,18 +225,22 @@ def errors():
             packet.crc_xor = 1 << rng.randrange(32)
         case.add(packet)
     case.add(case.packet(0, beats=33))
-    case.traffic(0, 4)
+    case.traffic(0, 4, first_gap=GAP_WAIT)
 
-    # Framing errors on lane 1
+    # Framing errors on lane 1. Each restarts the credits, and the packet
+    # after a cut one is voided by that restart and sent again.
     for index in range(12):
         packet = case.packet(1)
+        gap = GAP_WAIT if index in (2, 5, 8) else 0
         if index in (1, 7):
-            case.add(packet, EDIT_EXTRA_BYTE)
+            case.add(packet, EDIT_EXTRA_BYTE, gap=gap)
         elif index in (3, 10):
             cut = rng.randrange(9, len(packet.wire_bytes()) - 1)
-            case.add(packet, EDIT_CUT_SOP, cut)
+            case.add(packet, EDIT_CUT_SOP, cut, gap=gap)
         else:
-            case.add(packet)
+            case.add(packet, gap=gap)
+    case.add(case.packet(1), EDIT_EMPTY, gap=GAP_WAIT)
+    case.traffic(1, 2, first_gap=GAP_WAIT)
 
     # Seventeen start symbols lost on lane 2, then ordinary traffic
     for index in range(17):
@@ -293,7 +303,7 @@ def merge_order():
         case.traffic(lane, 18, start=1600)
     stalled = case.packet(3, beats=24)
     case.add(stalled, EDIT_CUT_STALL, 60, start=2000)
-    case.traffic(3, 6, first_gap=600)
+    case.traffic(3, 6, first_gap=GAP_WAIT)
     return case
 
 

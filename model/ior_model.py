@@ -270,9 +270,8 @@ class RxFrame:
         self.error = False
 
     def push(self, symbol):
+        # Known K symbols out of place change the record, not the code error count
         if symbol.error or (symbol.control and symbol.value not in (SKIP, SOP, EOP, RESTART_ACK)):
-            self.code_errors += 1
-        if symbol.control and symbol.value == RESTART_ACK and self.in_packet:
             self.code_errors += 1
 
         # Only SOP, EOP and K28.3 end an orphan run
@@ -292,7 +291,7 @@ class RxFrame:
                 return
             if self.error:
                 self.close(CODE)
-            elif len(self.bytes) % 4 != 0:
+            elif len(self.bytes) == 0 or len(self.bytes) % 4 != 0:
                 self.close(FRAMING)
             elif len(self.bytes) > MAX_BYTES:
                 self.close(ABORT)
@@ -330,6 +329,22 @@ def parse_record(status, data):
     if kind == TYPE_INTERRUPT and beats == 0 and words == 3:
         return True, "GOOD"
     return False, "HEADER"
+
+
+def restarts_credits(status):
+    """Records that leave the adapter's packet count uncertain."""
+    return status in (FRAMING, ORPHAN, ABORT, RESTART)
+
+
+def lane_counter(status, reason):
+    """Lane register counting a dropped record: 2 CRC errors, 3 framing drops."""
+    if status == GOOD and reason == "CRC":
+        return 2
+    if status == GOOD and reason == "HEADER":
+        return 3
+    if status in (CODE, FRAMING, ORPHAN, ABORT, OVERFLOW):
+        return 3
+    return None
 
 
 def extend_stamp(now, stamp):
@@ -471,6 +486,18 @@ def self_test():
     status, words, data = frame.records[0]
     assert status == GOOD and words == 13
     assert parse_record(status, data) == (True, "GOOD")
+    # Out-of-place K symbols, empty packets and the counters they reach
+    frame = RxFrame()
+    for symbol in [Symbol(SOP, True), Symbol(EOP, True), Symbol(EOP, True),
+                   Symbol(SOP, True), Symbol(1), Symbol(RESTART_ACK, True), Symbol(2),
+                   Symbol(3), Symbol(4), Symbol(EOP, True), Symbol(0xF7, True)]:
+        frame.push(symbol)
+    assert [r[0] for r in frame.records] == [FRAMING, CODE]
+    assert frame.code_errors == 1
+    assert restarts_credits(FRAMING) and not restarts_credits(CODE)
+    assert lane_counter(GOOD, "HEADER") == 3 and lane_counter(GOOD, "CRC") == 2
+    assert lane_counter(GOOD, "GOOD") is None
+
     # An epoch drains in stamp order, ties to the lower lane, then closes
     epochs = EpochModel()
     write = random_packet(rng, 1, 0x1000, beats=3)

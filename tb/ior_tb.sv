@@ -179,8 +179,11 @@ module ior_tb;
   logic [2:0]   ready_history_a = '0;
   logic [2:0]   ready_history_b = '0;
   logic [31:0]  random_state = 32'h2545F491;
+  longint       core_edges = 0;
+  longint       release_edge = 0;
 
   always @(posedge core_clk) begin
+    core_edges++;
     core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
     #0.01;
     a_ready = next_a_ready;
@@ -211,7 +214,7 @@ module ior_tb;
   int      skip_beats = 0;
   int      deliveries = 0;
   int      last_sequence [LANES] = '{-1, -1, -1, -1};
-  longint  newest_sop = 0;
+  real     newest_sop_ns = 0.0;
   longint  exempt_from [LANES] = '{-1, -1, -1, -1};
   longint  exempt_until [LANES] = '{-1, -1, -1, -1};
 
@@ -226,6 +229,7 @@ module ior_tb;
   bit          awaiting_first_beat = 1'b0;
   longint      release_latency = 0;
   longint      first_beat_latency = 0;
+  logic [1:0]  first_beat_kind = '0;
 
   logic [31:0] release_markers [$];
   longint      release_cycles [$];
@@ -279,10 +283,11 @@ module ior_tb;
       fail($sformatf("lane %0d packet %0d delivered after packet %0d", lane,
                      field_sequence(p), last_sequence[lane]));
 
-    // SOPs more than 8 cycles apart keep their order, except behind an offline lane
-    if (sop_cycle[p] + 8 < newest_sop && !(core_cycle >= exempt_from[lane] && core_cycle <= exempt_until[lane]))
-      fail($sformatf("lane %0d packet %0d (start %0d) delivered after a packet started at %0d",
-                     lane, field_sequence(p), sop_cycle[p], newest_sop));
+    // SOPs more than 8 cycles apart at the pins keep their order, except behind an offline lane
+    if (sop_ns[p] + 8.0 * core_period < newest_sop_ns &&
+        !(core_cycle >= exempt_from[lane] && core_cycle <= exempt_until[lane]))
+      fail($sformatf("lane %0d packet %0d (SOP at %0.1f ns) delivered after a packet with its SOP at %0.1f ns",
+                     lane, field_sequence(p), sop_ns[p], newest_sop_ns));
     current_packet = p;
     current_beat = 0;
   endfunction
@@ -298,6 +303,7 @@ module ior_tb;
     if (awaiting_first_beat) begin
       awaiting_first_beat = 1'b0;
       first_beat_latency = core_cycle - release_pair_start;
+      first_beat_kind = a_kind;
     end
 
     if (a_kind == 2'd2) begin
@@ -363,8 +369,8 @@ module ior_tb;
       delivered[p] = 1'b1;
       delivery_index[p] = deliveries++;
       last_sequence[field_lane(p)] = field_sequence(p);
-      if (sop_cycle[p] > newest_sop)
-        newest_sop = sop_cycle[p];
+      if (sop_ns[p] > newest_sop_ns)
+        newest_sop_ns = sop_ns[p];
       epoch_entries++;
       current_packet = -1;
       if (trace)
@@ -389,6 +395,7 @@ module ior_tb;
     releases_since_reset++;
     last_released_marker = a_marker;
     last_release_cycle = core_cycle;
+    release_edge = core_edges;
     released_history.push_back(a_marker);
     side_a_present = 1'b0;
     side_b_present = 1'b0;
@@ -429,6 +436,8 @@ module ior_tb;
       take_beat();
     end else if (epoch_started && ready_history_a[2] && ready_history_b[2]) begin
       epoch_bubbles++;
+      if (core_reset_edges == 0)
+        fail("valid low inside an epoch although both readies were high two cycles earlier");
     end
     previous_marker_ready = (a_marker_ready === 1'b1);
   endfunction
@@ -513,7 +522,7 @@ module ior_tb;
     held_data = '0;
     awaiting_first_beat = 1'b0;
     for (int p = 0; p < packet_count; p++)
-      if (sent[p] && !delivered[p])
+      if (sent[p] && acked[p] && !delivered[p])
         optional[p] = 1'b1;
     current_packet = -1;
     skip_beats = 0;
@@ -535,7 +544,9 @@ module ior_tb;
   // ==========================================================================
   localparam int STATION_TOP = 0;
 
-  int ring_timeouts = 0;
+  int         ring_timeouts = 0;
+  logic [7:0] ring_hop = '0;
+  real        ring_reply_ns = 0.0;
 
   // Drives from the current falling edge, so a caller that has just released
   // ring_rst_n puts the hop count in front of the very next rising edge
@@ -558,7 +569,7 @@ module ior_tb;
   endtask
 
   task automatic ring_answer(input int timeout, output logic [7:0] frame [6], output bit ok,
-                             output int wait_cycles_seen);
+                             output int wait_cycles_seen, input bit fragments = 1'b0);
     int count;
     count = 0;
     ok = 1'b0;
@@ -573,11 +584,15 @@ module ior_tb;
         count++;
         if (count == 6) begin
           ok = 1'b1;
+          ring_reply_ns = $realtime;
           @(negedge ring_clk);
           if (ring_out_frame === 1'b1)
             fail("ring frame longer than six bytes");
           return;
         end
+      end else if (count > 0 && fragments) begin
+        note($sformatf("ring fragment of %0d bytes, hop %02h", count, frame[0]));
+        count = 0;
       end else if (count > 0) begin
         fail($sformatf("ring frame of %0d bytes", count));
         return;
@@ -586,23 +601,30 @@ module ior_tb;
     end
   endtask
 
+  // The answer is collected from the first byte sent, because a frame that
+  // passes every station is back after five ring cycles
   task automatic ring_access(input int station, input bit write, input int register,
                              input logic [31:0] value, output logic [31:0] result,
-                             output bit ok, input int timeout = 200);
+                             output bit ok, input int timeout = 200, input bit late = 1'b0);
     logic [7:0] frame [6];
     int reply_wait;
-    ring_send(station, write, register, value);
-    ring_answer(timeout, frame, ok, reply_wait);
+    fork
+      ring_send(station, write, register, value);
+      ring_answer(timeout, frame, ok, reply_wait);
+    join
     result = {frame[5], frame[4], frame[3], frame[2]};
+    ring_hop = frame[0];
     if (!ok) begin
       ring_timeouts++;
       return;
     end
 
-    // Reply within 16 cycles at the station plus one cycle per station on the way
-    if (reply_wait > 16 + 5)
+    // Reply within 16 cycles of the last byte at the station, one cycle per station
+    if (!late && reply_wait > 6 + 16 + 5)
       fail($sformatf("ring reply from station %0d started %0d ring cycles after the frame", station, reply_wait));
     repeat (16) @(negedge ring_clk);
+    if (late)
+      return;
 
     if (station > 4) begin
       if (frame[0] != 8'(station - 5) || frame[1] != {write, 7'(register)} || result != value)
@@ -720,7 +742,7 @@ module ior_tb;
     int count;
     count = 0;
     for (int p = 0; p < packet_count; p++)
-      if (field_outcome(p) == OUT_DELIVER && !optional[p] && !voided[p] && !delivered[p]) begin
+      if (field_outcome(p) == OUT_DELIVER && !optional[p] && !delivered[p]) begin
         if (print && count < 10)
           fail($sformatf("lane %0d packet %0d not delivered (sent %0b, acked %0b)", field_lane(p),
                          field_sequence(p), sent[p], acked[p]));
@@ -762,34 +784,58 @@ module ior_tb;
     wait_cycles(200);
   endtask
 
-  // Lane and top registers after traffic has stopped
+  // Lane and top registers after traffic has stopped. A voided packet may
+  // or may not have reached a counter, which gives a range.
   task automatic check_registers(input bit exact_errors, input bit [3:0] code_lanes,
                                  input int code_base [LANES]);
     logic [31:0] value;
-    int crc_expected;
-    int framing_expected;
-    int code_expected;
+    int crc_low;
+    int crc_high;
+    int framing_low;
+    int framing_high;
+    int code_low;
+    int code_high;
+    bit code_edit;
 
     for (int lane = 0; lane < LANES; lane++) begin
-      crc_expected = 0;
-      framing_expected = 0;
-      code_expected = 0;
+      crc_low = 0;
+      crc_high = 0;
+      framing_low = 0;
+      framing_high = 0;
+      code_low = 0;
+      code_high = 0;
       for (int i = 0; i < lane_packets[lane].size(); i++) begin
         int p;
         p = lane_packets[lane][i];
         if (!sent[p])
           continue;
-        crc_expected += (field_outcome(p) inside {OUT_CRC, OUT_HEADER});
-        framing_expected += (field_outcome(p) inside {OUT_CODE, OUT_FRAMING, OUT_ORPHAN, OUT_ABORT});
-        code_expected += (field_edit(p) inside {EDIT_SOP_CODE, EDIT_CODE, EDIT_DISPARITY, EDIT_K23_7, EDIT_K28_3});
+        code_edit = field_edit(p) inside {EDIT_SOP_CODE, EDIT_CODE, EDIT_DISPARITY, EDIT_K23_7};
+        crc_high += (field_outcome(p) == OUT_CRC);
+        framing_high += (field_outcome(p) inside {OUT_CODE, OUT_FRAMING, OUT_ORPHAN, OUT_ABORT, OUT_HEADER});
+        code_high += code_edit;
+        if (was_voided[p]) begin
+          framing_high += (field_outcome(p) == OUT_DELIVER);
+          continue;
+        end
+        crc_low += (field_outcome(p) == OUT_CRC);
+        framing_low += (field_outcome(p) inside {OUT_CODE, OUT_FRAMING, OUT_ORPHAN, OUT_ABORT, OUT_HEADER});
+        code_low += code_edit;
       end
 
       ring_read(lane + 1, 0, value);
-      if (value[1:0] != 2'b11 || value[2] != 1'b0)
-        fail($sformatf("lane %0d status %08h: not aligned, online and out of restart", lane, value));
-      if (int'(value[15:8]) != credits_held[lane] || credits_held[lane] != DESC_DEPTH)
-        fail($sformatf("lane %0d reserves %0d credits, adapter holds %0d, expected %0d",
-                       lane, value[15:8], credits_held[lane], DESC_DEPTH));
+      if (value[2:0] != 3'b010)
+        fail($sformatf("lane %0d core status %08h: not online and out of restart", lane, value));
+      // An idle lane holds min(DESC_DEPTH, 16) credits, the same in every lane
+      if (lane_capacity == 0 && credits_held[lane] >= 8 && credits_held[lane] <= MAX_CREDITS) begin
+        lane_capacity = credits_held[lane];
+        note($sformatf("idle lanes hold %0d credits", lane_capacity));
+      end
+      if (int'(value[15:8]) != credits_held[lane] || credits_held[lane] != lane_capacity)
+        fail($sformatf("lane %0d reserves %0d credits, adapter holds %0d, idle lanes hold %0d (8 to 16)",
+                       lane, value[15:8], credits_held[lane], lane_capacity));
+      ring_read(lane + 1, 8, value);
+      if (value[1:0] != 2'b01)
+        fail($sformatf("lane %0d rx status %08h: not aligned and out of restart wait", lane, value));
 
       ring_read(lane + 1, 1, value);
       if (int'(value) != acks[lane] - acks_at_reset[lane])
@@ -801,16 +847,19 @@ module ior_tb;
         logic [31:0] framing_count;
         ring_read(lane + 1, 2, crc_count);
         ring_read(lane + 1, 3, framing_count);
-        if (int'(crc_count) != crc_expected || int'(framing_count) != framing_expected)
-          fail($sformatf("lane %0d counts %0d CRC errors and %0d framing drops, expected %0d and %0d",
-                         lane, crc_count, framing_count, crc_expected, framing_expected));
+        if (int'(crc_count) < crc_low || int'(crc_count) > crc_high ||
+            int'(framing_count) < framing_low || int'(framing_count) > framing_high)
+          fail($sformatf("lane %0d counts %0d CRC errors and %0d framing drops, expected %0d..%0d and %0d..%0d",
+                         lane, crc_count, framing_count, crc_low, crc_high, framing_low, framing_high));
         note($sformatf("lane %0d: %0d CRC errors, %0d framing drops", lane, crc_count, framing_count));
       end
 
-      ring_read(lane + 1, 4, value);
-      if (code_lanes[lane] && int'(value) - code_base[lane] != code_expected)
-        fail($sformatf("lane %0d counts %0d code errors since the start of traffic, expected %0d",
-                       lane, int'(value) - code_base[lane], code_expected));
+      ring_read(lane + 1, 9, value);
+      if (code_lanes[lane] && (int'(value) - code_base[lane] < code_low || int'(value) - code_base[lane] > code_high))
+        fail($sformatf("lane %0d counts %0d code errors since the start of traffic, expected %0d..%0d",
+                       lane, int'(value) - code_base[lane], code_low, code_high));
+      if (code_lanes[lane])
+        note($sformatf("lane %0d: %0d code errors", lane, int'(value) - code_base[lane]));
     end
 
     ring_read(STATION_TOP, 0, value);
@@ -846,6 +895,26 @@ module ior_tb;
   task automatic wait_in_packet(input int lane, input longint earliest);
     while (core_cycle < earliest || !in_packet[lane])
       wait_cycles(1);
+  endtask
+
+  // Marker pair to first beat with the drain idle and both sides ready:
+  // marker_ready after edge 2, a payload beat after edge 11, a lone closing
+  // beat after edge 9 (cycle counts here are one above the edge)
+  task automatic check_first_beat(input string what);
+    wait_cycles(20);
+    note($sformatf("%s: marker_ready %0d cycles and first beat (kind %0d) %0d cycles after the pair", what,
+                   release_latency, first_beat_kind, first_beat_latency));
+    if (release_latency != 3)
+      fail($sformatf("%s: marker_ready %0d cycles after the pair, expected 3", what, release_latency));
+    if (awaiting_first_beat)
+      fail($sformatf("%s: no beat 20 cycles after the release", what));
+    else if (first_beat_kind == 2'd2 && first_beat_latency != 10)
+      fail($sformatf("%s: closing beat of an empty epoch %0d cycles after the pair, expected 10", what,
+                     first_beat_latency));
+    else if (first_beat_kind == 2'd0 && first_beat_latency != 12)
+      fail($sformatf("%s: first DMA beat %0d cycles after the pair, expected 12", what, first_beat_latency));
+    else if (first_beat_latency > 12)
+      fail($sformatf("%s: first beat %0d cycles after the pair, limit 12", what, first_beat_latency));
   endtask
 
   // ==========================================================================
@@ -888,6 +957,22 @@ module ior_tb;
 
   logic [31:0] reset_read_value = '0;
   longint      reset_read_cycle = 0;
+  logic [31:0] rx_read_value = '0;
+  bit          rx_read_ok = 1'b0;
+  bit          rx_read_done = 1'b0;
+  logic [7:0]  rx_read_hop = '0;
+  real         rx_read_ns = 0.0;
+  int          rx_read_lane = 0;
+  event        rx_read_start;
+
+  initial forever begin
+    @(rx_read_start);
+    @(negedge ring_clk);
+    ring_access(rx_read_lane + 1, 1'b0, 8, '0, rx_read_value, rx_read_ok, 200, 1'b1);
+    rx_read_hop = ring_hop;
+    rx_read_ns = ring_reply_ns;
+    rx_read_done = 1'b1;
+  end
 
   task automatic run_reset_core();
     int two [LANES] = '{2, 2, 2, 2};
@@ -904,7 +989,7 @@ module ior_tb;
       wait_cycles(1);
       outstanding = 1'b0;
       for (int lane = 0; lane < LANES; lane++)
-        if (credits_held[lane] < DESC_DEPTH && in_packet[lane])
+        if (credits_held[lane] < 8 && in_packet[lane])
           outstanding = 1'b1;
     end while (!(core_cycle > start_base + 2500 && a_valid && outstanding) && core_cycle < limit);
     if (!a_valid)
@@ -916,14 +1001,32 @@ module ior_tb;
     fork
       begin
         ring_read(STATION_TOP, 1, reset_read_value);
-        reset_read_cycle = core_cycle;
+        reset_read_cycle = core_edges;
       end
     join_none
-    wait_cycles(60);
+    wait_cycles(4);
+    marker_mode = MARKERS_MANUAL;
+    side_a_present = 1'b0;
+    side_b_present = 1'b0;
+    wait_cycles(56);
     core_rst_n = 1'b1;
-    release_cycle = core_cycle;
+    release_cycle = core_edges;
     note("core reset released");
-    while (reset_read_cycle == 0 && core_cycle < release_cycle + 2000)
+
+    // Edges 1 and 2 release the synchronizer, so the pair set up here is
+    // first sampled at edge 3
+    wait_cycles(1);
+    side_a_present = 1'b1;
+    side_b_present = 1'b1;
+    side_a_value = marker_value(marker_index);
+    side_b_value = marker_value(marker_index);
+    expect_release(releases + 1, 30, "of the pair presented as the core reset ended");
+    if (release_edge != release_cycle + 5)
+      fail($sformatf("marker_ready for the first pair after the core reset follows edge %0d after core_rst_n rose, expected edge 5",
+                     release_edge - release_cycle));
+    check_first_beat("first epoch after the core reset");
+    start_markers(200);
+    while (reset_read_cycle == 0 && core_edges < release_cycle + 2000)
       wait_cycles(1);
     if (reset_read_cycle <= release_cycle || int'(reset_read_value) > releases_since_reset)
       fail($sformatf("ring read in core reset answered at cycle %0d with %0d, reset released at %0d",
@@ -939,6 +1042,7 @@ module ior_tb;
   task automatic run_reset_rx();
     int two [LANES] = '{2, 2, 2, 2};
     int earlier [LANES];
+    real release_ns;
     power_up();
     wait_trained();
     start_markers(250);
@@ -950,10 +1054,26 @@ module ior_tb;
       rx_rst_n[lane] = 1'b0;
       exempt_from[lane] = core_cycle;
       note($sformatf("lane %0d receive reset asserted", lane));
+
+      // A read of the rx status waits in the station through the reset and
+      // is answered by the rx domain as soon as the reset has ended
+      rx_read_done = 1'b0;
+      rx_read_lane = lane;
+      -> rx_read_start;
       repeat (50) @(negedge rx_clk[lane]);
       rx_rst_n[lane] = 1'b1;
+      release_ns = $realtime;
       wait_cycles(20);
       wait_credits(lane, 3000);
+      while (!rx_read_done && $realtime < release_ns + 20000.0)
+        wait_cycles(1);
+      if (rx_read_ns > release_ns + 27.0 * 40.0)
+        fail($sformatf("lane %0d rx status read answered %0.0f ns after the receive reset ended", lane,
+                       rx_read_ns - release_ns));
+      if (!rx_read_done || !rx_read_ok || rx_read_hop != 8'hFF || rx_read_ns < release_ns ||
+          rx_read_value[1] != 1'b1)
+        fail($sformatf("lane %0d rx status read across the receive reset: done %0b, answered %0b, hop %02h, %08h at %0.0f ns, reset ended at %0.0f ns",
+                       lane, rx_read_done, rx_read_ok, rx_read_hop, rx_read_value, rx_read_ns, release_ns));
       exempt_until[lane] = core_cycle + 1000;
       note($sformatf("lane %0d has credits again", lane));
       for (int other = 0; other < LANES; other++)
@@ -962,13 +1082,35 @@ module ior_tb;
       wait_cycles(300);
     end
 
+    // Receive resets while the lane is granting its first credits after a
+    // restart, in both phases of the grant cadence
+    for (int lane = 1; lane < 3; lane++) begin
+      exempt_from[lane] = core_cycle;
+      rx_rst_n[lane] = 1'b0;
+      repeat (8) @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+      while (credits_held[lane] < 2 && core_cycle < exempt_from[lane] + 3000)
+        wait_cycles(1);
+      wait_cycles(lane);
+      #(0.5);
+      rx_rst_n[lane] = 1'b0;
+      note($sformatf("lane %0d receive reset asserted while granting", lane));
+      repeat (8) @(negedge rx_clk[lane]);
+      rx_rst_n[lane] = 1'b1;
+      wait_cycles(20);
+      wait_credits(lane, 3000);
+      exempt_until[lane] = core_cycle + 1000;
+      two[lane] = 4;
+    end
+
     finish_traffic(12000);
     check_restarts(two, exact);
     check_registers(1'b1, 4'h0, no_base);
   endtask
 
-  // A frame that starts within three ring edges of the reset release must be
-  // dropped whole, and the retry after the time-out must be answered
+  // A frame whose first byte is sampled before the reset has ended performs
+  // no access, though its tail may pass as a short frame, and the retry
+  // after the time-out must be answered
   task automatic ring_after_reset(input int idle_edges, input bit taken, input int station,
                                   input int register, output logic [31:0] result);
     logic [7:0] frame [6];
@@ -976,8 +1118,10 @@ module ior_tb;
     int reply_wait;
     ring_rst_n = 1'b1;
     repeat (idle_edges) @(negedge ring_clk);
-    ring_send(station, 1'b0, register, '0);
-    ring_answer(60, frame, ok, reply_wait);
+    fork
+      ring_send(station, 1'b0, register, '0);
+      ring_answer(60, frame, ok, reply_wait, !taken);
+    join
     result = {frame[5], frame[4], frame[3], frame[2]};
     if (taken && !ok)
       fail($sformatf("frame starting at ring edge %0d after reset was not answered", idle_edges + 1));
@@ -1029,24 +1173,31 @@ module ior_tb;
     if (!found)
       fail($sformatf("ring read after reset returned %08h, last marker %08h", value, last_released_marker));
 
-    // Reset while a station is answering, new frame sampled at edge 4
+    // Reset while a station's answer is on the ring, new frame sampled at
+    // edge 3, the first cycle after the reset ends
     wait_cycles(200);
     @(negedge ring_clk);
     ring_send(3, 1'b0, 2, '0);
-    repeat (4) @(negedge ring_clk);
+    for (int t = 0; t < 40 && ring_out_frame !== 1'b1; t++)
+      @(negedge ring_clk);
+    if (ring_out_frame !== 1'b1)
+      fail("no answer from lane 2 to cut with the ring reset");
+    repeat (2) @(negedge ring_clk);
     ring_rst_n = 1'b0;
-    note("ring reset asserted during a station access");
+    note("ring reset asserted while a station is answering");
     repeat (4) @(negedge ring_clk);
-    ring_after_reset(3, 1'b1, 3, 0, value);
-    if (value[1:0] != 2'b11 || value[2] != 1'b0)
-      fail($sformatf("ring read after reset returned lane status %08h", value));
+    ring_after_reset(2, 1'b1, 3, 0, value);
+    if (value[2:0] != 3'b010)
+      fail($sformatf("ring read after reset returned lane core status %08h", value));
 
-    // Reset with the ring quiet, new frame sampled at edge 2
+    // Reset with the ring quiet, new frame sampled at edge 2. Its tail
+    // starts with the command byte of register 9 and passes every station
+    // as a short frame.
     wait_cycles(200);
     @(negedge ring_clk);
     ring_rst_n = 1'b0;
     repeat (2) @(negedge ring_clk);
-    ring_after_reset(1, 1'b0, 4, 1, value);
+    ring_after_reset(1, 1'b0, 4, 9, value);
 
     finish_traffic(12000);
     check_restarts(one_restart, exact);
@@ -1104,13 +1255,7 @@ module ior_tb;
       fail("epoch released with one marker presented");
     present(1'b0, 1'b1, marker_value(100));
     expect_release(count + 1, 40, "after both sides presented the same marker");
-    wait_cycles(20);
-    note($sformatf("marker_ready %0d cycles and first beat %0d cycles after the pair", release_latency,
-                   first_beat_latency));
-    if (release_latency != 3)
-      fail($sformatf("marker_ready %0d cycles after a pair with the drain idle, expected 3", release_latency));
-    if (awaiting_first_beat || first_beat_latency > 12)
-      fail($sformatf("first beat %0d cycles after the markers, limit 12", first_beat_latency));
+    check_first_beat("first epoch");
     wait_cycles(400);
     ring_read(STATION_TOP, 0, value);
     if (value[0] != 1'b0)
@@ -1169,6 +1314,12 @@ module ior_tb;
     ring_read(2, 6, value);
     if (value != 0)
       fail($sformatf("lane 1 register 6 reads %08h", value));
+    ring_read(2, 4, value);
+    if (value != 0)
+      fail($sformatf("lane 1 register 4 reads %08h", value));
+    ring_read(3, 10, value);
+    if (value != 0)
+      fail($sformatf("lane 2 register 10 reads %08h", value));
     ring_read(STATION_TOP, 4, value);
     if (value != 0)
       fail($sformatf("top register 4 reads %08h", value));
@@ -1178,7 +1329,9 @@ module ior_tb;
     begin
       bit ok;
       @(negedge ring_clk);
-      ring_access(7, 1'b0, 3, 32'h1234_5678, value, ok);
+      ring_access(7, 1'b0, 3, 32'h1234_5678, value, ok, 200, 1'b1);
+      if (ok && (ring_hop != 8'd2 || value != 32'h1234_5678))
+        fail($sformatf("frame past the last station came back as hop %02h data %08h", ring_hop, value));
       if (!ok)
         fail("frame past the last station did not come back");
     end
@@ -1187,7 +1340,8 @@ module ior_tb;
   endtask
 
   task automatic run_errors();
-    int abort_lane0 [LANES] = '{2, 1, 1, 1};
+    int expected [LANES];
+    bit at_least [LANES] = '{0, 0, 1, 0};
     int base [LANES];
     logic [31:0] value;
     for (int lane = 0; lane < LANES; lane++)
@@ -1195,14 +1349,25 @@ module ior_tb;
     power_up();
     wait_trained();
     for (int lane = 0; lane < LANES; lane++) begin
-      ring_read(lane + 1, 4, value);
+      ring_read(lane + 1, 9, value);
       base[lane] = int'(value);
     end
     for (int lane = 0; lane < LANES; lane++)
       allowed_group[lane] = 15;
     start_markers(250);
     finish_traffic(12000);
-    check_restarts(abort_lane0, exact);
+    // One restart at power-up, one per record that leaves the count uncertain.
+    // Lane 2's orphans arrive faster than its restarts complete.
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected[lane] = 1;
+      for (int i = 0; i < lane_packets[lane].size(); i++) begin
+        int p;
+        p = lane_packets[lane][i];
+        expected[lane] += (sent[p] && !was_voided[p] && restart_outcome(p));
+      end
+    end
+    expected[2] = 2;
+    check_restarts(expected, at_least);
     check_registers(1'b1, 4'hF, base);
 
     // A write clears a counter whatever the data
@@ -1210,8 +1375,8 @@ module ior_tb;
     ring_read(1, 2, value);
     if (value != 0)
       fail($sformatf("lane 0 CRC error counter reads %08h after a write", value));
-    ring_write(3, 4, 32'h0);
-    ring_read(3, 4, value);
+    ring_write(3, 9, 32'h0);
+    ring_read(3, 9, value);
     if (value != 0)
       fail($sformatf("lane 2 code error counter reads %08h after a write", value));
   endtask
@@ -1255,23 +1420,34 @@ module ior_tb;
 
   task automatic run_drain_single_lane();
     longint limit;
+    int     quiet;
+    int     filled;
     power_up();
     wait_trained(4'b0100);
 
-    // Fill lane 2's payload bank with markers withheld
+    // Fill lane 2 with markers withheld. The bank fills at DESC_DEPTH 16 and
+    // above, and a smaller queue stops the lane at DESC_DEPTH packets.
     limit = core_cycle + 6000;
-    while (!(next_packet[2] == 16 && !in_packet[2] && credits_held[2] == 0 && acks[2] == 16) &&
-           core_cycle < limit)
+    quiet = 0;
+    while (quiet < 300 && core_cycle < limit) begin
       wait_cycles(1);
-    if (acks[2] != 16 || credits_held[2] != 0)
-      fail($sformatf("lane 2 bank not full: %0d packets acknowledged, %0d credits", acks[2], credits_held[2]));
-    wait_cycles(300);
+      if (!in_packet[2] && credits_held[2] == 0 && acks[2] == next_packet[2] && acks[2] > 0)
+        quiet++;
+      else
+        quiet = 0;
+    end
+    filled = acks[2];
+    note($sformatf("lane 2 stopped with %0d packets of 32 beats", filled));
+    if (quiet < 300 || filled < 8 || filled > MAX_CREDITS)
+      fail($sformatf("lane 2 did not stop at 8 to 16 packets: %0d acknowledged, %0d credits", filled,
+                     credits_held[2]));
 
     allowed_group[2] = 1;
     start_markers(700, 1);
     finish_traffic(12000);
-    if (closing_beats.size() == 0 || closing_beats[0] != 512)
-      fail($sformatf("first epoch holds %0d beats, expected 512", closing_beats.size() > 0 ? closing_beats[0] : -1));
+    if (closing_beats.size() == 0 || closing_beats[0] != 32 * filled)
+      fail($sformatf("first epoch holds %0d beats, expected %0d", closing_beats.size() > 0 ? closing_beats[0] : -1,
+                     32 * filled));
     else if (closing_bubbles[0] != 0)
       fail($sformatf("drain of the full bank lost %0d cycles", closing_bubbles[0]));
     check_restarts(one_restart, exact);
@@ -1298,8 +1474,11 @@ module ior_tb;
     next_marker_at = core_cycle + 300;
     marker_mode = MARKERS_PERIODIC;
 
-    note($sformatf("write started at %0d, interrupt at %0d", sop_cycle[write_packet] - start_base,
-                   sop_cycle[interrupt_packet] - start_base));
+    note($sformatf("write started at %0d, interrupt at %0d, %0.1f cycles apart at the pins",
+                   sop_cycle[write_packet] - start_base, sop_cycle[interrupt_packet] - start_base,
+                   (sop_ns[interrupt_packet] - sop_ns[write_packet]) / core_period));
+    if (sop_ns[interrupt_packet] - sop_ns[write_packet] <= 8.0 * core_period)
+      fail("write and interrupt SOPs not more than 8 cycles apart at the pins, order not defined");
     if (!sent[write_packet] || !sent[interrupt_packet] ||
         sop_cycle[write_packet] - start_base > 1020 || sop_cycle[interrupt_packet] - start_base > 1030)
       fail("write or interrupt started late, the lanes had no credits");
@@ -1364,7 +1543,17 @@ module ior_tb;
     rx_running[3] = 1'b0;
     hold_start = core_cycle;
     note("lane 3 receive clock stopped");
-    wait_cycles(920);
+    wait_cycles(300);
+    begin
+      logic [31:0] result;
+      bit ok;
+      @(negedge ring_clk);
+      ring_access(4, 1'b0, 8, '0, result, ok, 200, 1'b1);
+      if (!ok || ring_hop != 8'hFE || result != 0)
+        fail($sformatf("rx status read of the stopped lane 3: answered %0b, hop %02h, data %08h", ok, ring_hop,
+                       result));
+    end
+    wait_cycles(920 - (core_cycle - hold_start));
     if (newer_deliveries(hold_start + 100, 3) == 0)
       fail("lanes 0 to 2 stopped while lane 3 had no clock");
     earlier = restarts[3];

@@ -32,6 +32,16 @@ module ior_tb_adapter
 
   typedef enum int {LINK_IDLE, LINK_RESTART, LINK_NORMAL} link_state_t;
 
+  // A receive reset reaches the core side through two flops, so pulses
+  // registered at the first two core edges after it are still allowed. A
+  // watchdog expiry is known here only to within a few cycles.
+  localparam int RESET_GRACE_EDGES    = 2;
+  localparam int WATCHDOG_GRACE_EDGES = 4;
+
+  // K28.3 sent earlier than this after a request falls in the lane's guard
+  // window and must not end the restart.
+  localparam real GUARD_RX_CYCLES = 62.0;
+
   // ------------------------------------------------------------------------
   // Core side: credit, ack and restart requests
   // ------------------------------------------------------------------------
@@ -39,8 +49,15 @@ module ior_tb_adapter
   int     granted_base = 0;
   int     restart_requests = 0;
   int     unacked [$];
+  int     retry [$];
   bit     restart_due = 1'b1;
-  longint pulse_grace_end = 0;
+  bit     core_restart_due = 1'b1;
+  longint grace_edge = 0;
+  longint core_posedges = 0;
+  real    request_ns = 0.0;
+  bit     answered = 1'b1;
+  longint last_rx_cycle = 0;
+  bit     rx_quiet = 1'b0;
 
   initial begin
     credits_held = 0;
@@ -48,20 +65,45 @@ module ior_tb_adapter
     acks = 0;
   end
 
-  // After either reset the first pulse must be a restart request. A receive
-  // reset reaches the core side through synchronizers, so pulses already on
-  // their way in the first eight core cycles are let through.
+  // A restart voids every packet not acknowledged yet, and good ones are sent again
+  function automatic void void_unacked();
+    foreach (unacked[i]) begin
+      voided[unacked[i]] = 1'b1;
+      was_voided[unacked[i]] = 1'b1;
+      retry.push_back(unacked[i]);
+    end
+    unacked.delete();
+    retry.sort();
+  endfunction
+
+  always @(posedge core_clk)
+    core_posedges++;
+
   always @(negedge core_clk) begin
     if (core_reset_edges >= 2 && (credit || ack))
       fail($sformatf("lane %0d credit or ack pulsed during core reset", LANE));
     if (!core_rst_n) begin
       restart_due = 1'b1;
-      pulse_grace_end = 0;
+      core_restart_due = 1'b1;
+      grace_edge = 0;
     end
 
-    if ((credit || ack) && !(credit && ack) && restart_due && core_cycle > pulse_grace_end && core_rst_n)
-      fail($sformatf("lane %0d %s pulsed before the restart request that follows a reset", LANE,
-                     credit ? "credit" : "ack"));
+    // A lane whose receive clock stopped goes offline after 256 cycles
+    if (!rx_quiet && core_cycle > last_rx_cycle + 256 + 8) begin
+      rx_quiet = 1'b1;
+      restart_due = 1'b1;
+      grace_edge = core_posedges + WATCHDOG_GRACE_EDGES;
+    end
+
+    // Acks of packets parsed before a receive reset may still precede the request
+    if (credit && !ack && restart_due && core_posedges > grace_edge && core_rst_n)
+      fail($sformatf("lane %0d credit granted before the restart request that follows a reset or an expiry",
+                     LANE));
+    if (ack && !credit && core_restart_due && core_rst_n)
+      fail($sformatf("lane %0d ack pulsed before the restart request that follows a core reset", LANE));
+    if (credit && !ack && !answered)
+      fail($sformatf("lane %0d credit granted before a K28.3 sent after the guard of the last request",
+                     LANE));
 
     if (trace && (credit || ack))
       note($sformatf("lane %0d %s", LANE, (credit && ack) ? "restart request" : credit ? "credit" : "ack"));
@@ -70,6 +112,9 @@ module ior_tb_adapter
       restart_requests++;
       restarts <= restart_requests;
       restart_due = 1'b0;
+      core_restart_due = 1'b0;
+      request_ns = $realtime;
+      answered = 1'b0;
       void_unacked();
     end else if (credit) begin
       granted++;
@@ -91,8 +136,8 @@ module ior_tb_adapter
   int          spent = 0;
   int          spent_base = 0;
   int          restarts_handled = 0;
+  int          skips_before_answer = 8;
   bit          disparity_positive = 1'b0;
-  bit          restart_toggle = 1'b0;
   int          skips_since_packet = 0;
   int          current = -1;
   int          symbol_count = 0;
@@ -101,6 +146,10 @@ module ior_tb_adapter
   logic [19:0] previous_word = '0;
   int          bit_delay = 0;
   int          slips_applied = 0;
+  int          slot = 0;
+  real         rx_period_ns = 10.0;
+  real         last_edge_ns = 0.0;
+  bit          link_reset_seen = 1'b1;
 
   initial begin
     next_packet = 0;
@@ -113,18 +162,11 @@ module ior_tb_adapter
     return (granted - granted_base) - (spent - spent_base);
   endfunction
 
-  // A restart voids the credits and every packet not acknowledged yet
   function automatic void drop_credits();
     granted_base = granted;
     spent_base = spent;
     in_packet = 1'b0;
     current = -1;
-  endfunction
-
-  function automatic void void_unacked();
-    foreach (unacked[i])
-      voided[unacked[i]] = 1'b1;
-    unacked.delete();
   endfunction
 
   // Packet symbols: {kind[1:0], byte[7:0]}
@@ -137,6 +179,8 @@ module ior_tb_adapter
     length = 4 * field_words(p);
     if (edit == EDIT_CUT_SOP || edit == EDIT_CUT_STALL)
       length = position;
+    if (edit == EDIT_EMPTY)
+      length = 0;
     symbol_count = 0;
     symbols[symbol_count++] = (edit == EDIT_SOP_CODE) ? {2'(SYM_CODE), 8'h00} : {2'(SYM_CONTROL), K27_7};
     for (int i = 0; i < length; i++) begin
@@ -160,13 +204,38 @@ module ior_tb_adapter
     symbol_index = 0;
   endfunction
 
+  // A gap of GAP_WAIT holds a packet until the restart that the packet
+  // before it causes has been requested
   function automatic bit may_start(int p);
     int need;
+    int previous;
+    bit settled;
     need = (field_edit(p) == EDIT_CUT_SOP) ? 2 : 1;
+    settled = skips_since_packet >= field_gap(p);
+    if (field_gap(p) == GAP_WAIT) begin
+      previous = lane_packets[LANE][next_packet - 1];
+      settled = skips_since_packet >= 8 && restarts_handled > first_restarts[previous];
+    end
     return field_group(p) <= allowed_group &&
            core_cycle >= start_base + longint'(field_start(p)) &&
-           skips_since_packet >= field_gap(p) &&
-           held() >= need;
+           settled && held() >= need;
+  endfunction
+
+  function automatic void start_sending(int p);
+    current = p;
+    spent++;
+    if (!sent[p])
+      first_restarts[p] = restarts_handled;
+    sent[p] = 1'b1;
+    voided[p] = 1'b0;
+    sop_cycle[p] = core_cycle;
+    sop_ns[p] = $realtime + rx_period_ns * real'(10 * slot + (bit_delay + initial_delay) % 20) / 20.0;
+    if (field_outcome(p) == OUT_DELIVER)
+      unacked.push_back(p);
+    load_packet(p);
+    in_packet = 1'b1;
+    if (trace)
+      note($sformatf("lane %0d sends packet %0d", LANE, field_sequence(p)));
   endfunction
 
   function automatic logic [9:0] next_symbol();
@@ -176,41 +245,43 @@ module ior_tb_adapter
     if (state == LINK_IDLE && held() > 0)
       state = LINK_NORMAL;
 
+    // At least eight skips before each K28.3, so the lane can align first
     if (state == LINK_RESTART) begin
-      restart_toggle = !restart_toggle;
-      if (held() > 0)
+      if (held() > 0) begin
         state = LINK_NORMAL;
-      else
-        return restart_toggle ? {2'(SYM_CONTROL), K28_3} : symbol;
-    end
-
-    if (state == LINK_NORMAL) begin
-      if (!in_packet && next_packet < lane_packets[LANE].size()) begin
-        if (may_start(lane_packets[LANE][next_packet])) begin
-          current = lane_packets[LANE][next_packet];
-          next_packet++;
-          spent++;
-          sent[current] = 1'b1;
-          sop_cycle[current] = core_cycle;
-          if (field_outcome(current) == OUT_DELIVER)
-            unacked.push_back(current);
-          load_packet(current);
-          in_packet = 1'b1;
-          if (trace)
-            note($sformatf("lane %0d sends packet %0d", LANE, field_sequence(current)));
-        end
-      end
-      if (in_packet) begin
-        symbol = symbols[symbol_index++];
-        if (symbol_index == symbol_count) begin
-          in_packet = 1'b0;
-          skips_since_packet = 0;
-        end
+      end else if (skips_before_answer > 0) begin
+        skips_before_answer--;
         return symbol;
+      end else begin
+        skips_before_answer = 8;
+        if ($realtime >= request_ns + GUARD_RX_CYCLES * rx_period_ns)
+          answered = 1'b1;
+        return {2'(SYM_CONTROL), K28_3};
       end
     end
 
-    skips_since_packet++;
+    if (state == LINK_NORMAL && !in_packet) begin
+      if (retry.size() > 0 && held() > 0 && field_group(retry[0]) <= allowed_group) begin
+        start_sending(retry.pop_front());
+      end else if (retry.size() == 0 && next_packet < lane_packets[LANE].size()) begin
+        if (may_start(lane_packets[LANE][next_packet])) begin
+          next_packet++;
+          start_sending(lane_packets[LANE][next_packet - 1]);
+        end
+      end
+    end
+
+    if (state == LINK_NORMAL && in_packet) begin
+      symbol = symbols[symbol_index++];
+      if (symbol_index == symbol_count) begin
+        in_packet = 1'b0;
+        skips_since_packet = 0;
+      end
+      return symbol;
+    end
+
+    if (skips_since_packet < 100000)
+      skips_since_packet++;
     return symbol;
   endfunction
 
@@ -228,37 +299,53 @@ module ior_tb_adapter
     logic [39:0] stream;
 
     if (!link_rst_n) begin
-      if (state != LINK_IDLE)
-        note($sformatf("lane %0d adapter held in link reset", LANE));
+      if (!link_reset_seen) begin
+        note($sformatf("lane %0d receive reset asserted", LANE));
+        grace_edge = core_posedges + RESET_GRACE_EDGES;
+      end
+      link_reset_seen = 1'b1;
+      if (in_packet && current >= 0) begin
+        voided[current] = 1'b1;
+        was_voided[current] = 1'b1;
+      end
       drop_credits();
       restart_due = 1'b1;
-      pulse_grace_end = core_cycle + 8;
       state = LINK_IDLE;
       disparity_positive = 1'b0;
       skips_since_packet = 1000;
       credits_held <= 0;
       rx_data <= '0;
     end else begin
+      link_reset_seen = 1'b0;
+      if (last_edge_ns > 0.0 && $realtime - last_edge_ns < 11.0)
+        rx_period_ns = $realtime - last_edge_ns;
+      last_edge_ns = $realtime;
+      last_rx_cycle = core_cycle;
+      rx_quiet = 1'b0;
+
+      // Stop at once: the packet on the wire is voided with the others
       if (restarts_handled != restart_requests) begin
         restarts_handled = restart_requests;
         if (in_packet && current >= 0) begin
           voided[current] = 1'b1;
-          if (unacked.size() > 0 && unacked[unacked.size() - 1] == current)
-            void'(unacked.pop_back());
+          was_voided[current] = 1'b1;
         end
         drop_credits();
+        skips_before_answer = 8;
         note($sformatf("lane %0d adapter got a credit restart request", LANE));
         state = LINK_RESTART;
       end
 
+      slot = 0;
       word[9:0] = encode(next_symbol());
+      slot = 1;
       word[19:10] = encode(next_symbol());
       credits_held <= held();
-      finished <= (next_packet == lane_packets[LANE].size()) && !in_packet;
+      finished <= (next_packet == lane_packets[LANE].size()) && !in_packet && retry.size() == 0;
 
-      if (held() > DESC_DEPTH)
+      if (held() > MAX_CREDITS)
         fail($sformatf("lane %0d adapter holds %0d credits", LANE, held()));
-      if (held() + unacked.size() > DESC_DEPTH + 2)
+      if (held() + unacked.size() > MAX_CREDITS + 2)
         fail($sformatf("lane %0d credits and unacked packets reach %0d", LANE, held() + unacked.size()));
 
       // One bit of delay per slip

@@ -14,7 +14,7 @@ package ior_tb_pkg;
   localparam int MAX_PACKETS = 1024;
   localparam int MAX_WORDS   = 32768;
   localparam int MAX_BEATS   = 16384;
-  localparam int DESC_DEPTH  = 16;
+  localparam int MAX_CREDITS = 16;
 
   localparam int OUT_DELIVER  = 0;
   localparam int OUT_CRC      = 1;
@@ -34,6 +34,9 @@ package ior_tb_pkg;
   localparam int EDIT_K23_7      = 7;
   localparam int EDIT_K28_3      = 8;
   localparam int EDIT_SKIP       = 9;
+  localparam int EDIT_EMPTY      = 10;
+
+  localparam int GAP_WAIT = 4095;
 
   localparam logic [7:0] K28_3 = 8'h7C;
   localparam logic [7:0] K28_5 = 8'hBC;
@@ -70,6 +73,11 @@ package ior_tb_pkg;
   function automatic int field_beat(int p);      return int'(packet_table[p][27:8]);    endfunction
   function automatic int field_beats(int p);     return int'(packet_table[p][7:0]);     endfunction
 
+  // Records that leave the packet count uncertain start a credit restart
+  function automatic bit restart_outcome(int p);
+    return field_outcome(p) inside {OUT_FRAMING, OUT_ORPHAN, OUT_ABORT};
+  endfunction
+
   function automatic logic [39:0] field_address(int p);
     logic [63:0] header;
     header = {word_pool[field_word(p) + 1], word_pool[field_word(p)]};
@@ -88,6 +96,7 @@ package ior_tb_pkg;
   longint core_cycle  = 0;
   longint start_base  = 0;
   int     error_count = 0;
+  int     lane_capacity = 0;
   bit     trace = 1'b0;
   int     core_reset_edges = 0;
 
@@ -95,6 +104,9 @@ package ior_tb_pkg;
   bit     acked     [MAX_PACKETS];
   bit     optional  [MAX_PACKETS];
   bit     voided    [MAX_PACKETS];
+  bit     was_voided [MAX_PACKETS];
+  int     first_restarts [MAX_PACKETS];
+  real    sop_ns    [MAX_PACKETS];
   bit     delivered [MAX_PACKETS];
   longint sop_cycle [MAX_PACKETS];
   int     delivery_index [MAX_PACKETS];
@@ -117,6 +129,9 @@ package ior_tb_pkg;
       acked[p] = 1'b0;
       optional[p] = 1'b0;
       voided[p] = 1'b0;
+      was_voided[p] = 1'b0;
+      first_restarts[p] = 0;
+      sop_ns[p] = 0.0;
       delivered[p] = 1'b0;
       sop_cycle[p] = 0;
       delivery_index[p] = -1;

@@ -159,8 +159,10 @@ module lane_unit_tb;
       sop_seen++;
     end
 
-    // Floor never falls while online
+    // Floor never falls while online, and never passes the time count
     if (head_floor_valid) begin
+      if (head_floor > time_count)
+        fail($sformatf("head_floor %014h above the time count %014h", head_floor, time_count));
       if (floor_known && head_floor < last_floor)
         fail($sformatf("head_floor fell from %014h to %014h", last_floor, head_floor));
       last_floor = head_floor;
@@ -294,7 +296,10 @@ module lane_unit_tb;
 
   initial begin
     logic [55:0] jumps [4];
-    jumps = '{56'h7FFF_F000, 56'h8000_0C00, 56'hFFFF_E000, 56'h0000_1000};
+    // The previous packet's stamp may still be extended after the next
+    // jump, so two jumps in a row stay below 2^32 in sum, where the
+    // extension is ambiguous by definition
+    jumps = '{56'h8000_0C00, 56'h0000_1000, 56'hFFFF_E000, 56'h0000_1000};
 
     $readmemh("tests/cases/code8b10b.hex", code_table);
     for (int p = 0; p < MAX_PACKETS; p++)

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 BUILD      ?= build
-UNIT_DIR   := $(BUILD)/tb/unit
+UNIT_DIR   := $(BUILD)/tb2/unit
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 UNIT_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
