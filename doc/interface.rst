@@ -97,7 +97,7 @@ The partition has one parameter, shown in the following table.
 ==========  =======  ========  ========================================
 Parameter   Default  Range     Meaning
 ==========  =======  ========  ========================================
-DESC_DEPTH  16       8 to 24   entries of the descriptor queue
+DESC_DEPTH  8        8 to 24   entries of the descriptor queue
 ==========  =======  ========  ========================================
 
 3 Lane interface

@@ -45,7 +45,7 @@ top             ior_top   (top)               ior_top       10,000
 The partition is hardened once and placed four times. The copies are identical and
 carry no strap, and the register ring addresses them by position. Instance u_laneN
 receives lane N. The partition has one parameter, DESC_DEPTH, the depth of its
-descriptor queue. It is 16 in the RTL, and any value from 8 to 24 is supported
+descriptor queue. It is 8 in the RTL, and any value from 8 to 24 is supported
 (section 14.3). Partition units are named ``lane_*``, top units ``top_*``, and the
 wrappers that hold kit cells, synchronizers and SRAMs ``ior_*``. The measured sizes
 are given in section 14.10.
@@ -989,7 +989,14 @@ gates of section 12.
 +------------------------------------------+----------------------+------------------+--------------------+
 | of which synthesis clock gates           | 98                   | 60               |                    |
 +------------------------------------------+----------------------+------------------+--------------------+
-| final DESC_DEPTH and standard cells      | to be added          | to be added      | to be added        |
+| standard cells at DESC_DEPTH 8, run      | 15,281               | 15,042           | 76,166             |
+| placed_d8 (placed)                       |                      |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which logic cells (no buffers, ties)  | 12,595               | 11,441           | 61,821             |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which flops (scan)                    | 3,964                | 2,798            |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which synthesis clock gates           | 89                   | 60               |                    |
 +------------------------------------------+----------------------+------------------+--------------------+
 | SRAM macros                              | 2                    | 2                | 10                 |
 +------------------------------------------+----------------------+------------------+--------------------+
@@ -1002,13 +1009,22 @@ gates of section 12.
 | flow pass                                | 1,258.74 um, 50.9%   | um               | 1,908.90 um (2:1)  |
 |                                          | placed               |                  |                    |
 +------------------------------------------+----------------------+------------------+--------------------+
+| outline, run placed_d8                   | 900.00 um x          |                  | 3,820.32 um x      |
+|                                          | 1,092.42 um, 50.3%   |                  | 1,908.90 um (2:1)  |
+|                                          | placed               |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
 
 The cell counts of the second flow pass include 1,071 buffers, 2 ties and the 2
 SRAMs in the partition. In the same flow pass, a synthesis of the partition RTL
 without the synthesis clock gates gave 22,420 logic cells, because every shared
-register enable then becomes a multiplexer. The block total is four partitions and the top, and it is
-above the plan's 62,000 cells. The partition outline is 900 um wide in both passes,
-and its height follows the utilization target of 52%.
+register enable then becomes a multiplexer. DESC_DEPTH 8 is the depth whose
+synthesis comes nearest the planned 13,000 cells per partition (12,595 logic cells
+and 13,465 cells in all, against 13,963 and 14,972 at depth 12). With it the block
+holds 61,821 logic cells, and 76,166 cells as placed once placement buffers and ties
+are counted. The partition outline is 900 um wide in every pass, and its height
+follows the utilization target of 52%. The die outline is 3,820.32 um by 1,908.90 um
+(2:1, 7.29 mm2), set by the row of four partitions, and the partition outline of run
+placed_d8 is 900.00 um by 1,092.42 um (0.98 mm2).
 
 15 Protocol models
 ==================
