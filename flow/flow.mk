@@ -38,6 +38,11 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 $(addprefix place-,$(FLOW_LEVELS)): place-%: synth-%
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* place
 
+# Clock trees and hold repair, outside CI
+.PHONY: cts-ior_lane
+cts-ior_lane: place-ior_lane
+	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane cts
+
 .PHONY: abstract-ior_lane
 abstract-ior_lane: place-ior_lane
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane abstract

@@ -53,9 +53,14 @@ $(eval $(call stage_rule,3_1_global_place,$(STAGE_DIR)/2_6_pdn.odb,global_place)
 $(eval $(call stage_rule,3_2_scan_chains,$(STAGE_DIR)/3_1_global_place.odb,scan_chains))
 $(eval $(call stage_rule,3_3_place,$(STAGE_DIR)/3_2_scan_chains.odb,detail_place))
 
-.PHONY: floorplan place
+$(eval $(call stage_rule,4_1_cts,$(STAGE_DIR)/3_3_place.odb,cts))
+$(eval $(call stage_rule,4_2_hold_fast,$(STAGE_DIR)/4_1_cts.odb,hold))
+$(eval $(call stage_rule,4_3_hold_slow,$(STAGE_DIR)/4_2_hold_fast.odb,hold))
+
+.PHONY: floorplan place cts
 floorplan: $(STAGE_DIR)/2_6_pdn.odb
 place: $(STAGE_DIR)/3_3_place.odb
+cts: $(STAGE_DIR)/4_3_hold_slow.odb
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above
@@ -119,3 +124,24 @@ check-flow-bad: $(STAGE_DIR)/3_3_place.odb $(FLOW_CASE)
 run:
 	@mkdir -p $(REPORT_DIR)
 	STAGE=run STAGE_IN=$(DB) $(OPENROAD) $(SCRIPT)
+
+# ------------------------------------------------------------------------------
+# Timing per clock and layout picture of the placed stages
+# ------------------------------------------------------------------------------
+
+# One corner a session, as sign-off times it. STAGES adds later stages, such
+# as 4_1_cts 4_3_hold_slow.
+.PHONY: report image
+report: $(STAGE_DIR)/3_3_place.odb
+	for stage in 3_1_global_place 3_3_place $(STAGES); do \
+	  for corner in slow fast; do \
+	    CORNER=$$corner STAGE=report STAGE_IN=$(STAGE_DIR)/$$stage.odb \
+	      $(OPENROAD) $(SCRIPTS)/report_timing.tcl 2>&1 | tee $(REPORT_DIR)/$${stage}_$$corner.log || exit 1; \
+	  done; \
+	done
+
+# The picture goes into the run records, named after the run
+image: $(STAGE_DIR)/3_3_place.odb
+	test -n "$(RUN)"
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(ROOT)/runs/$(RUN)_$(LEVEL).png \
+	  $(OPENROAD) $(SCRIPTS)/layout_image.tcl

@@ -80,3 +80,14 @@ export SCAN_BAND   = 30.0
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+export CTS_ROOT_BUF         = sg13g2_buf_16
+export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+export HOLD_MARGIN          = 0.02

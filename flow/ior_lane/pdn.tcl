@@ -8,16 +8,12 @@ source $::env(ROOT)/flow/scripts/load.tcl
 # Supply nets
 # ------------------------------------------------------------------------------
 
-proc supply_nets {} {
-  add_global_connection -net VDD -pin_pattern {^VDD$}       -power
-  add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
-  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
-  add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
-  add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
-  set_voltage_domain -name CORE -power VDD -ground VSS
-}
-
-supply_nets
+add_global_connection -net VDD -pin_pattern {^VDD$}       -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}      -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$}       -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}      -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
 global_connect
 
 set core       [$block getCoreArea]
@@ -25,7 +21,7 @@ set core_width [ord::dbu_to_microns [$core dx]]
 set row_height [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 
 # ------------------------------------------------------------------------------
-# Rails and TopMetal1 straps
+# Core grid
 # ------------------------------------------------------------------------------
 
 # TopMetal1 runs upright and carries the partition's supply pins. Each VDD and
@@ -39,46 +35,26 @@ set span          [expr {$core_width - 2 * $strap_margin - 2 * $strap_width - $s
 set strap_count   [expr {round($span / 75.6)}]
 set strap_pitch   [expr {0.01 * round(100.0 * $span / $strap_count)}]
 
+# Metal5 runs horizontally, parallel to the rails, and crosses TopMetal1 only.
+# Each strap lies midway between two rails. On a rail, or 2 um wide, it came
+# too close to the rail's via stacks up to TopMetal1, and pdngen stopped on
+# the rails left without a stack (PDN-0179).
+set mesh_width 1.0
+set mesh_pitch [expr {14 * $row_height}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe  -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe  -grid core -layer Metal5 -width $mesh_width -pitch $mesh_pitch \
+  -spacing [expr {7 * $row_height - $mesh_width}] \
+  -offset [expr {6.5 * $row_height - $mesh_width / 2}] -starts_with POWER
 add_pdn_stripe  -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
   -pitch $strap_pitch -offset $strap_margin
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-pdngen
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ------------------------------------------------------------------------------
-# Metal5 straps and SRAM grid
+# SRAM grid
 # ------------------------------------------------------------------------------
-
-# Metal5 runs horizontally, parallel to the rails, so it crosses only
-# TopMetal1 and the SRAMs' upright Metal4 pins. Built together with the rails,
-# its straps block the rails' via stacks nearby and pdngen stops on the
-# channels left behind (PDN-0179). It is therefore added in a second pass,
-# and each strap lies on a rail of its own net so that it clears the other
-# net's via stacks.
-set rails {}
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1"} {
-      lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-}
-if {![llength $rails]} {
-  error "the first pass made no VDD rails"
-}
-set first_rail [ord::dbu_to_microns [expr {[tcl::mathfunc::min {*}$rails] - [$core yMin]}]]
-
-pdngen -reset
-supply_nets
-
-set mesh_width 2.0
-set mesh_pitch [expr {14 * $row_height}]
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe  -grid mesh -layer Metal5 -width $mesh_width -pitch $mesh_pitch \
-  -spacing [expr {7 * $row_height - $mesh_width}] \
-  -offset [expr {$first_rail + 6 * $row_height - $mesh_width / 2}] -starts_with POWER
-add_pdn_connect -grid mesh -layers {Metal5 TopMetal1}
 
 # The SRAMs' VDD!, VDDARRAY! and VSS! run upright on Metal4. Their own denser
 # Metal5 straps cross every one of those pins.
@@ -94,7 +70,6 @@ add_pdn_stripe  -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 6.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
-define_pdn_grid -name rails -existing
 pdngen
 
 # ------------------------------------------------------------------------------
@@ -103,7 +78,25 @@ pdngen
 
 # The grid itself is checked after placement, once every cell sits on a rail.
 check_supplies
-puts [format "TopMetal1 %d pairs at %.2f um, Metal5 every %.2f um a net, first VDD rail %.2f um" \
-  [expr {$strap_count + 1}] $strap_pitch $mesh_pitch $first_rail]
+
+# Metal5 straps outside the SRAM grids, one per net every mesh pitch
+set core_height [ord::dbu_to_microns [$core dy]]
+foreach net {VDD VSS} {
+  set straps 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal5" &&
+          [ord::dbu_to_microns [$box getDX]] > 0.9 * $core_width} {
+        incr straps
+      }
+    }
+  }
+  puts "$net: $straps Metal5 straps across the core"
+  if {$straps < int($core_height / $mesh_pitch) / 2} {
+    error "$net has $straps full-width Metal5 straps"
+  }
+}
+puts [format "TopMetal1 %d pairs at %.2f um, Metal5 every %.2f um a net" \
+  [expr {$strap_count + 1}] $strap_pitch $mesh_pitch]
 
 write_db $::env(STAGE_OUT)

@@ -6,12 +6,15 @@
 # Libraries
 # ------------------------------------------------------------------------------
 
-define_corners slow fast
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty -corner slow $lib
+# A stage that repairs hold loads one corner only, as sign-off times them.
+if {![info exists ::stage_corners]} {
+  set ::stage_corners {slow fast}
 }
-foreach lib $::env(FAST_LIB_FILES) {
-  read_liberty -corner fast $lib
+define_corners {*}$::stage_corners
+foreach corner $::stage_corners {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -55,15 +58,17 @@ proc report_stage_timing {label} {
   report_worst_slack -max -digits 3
   report_tns -digits 3
   report_worst_slack -min -digits 3
-  report_checks -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 1 \
+  set corner [lindex $::stage_corners 0]
+  report_checks -path_delay max -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max 0.0 -format end > $report
-  report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap fanout} \
+  report_checks -path_delay max -corner $corner -group_path_count 3 -fields {slew cap fanout} \
     -digits 3 >> $report
 
   set channel [open $report]
   set group ""
   set failing [dict create]
   foreach line [split [read $channel] \n] {
+    if {[string match Startpoint:* $line]} break
     if {[regexp {^max_delay/setup group (.*)$} $line -> group]} continue
     if {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack] && ![dict exists $failing $group]} {
       dict set failing $group [list 0 $slack]

@@ -1,0 +1,15 @@
+run,date,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+first_lane_place,2026-12-21 07:45,09b9d64+,ior_lane,detailed placement,-0.751,-49.156,-0.584,,,749613,27210
+lane_grid,2026-12-21 08:41,28b2a9d+,ior_lane,power grid (PDN-0179),,,,,,,
+clock_gating_off,2026-12-21 08:55,33cecf7+,ior_lane DESC_DEPTH 16,synthesis,,,,,,652576,24692
+clock_gating_min8,2026-12-21 08:55,33cecf7+,ior_lane DESC_DEPTH 16,synthesis,,,,,,583815,16056
+clock_gating_d8,2026-12-21 09:14,5c87f4b+,ior_lane DESC_DEPTH 8,synthesis,,,,,,524999,13465
+clock_gating_d12,2026-12-21 09:15,5c87f4b+,ior_lane DESC_DEPTH 12,synthesis,,,,,,555636,14972
+clock_gating_d16,2026-12-21 09:15,5c87f4b+,ior_lane DESC_DEPTH 16,synthesis,,,,,,584495,16030
+clock_gating_d20,2026-12-21 09:16,5c87f4b+,ior_lane DESC_DEPTH 20,synthesis,,,,,,614401,17305
+clock_gating_d24,2026-12-21 09:16,5c87f4b+,ior_lane DESC_DEPTH 24,synthesis,,,,,,643347,18580
+placed_d16,2026-12-21 09:31,66d0b23+,ior_lane,detailed placement,0.087,0.000,-0.608,,,673466,18534
+placed_d16,2026-12-21 09:36,66d0b23+,ior_top,detailed placement,0.222,0.000,-0.813,,,5004470,14930
+placed_d8,2026-12-21 09:49,89d5d7e+,ior_lane,detailed placement,1.078,0.000,-0.580,,,596017,15281
+placed_d8,2026-12-21 09:53,d8e6a34+,ior_top,detailed placement,0.132,0.000,-0.378,,,4407356,15042
+lane_cts,2026-12-21 10:15,7c6f1ae+,ior_lane,clock tree and hold repair,-1.070,-33.674,0.021,,,668522,17320
