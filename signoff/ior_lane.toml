@@ -32,6 +32,10 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The top's epoch banks, which the bench builds around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
@@ -43,8 +47,16 @@ modes    = ["func"]
 input_ns = [0.7, 4.3]
 against  = "pin"
 
+# The Gray bound counts from the launching register, so time_gray is held
+# against the pin like rx_data.
 [[timing.port]]
-name     = ["time_gray", "time_high", "core_rst_n"]
+name     = "time_gray"
+modes    = ["func"]
+input_ns = [0.0, 4.0]
+against  = "pin"
+
+[[timing.port]]
+name     = ["time_high", "core_rst_n"]
 modes    = ["func"]
 input_ns = [0.0, 4.0]
 
