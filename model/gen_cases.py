@@ -25,6 +25,10 @@ EDIT_K23_7 = 7
 EDIT_K28_3 = 8
 EDIT_SKIP = 9
 EDIT_EMPTY = 10
+EDIT_K28_3_SLOT0 = 11
+EDIT_K28_3_SLOT1 = 12
+EDIT_ORPHAN_K28_3 = 13
+EDIT_ORPHAN_ERROR = 14
 
 # Gap that holds a packet until the restart caused by the one before it
 GAP_WAIT = 4095
@@ -91,15 +95,25 @@ class Case:
             symbols[position] = model.Symbol(0, error=True)
         if edit == EDIT_K23_7:
             symbols[position] = model.Symbol(0xF7, True)
-        if edit == EDIT_K28_3:
+        # The slot edits move K28.3 to the next byte when the adapter sends
+        # the given one in the other slot, which leaves the outcome unchanged
+        if edit in (EDIT_K28_3, EDIT_K28_3_SLOT0, EDIT_K28_3_SLOT1):
             symbols[position] = model.Symbol(model.RESTART_ACK, True)
         if edit == EDIT_SKIP:
             symbols.insert(position, model.Symbol(model.SKIP, True))
         if edit == EDIT_EXTRA_BYTE:
             symbols.append(model.Symbol(EXTRA_BYTE))
-        start = model.Symbol(0, error=True) if edit == EDIT_SOP_CODE else \
+        orphan = edit in (EDIT_ORPHAN_K28_3, EDIT_ORPHAN_ERROR)
+        start = model.Symbol(0, error=True) if edit == EDIT_SOP_CODE or orphan else \
             model.Symbol(model.SOP, True)
         end = [] if edit in (EDIT_CUT_SOP, EDIT_CUT_STALL) else [model.Symbol(model.EOP, True)]
+        # Runs without SOP, ended by K28.3 or by a code error and EOP. The
+        # position gives the slot of K28.3 or of the error, and the adapter
+        # puts a skip before it when needed.
+        if edit == EDIT_ORPHAN_K28_3:
+            end = [model.Symbol(model.RESTART_ACK, True)]
+        if edit == EDIT_ORPHAN_ERROR:
+            end = [model.Symbol(0, error=True), model.Symbol(model.EOP, True)]
         return [start] + symbols + end
 
     def outcome(self, packet, edit, position):
@@ -272,6 +286,28 @@ def errors():
         edit = [EDIT_K23_7, EDIT_SKIP, EDIT_K28_3, EDIT_SKIP, EDIT_NONE, EDIT_SKIP][index]
         case.add(packet, edit, rng.randrange(1, size))
     case.traffic(3, 4)
+
+    # CRC and code errors and K28.3 in both symbol slots on every lane
+    for lane in range(4):
+        packet = case.packet(lane, beats=rng.randint(2, 8))
+        packet.crc_xor = 1 << rng.randrange(32)
+        case.add(packet)
+        case.traffic(lane, 1)
+        packet = case.packet(lane, beats=rng.randint(2, 8))
+        case.add(packet, EDIT_CODE, rng.randrange(8, len(packet.wire_bytes()) - 1))
+        case.traffic(lane, 1)
+        for edit in (EDIT_K28_3_SLOT0, EDIT_K28_3_SLOT1):
+            packet = case.packet(lane, beats=rng.randint(2, 8))
+            case.add(packet, edit, rng.randrange(8, len(packet.wire_bytes()) - 2))
+            case.traffic(lane, 1)
+
+    # Orphan runs ended by K28.3 or by a code error in either slot, each
+    # followed by its restart
+    for lane in range(4):
+        for edit, slot in ((EDIT_ORPHAN_K28_3, 0), (EDIT_ORPHAN_K28_3, 1),
+                           (EDIT_ORPHAN_ERROR, 0), (EDIT_ORPHAN_ERROR, 1)):
+            case.add(case.packet(lane, beats=rng.randint(1, 4)), edit, slot, gap=2)
+            case.traffic(lane, 1, first_gap=GAP_WAIT)
     return case
 
 
@@ -310,7 +346,7 @@ def merge_order():
 def offline_restart():
     case = Case("offline_restart", 112)
     for lane in range(4):
-        case.traffic(lane, 64)
+        case.traffic(lane, 110)
     return case
 
 

@@ -795,7 +795,7 @@ module ior_tb;
     int framing_high;
     int code_low;
     int code_high;
-    bit code_edit;
+    int code_edit;
 
     for (int lane = 0; lane < LANES; lane++) begin
       crc_low = 0;
@@ -809,7 +809,8 @@ module ior_tb;
         p = lane_packets[lane][i];
         if (!sent[p])
           continue;
-        code_edit = field_edit(p) inside {EDIT_SOP_CODE, EDIT_CODE, EDIT_DISPARITY, EDIT_K23_7};
+        code_edit = field_edit(p) inside {EDIT_SOP_CODE, EDIT_CODE, EDIT_DISPARITY, EDIT_K23_7, EDIT_ORPHAN_K28_3};
+        code_edit += 2 * (field_edit(p) == EDIT_ORPHAN_ERROR);
         crc_high += (field_outcome(p) == OUT_CRC);
         framing_high += (field_outcome(p) inside {OUT_CODE, OUT_FRAMING, OUT_ORPHAN, OUT_ABORT, OUT_HEADER});
         code_high += code_edit;
@@ -939,7 +940,7 @@ module ior_tb;
     if (drain_mbps < 6400.0)
       note("drain rate below the 6400 Mb/s goal");
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_idle();
@@ -952,7 +953,7 @@ module ior_tb;
     if (valid_cycles != 0 || releases != 0)
       fail($sformatf("idle block delivered %0d beats and %0d epochs", valid_cycles, releases));
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   logic [31:0] reset_read_value = '0;
@@ -1036,7 +1037,7 @@ module ior_tb;
       wait_credits(lane, 3000);
     finish_traffic(12000);
     check_restarts(two, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_reset_rx();
@@ -1105,7 +1106,7 @@ module ior_tb;
 
     finish_traffic(12000);
     check_restarts(two, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   // A frame whose first byte is sampled before the reset has ended performs
@@ -1201,7 +1202,7 @@ module ior_tb;
 
     finish_traffic(12000);
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_stalls();
@@ -1215,7 +1216,7 @@ module ior_tb;
     if (closings < 32)
       fail($sformatf("only %0d epochs, too few to cover every stall phase", closings));
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic present(input bit side_a, input bit side_b, input logic [31:0] value);
@@ -1336,7 +1337,7 @@ module ior_tb;
         fail("frame past the last station did not come back");
     end
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_errors();
@@ -1415,7 +1416,7 @@ module ior_tb;
       fail($sformatf("first epoch holds %0d entries, expected a full bank of 256",
                      closing_entries.size() > 0 ? closing_entries[0] : -1));
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_drain_single_lane();
@@ -1451,7 +1452,7 @@ module ior_tb;
     else if (closing_bubbles[0] != 0)
       fail($sformatf("drain of the full bank lost %0d cycles", closing_bubbles[0]));
     check_restarts(one_restart, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   task automatic run_merge_order();
@@ -1501,7 +1502,7 @@ module ior_tb;
         delivery_index[write_packet] > delivery_index[interrupt_packet])
       fail("interrupt stamped after the long write was delivered first");
     check_restarts(two_for_lane3, exact);
-    check_registers(1'b1, 4'h0, no_base);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   function automatic int newer_deliveries(input longint since, input int skip_lane);
@@ -1514,7 +1515,7 @@ module ior_tb;
   endfunction
 
   task automatic run_offline_restart();
-    int expected [LANES] = '{1, 2, 1, 3};
+    int expected [LANES] = '{2, 3, 2, 3};
     bit at_least [LANES] = '{0, 1, 0, 0};
     longint hold_start;
     int earlier;
@@ -1538,30 +1539,36 @@ module ior_tb;
     wait_credits(3, 3000);
     wait_cycles(300);
 
-    // Lane 3 clock stopped
-    wait_in_packet(3, core_cycle);
-    rx_running[3] = 1'b0;
-    hold_start = core_cycle;
-    note("lane 3 receive clock stopped");
-    wait_cycles(300);
-    begin
-      logic [31:0] result;
-      bit ok;
-      @(negedge ring_clk);
-      ring_access(4, 1'b0, 8, '0, result, ok, 200, 1'b1);
-      if (!ok || ring_hop != 8'hFE || result != 0)
-        fail($sformatf("rx status read of the stopped lane 3: answered %0b, hop %02h, data %08h", ok, ring_hop,
-                       result));
+    // Each lane's receive clock stopped in turn, so every watchdog fires
+    exempt_until[3] = core_cycle + 1000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      wait_in_packet(lane, core_cycle);
+      rx_running[lane] = 1'b0;
+      hold_start = core_cycle;
+      exempt_from[lane] = core_cycle;
+      exempt_until[lane] = core_cycle + 100000;
+      note($sformatf("lane %0d receive clock stopped", lane));
+      wait_cycles(300);
+      begin
+        logic [31:0] result;
+        bit ok;
+        @(negedge ring_clk);
+        ring_access(lane + 1, 1'b0, 8, '0, result, ok, 200, 1'b1);
+        if (!ok || ring_hop != 8'hFE || result != 0)
+          fail($sformatf("rx status read of the stopped lane %0d: answered %0b, hop %02h, data %08h", lane, ok,
+                         ring_hop, result));
+      end
+      wait_cycles(920 - (core_cycle - hold_start));
+      if (newer_deliveries(hold_start + 100, lane) == 0)
+        fail($sformatf("other lanes stopped while lane %0d had no clock", lane));
+      earlier = restarts[lane];
+      rx_running[lane] = 1'b1;
+      while (restarts[lane] == earlier && core_cycle < hold_start + 4000)
+        wait_cycles(1);
+      wait_credits(lane, 3000);
+      exempt_until[lane] = core_cycle + 1000;
+      wait_cycles(300);
     end
-    wait_cycles(920 - (core_cycle - hold_start));
-    if (newer_deliveries(hold_start + 100, 3) == 0)
-      fail("lanes 0 to 2 stopped while lane 3 had no clock");
-    earlier = restarts[3];
-    rx_running[3] = 1'b1;
-    while (restarts[3] == earlier && core_cycle < hold_start + 4000)
-      wait_cycles(1);
-    wait_credits(3, 3000);
-    wait_cycles(300);
 
     // Bit slips on lane 1 for about 6 us
     wait_in_packet(1, core_cycle);
@@ -1571,14 +1578,14 @@ module ior_tb;
       slips[1]++;
       wait_cycles(23);
     end
+    hold_start = core_cycle;
     while (restarts[1] == earlier && core_cycle < hold_start + 20000)
       wait_cycles(1);
     wait_credits(1, 3000);
 
-    exempt_until[3] = core_cycle + 1000;
     finish_traffic(12000);
     check_restarts(expected, at_least);
-    check_registers(1'b0, 4'h0, no_base);
+    check_registers(1'b1, 4'b1101, no_base);
   endtask
 
   // ==========================================================================

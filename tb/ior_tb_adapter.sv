@@ -174,6 +174,7 @@ module ior_tb_adapter
     int edit;
     int position;
     int length;
+    bit orphan;
     edit = field_edit(p);
     position = field_position(p);
     length = 4 * field_words(p);
@@ -181,8 +182,14 @@ module ior_tb_adapter
       length = position;
     if (edit == EDIT_EMPTY)
       length = 0;
+
+    // Data byte i follows the SOP in slot (slot + 1 + i) mod 2
+    if ((edit == EDIT_K28_3_SLOT0 || edit == EDIT_K28_3_SLOT1) &&
+        (slot + 1 + position) % 2 != edit - EDIT_K28_3_SLOT0)
+      position++;
     symbol_count = 0;
-    symbols[symbol_count++] = (edit == EDIT_SOP_CODE) ? {2'(SYM_CODE), 8'h00} : {2'(SYM_CONTROL), K27_7};
+    orphan = edit == EDIT_ORPHAN_K28_3 || edit == EDIT_ORPHAN_ERROR;
+    symbols[symbol_count++] = (edit == EDIT_SOP_CODE || orphan) ? {2'(SYM_CODE), 8'h00} : {2'(SYM_CONTROL), K27_7};
     for (int i = 0; i < length; i++) begin
       if (edit == EDIT_CODE && i == position)
         symbols[symbol_count++] = {2'(SYM_CODE), 8'h00};
@@ -190,7 +197,7 @@ module ior_tb_adapter
         symbols[symbol_count++] = {2'(SYM_DISPARITY), 8'h00};
       else if (edit == EDIT_K23_7 && i == position)
         symbols[symbol_count++] = {2'(SYM_CONTROL), K23_7};
-      else if (edit == EDIT_K28_3 && i == position)
+      else if (edit inside {EDIT_K28_3, EDIT_K28_3_SLOT0, EDIT_K28_3_SLOT1} && i == position)
         symbols[symbol_count++] = {2'(SYM_CONTROL), K28_3};
       else
         symbols[symbol_count++] = {2'(SYM_DATA), wire_byte(p, i)};
@@ -199,8 +206,15 @@ module ior_tb_adapter
     end
     if (edit == EDIT_EXTRA_BYTE)
       symbols[symbol_count++] = {2'(SYM_DATA), 8'h5A};
-    if (edit != EDIT_CUT_SOP && edit != EDIT_CUT_STALL)
+    if (orphan && (slot + symbol_count) % 2 != position)
+      symbols[symbol_count++] = {2'(SYM_CONTROL), K28_5};
+    if (edit == EDIT_ORPHAN_K28_3)
+      symbols[symbol_count++] = {2'(SYM_CONTROL), K28_3};
+    else if (edit != EDIT_CUT_SOP && edit != EDIT_CUT_STALL) begin
+      if (orphan)
+        symbols[symbol_count++] = {2'(SYM_CODE), 8'h00};
       symbols[symbol_count++] = {2'(SYM_CONTROL), K29_7};
+    end
     symbol_index = 0;
   endfunction
 

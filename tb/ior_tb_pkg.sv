@@ -24,17 +24,21 @@ package ior_tb_pkg;
   localparam int OUT_ABORT    = 5;
   localparam int OUT_HEADER   = 6;
 
-  localparam int EDIT_NONE       = 0;
-  localparam int EDIT_SOP_CODE   = 1;
-  localparam int EDIT_CODE       = 2;
-  localparam int EDIT_DISPARITY  = 3;
-  localparam int EDIT_EXTRA_BYTE = 4;
-  localparam int EDIT_CUT_SOP    = 5;
-  localparam int EDIT_CUT_STALL  = 6;
-  localparam int EDIT_K23_7      = 7;
-  localparam int EDIT_K28_3      = 8;
-  localparam int EDIT_SKIP       = 9;
-  localparam int EDIT_EMPTY      = 10;
+  localparam int EDIT_NONE         = 0;
+  localparam int EDIT_SOP_CODE     = 1;
+  localparam int EDIT_CODE         = 2;
+  localparam int EDIT_DISPARITY    = 3;
+  localparam int EDIT_EXTRA_BYTE   = 4;
+  localparam int EDIT_CUT_SOP      = 5;
+  localparam int EDIT_CUT_STALL    = 6;
+  localparam int EDIT_K23_7        = 7;
+  localparam int EDIT_K28_3        = 8;
+  localparam int EDIT_SKIP         = 9;
+  localparam int EDIT_EMPTY        = 10;
+  localparam int EDIT_K28_3_SLOT0  = 11;
+  localparam int EDIT_K28_3_SLOT1  = 12;
+  localparam int EDIT_ORPHAN_K28_3 = 13;
+  localparam int EDIT_ORPHAN_ERROR = 14;
 
   localparam int GAP_WAIT = 4095;
 
