@@ -7,20 +7,26 @@ BUILD      ?= build
 LEVELS     := ior_lane ior_top
 export TMPDIR ?= /tmp
 
-.PHONY: test lock bench early check-floorplan model unit signoff clean
+.PHONY: test lock bench mutants early check-floorplan model unit signoff clean
+NUM_CORES  ?= 4
 
 # ----------------------------------------------------------------------------
 # CI entry point
 # ----------------------------------------------------------------------------
-test: lock bench place-ior_lane early check-floorplan
+test: lock bench mutants unit place-ior_lane early check-floorplan
 
 lock:
 	signoff lock
 
 bench:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
+
+# The top's draw covers the partition's modules too, since the bench runs all
+# four copies inside it.
+mutants:
+	signoff run signoff/ior_top.toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/ior_top.mutants
 
 include flow/flow.mk
 -include model/model.mk
