@@ -51,35 +51,37 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # ------------------------------------------------------------------------------
 #
-# Budgets count from the mean clock arrival at the registers, except rx_data,
-# which is held against the rx_clk pin. Core ports registered at the pin get
-# 60% of the period outside the partition. The top spends that less 0.8 ns of
-# core skew across the hierarchy, which leaves it 4.4 ns of wire and logic.
+# Budgets count from the mean clock arrival at the registers, except rx_data
+# and time_gray, which are held against their clock pins. Core ports
+# registered at the pin get 60% of the period outside the partition. The top
+# spends that less 0.8 ns of core skew across the hierarchy, which leaves it
+# 4.4 ns of wire and logic.
 #
-#   group                           clock     input     output    inside
-#   head_pop, pay_rd_*, pay_free*   core      5.2                 3.2
-#   head_*, pay_rd_valid, _data     core                5.2       3.2
-#   time_gray, time_high            core      4.0                 4.4
-#   core_rst_n                      core      4.0                 4.4
-#   credit, ack                     core                4.9       3.5
-#   rx_data                         rx (pin)  4.3/0.7             5.4
-#   ring_*                          ring      24.0      24.0      15.2
-#   scan_in, scan_out               own tree  5.2       5.2
+#   group                           clock       input     output    inside
+#   head_pop, pay_rd_*, pay_free*   core        5.2                 3.2
+#   head_*, pay_rd_valid, _data     core                  5.2       3.2
+#   time_gray                       core (pin)  4.0                 2.0 of the bound
+#   time_high                       core        4.0                 4.4
+#   core_rst_n                      core        4.0                 4.4
+#   credit, ack                     core                  4.9       3.5
+#   rx_data                         rx (pin)    4.3/0.7             5.4
+#   ring_*                          ring        24.0      24.0      15.2
+#   scan_in, scan_out               own tree    5.2       5.2
 #
-# time_gray gets 4.0 ns, so each Gray bit keeps 2.0 ns inside the partition of
-# the 6.0 ns bound to its first synchronizer stage. credit and ack leave the
-# top at 3.5 ns, and 0.6 ns of wire and output buffer plus the 0.8 ns of skew
-# come on top of that. rx_data is the top's 4.0 ns and 1.0 ns at the lane pin,
-# widened by 0.3 ns each way for the mismatch of the data and clock wires
-# between the top's pins and the partition's. Two ring stations and the
-# channel between them share one 40 ns ring cycle.
+# time_gray gets 4.0 ns from the launching register's edge, so each Gray bit
+# keeps 2.0 ns inside the partition of the 6.0 ns bound to its first
+# synchronizer stage. credit and ack leave the top at 3.5 ns, and 0.6 ns of
+# wire and output buffer plus the 0.8 ns of skew come on top of that. rx_data
+# is the top's 4.0 ns and 1.0 ns at the lane pin, widened by 0.3 ns each way
+# for the mismatch of the data and clock wires between the top's pins and the
+# partition's. Two ring stations and the channel between them share one 40 ns
+# ring cycle.
 
 source /opt/signoff/sdc.tcl
 
 set core_inputs  [get_ports {head_pop pay_rd_en pay_rd_addr[*] pay_free pay_free_beats[*]}]
 set core_outputs [get_ports {head_valid head_time[*] head_desc[*] head_floor[*]
                              head_floor_valid pay_rd_valid pay_rd_data[*]}]
-set time_inputs  [get_ports {time_gray[*] time_high[*]}]
 set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 
@@ -89,10 +91,19 @@ set_input_delay  {*}$core_arrival -max 5.2 $core_inputs
 set_input_delay  {*}$core_arrival -min 0.0 $core_inputs
 set_output_delay {*}$core_arrival -max 5.2 $core_outputs
 set_output_delay {*}$core_arrival -min 0.0 $core_outputs
-set_input_delay  {*}$core_arrival -max 4.0 $time_inputs
-set_input_delay  {*}$core_arrival -min 0.0 $time_inputs
+set_input_delay  {*}$core_arrival -max 4.0 [get_ports {time_high[*]}]
+set_input_delay  {*}$core_arrival -min 0.0 [get_ports {time_high[*]}]
 set_input_delay  {*}$core_arrival -max 4.0 [get_ports core_rst_n]
 set_input_delay  {*}$core_arrival -min 0.0 [get_ports core_rst_n]
+
+# time_gray is held against the core_clk pin. Its 6.0 ns bound counts from
+# the launching register's edge, and -ignore_clock_latency does not remove an
+# arrival that enters through the mean's reference pin. The core register that
+# also captures it (u_parse gray_pin) then sees a launch at the pin, so its
+# hold check is pessimistic by the core insertion and gets padded. Its setup
+# slack is reported again against the mean by report_timing.tcl.
+set_input_delay  -clock core_clk -max 4.0 [get_ports {time_gray[*]}]
+set_input_delay  -clock core_clk -min 0.0 [get_ports {time_gray[*]}]
 
 # Lane interface
 set_input_delay  -clock rx_clk -max 4.3 [get_ports {rx_data[*]}]

@@ -39,12 +39,12 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: synth-%
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* place
 
 # Clock trees and hold repair, outside CI
-.PHONY: cts-ior_lane
-cts-ior_lane: place-ior_lane
-	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane cts
+.PHONY: $(addprefix cts-,$(FLOW_LEVELS))
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
+	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* cts
 
 .PHONY: abstract-ior_lane
-abstract-ior_lane: place-ior_lane
+abstract-ior_lane: cts-ior_lane
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane abstract
 
 place-ior_top floorplan-ior_top: abstract-ior_lane

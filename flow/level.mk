@@ -69,9 +69,9 @@ cts: $(STAGE_DIR)/4_3_hold_slow.odb
 .PHONY: abstract
 abstract: $(WORK_HOME)/abstract/$(DESIGN_NAME).lef
 
-# Views come from the placed database and a trial clock tree, so they serve
-# the top's floorplan and placement only. The routed block's views replace them.
-$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/3_3_place.odb $(SCRIPTS)/abstract.tcl
+# Views come from the database after the clock trees, with placement
+# parasitics. The routed block's views replace them.
+$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/4_3_hold_slow.odb $(SCRIPTS)/abstract.tcl
 	@mkdir -p $(dir $@)
 	for corner in fast typ slow; do \
 	  VIEW_CORNER=$$corner STAGE=abstract STAGE_IN=$< STAGE_OUT=$@ \

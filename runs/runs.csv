@@ -13,3 +13,5 @@ placed_d16,2026-12-21 09:36,66d0b23+,ior_top,detailed placement,0.222,0.000,-0.8
 placed_d8,2026-12-21 09:49,89d5d7e+,ior_lane,detailed placement,1.078,0.000,-0.580,,,596017,15281
 placed_d8,2026-12-21 09:53,d8e6a34+,ior_top,detailed placement,0.132,0.000,-0.378,,,4407356,15042
 lane_cts,2026-12-21 10:15,7c6f1ae+,ior_lane,clock tree and hold repair,-1.070,-33.674,0.021,,,668522,17320
+lane_core_tree,2026-12-21 11:11,2c1e9bb+,ior_lane,clock tree and hold repair,0.761,0.000,0.016,,,653571,17501
+top_cts,2026-12-21 11:19,2c1e9bb+,ior_top,clock tree and hold repair,0.011,0.000,-0.048,,,4449385,16620

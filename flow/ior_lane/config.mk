@@ -85,9 +85,15 @@ export PLACE_DENSITY = 0.60
 # Clock trees
 # ------------------------------------------------------------------------------
 
-export CTS_ROOT_BUF         = sg13g2_buf_16
-export CTS_BUF_LIST         = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_CLUSTER_SIZE     = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE     = 100
-export HOLD_MARGIN          = 0.02
+# Every tree net, gated ones included, starts at a root buffer, so a clock
+# gate drives one. A buf_8 loads the weak sg13g2_slgcp_1 less than a buf_16.
+export CTS_ROOT_BUF          = sg13g2_buf_8
+export CTS_BUF_LIST          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE      = 8
+export CTS_CLUSTER_DIAMETER  = 60
+export CTS_BUF_DISTANCE      = 125
+export CTS_GATE_COPIES       = core_clk
+export CTS_SKEW_TARGET       = 0.40
+export CTS_DELAY_BUF         = sg13g2_buf_4
+export CTS_MAX_DELAY_BUFFERS = 4
+export HOLD_MARGIN           = 0.02

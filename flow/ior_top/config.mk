@@ -89,3 +89,21 @@ export SCAN_BAND   = 30.0
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY = 0.60
+
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
+
+# The partitions' core_clk pins are macro sinks. Their timing views carry the
+# partition's tree as clock tree paths, which the tree builder balances the
+# top's registers against, so those pins are clocked early.
+export CTS_ROOT_BUF          = sg13g2_buf_8
+export CTS_BUF_LIST          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE      = 8
+export CTS_CLUSTER_DIAMETER  = 60
+export CTS_BUF_DISTANCE      = 125
+export CTS_GATE_COPIES       = core_clock
+export CTS_SKEW_TARGET       = 0.40
+export CTS_DELAY_BUF         = sg13g2_buf_4
+export CTS_MAX_DELAY_BUFFERS = 4
+export HOLD_MARGIN           = 0.02

@@ -10,17 +10,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 
+# The views come from the partition after its trees and hold repair, so the
+# model's clock tree paths carry the insertion that the top balances against.
+set ::clock_tree_built 1
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Trial clock tree, not saved. Without it the model carries the unbuffered
-# clock nets' delay as the partition's insertion (27 ns on core_clk). The
-# kit's fanout limit of 8 binds the leaves.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 100
-set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency
 

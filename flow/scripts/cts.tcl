@@ -5,6 +5,48 @@
 source $::env(ROOT)/flow/scripts/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# ------------------------------------------------------------------------------
+# Gate copies
+# ------------------------------------------------------------------------------
+
+# A unit-root gate on CTS_GATE_COPIES that clocks synthesis gates gets one copy
+# per synthesis gate, placed beside it. Each copy drives its own gate over a
+# short net, which removes a tree level and the slow edge of a weak gate on a
+# long net from the deepest branches. Enable, test enable and clock are shared,
+# so every register is gated as before.
+set copies 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne $::env(CLOCK_GATE_CELL)} continue
+  if {[[[$inst findITerm CLK] getNet] getName] ni $::env(CTS_GATE_COPIES)} continue
+
+  set children {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+      lappend children $iterm
+    }
+  }
+
+  foreach child $children {
+    set name "[$inst getName]_copy[incr copies]"
+    set copy [odb::dbInst_create $block $master $name]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    $child disconnect
+    $child connect $net
+    $copy setLocation {*}[[$child getInst] getLocation]
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "copied unit-root clock gates: $copies"
+
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
@@ -32,6 +74,60 @@ report_stage_timing "clock tree, before repair"
 
 repair_design
 repair_timing -setup -skip_pin_swap
+detailed_placement
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------------------
+
+# The tree builder balances a gated branch against the rest by estimate only,
+# before legalization, and the payload bank's gate copies came out 0.6 ns
+# ahead of the latest core sink. A gate whose earliest sink is more than
+# CTS_SKEW_TARGET ahead of its clock's latest sink gets buffers in front of
+# its clock pin until it is not.
+source $::env(ROOT)/flow/scripts/clock_branches.tcl
+
+set latest [dict create]
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} continue
+  foreach clock [get_property $pin clocks] {
+    set name [get_name $clock]
+    if {![dict exists $latest $name] || $arrival > [dict get $latest $name]} {
+      dict set latest $name $arrival
+    }
+  }
+}
+
+set delays 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL"} continue
+  set sinks {}
+  foreach iterm [branch_sinks [$output getNet]] {
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      set sinks {}
+      break
+    }
+    lappend sinks $iterm
+  }
+  if {![llength $sinks]} continue
+
+  set clock [get_name [lindex [get_property [get_pins [$inst getName]/CLK] clocks] 0]]
+  set floor [expr {[dict get $latest $clock] - $::env(CTS_SKEW_TARGET)}]
+  set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+  for {set count 0} {$count < $::env(CTS_MAX_DELAY_BUFFERS)} {incr count} {
+    set early [tcl::mathfunc::min {*}[lmap iterm $sinks {sink_arrival $iterm}]]
+    if {$early >= $floor} break
+    insert_buffer -buffer_cell $::env(CTS_DELAY_BUF) -load_pins [get_pins [$inst getName]/CLK] \
+      -location $location -buffer_name branch_delay -net_name branch_delay
+    estimate_parasitics -placement
+    incr delays
+  }
+}
+puts "branch delay buffers: $delays"
+
 detailed_placement
 check_placement -verbose
 

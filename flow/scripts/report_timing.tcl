@@ -208,6 +208,71 @@ if {$::clock_tree_built} {
   }
 }
 
+# Sinks that each clock port, mux and gate reaches through buffers alone
+source $::env(ROOT)/flow/scripts/clock_branches.tcl
+
+if {$::clock_tree_built} {
+  set starts {}
+  foreach port [get_ports -quiet {core_clk rx_clk ring_clk}] {
+    lappend starts [get_name $port] [[$block findBTerm [get_name $port]] getNet]
+  }
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
+      set output [$inst findITerm X]
+    }
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+    lappend starts [$inst getName] [$output getNet]
+  }
+  set branches {}
+  foreach {name net} $starts {
+    set late {}
+    set gates 0
+    foreach iterm [branch_sinks $net] {
+      if {[[$iterm getInst] findITerm GCLK] ne "NULL" || [string match sg13g2_mux2* [[[$iterm getInst] getMaster] getName]]} {
+        incr gates
+        continue
+      }
+      set arrival [sink_arrival $iterm]
+      if {$arrival ne ""} {
+        lappend late $arrival
+      }
+    }
+    if {[llength $late]} {
+      lappend branches [list $name [llength $late] $gates [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    }
+  }
+  set channel [open $report.branches w]
+  puts $channel [format "%-36s %6s %6s %8s %8s" branch sinks gates "min ns" "max ns"]
+  foreach branch [lsort -real -decreasing -index 4 $branches] {
+    puts $channel [format "%-36s %6d %6d %8.3f %8.3f" {*}$branch]
+  }
+  close $channel
+}
+
+# ------------------------------------------------------------------------------
+# Time count into the core side
+# ------------------------------------------------------------------------------
+
+# time_gray is constrained at the core_clk pin for its Gray bound. Its core
+# register is timed here again with the launch moved to the mean core arrival,
+# where the top's balanced tree clocks the launching register.
+if {$::clock_tree_built && [$block findBTerm {time_gray[0]}] ne "NULL"} {
+  set time_ports [get_ports {time_gray[*]}]
+  set mean [mean_clock_arrival core_clk]
+  foreach check {max min} {
+    set ends [find_timing_paths -from $time_ports -to [get_clocks core_clk] -path_delay $check]
+    if {![llength $ends]} {
+      error "$label: no core_clk path from time_gray"
+    }
+    set slack($check) [expr {[ns [[lindex $ends 0] slack]] + 0.0}]
+  }
+  set setup_slack $slack(max)
+  set hold_slack  $slack(min)
+  lappend lines [format "time_gray to core_clk: setup %.3f ns at the pin, %.3f ns from the mean (%.3f ns); hold %.3f ns at the pin, %.3f ns from the mean" \
+    $setup_slack [expr {$setup_slack - $mean}] $mean $hold_slack [expr {$hold_slack + $mean}]]
+}
+
 # ------------------------------------------------------------------------------
 # Failing paths
 # ------------------------------------------------------------------------------
