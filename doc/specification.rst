@@ -936,8 +936,11 @@ get 60% of the core period outside the partition, 5.2 ns of 8.696 ns. The top sp
 that less 0.8 ns of core skew across the hierarchy, which leaves it 4.4 ns of wire and
 logic, and the partition keeps 8.696 - 0.26 - 5.2 = 3.2 ns. All budgets count from
 the mean clock arrival, except those of rx_data, which are held against the rx_clk
-pin. The following table gives the external delays of the partition's functional
-constraints.
+pin, and those of time_gray, which are held against the core_clk pin. The Gray bound
+of 6.0 ns runs from the launching register's clock edge at the top, and the mean
+arrival inside the partition (about 2.7 ns once its tree is built) would otherwise be
+counted into it. The following table gives the external delays of the partition's
+functional constraints.
 
 ==========================================  =======  ===========  ===========  ==========  ==========================================
 Ports                                       Clock    In max/min   Out max/min  Inside      Reason
@@ -947,8 +950,10 @@ pay_free, pay_free_beats
 head_valid, head_time, head_desc,           core                  5.2 / 0.0    3.2 ns      registered outputs
 head_floor, head_floor_valid,
 pay_rd_valid, pay_rd_data
-time_gray, time_high                        core     4.0 / 0.0                 4.4 ns      leaves each Gray bit 2.0 ns of the 6.0 ns
-                                                                                           bound to its first synchronizer stage
+time_gray                                   core     4.0 / 0.0                 2.0 ns      against the core_clk pin, leaves each Gray
+                                                                                           bit 2.0 ns of the 6.0 ns bound to its first
+                                                                                           synchronizer stage
+time_high                                   core     4.0 / 0.0                 4.4 ns      one core register at the pin
 core_rst_n                                  core     4.0 / 0.0                 4.4 ns      recovery and removal at every core register
 credit, ack                                 core                  4.9 / 0.0    3.5 ns      the top's 3.5 ns, plus 0.6 ns of wire and
                                                                                            buffer and 0.8 ns of skew
