@@ -19,37 +19,37 @@ column is explained in section 4.
 =====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
-DR-1   Only lane 2 receives at full rate, and    high      Drain reads win the payload bank and the  +test=drain_single_lane   bench run written
+DR-1   Only lane 2 receives at full rate, and    high      Drain reads win the payload bank and the  +test=drain_single_lane   bench run passes
        an epoch of ten 32-beat packets from it             packer's input waits in the elastic
        is released. With the packer first at               buffer (1,024 bytes, records in a
        the payload bank, 320 beats take about              16-entry queue). The worst case of 890
        410 cycles (0.78 beats per cycle).                  bytes is derived in the Specification,
                                                            section 14.1.
-DR-2   Lane 1 stamps a 32-beat write at 1000,    high      Each lane reports a floor that never      +test=merge_order         bench run written
+DR-2   Lane 1 stamps a 32-beat write at 1000,    high      Each lane reports a floor that never      +test=merge_order         bench run passes
        at its head near 1165. Lane 0 stamps an             decreases, and a head is popped only
        interrupt at 1010, at its head near                 when it is no newer than every other
        1030. Popping valid heads puts 1010                 lane's floor. An overlong packet is
        first, in another epoch if the markers              aborted.
        match at 1100.
-DR-3   A drops a_ready in cycle 20 only. Edge    high      Ready latency of two, and one enable      +test=stalls              bench run written
+DR-3   A drops a_ready in cycle 20 only. Edge    high      Ready latency of two, and one enable      +test=stalls              bench run passes
        21 still loads beat n from the readies              formed from both registered readies for
        of cycle 19, so with a ready latency of             both sides.
        one B takes beat n twice.
-DR-4   Lane 2's bank holds 10 packets and its    high      Every reset of a lane's logic ends in a   +test=reset_core,         bench runs written
+DR-4   Lane 2's bank holds 10 packets and its    high      Every reset of a lane's logic ends in a   +test=reset_core,         bench runs pass
        adapter 6 credits. A core reset alone               flush and a credit restart. No credit is  +test=reset_rx
        clears lane_credit, which grants 16                 granted from the cycle the flush cause
        credits again, so the adapter holds 22              is seen until the adapter's K28.3 has
        for 16 buffers.                                     completed the restart, and the restart
                                                            voids the adapter's credits.
-DR-5   A code violation replaces an SOP. The     high      Each packet sent returns its credit       +test=errors              bench run written
+DR-5   A code violation replaces an SOP. The     high      Each packet sent returns its credit       +test=errors              bench run passes
        packet is dropped as a framing error, no            once. A data run without SOP is one
        credit returns, and after 16 such errors            ORPHAN record, which ends one credit
        the lane stops.                                     and starts a credit restart.
 DR-6   At DESC_DEPTH 8 with 16 credits per       medium    A credit reserves one queue entry and 32  +test=full, unit bench    bench run and unit
-       bank, packet 9 finds no queue entry, the            beats, and the unused part returns at     of the lane credits at    bench written
+       bank, packet 9 finds no queue entry, the            beats, and the unused part returns at     of the lane credits at    benches pass
        parser stalls and the elastic buffer                the packet's end (Specification, section  DESC_DEPTH 8, 16 and 24
        overflows with credited packets.                    14.3).
-DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync asserts and releases    +test=reset_core          bench run written
+DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync asserts and releases    +test=reset_core          bench run passes
        8.3 ns and b_valid 9.2 ns after an edge,            the core reset at a core edge, two edges
        so B takes a beat that A does not.                  after the pin, so every core register
                                                            enters reset in the same cycle.
@@ -82,16 +82,16 @@ the following table.
 =====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
-C1     A stalls for one cycle while B is ready,  high      The valid register loads every cycle      +test=stalls              bench run written
+C1     A stalls for one cycle while B is ready,  high      The valid register loads every cycle      +test=stalls              bench run passes
        and B accepts the same beat twice.                  from both registered readies, so a side
                                                            accepts exactly when valid is high.
-C2     Lane 3's receive clock stops during       high      A watchdog of 256 core cycles, or the     +test=offline_restart     bench run written
+C2     Lane 3's receive clock stops during       high      A watchdog of 256 core cycles, or the     +test=offline_restart     bench run passes
        traffic. Its floor stops rising and the             lane's receive reset, takes the lane
        merge holds all lanes.                              offline. An offline lane bounds the
                                                            merge only by a head it still shows, and
                                                            a ring access to its receive registers
                                                            ends in the station's time-out.
-C3     A bit slip loses alignment mid-packet.    high      Alignment loss and every FRAMING, ORPHAN  +test=offline_restart,    bench runs written
+C3     A bit slip loses alignment mid-packet.    high      Alignment loss and every FRAMING, ORPHAN  +test=offline_restart,    bench runs pass
        The packet and its credit are lost, and             or ABORT record force a credit restart.   +test=errors
        repeated slips use up the adapter's                 The receive side ignores K28.3 for 72
        credits.                                            receive cycles after each request, and
@@ -99,11 +99,11 @@ C3     A bit slip loses alignment mid-packet.    high      Alignment loss and ev
                                                            if it is stamped 32 core cycles after
                                                            the latest request. No credit is
                                                            granted during a flush.
-C4     The side ports carry no kind, so a side   high      a_kind and b_kind mark each beat as DMA,  +test=workload, which     bench run written
+C4     The side ports carry no kind, so a side   high      a_kind and b_kind mark each beat as DMA,  +test=workload, which     bench run passes
        cannot tell a closing beat or an                    interrupt or closing.                     checks a_kind
        interrupt from DMA data.
 C5     A descriptor that waits more than 2^31    high      Stamps are extended to 56 bits on the     unit benches of the       unit benches
-       cycles (18.7 s), for example while the              core side and compared as unsigned        merge compare and the     written
+       cycles (18.7 s), for example while the              core side and compared as unsigned        merge compare and the     pass
        sides present no marker, compares as                numbers.                                  stamp extension, at ages
        newer than a fresh floor modulo 2^32 and                                                      just under 2^31 and 2^32
        is misordered.
@@ -142,15 +142,17 @@ M3     Records keep arriving during a floor      medium    A snapshot is applied
 All fixes above are part of the specification. The status column states only what
 exists now, as follows.
 
-- "bench run written" means that the named run of the top testbench exists. The
-  twelve runs (workload, idle, reset_core, reset_rx, reset_ring, stalls, markers,
-  errors, full, drain_single_lane, merge_order and offline_restart) are written and
-  are being brought to pass, so no row claims a passing test. The unit benches in
-  tests/unit are in the same state.
+- "bench run passes" means that the named run of the top testbench passes in
+  signoff run --only design,bench at both levels (the partition is tested where it
+  stands in the top). All twelve runs (workload, idle, reset_core, reset_rx,
+  reset_ring, stalls, markers, errors, full, drain_single_lane, merge_order and
+  offline_restart) pass, and so do the unit benches in tests/unit.
 - "model passes" means that the Murphi models drain_pipeline and epoch_messages ran
-  without error with the sizes of the Specification, sections 8.3 and 8.4. The
-  replays of M1 and M2 as runs of the top testbench are not written yet.
-- "placed timing run" means that placed timing exists for both levels. In the
-  placement runs of the second flow pass, with ideal clocks at the slow corner, the
-  worst setup slack was +0.087 ns in ior_lane and +0.222 ns in ior_top. Routed
-  timing and flat timing have not been run and are planned.
+  without error with the sizes of the Specification, sections 8.3 and 8.4. Every
+  bench run checks that valid never drops inside an epoch in a cycle whose readies
+  were both high two cycles earlier, which M1 and M2 would break, but no run
+  replays their exact counterexample cycles.
+- "placed timing run" means that placed timing exists for both levels. In run
+  placed_d8, with ideal clocks at the slow corner, the worst setup slack was
+  +1.078 ns in ior_lane and +0.132 ns in ior_top. Routed timing and flat timing
+  have not been run and are planned.
