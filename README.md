@@ -16,27 +16,36 @@ table are in `doc/` (start at `doc/specification.rst`).
 ## Status
 
 The design is **not signed off**. The RTL of both levels is complete, the
-self-checking testbench passes, and both levels are placed at 115 MHz with
-positive setup slack at the slow corner. Clock trees, routing, GDS and the whole
-sign-off run are open.
+self-checking testbench passes at both levels, both levels are placed at 115 MHz
+within the placement target, and first clock trees exist for the partition and
+the top. Routing, GDS and the whole sign-off run are open.
 
-Figures below come from commit 48bd193 unless the run column names another.
+Figures come from the runs named in the table (run records in `runs/`, each with
+its commit); the bench and mutant figures come from commit dde4428.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 115 MHz (8.696 ns) | met at placement, worst setup +1.078 ns (lane), +0.132 ns (top), ideal clocks | placed_d8 |
-| Receive clocks | 100 MHz + 300 ppm (9.997 ns) | +1.762 ns (lane), placed | placed_d8 |
-| Ring clock | 25 MHz | +12.94 ns (lane), placed | placed_d8 |
-| Placed timing within 5% of the period | -0.43 ns on core_clk | met on every clock at both levels | placed_d8 |
+| Core clock, placed | 115 MHz, worst setup no worse than -0.43 ns | +1.078 ns lane, +0.132 ns top (slow corner, ideal clocks) | placed_d8 |
+| Receive clocks, placed | 9.997 ns | +1.762 ns lane | placed_d8 |
+| Ring clock, placed | 40 ns | +12.94 ns lane | placed_d8 |
+| Lane setup after its trees | no negative slack | core +0.761, rx +1.303, ring +12.832 ns; hold +0.016 ns | lane_core_tree |
+| Core insertion, partition share | 2.2 ns planned of 5.1 ns | 2.441 ns (slow), skew 0.428 ns | lane_core_tree |
+| Receive insertion and skew | 2.7 ns, 0.5 ns | 2.229 ns, 0.485 ns | lane_core_tree |
+| Core insertion to partition pins, top share | 2.4 ns planned | 2.053 to 2.232 ns | top_cts |
+| Core insertion to any sink | 5.1 ns | 4.976 ns at the top's registers | top_cts |
+| Core skew across the hierarchy | 0.8 ns | about 0.91 ns (estimated from the views, no flat timing) | top_cts |
+| Gray bits to the first synchronizer stage | 6.0 ns | +1.589 ns of slack on the bound in the partition after its tree | lane_core_tree |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
+| Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Cells per partition | about 13,000 planned | 12,595 logic, 15,281 placed (DESC_DEPTH 8) | placed_d8 |
 | Cells at the top | about 10,000 planned | 11,441 logic, 15,042 placed | placed_d8 |
 | Block | about 62,000 cells | 61,821 logic, 76,166 placed | placed_d8 |
 | Partition utilization | 52% | 50.3% placed, 900.00 x 1,092.42 um | placed_d8 |
 | Die | 2:1 | 3,820.32 x 1,908.90 um, 40 um channels | placed_d8 |
-| Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Hold (50 ps uncertainty, fast corner) | no negative slack | -0.236 ns lane, -0.158 ns top, before hold repair | placed_d8 |
-| Skew, insertion, Gray spread, IR drop, idle power | see the specification | not measured yet | |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open), 16 of 20 | bench |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 24 of 30, 13 of 20 (both open) | bench |
+| Channels between partitions | at most 60 um | 40 um | placed_d8 |
+| Static IR drop, idle power, Gray spread, flat timing | see the specification | not measured yet | |
 
 ## Closed and open
 
@@ -48,28 +57,33 @@ Closed:
   both passing, with four seeded faults that each fail.
 - Python reference model and the generated test cases in `tests/cases/`.
 - Full RTL of both levels, one module per file, SRAMs, clock gates, clock muxes and
-  synchronizers behind wrappers.
+  synchronizers behind wrappers. DESC_DEPTH is 8, the depth whose synthesis comes
+  nearest the planned 13,000 cells per partition.
 - Self-checking top-level testbench, twelve runs, all passing in `signoff run
   --only design,bench` on both levels (the partition is tested where it stands,
-  as `dut.u_lane0`). Unit benches for the stamp compare across 2^31 and 2^32
-  and for DESC_DEPTH 8, 16 and 24 (`make unit`).
+  as `dut.u_lane0` to `dut.u_lane3`). Unit benches for the stamp compare across
+  2^31 and 2^32 and for DESC_DEPTH 8, 16 and 24 (`make unit`).
 - Constraints per level and mode (`constraints/`), synthesis with fine-grained
   clock gating, the project's own floorplan, macro and pin placement, power grid,
-  scan insertion and placement stages (`flow/`), and the floorplan and scan check.
+  scan insertion and placement stages (`flow/`), and the floorplan and scan check,
+  which fails on a damaged database (`tests/cases/floorplan_damage.tcl`).
 - Both levels placed at 115 MHz within the placement target (run placed_d8).
 
-Open:
+Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Mutants in CI: being brought in now; see the table in `runs/` when recorded.
-- Clock trees, routing, abstract and timing views per corner, GDS and the whole
-  `signoff run` at both levels; flat timing, Gray spread, skew and insertion,
-  idle-to-load power, scan shift and four-state simulation scripts; coverage.
-- Hold repair (every hold miss is at an SRAM input fed straight from a flop).
+- Mutants: the top's draw catches 25 of 30 (the bar is 26) and the partition's
+  draw 24 of 30 and 13 of 20. CI runs the top's draw, whose shortfall is a
+  pending row with the reason for each survivor left.
+- Core skew across the hierarchy (about 0.91 ns against 0.8 ns) and the
+  partition's core insertion (2.44 ns against its planned 2.2 ns share).
+- Routing, abstract and timing views from the routed partition, GDS and the
+  whole `signoff run` at both levels; flat timing, Gray spread, idle-to-load
+  power, scan shift and four-state simulation scripts; coverage.
 - Known weaknesses listed in `doc/design_review.rst` and the run records,
-  among them: a ring access answered late after a time-out can be taken by the
-  next frame of that station; a ring acknowledge held high by a stopped clock
-  blocks the ring until that clock returns or the ring is reset; the bench
-  does not reach the saturation of the 16-bit counters.
+  among them: a ring answer arriving after a station's time-out can be taken by
+  the next frame of that station; a ring acknowledge held high by a stopped clock
+  blocks the ring until that clock returns or the ring is reset; the bench does
+  not reach the saturation of the 16-bit counters.
 
 ## Building and testing
 
@@ -81,7 +95,7 @@ models (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock, design and bench at both levels, lane flow through placement, early sign-off at both levels, floorplan check |
+| `make test` | CI: lock, design and bench at both levels, the top's mutants, unit benches, lane flow through placement, early sign-off at both levels, floorplan check |
 | `make model` | both Murphi models and their seeded faults (outside CI) |
 | `make unit` | unit benches (stamp compare, DESC_DEPTH 8, 16 and 24) |
 | `make place-ior_lane`, `make place-ior_top` | synthesis and the project's stages through placement |
