@@ -23,10 +23,10 @@ bench:
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 
-# The top's draw covers the partition's modules too, since the bench runs all
-# four copies inside it.
 mutants:
-	signoff run signoff/ior_top.toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/ior_top.mutants
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only mutants --out $(BUILD)/signoff/$$level.mutants || exit 1; \
+	done
 
 include flow/flow.mk
 -include model/model.mk

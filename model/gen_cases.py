@@ -287,7 +287,8 @@ def errors():
         case.add(packet, edit, rng.randrange(1, size))
     case.traffic(3, 4)
 
-    # CRC and code errors and K28.3 in both symbol slots on every lane
+    # CRC and code errors, K28.3 in both symbol slots and a DMA header with
+    # a nonzero vector on every lane
     for lane in range(4):
         packet = case.packet(lane, beats=rng.randint(2, 8))
         packet.crc_xor = 1 << rng.randrange(32)
@@ -300,6 +301,10 @@ def errors():
             packet = case.packet(lane, beats=rng.randint(2, 8))
             case.add(packet, edit, rng.randrange(8, len(packet.wire_bytes()) - 2))
             case.traffic(lane, 1)
+        packet = case.packet(lane, beats=rng.randint(1, 8))
+        packet.vector = rng.randrange(1, 256)
+        case.add(packet)
+        case.traffic(lane, 1)
 
     # Orphan runs ended by K28.3 or by a code error in either slot, each
     # followed by its restart

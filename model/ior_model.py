@@ -320,11 +320,12 @@ def parse_record(status, data):
     header = int.from_bytes(data[0:8], "little")
     kind = header & 0xFF
     beats = (header >> 8) & 0xFF
+    vector = (header >> 16) & 0xFF
     body = data[:-4]
     crc = int.from_bytes(data[-4:], "little")
     if crc32(body) != crc:
         return False, "CRC"
-    if kind == TYPE_DMA and 1 <= beats <= MAX_BEATS and words == 3 + 2 * beats:
+    if kind == TYPE_DMA and 1 <= beats <= MAX_BEATS and vector == 0 and words == 3 + 2 * beats:
         return True, "GOOD"
     if kind == TYPE_INTERRUPT and beats == 0 and words == 3:
         return True, "GOOD"

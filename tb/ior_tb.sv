@@ -126,6 +126,7 @@ module ior_tb;
   int allowed_group [LANES] = '{15, 15, 15, 15};
   int slips         [LANES] = '{0, 0, 0, 0};
   int bit_offset    [LANES] = '{0, 7, 13, 4};
+  int polarity      [LANES] = '{0, 0, 0, 0};
   int credits_held  [LANES];
   int restarts      [LANES];
   int acks          [LANES];
@@ -135,22 +136,23 @@ module ior_tb;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ior_tb_adapter #(.LANE(lane)) u_adapter (
-      .rx_clk        (rx_clk[lane]),
-      .link_rst_n    (rx_rst_n[lane]),
-      .core_clk      (core_clk),
-      .core_rst_n    (core_rst_n),
-      .credit        (lane_credit[lane]),
-      .ack           (lane_ack[lane]),
-      .rx_data       (rx_data[lane]),
-      .allowed_group (allowed_group[lane]),
-      .slips         (slips[lane]),
-      .initial_delay (bit_offset[lane]),
-      .credits_held  (credits_held[lane]),
-      .restarts      (restarts[lane]),
-      .acks          (acks[lane]),
-      .next_packet   (next_packet[lane]),
-      .in_packet     (in_packet[lane]),
-      .finished      (finished[lane])
+      .rx_clk          (rx_clk[lane]),
+      .link_rst_n      (rx_rst_n[lane]),
+      .core_clk        (core_clk),
+      .core_rst_n      (core_rst_n),
+      .credit          (lane_credit[lane]),
+      .ack             (lane_ack[lane]),
+      .rx_data         (rx_data[lane]),
+      .allowed_group   (allowed_group[lane]),
+      .slips           (slips[lane]),
+      .initial_delay   (bit_offset[lane]),
+      .answer_polarity (polarity[lane]),
+      .credits_held    (credits_held[lane]),
+      .restarts        (restarts[lane]),
+      .acks            (acks[lane]),
+      .next_packet     (next_packet[lane]),
+      .in_packet       (in_packet[lane]),
+      .finished        (finished[lane])
     );
   end
 
@@ -784,6 +786,10 @@ module ior_tb;
     wait_cycles(200);
   endtask
 
+  // A slip can garble symbols before the lane sees the comma move, and the
+  // garbled run ends as an ORPHAN or CODE record, so each slip may add drops.
+  int slip_drops [LANES] = '{0, 0, 0, 0};
+
   // Lane and top registers after traffic has stopped. A voided packet may
   // or may not have reached a counter, which gives a range.
   task automatic check_registers(input bit exact_errors, input bit [3:0] code_lanes,
@@ -801,7 +807,7 @@ module ior_tb;
       crc_low = 0;
       crc_high = 0;
       framing_low = 0;
-      framing_high = 0;
+      framing_high = slip_drops[lane];
       code_low = 0;
       code_high = 0;
       for (int i = 0; i < lane_packets[lane].size(); i++) begin
@@ -977,6 +983,7 @@ module ior_tb;
 
   task automatic run_reset_core();
     int two [LANES] = '{2, 2, 2, 2};
+    int three [LANES] = '{3, 3, 3, 3};
     longint limit;
     longint release_cycle;
     bit outstanding;
@@ -1035,8 +1042,35 @@ module ior_tb;
 
     for (int lane = 0; lane < LANES; lane++)
       wait_credits(lane, 3000);
+
+    // Core reset while lane 2 is held in its flush past one request repeat
+    // period, so the repeat is pending when the core reset arrives. After it
+    // each lane sends exactly one request.
+    wait_cycles(100);
+    #0.9;
+    rx_rst_n[2] = 1'b0;
+    exempt_from[2] = core_cycle;
+    exempt_until[2] = core_cycle + 100000;
+    note("lane 2 receive reset held");
+    wait_cycles(4400);
+    note("core reset asserted with lane 2 in its flush");
+    core_rst_n = 1'b0;
+    wait_cycles(4);
+    marker_mode = MARKERS_MANUAL;
+    side_a_present = 1'b0;
+    side_b_present = 1'b0;
+    wait_cycles(16);
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+    @(negedge rx_clk[2]);
+    rx_rst_n[2] = 1'b1;
+    start_markers(200);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_credits(lane, 3000);
+    exempt_until[2] = core_cycle + 1000;
+
     finish_traffic(12000);
-    check_restarts(two, exact);
+    check_restarts(three, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
 
@@ -1582,6 +1616,42 @@ module ior_tb;
     while (restarts[1] == earlier && core_cycle < hold_start + 20000)
       wait_cycles(1);
     wait_credits(1, 3000);
+
+    // Slips at a spread of delays after each restart request. Some land
+    // while the K28.3 answering that request is already queued, and only a
+    // K28.3 sent after the newer request may end its wait.
+    for (int delay = 60; delay <= 114; delay += 3) begin
+      earlier = restarts[1];
+      slips[1]++;
+      slip_drops[1] += 2;
+      hold_start = core_cycle;
+      while (restarts[1] == earlier && core_cycle < hold_start + 1000)
+        wait_cycles(1);
+      if (restarts[1] == earlier)
+        fail("lane 1 made no restart request after a bit slip");
+      wait_cycles(delay);
+    end
+    wait_credits(1, 3000);
+
+    // Realignment during the restart answer on commas of one running
+    // disparity, negative and then positive. Each step moves the offset by
+    // three bits, so twenty steps cover every comma position in the word.
+    for (int rd = 1; rd <= 2; rd++) begin
+      polarity[1] = rd;
+      for (int step = 0; step < 20; step++) begin
+        earlier = restarts[1];
+        slips[1] += 2;
+        hold_start = core_cycle;
+        while (restarts[1] == earlier && core_cycle < hold_start + 1000)
+          wait_cycles(1);
+        wait_cycles(20);
+        slips[1]++;
+        slip_drops[1] += 6;
+        wait_cycles(20);
+        wait_credits(1, 3000);
+      end
+    end
+    polarity[1] = 0;
 
     finish_traffic(12000);
     check_restarts(expected, at_least);

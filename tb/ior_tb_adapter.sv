@@ -21,6 +21,7 @@ module ior_tb_adapter
   input  int          allowed_group,
   input  int          slips,
   input  int          initial_delay,
+  input  int          answer_polarity,
 
   output int          credits_held,
   output int          restarts,
@@ -263,6 +264,15 @@ module ior_tb_adapter
     if (state == LINK_RESTART) begin
       if (held() > 0) begin
         state = LINK_NORMAL;
+      end else if (answer_polarity != 0) begin
+        // Commas of one running disparity only, always in the first slot.
+        // K28.3 flips the disparity back, and EOP, which is balanced, moves
+        // the comma into the first slot.
+        if (disparity_positive == (answer_polarity == 2))
+          return (slot == 0) ? symbol : {2'(SYM_CONTROL), K29_7};
+        if ($realtime >= request_ns + GUARD_RX_CYCLES * rx_period_ns)
+          answered = 1'b1;
+        return {2'(SYM_CONTROL), K28_3};
       end else if (skips_before_answer > 0) begin
         skips_before_answer--;
         return symbol;

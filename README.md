@@ -21,7 +21,7 @@ within the placement target, and first clock trees exist for the partition and
 the top. Routing, GDS and the whole sign-off run are open.
 
 Figures come from the runs named in the table (run records in `runs/`, each with
-its commit); the bench and mutant figures come from commit dde4428.
+its commit); the bench and mutant figures come from the commit that adds the partition's mutant draw to CI.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,7 +43,7 @@ its commit); the bench and mutant figures come from commit dde4428.
 | Partition utilization | 52% | 50.3% placed, 900.00 x 1,092.42 um | placed_d8 |
 | Die | 2:1 | 3,820.32 x 1,908.90 um, 40 um channels | placed_d8 |
 | Mutants caught, top draw | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open), 16 of 20 | bench |
-| Mutants caught, partition draw | 85% of 30, 70% of 20 | 24 of 30, 13 of 20 (both open) | bench |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 (both met, exactly at the bars) | bench |
 | Channels between partitions | at most 60 um | 40 um | placed_d8 |
 | Static IR drop, idle power, Gray spread, flat timing | see the specification | not measured yet | |
 
@@ -71,9 +71,9 @@ Closed:
 
 Open, each listed in `signoff/pending` where sign-off judges it:
 
-- Mutants: the top's draw catches 25 of 30 (the bar is 26) and the partition's
-  draw 24 of 30 and 13 of 20. CI runs the top's draw, whose shortfall is a
-  pending row with the reason for each survivor left.
+- Mutants: the top's draw catches 25 of 30 (the bar is 26); its shortfall is a
+  pending row with the reason for each survivor left. The partition's draw
+  meets both bars exactly (26 of 30, 14 of 20). CI runs both draws.
 - Core skew across the hierarchy (about 0.91 ns against 0.8 ns) and the
   partition's core insertion (2.44 ns against its planned 2.2 ns share).
 - Routing, abstract and timing views from the routed partition, GDS and the
@@ -95,7 +95,7 @@ models (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock, design and bench at both levels, the top's mutants, unit benches, lane flow through placement, early sign-off at both levels, floorplan check |
+| `make test` | CI: lock, design, bench and mutants at both levels, unit benches, lane flow through placement, early sign-off at both levels, floorplan check |
 | `make model` | both Murphi models and their seeded faults (outside CI) |
 | `make unit` | unit benches (stamp compare, DESC_DEPTH 8, 16 and 24) |
 | `make place-ior_lane`, `make place-ior_top` | synthesis and the project's stages through placement |
