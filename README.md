@@ -21,7 +21,7 @@ within the placement target, and first clock trees exist for the partition and
 the top. Routing, GDS and the whole sign-off run are open.
 
 Figures come from the runs named in the table (run records in `runs/`, each with
-its commit); the bench and mutant figures come from the commit that adds the partition's mutant draw to CI.
+its commit); the bench and mutant figures come from commit b97d9a8.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
