@@ -20,7 +20,7 @@ lock:
 
 bench:
 	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench --out $(BUILD)/signoff/$$level.bench || exit 1; \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --only lock,design,bench,coverage --out $(BUILD)/signoff/$$level.bench || exit 1; \
 	done
 
 mutants:
@@ -31,6 +31,9 @@ mutants:
 include flow/flow.mk
 -include model/model.mk
 -include tests/unit/unit.mk
+-include scripts/checks.mk
+-include scripts/power.mk
+-include scripts/sim.mk
 
 clean:
 	rm -rf $(BUILD)/*

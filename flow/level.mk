@@ -21,6 +21,7 @@ export SYNTH_DIR  := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 export STAGE_DIR  := $(WORK_HOME)/stages
 export REPORT_DIR := $(WORK_HOME)/reports/stages
 export SLOW_LIB_FILES FAST_LIB_FILES TYP_LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS
+export FILL_CELLS RCX_RULES
 
 SCRIPTS := $(ROOT)/flow/scripts
 OPENROAD = openroad -threads $(NUM_CORES) -no_init -no_splash -exit
@@ -57,10 +58,53 @@ $(eval $(call stage_rule,4_1_cts,$(STAGE_DIR)/3_3_place.odb,cts))
 $(eval $(call stage_rule,4_2_hold_fast,$(STAGE_DIR)/4_1_cts.odb,hold))
 $(eval $(call stage_rule,4_3_hold_slow,$(STAGE_DIR)/4_2_hold_fast.odb,hold))
 
-.PHONY: floorplan place cts
+$(eval $(call stage_rule,5_1_global_route,$(STAGE_DIR)/4_3_hold_slow.odb,global_route))
+$(eval $(call stage_rule,5_2_fill,$(STAGE_DIR)/5_1_global_route.odb,fill))
+$(eval $(call stage_rule,5_3_route,$(STAGE_DIR)/5_2_fill.odb,detail_route))
+$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_3_route.odb,final))
+
+# A level's own later stages
+-include $(ROOT)/flow/$(LEVEL)/stages.mk
+
+.PHONY: floorplan place cts global-route route final
 floorplan: $(STAGE_DIR)/2_6_pdn.odb
 place: $(STAGE_DIR)/3_3_place.odb
 cts: $(STAGE_DIR)/4_3_hold_slow.odb
+global-route: $(STAGE_DIR)/5_1_global_route.odb
+route: $(STAGE_DIR)/5_3_route.odb
+final: $(STAGE_DIR)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Routing settings
+# ------------------------------------------------------------------------------
+
+# A level's config.mk may set its own. Metal2 and Metal3 carry the cells' pins,
+# so global routing leaves more of them to the detailed router.
+export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export ANTENNA_ITERATIONS    ?= 3
+
+# Wire capacitance at the slow and fast corners against the kit's nominal
+# extraction rules (RCX_RULES), as the spread of the kit's other rule sets
+export RC_SCALE_SLOW ?= 1.12
+export RC_SCALE_FAST ?= 0.88
+export RC_SCALE_TYP  ?= 1.00
+
+# ------------------------------------------------------------------------------
+# Layout stream
+# ------------------------------------------------------------------------------
+
+# The technology file finds its LEFs relative to the DEF, so it is written
+# beside it. From another folder the stream loses its vias with warnings only.
+LYT := $(STAGE_DIR)/klayout.lyt
+
+$(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
+	  --output $(LYT) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --reference-dir $(STAGE_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*.map)
+	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(STAGE_DIR)/6_final.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(LYT) \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(STAGE_DIR)/6_final_gds.log
+	$(SCRIPTS)/check_gds.sh $(STAGE_DIR)/6_final_gds.log
 
 # ------------------------------------------------------------------------------
 # Abstract for the level above
