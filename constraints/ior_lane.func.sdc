@@ -44,7 +44,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Drivers and loads
 # ------------------------------------------------------------------------------
 
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# A timing view is written without the driver, which write_timing_model would
+# otherwise add to every arc of the clock port.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # ------------------------------------------------------------------------------

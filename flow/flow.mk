@@ -43,8 +43,13 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: synth-%
 $(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* cts
 
+# Routing to the layout stream, outside CI
+.PHONY: $(addprefix route-,$(FLOW_LEVELS))
+$(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
+	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* final
+
 .PHONY: abstract-ior_lane
-abstract-ior_lane: cts-ior_lane
+abstract-ior_lane: route-ior_lane
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane abstract
 
 place-ior_top floorplan-ior_top: abstract-ior_lane

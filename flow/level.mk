@@ -61,7 +61,10 @@ $(eval $(call stage_rule,4_3_hold_slow,$(STAGE_DIR)/4_2_hold_fast.odb,hold))
 $(eval $(call stage_rule,5_1_global_route,$(STAGE_DIR)/4_3_hold_slow.odb,global_route))
 $(eval $(call stage_rule,5_2_fill,$(STAGE_DIR)/5_1_global_route.odb,fill))
 $(eval $(call stage_rule,5_3_route,$(STAGE_DIR)/5_2_fill.odb,detail_route))
-$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_3_route.odb,final))
+$(eval $(call stage_rule,5_4_extract,$(STAGE_DIR)/5_3_route.odb,extract))
+$(eval $(call stage_rule,5_5_eco_fast,$(STAGE_DIR)/5_4_extract.odb,eco))
+$(eval $(call stage_rule,5_6_eco_slow,$(STAGE_DIR)/5_5_eco_fast.odb,eco))
+$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_6_eco_slow.odb,final))
 
 # A level's own later stages
 -include $(ROOT)/flow/$(LEVEL)/stages.mk
@@ -113,9 +116,8 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
 .PHONY: abstract
 abstract: $(WORK_HOME)/abstract/$(DESIGN_NAME).lef
 
-# Views come from the database after the clock trees, with placement
-# parasitics. The routed block's views replace them.
-$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/4_3_hold_slow.odb $(SCRIPTS)/abstract.tcl
+# Views come from the routed database, each corner with its own extraction
+$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/6_final.odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
 	@mkdir -p $(dir $@)
 	for corner in fast typ slow; do \
 	  VIEW_CORNER=$$corner STAGE=abstract STAGE_IN=$< STAGE_OUT=$@ \
@@ -170,11 +172,11 @@ run:
 	STAGE=run STAGE_IN=$(DB) $(OPENROAD) $(SCRIPT)
 
 # ------------------------------------------------------------------------------
-# Timing per clock and layout picture of the placed stages
+# Timing per clock and layout picture
 # ------------------------------------------------------------------------------
 
 # One corner a session, as sign-off times it. STAGES adds later stages, such
-# as 4_1_cts 4_3_hold_slow.
+# as 4_3_hold_slow 5_1_global_route 6_final.
 .PHONY: report image
 report: $(STAGE_DIR)/3_3_place.odb
 	for stage in 3_1_global_place 3_3_place $(STAGES); do \
@@ -184,8 +186,11 @@ report: $(STAGE_DIR)/3_3_place.odb
 	  done; \
 	done
 
-# The picture goes into the run records, named after the run
-image: $(STAGE_DIR)/3_3_place.odb
+# The picture goes into the run records, named after the run. IMAGE_STAGE
+# picks a later stage, such as 6_final.
+IMAGE_STAGE ?= 3_3_place
+
+image: $(STAGE_DIR)/$(IMAGE_STAGE).odb
 	test -n "$(RUN)"
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$< IMAGE=$(ROOT)/runs/$(RUN)_$(LEVEL).png \
 	  $(OPENROAD) $(SCRIPTS)/layout_image.tcl

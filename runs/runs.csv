@@ -15,3 +15,8 @@ placed_d8,2026-12-21 09:53,d8e6a34+,ior_top,detailed placement,0.132,0.000,-0.37
 lane_cts,2026-12-21 10:15,7c6f1ae+,ior_lane,clock tree and hold repair,-1.070,-33.674,0.021,,,668522,17320
 lane_core_tree,2026-12-21 11:11,2c1e9bb+,ior_lane,clock tree and hold repair,0.761,0.000,0.016,,,653571,17501
 top_cts,2026-12-21 11:19,2c1e9bb+,ior_top,clock tree and hold repair,0.011,0.000,-0.048,,,4449385,16620
+top_balance,2026-12-21 13:26,5f3aedc+,ior_top,clock tree and hold repair,0.011,0.000,0.020,,,4449644,16635
+lane_route_880,2026-12-21 13:30,5f3aedc+,ior_lane,global route (congested; trial),-1.533,-23.931,,581,,,
+lane_route,2026-12-21 14:55,5f3aedc+,ior_lane,detailed route (before repair),-0.494,-1.956,-1.182,0,0,654850,17526
+lane_route,2026-12-21 16:08,5f3aedc+,ior_lane,repair round fast (5_5),,,0.015,0,0,655750,
+lane_route,2026-12-21 16:26,5f3aedc+,ior_lane,final (6_final),0.072,0.000,0.014,0,0,656066,17617

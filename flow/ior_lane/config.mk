@@ -53,7 +53,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # Floorplan
 # ------------------------------------------------------------------------------
 
-export CORE_WIDTH         = 880.0
+# The payload bank (784.48 um) spans the core, and about 240 nets cross it
+# through the two side channels on Metal2 and Metal4. At 880 um the channels
+# were 48 um wide and global routing overflowed there.
+export CORE_WIDTH         = 960.0
 export CORE_MARGIN        = 10.0
 # Repair and timing-driven placement add buffers, in percent of the cell area
 # after the scan swap. The core is sized for the utilization after them.

@@ -10,13 +10,21 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 
-# The views come from the partition after its trees and hold repair, so the
-# model's clock tree paths carry the insertion that the top balances against.
+# The SDC leaves the ports' driving cell out for a view, since
+# write_timing_model would add its delay to every arc of the clock port.
 set ::clock_tree_built 1
+set ::timing_view 1
 read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Routed stages bring their own extraction
+set spef [file rootname $::env(STAGE_IN)]_$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 report_clock_latency
 
 set folder [file dirname $::env(STAGE_OUT)]

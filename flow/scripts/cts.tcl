@@ -61,6 +61,70 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
+# ------------------------------------------------------------------------------
+# Clock buffer fanout
+# ------------------------------------------------------------------------------
+
+# A small gated subtree can come out with one tree buffer driving all 16 leaf
+# buffers, when no trunk level is long enough to get a buffer of its own. Such
+# a buffer gets copies on the same input, each driving at most CTS_CLUSTER_SIZE
+# of the loads nearest to it along x, so the tree keeps its depth.
+set splits 0
+for {set round 0} {$round < 3} {incr round} {
+  set split_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+    if {[[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} continue
+    lappend split_nets [list $net $driver $loads]
+  }
+  if {![llength $split_nets]} break
+
+  foreach entry $split_nets {
+    lassign $entry net driver loads
+    set buffer [$driver getInst]
+    set input  [[$buffer findITerm A] getNet]
+    set loads  [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+    set groups [expr {int(ceil(double([llength $loads]) / $::env(CTS_CLUSTER_SIZE)))}]
+    set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name "[$buffer getName]_split$group"
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      [$copy findITerm A] connect $input
+      set copy_net [odb::dbNet_create $block ${name}_clock]
+      $copy_net setSigType CLOCK
+      [$copy findITerm X] connect $copy_net
+      set xs {}
+      set ys {}
+      foreach pair [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        set iterm [lindex $pair 1]
+        lassign [$iterm getAvgXY] ok x y
+        lappend xs $x
+        lappend ys $y
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+                        [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
+      $copy setPlacementStatus PLACED
+      incr splits
+    }
+  }
+}
+puts "split clock buffers: $splits"
+
+global_connect
+detailed_placement
+
 # Port budgets count from the built tree's mean arrival, so the constraints are
 # read again with propagated clocks.
 set ::clock_tree_built 1

@@ -2,8 +2,7 @@
 # report_timing.tcl    Slack per clock at one corner
 # ==============================================================================
 
-# One corner a session, as sign-off times it. Parasitics are estimated from
-# placement.
+# One corner a session, as sign-off times it.
 set corner $::env(CORNER)
 define_corners $corner
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -17,7 +16,20 @@ read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) sg13g2_slgcp_1]
-estimate_parasitics -placement
+
+# Parasitics of the final stage's extraction, else of global routing, else of
+# placement
+set spef [file rootname $::env(STAGE_IN)]_$corner.spef
+if {[file exists $spef]} {
+  read_spef $spef
+  set parasitics "extracted"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics "placement"
+}
 
 set block [ord::get_db_block]
 set label "$::env(LEVEL) [file rootname [file tail $::env(STAGE_IN)]] $corner"
@@ -158,7 +170,7 @@ foreach clock [all_clocks] {
 # ------------------------------------------------------------------------------
 
 set lines {}
-lappend lines "=== $label ==="
+lappend lines "=== $label ($parasitics parasitics) ==="
 lappend lines [format "cells %d: %d logic (%d scan flops, %d clock gates, %d inverters), %d buffers, %d ties, %d macros" \
   [dict get $counts all] [dict get $counts logic] [dict get $counts scan_flops] [dict get $counts clock_gates] \
   [dict get $counts inverters] [dict get $counts buffers] [dict get $counts ties] [dict get $counts macros]]
