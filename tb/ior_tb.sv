@@ -156,6 +156,29 @@ module ior_tb;
     );
   end
 
+  // Line and drain use in the power window of the workload run
+  bit     load_window = 1'b0;
+  longint load_rx_cycles     [LANES];
+  longint load_packet_cycles [LANES];
+  longint load_core_cycles = 0;
+  longint load_valid_cycles = 0;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_line_use
+    always @(posedge rx_clk[lane])
+      if (load_window) begin
+        load_rx_cycles[lane]++;
+        if (in_packet[lane])
+          load_packet_cycles[lane]++;
+      end
+  end
+
+  always @(posedge core_clk)
+    if (load_window) begin
+      load_core_cycles++;
+      if (a_valid)
+        load_valid_cycles++;
+    end
+
   // ==========================================================================
   // Processor sides
   // ==========================================================================
@@ -931,14 +954,34 @@ module ior_tb;
   int one_restart [LANES] = '{1, 1, 1, 1};
   bit exact [LANES] = '{0, 0, 0, 0};
 
+  // The power window closes when the first lane has sent its last packet.
+  // Up to then all four lanes send at line rate, while the drain of the last
+  // epochs after it would only dilute the full-load figure.
   task automatic run_workload();
     real drain_mbps;
+    real load_end_ns;
     power_up();
     wait_trained();
     $display("FIGURE load_begin_ns %0.0f", $realtime);
+    load_end_ns = 0.0;
+    load_window = 1'b1;
+    fork
+      begin
+        wait (finished[0] || finished[1] || finished[2] || finished[3]);
+        load_end_ns = $realtime;
+        load_window = 1'b0;
+      end
+    join_none
     start_markers(288, 200);
     finish_traffic(12000);
-    $display("FIGURE load_end_ns %0.0f", $realtime);
+    if (load_end_ns == 0.0)
+      fail("no lane finished its packets in the workload run");
+    $display("FIGURE load_end_ns %0.0f", load_end_ns);
+    for (int lane = 0; lane < LANES; lane++)
+      note($sformatf("lane %0d sends a packet in %0.1f%% of its %0d receive cycles of the power window", lane,
+                     100.0 * real'(load_packet_cycles[lane]) / real'(load_rx_cycles[lane]), load_rx_cycles[lane]));
+    note($sformatf("a_valid is high in %0.1f%% of the %0d core cycles of the power window",
+                   100.0 * real'(load_valid_cycles) / real'(load_core_cycles), load_core_cycles));
     drain_mbps = (drain_cycles > 0) ? real'(drain_bits) * 1000.0 / (real'(drain_cycles) * core_period) : 0.0;
     note($sformatf("%0d epochs, %0d data beats, %0d bubbles with both sides ready", closings,
                    data_beats_seen, total_bubbles));
