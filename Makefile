@@ -35,5 +35,36 @@ include flow/flow.mk
 -include scripts/power.mk
 -include scripts/sim.mk
 
+# ----------------------------------------------------------------------------
+# Sign-off of every level, outside CI
+# ----------------------------------------------------------------------------
+
+# Every level is rebuilt to GDS, then each check runs even when an earlier one
+# fails, and the target fails at the end if any did. The own scripts read the
+# final databases, netlists and parasitics.
+FINAL_CHECKS := flat-timing gray-spread clock-skew check-timing-scripts-bad \
+                utilization check-power-scripts-bad idle-power \
+                scan-shift scan-shift-four-state-ior_top xcheck check-sim-scripts-bad
+FINAL_VARS   := UTIL_LANE_STAGE=6_final UTIL_TOP_STAGE=6_final POWER_STAGE=6_final \
+                SCAN_LANE_DB=$(BUILD)/flow/ior_lane/stages/6_final.odb \
+                SCAN_TOP_DB=$(BUILD)/flow/ior_top/stages/6_final.odb
+
+signoff:
+	$(MAKE) route-ior_lane abstract-ior_lane
+	$(MAKE) route-ior_top
+	@mkdir -p $(BUILD)/signoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
+	  tail -n 1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	for check in $(FINAL_CHECKS); do \
+	  $(MAKE) $(FINAL_VARS) $$check > $(BUILD)/signoff/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(tail -n 1 $(BUILD)/signoff/$$check.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and script passed"
+
 clean:
 	rm -rf $(BUILD)/*

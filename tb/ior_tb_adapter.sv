@@ -80,7 +80,19 @@ module ior_tb_adapter
   always @(posedge core_clk)
     core_posedges++;
 
+  // The pins count once the core reset has acted. A netlist can start with
+  // its pin registers set, and the reset reaches them only at a clock edge.
+  bit core_reset_acted = 1'b0;
+
   always @(negedge core_clk) begin
+    logic credit_seen;
+    logic ack_seen;
+
+    if (core_reset_edges >= 2)
+      core_reset_acted = 1'b1;
+    credit_seen = credit & core_reset_acted;
+    ack_seen = ack & core_reset_acted;
+
     if (core_reset_edges >= 2 && (credit || ack))
       fail($sformatf("lane %0d credit or ack pulsed during core reset", LANE));
     if (!core_rst_n) begin
@@ -97,19 +109,20 @@ module ior_tb_adapter
     end
 
     // Acks of packets parsed before a receive reset may still precede the request
-    if (credit && !ack && restart_due && core_posedges > grace_edge && core_rst_n)
+    if (credit_seen && !ack_seen && restart_due && core_posedges > grace_edge && core_rst_n)
       fail($sformatf("lane %0d credit granted before the restart request that follows a reset or an expiry",
                      LANE));
-    if (ack && !credit && core_restart_due && core_rst_n)
+    if (ack_seen && !credit_seen && core_restart_due && core_rst_n)
       fail($sformatf("lane %0d ack pulsed before the restart request that follows a core reset", LANE));
-    if (credit && !ack && !answered)
+    if (credit_seen && !ack_seen && !answered)
       fail($sformatf("lane %0d credit granted before a K28.3 sent after the guard of the last request",
                      LANE));
 
-    if (trace && (credit || ack))
-      note($sformatf("lane %0d %s", LANE, (credit && ack) ? "restart request" : credit ? "credit" : "ack"));
+    if (trace && (credit_seen || ack_seen))
+      note($sformatf("lane %0d %s", LANE, (credit_seen && ack_seen) ? "restart request"
+                                   : credit_seen ? "credit" : "ack"));
 
-    if (credit && ack) begin
+    if (credit_seen && ack_seen) begin
       restart_requests++;
       restarts <= restart_requests;
       restart_due = 1'b0;
@@ -117,9 +130,9 @@ module ior_tb_adapter
       request_ns = $realtime;
       answered = 1'b0;
       void_unacked();
-    end else if (credit) begin
+    end else if (credit_seen) begin
       granted++;
-    end else if (ack) begin
+    end else if (ack_seen) begin
       if (unacked.size() == 0) begin
         fail($sformatf("lane %0d ack with no packet outstanding", LANE));
       end else begin
