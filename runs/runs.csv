@@ -20,3 +20,5 @@ lane_route_880,2026-12-21 13:30,5f3aedc+,ior_lane,global route (congested; trial
 lane_route,2026-12-21 14:55,5f3aedc+,ior_lane,detailed route (before repair),-0.494,-1.956,-1.182,0,0,654850,17526
 lane_route,2026-12-21 16:08,5f3aedc+,ior_lane,repair round fast (5_5),,,0.015,0,0,655750,
 lane_route,2026-12-21 16:26,5f3aedc+,ior_lane,final (6_final),0.072,0.000,0.014,0,0,656066,17617
+top_route,2026-12-21 17:43,5f3aedc+,ior_top,final with GDS (ECO on routed lane views),-0.016,-0.016,-0.108,0,0,4463949,18952
+top_route_lane_views,2026-12-21 16:58,5f3aedc+,ior_top,clock tree (stopped on fanout),-1.386,-4.354,-1.111,,,4403796,

@@ -115,3 +115,10 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "chains are stitched by location after global placement"
+
+# The RTL's register enables carry no test input, while synthesis gives each
+# clock gate it adds scan_mode on its test enable.
+[[inserted]]
+hold   = { scan_mode = 0 }
+stage  = "synthesis"
+reason = "synthesis clock gates take scan_mode on their test enable"

@@ -29,7 +29,8 @@ export SDC_FILE               = $(PROJECT_ROOT)/constraints/ior_top.func.sdc
 export CORNERS              = slow fast
 export ADDITIONAL_LEFS      = $(foreach s,$(SRAMS),$(SRAM_DIR)/lef/$(s).lef) \
                               $(wildcard $(LANE_DIR)/ior_lane.lef)
-export ADDITIONAL_GDS       = $(foreach s,$(SRAMS),$(SRAM_DIR)/gds/$(s).gds)
+export ADDITIONAL_GDS       = $(foreach s,$(SRAMS),$(SRAM_DIR)/gds/$(s).gds) \
+                              $(wildcard $(PROJECT_ROOT)/build/flow/ior_lane/stages/6_final.gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p08V_125C.lib) \
                               $(wildcard $(LANE_DIR)/ior_lane_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib) \
@@ -96,7 +97,10 @@ export PLACE_DENSITY = 0.60
 
 # The partitions' core_clk pins are macro sinks. Their timing views carry the
 # partition's tree as clock tree paths, which the tree builder balances the
-# top's registers against, so those pins are clocked early.
+# top's registers against, so those pins are clocked early. The stage then
+# shortens the builder's delay chains to CTS_INSERTION_TARGET, delays every
+# register more than CTS_LEAF_SKEW ahead of the latest sink, and delays each
+# pin with CTS_PIN_BUF until the partition's sinks meet the top's registers.
 export CTS_ROOT_BUF          = sg13g2_buf_8
 export CTS_BUF_LIST          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE      = 8
@@ -106,4 +110,22 @@ export CTS_GATE_COPIES       = core_clock
 export CTS_SKEW_TARGET       = 0.40
 export CTS_DELAY_BUF         = sg13g2_buf_4
 export CTS_MAX_DELAY_BUFFERS = 4
+export CTS_INSERTION_TARGET  = 4.85
+export CTS_LEAF_SKEW         = 0.30
+export CTS_LEAF_PASSES       = 6
+export CTS_PIN_BUF           = sg13g2_buf_4
+export CTS_PIN_MAX_BUFFERS   = 8
 export HOLD_MARGIN           = 0.02
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Each ready input crosses from its edge pin to its register on Metal5, with a
+# repeater about every millimetre.
+export PARTITION_DIODE            = sg13g2_antennanp
+export CROSSING_PORTS             = a_ready b_ready
+export CROSSING_REPEATER          = sg13g2_buf_4
+export CROSSING_REPEATER_DISTANCE = 1000
+export CROSSING_LAYER             = Metal5
+export SETUP_MARGIN               = 0.30

@@ -59,8 +59,19 @@ proc span {from to} {
   format "%.2f-%.2f" [expr {$from * $::width}] [expr {$to * $::width}]
 }
 
-set_io_pin_constraint -region left:*              -pin_names $side_a -group -order
-set_io_pin_constraint -region right:*             -pin_names $side_b -group -order
+# Side pins stay beside the band north of the partitions, where their
+# registers are. Beside the partitions only a 50 um strip would carry them.
+set band_bottom 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ior_lane"} {
+    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  }
+}
+set band [format "%.2f-%.2f" [expr {[ord::dbu_to_microns $band_bottom] + $::env(MACRO_HALO)}] \
+  [expr {[ord::dbu_to_microns [$die yMax]] - $::env(MACRO_HALO)}]]
+
+set_io_pin_constraint -region left:$band  -pin_names $side_a -group -order
+set_io_pin_constraint -region right:$band -pin_names $side_b -group -order
 set_io_pin_constraint -region top:[span 0.30 0.45] -pin_names $ring  -group -order
 set_io_pin_constraint -region top:[span 0.49 0.51] -pin_names $core  -group -order
 set_io_pin_constraint -region top:[span 0.55 0.70] -pin_names $scan  -group -order

@@ -1,0 +1,257 @@
+# ==============================================================================
+# hierarchy.tcl        Core clock arrivals across the partition boundary
+# ==============================================================================
+
+# The partition's own tree is read from its timing view, whose clock tree
+# paths hold the underated arrival of its earliest and latest core sink.
+set ::late_derate 1.05
+
+proc view_tree_paths {lib pin} {
+  set channel [open $lib]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"$pin\")" $text]
+  if {$start < 0} {
+    error "$lib has no pin $pin"
+  }
+  set end [string first "pin(\"" $text [expr {$start + 1}]]
+  set text [string range $text $start [expr {$end < 0 ? "end" : $end}]]
+  set paths [dict create]
+  foreach type {min max} {
+    set pattern [string map [list TYPE $type] \
+      {timing_type : TYPE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "$lib gives $pin no ${type}_clock_tree_path"
+    }
+    dict set paths $type $value
+  }
+  return [list [dict get $paths min] [dict get $paths max]]
+}
+
+proc partition_view {corner} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    if {[file tail $lib] eq "ior_lane_$corner.lib"} {
+      return $lib
+    }
+  }
+  error "no ior_lane view among the $corner libraries"
+}
+
+proc late_arrival {pin} {
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  if {$arrival eq ""} {
+    error "no clock reaches $pin"
+  }
+  return $arrival
+}
+
+# ------------------------------------------------------------------------------
+# Sink groups
+# ------------------------------------------------------------------------------
+
+# Late arrivals in ns at one corner, as a dict of group name to
+# {count min max}. Partition sinks are their pin's arrival plus the view's
+# paths, derated late like the top's own cells.
+proc core_sink_groups {corner} {
+  lassign [view_tree_paths [partition_view $corner] core_clk] inner_min inner_max
+  set groups [dict create]
+
+  set partitions {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "ior_lane"} {
+      lappend partitions [$inst getName]
+    }
+  }
+  foreach inst [lsort -dictionary $partitions] {
+    set pin [late_arrival $inst/core_clk]
+    dict set groups "$inst pin" [list 1 $pin $pin]
+    dict set groups "$inst sinks" [list view [expr {$pin + $::late_derate * $inner_min}] \
+                                            [expr {$pin + $::late_derate * $inner_max}]]
+  }
+
+  set bank_arrivals {}
+  foreach inst [$::block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    lappend bank_arrivals [late_arrival [$inst getName]/A_CLK]
+  }
+  if {[llength $bank_arrivals]} {
+    dict set groups "epoch banks" [list [llength $bank_arrivals] \
+      [tcl::mathfunc::min {*}$bank_arrivals] [tcl::mathfunc::max {*}$bank_arrivals]]
+  }
+
+  set register_arrivals {}
+  foreach pin [get_pins -quiet [all_registers -clock_pins -clock core_clk]] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      lappend register_arrivals $arrival
+    }
+  }
+  if {![llength $register_arrivals]} {
+    error "no top register is clocked by core_clk"
+  }
+  dict set groups "top registers" [list [llength $register_arrivals] \
+    [tcl::mathfunc::min {*}$register_arrivals] [tcl::mathfunc::max {*}$register_arrivals]]
+  return $groups
+}
+
+# Spread and insertion over every sink, the partitions' pins left out
+proc core_sink_spread {groups} {
+  set low  {}
+  set high {}
+  dict for {name entry} $groups {
+    if {[string match "* pin" $name]} continue
+    lappend low  [lindex $entry 1]
+    lappend high [lindex $entry 2]
+  }
+  set early [tcl::mathfunc::min {*}$low]
+  set late  [tcl::mathfunc::max {*}$high]
+  return [list $early $late [expr {$late - $early}]]
+}
+
+proc report_core_sinks {corner groups {channel stdout}} {
+  puts $channel [format "core_clk sinks across the hierarchy, %s corner, late arrival (ns)" $corner]
+  puts $channel [format "  %-22s %6s %8s %8s" group sinks min max]
+  dict for {name entry} $groups {
+    puts $channel [format "  %-22s %6s %8.3f %8.3f" $name {*}$entry]
+  }
+  lassign [core_sink_spread $groups] early late spread
+  puts $channel [format "  %-22s %6s %8.3f %8.3f  spread %.3f, insertion %.3f" all "" $early $late $spread $late]
+}
+
+# ------------------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------------------
+
+# Register and macro clock pins below a clock net, through buffers and gates
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set output "NULL"
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set output [$inst findITerm X]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend leaves $iterm
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaves {*}[clock_leaves [$output getNet]]
+    }
+  }
+  return $leaves
+}
+
+proc latest_leaf {leaves} {
+  set latest 0.0
+  foreach iterm $leaves {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}
+}
+
+# The tree builder pads a branch with a chain of delay buffers (delaybuf_*) to
+# meet the macros' insertion. Each chain loses buffers from its end while its
+# latest leaf is later than the target. A chain that also feeds a partition is
+# shortened too, since the partition's pin is delayed again afterwards.
+# Returns the number of buffers taken out.
+proc trim_delay_chains {target} {
+  set heads {}
+  foreach inst [$::block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      lappend heads $inst
+    }
+  }
+
+  set removed 0
+  foreach head $heads {
+    set chain [list $head]
+    while 1 {
+      set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+      if {$load eq "NULL" || ![string match delaybuf_* [[$load getInst] getName]]} break
+      lappend chain [$load getInst]
+    }
+    set leaves {}
+    foreach leaf [clock_leaves [[[lindex $chain end] findITerm X] getNet]] {
+      if {[[[$leaf getInst] getMaster] getName] ne "ior_lane"} {
+        lappend leaves $leaf
+      }
+    }
+
+    while {[llength $chain] && [latest_leaf $leaves] > $target} {
+      set buffer [lindex $chain end]
+      set chain  [lrange $chain 0 end-1]
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Registers on core_clk whose clock arrives ahead of the floor are moved,
+# a net's early sinks together, behind a buffer of their own. Each pass adds
+# at most one buffer in front of a sink, and one timing update follows it.
+# Returns the number of buffers put in.
+proc delay_early_sinks {floor cell passes} {
+  set inserted 0
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    set early [dict create]
+    foreach pin [get_pins -quiet [all_registers -clock_pins -clock core_clk]] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] getName] eq "ior_lane"} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival eq "" || $arrival >= $floor} continue
+      dict lappend early [$iterm getNet] $iterm
+    }
+    if {![dict size $early]} break
+
+    dict for {net iterms} $early {
+      set xs {}
+      set ys {}
+      set pins {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name sink_delay -net_name sink_delay
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr inserted
+    }
+    estimate_parasitics -placement
+  }
+  return $inserted
+}

@@ -1,0 +1,34 @@
+# ==============================================================================
+# hold.tcl             Top hold repair at one corner
+# ==============================================================================
+
+# The corner is the last word of the stage's name. With both corners in one
+# session, a generated or gated clock can carry the slow latency into the fast
+# corner, and the repair then chases misses that sign-off does not see.
+set ::stage_corners [list [lindex [split $::env(STAGE) _] end]]
+set ::clock_tree_built 1
+source $::env(ROOT)/flow/scripts/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+# At the slow corner setup is repaired again only if the hold buffers broke
+# it, because no later session checks the fast corner after that repair.
+if {$::stage_corners eq "slow"} {
+  estimate_parasitics -placement
+  if {[sta::worst_slack -max] < 0.0} {
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+    check_placement -verbose
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(STAGE_OUT)
