@@ -759,8 +759,10 @@ and side B's at the east edge.
 13.2 Partition
 --------------
 
-The partition is 900 um wide and its height is set by a standard-cell utilization
-of 52%, counted as standard-cell area over core area less the macro footprints. The
+The partition's core is 960 um wide and its height is set by a standard-cell
+utilization of 52%, counted as standard-cell area over core area less the macro
+footprints. The core was 880 um wide until the first routing, where the payload
+bank's side channels (48 um) overflowed. At 960 um they are 88 um wide. The
 plan's estimate of 900 um by 1,000 um assumed fewer flops than the RTL holds. The
 measured outlines are given in section 14.10. Both SRAMs keep their unrotated
 orientation, which lets Metal5 straps cross their Metal4 supply pins. Their pins lie
@@ -1018,6 +1020,10 @@ gates of section 12.
 |                                          | 1,092.42 um, 50.3%   |                  | 1,908.90 um (2:1)  |
 |                                          | placed               |                  |                    |
 +------------------------------------------+----------------------+------------------+--------------------+
+| outline, run lane_route (routed)         | 980.16 um x          |                  | 4,140.96 um x      |
+|                                          | 1,001.70 um, 50.6%   |                  | 2,071.44 um (2:1), |
+|                                          | placed               |                  | placed only        |
++------------------------------------------+----------------------+------------------+--------------------+
 
 The cell counts of the second flow pass include 1,071 buffers, 2 ties and the 2
 SRAMs in the partition. In the same flow pass, a synthesis of the partition RTL
@@ -1026,10 +1032,14 @@ register enable then becomes a multiplexer. DESC_DEPTH 8 is the depth whose
 synthesis comes nearest the planned 13,000 cells per partition (12,595 logic cells
 and 13,465 cells in all, against 13,963 and 14,972 at depth 12). With it the block
 holds 61,821 logic cells, and 76,166 cells as placed once placement buffers and ties
-are counted. The partition outline is 900 um wide in every pass, and its height
-follows the utilization target of 52%. The die outline is 3,820.32 um by 1,908.90 um
-(2:1, 7.29 mm2), set by the row of four partitions, and the partition outline of run
-placed_d8 is 900.00 um by 1,092.42 um (0.98 mm2).
+are counted. The partition outline was 900 um wide until the first routing and is
+980.16 um wide since, and its height follows the utilization target of 52%. The die
+outline of run placed_d8 is 3,820.32 um by 1,908.90 um (2:1, 7.29 mm2), set by the
+row of four partitions, and the partition outline of run placed_d8 is 900.00 um by 1,092.42 um (0.98 mm2). The routed partition of run
+lane_route is 980.16 um by 1,001.70 um (0.98 mm2), and the top's floorplan stage
+gives it a die of 4,140.96 um by 2,071.44 um (8.58 mm2). That die has been
+floorplanned and placed but not yet routed, so the die of the routed top is still
+the earlier one. The outline is fixed at RTL freeze, which is not declared yet.
 
 15 Protocol models
 ==================

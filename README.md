@@ -8,82 +8,93 @@ when both processor sides present the same epoch marker, delivers each epoch to
 side A and side B as identical 64-bit beats in the same cycles. The block is
 built in IHP SG13G2 for a 115 MHz core clock, with 10 SRAM macros.
 
-![Placed top, run placed_d8](runs/placed_d8_ior_top.png)
+![Routed lane partition, run lane_route](runs/lane_route_ior_lane.png)
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (start at `doc/specification.rst`).
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete, the
-self-checking testbench passes at both levels, both levels are placed at 115 MHz
-within the placement target, and first clock trees exist for the partition and
-the top. Routing, GDS and the whole sign-off run are open.
+The design is **not signed off**, and RTL freeze is not declared. Both levels
+are routed to GDS. The lane partition has had a whole `signoff run`: 24 checks
+pass, DRC and LVS among them, and mutants, slack, clocks and electrical fail,
+each listed in `signoff/pending`. The top was routed on the views of the placed
+partition, before the routed partition came out 980.16 um wide, so the top's
+layout does not yet match the partition's; its whole sign-off run is listed in
+`signoff/pending` as far as it went. The idle-to-load power figure (54% against
+15%) calls for a further RTL change in the receive side and the core's idle
+units, so the RTL is not frozen.
 
-Figures come from the runs named in the table (run records in `runs/`, each with
-its commit); the bench and mutant figures come from commit b97d9a8.
+The lane figures come from run lane_route and its whole sign-off run at commit
+283ed19; the top figures from runs top_balance and top_route at commit
+cdbcb58; the idle power figure from `make idle-power` at commit 10f0637; the
+bench figures from commit 10f0637.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, placed | 115 MHz, worst setup no worse than -0.43 ns | +1.078 ns lane, +0.132 ns top (slow corner, ideal clocks) | placed_d8 |
-| Receive clocks, placed | 9.997 ns | +1.762 ns lane | placed_d8 |
-| Ring clock, placed | 40 ns | +12.94 ns lane | placed_d8 |
-| Lane setup after its trees | no negative slack | core +0.761, rx +1.303, ring +12.832 ns; hold +0.016 ns | lane_core_tree |
-| Core insertion, partition share | 2.2 ns planned of 5.1 ns | 2.441 ns (slow), skew 0.428 ns | lane_core_tree |
-| Receive insertion and skew | 2.7 ns, 0.5 ns | 2.229 ns, 0.485 ns | lane_core_tree |
-| Core insertion to partition pins, top share | 2.4 ns planned | 2.053 to 2.232 ns | top_cts |
-| Core insertion to any sink | 5.1 ns | 4.976 ns at the top's registers | top_cts |
-| Core skew across the hierarchy | 0.8 ns | about 0.91 ns (estimated from the views, no flat timing) | top_cts |
-| Gray bits to the first synchronizer stage | 6.0 ns | +1.589 ns of slack on the bound in the partition after its tree | lane_core_tree |
+| Lane setup, routed, slow corner | no negative slack | +0.072 ns (core_clk), sign-off's extraction | lane_route |
+| Lane hold, routed, func | no negative slack | +0.035 slow, +0.012 fast, -0.005 ns typical (1 endpoint) | lane_route |
+| Lane hold, shift mode | no negative slack | -1.427 ns slow, up to 94 endpoints (open) | lane_route |
+| Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_route |
+| Lane static IR drop | 1.5% | 0.163% (1.96 mV) | lane_route |
+| Lane core skew at port registers | 0.5 ns | 1.458 ns (one late gated branch, open) | lane_route |
+| Receive insertion and skew | 2.7 ns, 0.5 ns | 2.229 ns, 0.485 ns before routing | lane_core_tree |
+| Core skew across the hierarchy | 0.8 ns | 0.540 ns slow on the placed lane's views; over 2 ns on the routed lane's views (open) | top_balance, top_route |
+| Core insertion to any sink | 5.1 ns | 4.933 ns on the placed lane's views, 6.089 ns on the routed lane's (open) | top_route |
+| Top setup and hold, routed | no negative slack | -0.016 ns setup, -0.108 ns fast hold on the routed lane's views (open) | top_route |
+| Ready crossing (DR-8) | about 3 ns of 8.4 ns | a_ready 1.002 ns, b_ready 1.211 ns from port buffer to register, slow | top_route |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 1.134 ns worst, 0.576 ns spread (clock-tree databases, estimated wires) | `make gray-spread` |
+| Idle standard-cell power | 15% of full load | 54.12% (19.70 of 36.40 mW, synthesis netlists, typical) (open) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Cells per partition | about 13,000 planned | 12,595 logic, 15,281 placed (DESC_DEPTH 8) | placed_d8 |
-| Cells at the top | about 10,000 planned | 11,441 logic, 15,042 placed | placed_d8 |
-| Block | about 62,000 cells | 61,821 logic, 76,166 placed | placed_d8 |
-| Partition utilization | 52% | 50.3% placed, 900.00 x 1,092.42 um | placed_d8 |
-| Die | 2:1 | 3,820.32 x 1,908.90 um, 40 um channels | placed_d8 |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 25 of 30 (83.3%, open), 16 of 20 | bench |
-| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 (both met, exactly at the bars) | bench |
-| Channels between partitions | at most 60 um | 40 um | placed_d8 |
-| Static IR drop, idle power, Gray spread, flat timing | see the specification | not measured yet | |
+| Coverage | 90% of lines and branches | lane 96.6% and 96.0%, top 97.1% and 96.5% | bench |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 25 of 30 (open), 15 of 20 | lane_route |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 25 of 30 (open), 16 of 20 | bench |
+| Partition utilization | 52% | 50.6% placed, 69.8% routed with tree and repair cells | lane_route |
+| Partition outline | set by 52% utilization | 980.16 x 1,001.70 um (0.98 mm2), widened for routing beside the payload bank | lane_route |
+| Die | 2:1, channels at most 60 um | 3,820.32 x 1,908.90 um with 40 um channels as routed; 4,140.96 x 2,071.44 um (8.58 mm2) for the routed partition, floorplanned only | top_route |
+| Cells | 13,000 a partition, 10,000 top, 62,000 block | 12,595 logic (17,615 placed) a partition; 11,441 logic at the top | lane_route, placed_d8 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, integration notes and review table (DR-1 to DR-10,
-  the five further cases C1 to C5, and three cases found by the protocol models).
-- Two Murphi models of the epoch messages and the drain pipeline (`make model`),
-  both passing, with four seeded faults that each fail.
-- Python reference model and the generated test cases in `tests/cases/`.
-- Full RTL of both levels, one module per file, SRAMs, clock gates, clock muxes and
-  synchronizers behind wrappers. DESC_DEPTH is 8, the depth whose synthesis comes
-  nearest the planned 13,000 cells per partition.
-- Self-checking top-level testbench, twelve runs, all passing in `signoff run
-  --only design,bench` on both levels (the partition is tested where it stands,
-  as `dut.u_lane0` to `dut.u_lane3`). Unit benches for the stamp compare across
-  2^31 and 2^32 and for DESC_DEPTH 8, 16 and 24 (`make unit`).
-- Constraints per level and mode (`constraints/`), synthesis with fine-grained
-  clock gating, the project's own floorplan, macro and pin placement, power grid,
-  scan insertion and placement stages (`flow/`), and the floorplan and scan check,
-  which fails on a damaged database (`tests/cases/floorplan_damage.tcl`).
-- Both levels placed at 115 MHz within the placement target (run placed_d8).
+- Specification, interface, integration notes and review table, the protocol
+  models (`make model`), the Python reference model and generated cases.
+- Full RTL of both levels, and the self-checking testbench: twelve runs pass at
+  both levels on RTL and, for the lane, on the synthesized and final netlists
+  from three random starts and from all ones (gatesim 24 of 24). Coverage runs
+  in CI.
+- Constraints per level and mode, synthesis with clock gating, the project's
+  floorplan, macro, pin, grid, scan, placement, clock tree, hold repair,
+  routing, repair rounds on the routed database, extraction and final stages
+  (`flow/`). The lane partition is routed with no router or antenna violation,
+  and its GDS passes the kit's DRC and LVS.
+- The project's own scripts, each seen to fail on a damaged input from
+  `tests/cases/`: flat timing across the hierarchy, the Gray-bus spread report,
+  core skew and insertion across the hierarchy (`scripts/checks.mk`), the
+  utilization and channel report and the idle-to-load power figure
+  (`scripts/power.mk`), the scan shift simulation through every chain and the
+  four-state reset simulation (`scripts/sim.mk`).
 
-Open, each listed in `signoff/pending` where sign-off judges it:
+Open, each with its figure and cause in `signoff/pending`:
 
-- Mutants: the top's draw catches 25 of 30 (the bar is 26); its shortfall is a
-  pending row with the reason for each survivor left. The partition's draw
-  meets both bars exactly (26 of 30, 14 of 20). CI runs both draws.
-- Core skew across the hierarchy (about 0.91 ns against 0.8 ns) and the
-  partition's core insertion (2.44 ns against its planned 2.2 ns share).
-- Routing, abstract and timing views from the routed partition, GDS and the
-  whole `signoff run` at both levels; flat timing, Gray spread, idle-to-load
-  power, scan shift and four-state simulation scripts; coverage.
-- Known weaknesses listed in `doc/design_review.rst` and the run records,
-  among them: a ring answer arriving after a station's time-out can be taken by
-  the next frame of that station; a ring acknowledge held high by a stopped clock
-  blocks the ring until that clock returns or the ring is reset; the bench does
-  not reach the saturation of the 16-bit counters.
+- The lane's core tree: one copy of the payload bank's clock gate was placed
+  across the bank from the gate it drives, so 12 registers are clocked 1.4 ns
+  late. This also breaks the top's skew and insertion on the routed views. The
+  lane's shift-mode hold, a few slew and capacitance pins and port buffers are
+  open too.
+- The top on the routed partition's views: a new floorplan (4,140.96 x 2,071.44
+  um) placed with setup met, but its clock tree stage stopped, so the routed
+  top and its GDS still hold the earlier partition size.
+- Idle power at 54% of full load. Most of what remains at idle is the receive
+  front end, its synchronizers and registers that load every cycle.
+- Mutants: both draws catch 25 of 30, one short of the bar.
+- Known weaknesses listed in `doc/design_review.rst` and the run records: a
+  ring answer arriving after a station's time-out can be taken by the next
+  frame; a ring acknowledge held by a stopped clock blocks the ring; the bench
+  does not reach the saturation of the 16-bit counters or time-count bits 24
+  and up.
 
 ## Building and testing
 
@@ -95,11 +106,16 @@ models (`apt-get install rumur`).
 
 | Command | What it does |
 |---|---|
-| `make test` | CI: lock, design, bench and mutants at both levels, unit benches, lane flow through placement, early sign-off at both levels, floorplan check |
+| `make test` | CI: lock, design, bench and coverage, and mutants at both levels, unit benches, lane flow through placement, early sign-off at both levels, floorplan check |
 | `make model` | both Murphi models and their seeded faults (outside CI) |
 | `make unit` | unit benches (stamp compare, DESC_DEPTH 8, 16 and 24) |
 | `make place-ior_lane`, `make place-ior_top` | synthesis and the project's stages through placement |
+| `make route-ior_lane`, `make abstract-ior_lane`, `make route-ior_top` | routing to GDS, SPEF and netlist, and the partition's views for the top |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make flat-timing`, `make gray-spread`, `make clock-skew` | flat timing, Gray-bus spread, and clock skew and insertion across the hierarchy |
+| `make utilization`, `make idle-power` | partition utilization, channels and die, and the idle-to-load power figure |
+| `make scan-shift`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
+| `make signoff` | rebuilds every level to GDS, runs `signoff run` on each and every script above (hours, outside CI) |
 
 CI runs `.ci/run`, which calls `make test`.
 
@@ -110,10 +126,10 @@ CI runs `.ci/run`, which calls `make test`.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, case generator, Murphi models |
-| `tests/` | generated cases and unit benches |
+| `tests/` | generated cases, damaged inputs for the checks, unit, scan and reset benches |
 | `constraints/` | SDC per level and mode |
 | `flow/` | flow settings and the project's Tcl stages |
-| `scripts/` | floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan, timing, power, simulations |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `designs/` | design descriptions for sign-off |
 | `runs/` | run table, run records and layout pictures |
