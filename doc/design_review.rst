@@ -54,16 +54,17 @@ DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync ass
        so B takes a beat that A does not.                  after the pin, so every core register
                                                            enters reset in the same cycle.
 DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  placed timing run,
-       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   routed and flat
-       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    timing planned
+       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   timing +7.215 ns,
+       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    routed top of the
+                                                                                                                               placed lane views
 DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          placed timing run,
        the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of   routed and flat
-       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            timing planned
-                                                           paths must sit within the sign-off
-                                                           window of that mean.
+       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            timing run, port
+                                                           paths must sit within the sign-off                                  skew open in the
+                                                           window of that mean.                                                lane
 DR-10  The payload bank's 6.5 ns output was      none      Not taken. The beat is registered beside  flat timing of the        placed timing run,
-       taken to the top in one cycle.                      the bank and the trip to the top has a    payload path at both      routed and flat
-                                                           cycle of its own (Specification, section  corners                   timing planned
+       taken to the top in one cycle.                      the bank and the trip to the top has a    payload path at both      timing +6.205 ns
+                                                           cycle of its own (Specification, section  corners                   (lane 0, slow)
                                                            8.5, edges 8 and 9).
 =====  ========================================  ========  ========================================  ========================  ==================
 

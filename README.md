@@ -39,11 +39,11 @@ bench figures from commit 10f0637.
 | Lane static IR drop | 1.5% | 0.163% (1.96 mV) | lane_route |
 | Lane core skew at port registers | 0.5 ns | 1.458 ns (one late gated branch, open) | lane_route |
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.229 ns, 0.485 ns before routing | lane_core_tree |
-| Core skew across the hierarchy | 0.8 ns | 0.540 ns slow on the placed lane's views; over 2 ns on the routed lane's views (open) | top_balance, top_route |
-| Core insertion to any sink | 5.1 ns | 4.933 ns on the placed lane's views, 6.089 ns on the routed lane's (open) | top_route |
-| Top setup and hold, routed | no negative slack | -0.016 ns setup, -0.108 ns fast hold on the routed lane's views (open) | top_route |
+| Core skew across the hierarchy | 0.8 ns | 0.540 ns slow on the placed lane's views; 2.088 ns in flat timing of both routed levels (open) | top_balance; `make clock-skew` on top_route and lane_route |
+| Core insertion to any sink | 5.1 ns | 4.933 ns on the placed lane's views, 6.135 ns in flat timing of both routed levels (open) | top_route; `make clock-skew` |
+| Flat timing across the hierarchy | no negative slack | setup +0.072 ns; recovery -0.476 ns, fast hold -0.020 ns, shift hold -2.901 ns (open) | `make flat-timing` on top_route and lane_route |
 | Ready crossing (DR-8) | about 3 ns of 8.4 ns | a_ready 1.002 ns, b_ready 1.211 ns from port buffer to register, slow | top_route |
-| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 1.134 ns worst, 0.576 ns spread (clock-tree databases, estimated wires) | `make gray-spread` |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 1.598 ns worst, 1.090 ns spread, slow corner, routed levels | `make gray-spread` on top_route and lane_route |
 | Idle standard-cell power | 15% of full load | 54.12% (19.70 of 36.40 mW, synthesis netlists, typical) (open) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
@@ -87,7 +87,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - The top on the routed partition's views: a new floorplan (4,140.96 x 2,071.44
   um) placed with setup met, but its clock tree stage stopped, so the routed
   top and its GDS still hold the earlier partition size.
-- Idle power at 54% of full load. Most of what remains at idle is the receive
+- Idle power at 54% of full load, and the flat timing and clock skew misses
+  above. Most of what remains at idle is the receive
   front end, its synchronizers and registers that load every cycle.
 - Mutants: both draws catch 25 of 30, one short of the bar.
 - Known weaknesses listed in `doc/design_review.rst` and the run records: a
