@@ -215,5 +215,39 @@ after routing. report_timing.tcl counts the filler cells as logic in its cell co
 utilization lines (80,379 cells, 90.6%), so those two lines do not hold for routed
 stages. The placed runs of record were made on the 880 um core and were not repeated.
 
+8 Sign-off run
+=============
+
+The whole ``signoff run signoff/ior_lane.toml -j 8 --record`` on the final database
+(commit 283ed19, build/signoff/ior_lane) ended as follows:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2083 s
+   PASS  lvs          11 of 11 items passed, 803 s
+   PASS  gatesim      24 of 24 items passed, 1244 s
+   PASS  rtl          7 of 7 items passed, 1678 s
+   FAIL  mutants      1 of 2 items passed, 1519 s
+   FAIL  slack        35 of 42 items passed, 1140 s
+   FAIL  clocks       11 of 16 items passed, 1272 s
+   FAIL  electrical   10 of 19 items passed, 1140 s
+   SIGNOFF FAIL ior_lane (not signed off): 24 passed; failed: mutants, slack, clocks, electrical
+
+Sign-off's own slack agrees with the flow's on the main mode: setup +0.072 ns at the
+slow corner, hold +0.035 ns slow and +0.012 ns fast, and -0.005 ns at one endpoint of
+the typical corner, where no repair round runs. Shift mode misses hold by up to
+1.427 ns, since no repair round runs in that mode. The clocks check names the same
+late branch as section 5 (1.458 ns of port skew at 12 registers). Static IR drop is
+0.163% (1.96 mV) and power on the workload 13.97 mW at the typical corner. Every
+failing item is a row of signoff/pending.
+
+Two faults of the project were found by the first whole run and fixed before this
+one. The testbench counted the partition's credit and acknowledge pins before the
+core reset had reached them, so every gate-level run from an all-ones start failed;
+it now counts them from the second edge of the core reset. The rtl check compared the
+synthesis clock gates with scan_mode free, and 2,986 registers differed; scan_mode is
+now held at 0 as an inserted test input. The partition's mutant draw moved with that
+entry and catches 25 of 30, one below the bar.
+
 .. image:: lane_route_ior_lane.png
    :width: 400
