@@ -216,7 +216,7 @@ utilization lines (80,379 cells, 90.6%), so those two lines do not hold for rout
 stages. The placed runs of record were made on the 880 um core and were not repeated.
 
 8 Sign-off run
-=============
+==============
 
 The whole ``signoff run signoff/ior_lane.toml -j 8 --record`` on the final database
 (commit 283ed19, build/signoff/ior_lane) ended as follows:
