@@ -77,8 +77,13 @@ module ior_tb_adapter
     retry.sort();
   endfunction
 
-  always @(posedge core_clk)
+  int reset_low_edges = 0;
+
+  always @(posedge core_clk) begin
     core_posedges++;
+    if (!core_rst_n)
+      reset_low_edges++;
+  end
 
   // The pins count once the core reset has acted. A netlist can start with
   // its pin registers set, and the reset reaches them only at a clock edge.
@@ -88,7 +93,7 @@ module ior_tb_adapter
     logic credit_seen;
     logic ack_seen;
 
-    if (core_reset_edges >= 2)
+    if (reset_low_edges >= 2)
       core_reset_acted = 1'b1;
     credit_seen = credit & core_reset_acted;
     ack_seen = ack & core_reset_acted;
