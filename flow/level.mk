@@ -58,13 +58,16 @@ $(eval $(call stage_rule,4_1_cts,$(STAGE_DIR)/3_3_place.odb,cts))
 $(eval $(call stage_rule,4_2_hold_fast,$(STAGE_DIR)/4_1_cts.odb,hold))
 $(eval $(call stage_rule,4_3_hold_slow,$(STAGE_DIR)/4_2_hold_fast.odb,hold))
 
-$(eval $(call stage_rule,5_1_global_route,$(STAGE_DIR)/4_3_hold_slow.odb,global_route))
+$(eval $(call stage_rule,4_4_shift_slow,$(STAGE_DIR)/4_3_hold_slow.odb,hold))
+
+$(eval $(call stage_rule,5_1_global_route,$(STAGE_DIR)/4_4_shift_slow.odb,global_route))
 $(eval $(call stage_rule,5_2_fill,$(STAGE_DIR)/5_1_global_route.odb,fill))
 $(eval $(call stage_rule,5_3_route,$(STAGE_DIR)/5_2_fill.odb,detail_route))
 $(eval $(call stage_rule,5_4_extract,$(STAGE_DIR)/5_3_route.odb,extract))
 $(eval $(call stage_rule,5_5_eco_fast,$(STAGE_DIR)/5_4_extract.odb,eco))
 $(eval $(call stage_rule,5_6_eco_slow,$(STAGE_DIR)/5_5_eco_fast.odb,eco))
-$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_6_eco_slow.odb,final))
+$(eval $(call stage_rule,5_7_eco_shift_slow,$(STAGE_DIR)/5_6_eco_slow.odb,eco))
+$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_7_eco_shift_slow.odb,final))
 
 # A level's own later stages
 -include $(ROOT)/flow/$(LEVEL)/stages.mk
@@ -72,7 +75,7 @@ $(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_6_eco_slow.odb,final))
 .PHONY: floorplan place cts global-route route final
 floorplan: $(STAGE_DIR)/2_6_pdn.odb
 place: $(STAGE_DIR)/3_3_place.odb
-cts: $(STAGE_DIR)/4_3_hold_slow.odb
+cts: $(STAGE_DIR)/4_4_shift_slow.odb
 global-route: $(STAGE_DIR)/5_1_global_route.odb
 route: $(STAGE_DIR)/5_3_route.odb
 final: $(STAGE_DIR)/6_final.gds
@@ -85,6 +88,11 @@ final: $(STAGE_DIR)/6_final.gds
 # so global routing leaves more of them to the detailed router.
 export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 export ANTENNA_ITERATIONS    ?= 3
+
+# Repair margins in percent of the kit's limits, and the port buffer
+export REPAIR_SLEW_MARGIN ?= 20
+export REPAIR_CAP_MARGIN  ?= 25
+export PORT_BUFFER        ?= sg13g2_buf_4
 
 # Wire capacitance at the slow and fast corners against the kit's nominal
 # extraction rules (RCX_RULES), as the spread of the kit's other rule sets
@@ -116,8 +124,12 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
 .PHONY: abstract
 abstract: $(WORK_HOME)/abstract/$(DESIGN_NAME).lef
 
-# Views come from the routed database, each corner with its own extraction
-$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/6_final.odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
+# Views come from the routed database, each corner with its own extraction.
+# ABSTRACT_STAGE=4_4_shift_slow gives placed views with estimated wires, so
+# that the top can be placed while the partition routes.
+ABSTRACT_STAGE ?= 6_final
+
+$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
 	@mkdir -p $(dir $@)
 	for corner in fast typ slow; do \
 	  VIEW_CORNER=$$corner STAGE=abstract STAGE_IN=$< STAGE_OUT=$@ \
@@ -176,7 +188,7 @@ run:
 # ------------------------------------------------------------------------------
 
 # One corner a session, as sign-off times it. STAGES adds later stages, such
-# as 4_3_hold_slow 5_1_global_route 6_final.
+# as 4_4_shift_slow 5_1_global_route 6_final.
 .PHONY: report image
 report: $(STAGE_DIR)/3_3_place.odb
 	for stage in 3_1_global_place 3_3_place $(STAGES); do \

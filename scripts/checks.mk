@@ -30,7 +30,7 @@ TIMING_LIBS_fast := $(TIMING_CELLS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
 # estimated: netlists and placement-estimated SPEF written here from the
 # databases of TIMING_STAGE, for work before routing.
 TIMING_INPUTS   ?= final
-TIMING_STAGE    ?= 4_3_hold_slow
+TIMING_STAGE    ?= 4_4_shift_slow
 TIMING_VIEW_DIR := $(TIMING_DIR)/views/$(TIMING_STAGE)
 TIMING_VIEWS    :=
 TIMING_RUN      := $(TIMING_DIR)/final

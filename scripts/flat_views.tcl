@@ -15,9 +15,9 @@ read_db $::env(STAGE_IN)
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# A net named like an instance (the tree's branch_delay buffers) gets SPEF
-# nodes such as branch_delay7366:1, which OpenSTA reads as a missing pin of
-# that instance and drops. Such nets are renamed in this session only.
+# A net named like an instance gets SPEF nodes such as branch_delay7366:1,
+# which OpenSTA reads as a missing pin of that instance and drops. Such nets
+# are renamed in this session only.
 set block [ord::get_db_block]
 set renamed 0
 foreach net [$block getNets] {

@@ -75,9 +75,9 @@ $(POWER_DIR)/cells.v: scripts/power_cells.py $(POWER_CELL_LIB)
 	@mkdir -p $(dir $@)
 	$(PYTHON_EXE) scripts/power_cells.py $(POWER_CELL_LIB) $@
 
-# Verilator takes no instance that shares its name with a net, as the
-# flow's clock tree buffers do (branch_delay11210). The simulated copies
-# rename every cell instance. No cell is traced, so no name in the dump
+# Verilator takes no instance that shares its name with a net. The
+# simulated copies rename every cell instance, so that no inserted buffer
+# can clash with a net. No cell is traced, so no name in the dump
 # changes.
 RENAME_CELLS := sed -E 's/^( *sg13g2_[a-z0-9_]+ +)(\\[^ ]+|[^ ]+)( +\()/\1\2_cell\3/'
 

@@ -57,9 +57,9 @@ if {[info exists ::env(SCAN_DAMAGE)] && $::env(SCAN_DAMAGE) ne ""} {
 # Netlist
 # ------------------------------------------------------------------------------
 
-# The tree builder names some buffers after the nets they drive. Verilog keeps
-# instances and nets in one name space, so such a buffer is renamed in this
-# session only. The database on disk is not written.
+# Verilog keeps instances and nets in one name space, so a buffer that shares
+# its name with a net is renamed in this session only. The database on disk
+# is not written.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]

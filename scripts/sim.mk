@@ -14,8 +14,8 @@ SIM_DIR := $(BUILD)/checks/sim
 
 # Databases with stitched chains, each written out as a netlist. Point them at
 # 6_final.odb once the levels are routed.
-SCAN_LANE_DB ?= $(BUILD)/flow/ior_lane/stages/4_3_hold_slow.odb
-SCAN_TOP_DB  ?= $(BUILD)/flow/ior_top/stages/4_3_hold_slow.odb
+SCAN_LANE_DB ?= $(BUILD)/flow/ior_lane/stages/4_4_shift_slow.odb
+SCAN_TOP_DB  ?= $(BUILD)/flow/ior_top/stages/4_4_shift_slow.odb
 SCAN_SHIFT   := python3 scripts/scan_shift.py
 
 # Verilator on both levels, and Icarus with four states on the lane. The top

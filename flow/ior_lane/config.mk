@@ -97,6 +97,10 @@ export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUF_DISTANCE      = 125
 export CTS_GATE_COPIES       = core_clk
 export CTS_SKEW_TARGET       = 0.40
+export CTS_COPY_DISTANCE     = 40
 export CTS_DELAY_BUF         = sg13g2_buf_4
 export CTS_MAX_DELAY_BUFFERS = 4
-export HOLD_MARGIN           = 0.02
+# One typical-corner endpoint missed hold by 5 ps after repair at the slow
+# and fast corners with 20 ps of margin.
+export HOLD_MARGIN           = 0.05
+export SHIFT_HOLD_MARGIN     = 0.10

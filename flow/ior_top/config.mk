@@ -108,6 +108,7 @@ export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUF_DISTANCE      = 125
 export CTS_GATE_COPIES       = core_clock
 export CTS_SKEW_TARGET       = 0.40
+export CTS_COPY_DISTANCE     = 40
 export CTS_DELAY_BUF         = sg13g2_buf_4
 export CTS_MAX_DELAY_BUFFERS = 4
 export CTS_INSERTION_TARGET  = 4.85
@@ -115,7 +116,10 @@ export CTS_LEAF_SKEW         = 0.30
 export CTS_LEAF_PASSES       = 6
 export CTS_PIN_BUF           = sg13g2_buf_4
 export CTS_PIN_MAX_BUFFERS   = 8
-export HOLD_MARGIN           = 0.02
+# One typical-corner endpoint missed hold by 5 ps after repair at the slow
+# and fast corners with 20 ps of margin.
+export HOLD_MARGIN           = 0.05
+export SHIFT_HOLD_MARGIN     = 0.10
 
 # ------------------------------------------------------------------------------
 # Routing

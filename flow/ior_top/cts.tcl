@@ -17,6 +17,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # long net from the deepest branches. Enable, test enable and clock are shared,
 # so every register is gated as before.
 set copies 0
+set copy_pairs {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne $::env(CLOCK_GATE_CELL)} continue
@@ -42,6 +43,7 @@ foreach inst [$block getInsts] {
     $child connect $net
     $copy setLocation {*}[[$child getInst] getLocation]
     $copy setPlacementStatus PLACED
+    lappend copy_pairs [list $copy [$child getInst]]
   }
 }
 puts "copied unit-root clock gates: $copies"
@@ -61,6 +63,14 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
+
+# The tree builder moves a synthesis gate to the middle of its own sinks. Each
+# copy follows its gate again, so the weak copy drives a short net.
+foreach pair $copy_pairs {
+  lassign $pair copy child
+  $copy setLocation {*}[$child getLocation]
+}
+source $::env(ROOT)/flow/scripts/clock_branches.tcl
 
 # Port budgets count from the built tree's mean arrival, so the constraints are
 # read again with propagated clocks.
@@ -84,7 +94,7 @@ puts "delay buffers taken out: [trim_delay_chains $::env(CTS_INSERTION_TARGET)]"
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design {*}$::repair_margins
 repair_timing -setup -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
@@ -98,7 +108,6 @@ estimate_parasitics -placement
 # ahead of the latest core sink. A gate whose earliest sink is more than
 # CTS_SKEW_TARGET ahead of its clock's latest sink gets buffers in front of
 # its clock pin until it is not.
-source $::env(ROOT)/flow/scripts/clock_branches.tcl
 
 set latest [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -133,7 +142,7 @@ foreach inst [$block getInsts] {
     set early [tcl::mathfunc::min {*}[lmap iterm $sinks {sink_arrival $iterm}]]
     if {$early >= $floor} break
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUF) -load_pins [get_pins [$inst getName]/CLK] \
-      -location $location -buffer_name branch_delay -net_name branch_delay
+      -location $location -buffer_name branch_delay -net_name branch_delay_clock
     estimate_parasitics -placement
     incr delays
   }
@@ -181,7 +190,7 @@ foreach inst [$block getInsts] {
   for {set count 0} {$count < $::env(CTS_PIN_MAX_BUFFERS)} {incr count} {
     if {$target - $arrival <= $step / 2.0} break
     insert_buffer -buffer_cell $::env(CTS_PIN_BUF) -load_pins [get_pins $name/core_clk] \
-      -location $location -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
+      -location $location -buffer_name ${name}_clock_delay -net_name ${name}_delayed_clock
     [[$inst findITerm core_clk] getNet] setSigType CLOCK
     estimate_parasitics -placement
     set step    [expr {[late_arrival $name/core_clk] - $arrival}]
@@ -198,8 +207,27 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
 
+# Shortened delay chains can leave a tree buffer with all 16 leaves of two
+# clusters.
+puts "split clock buffers: [split_clock_buffers $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_LIST)]"
+
 detailed_placement
 check_placement -verbose
+
+# Stop on a copy that legalization left far from its gate
+set far {}
+foreach pair $copy_pairs {
+  lassign $pair copy child
+  lassign [$copy getLocation] copy_x copy_y
+  lassign [$child getLocation] child_x child_y
+  set distance [ord::dbu_to_microns [expr {abs($copy_x - $child_x) + abs($copy_y - $child_y)}]]
+  if {$distance > $::env(CTS_COPY_DISTANCE)} {
+    lappend far "[$copy getName] [format %.1f $distance] um"
+  }
+}
+if {[llength $far]} {
+  error "gate copies far from their gates: [join $far {, }]"
+}
 
 estimate_parasitics -placement
 set violations [sta::max_fanout_violation_count]

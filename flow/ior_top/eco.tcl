@@ -54,11 +54,12 @@ set held [get_ports -quiet scan_mode]
 if {[llength $held]} {
   unset_case_analysis $held
 }
-repair_design
+repair_design {*}$::repair_margins
 read_sdc $::env(SDC_FILE)
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
-if {$corner eq "slow"} {
+keep_port_nets
+repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap
+if {$corner eq "slow" && $::stage_mode eq "func"} {
   repair_timing -setup -skip_pin_swap
 }
 
@@ -161,6 +162,7 @@ report_design_area
 
 # The database is written ahead of extraction, which drops the router's
 # patches. Each corner's parasitics go to the next stage.
+keep_port_nets 0
 write_db $::env(STAGE_OUT)
 
 set stem [file rootname $::env(STAGE_OUT)]

@@ -68,7 +68,7 @@ report_stage_timing "global route, before repair"
 # and the partitions' outputs into long top nets have little to spare.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design {*}$::repair_margins
 read_sdc $::env(SDC_FILE)
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_MARGIN)
 detailed_placement

@@ -247,7 +247,7 @@ proc delay_early_sinks {floor cell passes} {
       set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
       set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
       insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
-        -buffer_name sink_delay -net_name sink_delay
+        -buffer_name sink_delay -net_name sink_delay_clock
       [[lindex $iterms 0] getNet] setSigType CLOCK
       incr inserted
     }

@@ -12,13 +12,14 @@ source $::env(ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+keep_port_nets
+repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
 # At the slow corner setup is repaired again only if the hold buffers broke
 # it, because no later session checks the fast corner after that repair.
-if {$::stage_corners eq "slow"} {
+if {$::stage_corners eq "slow" && $::stage_mode eq "func"} {
   estimate_parasitics -placement
   if {[sta::worst_slack -max] < 0.0} {
     repair_timing -setup -skip_pin_swap
@@ -31,4 +32,5 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_design_area
 
+keep_port_nets 0
 write_db $::env(STAGE_OUT)

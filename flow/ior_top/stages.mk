@@ -5,7 +5,7 @@
 # Core sinks across the hierarchy and the ready crossings, one corner a
 # session, for each stage in TOP_STAGES. PARASITICS=placement times a routed
 # stage as placed.
-TOP_STAGES ?= 4_3_hold_slow
+TOP_STAGES ?= 4_4_shift_slow
 PARASITICS ?=
 
 .PHONY: top-report top-image

@@ -16,6 +16,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # long net from the deepest branches. Enable, test enable and clock are shared,
 # so every register is gated as before.
 set copies 0
+set copy_pairs {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] ne $::env(CLOCK_GATE_CELL)} continue
@@ -41,6 +42,7 @@ foreach inst [$block getInsts] {
     $child connect $net
     $copy setLocation {*}[[$child getInst] getLocation]
     $copy setPlacementStatus PLACED
+    lappend copy_pairs [list $copy [$child getInst]]
   }
 }
 puts "copied unit-root clock gates: $copies"
@@ -61,66 +63,21 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIS
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE)
 
+# The tree builder moves a synthesis gate to the middle of its own sinks, which
+# for the payload bank's gates can be across the bank from where the copy
+# was put. Each copy follows its gate again, so the weak copy drives a short
+# net and the tree buffer in front of it takes the long one.
+foreach pair $copy_pairs {
+  lassign $pair copy child
+  $copy setLocation {*}[$child getLocation]
+}
+
 # ------------------------------------------------------------------------------
 # Clock buffer fanout
 # ------------------------------------------------------------------------------
 
-# A small gated subtree can come out with one tree buffer driving all 16 leaf
-# buffers, when no trunk level is long enough to get a buffer of its own. Such
-# a buffer gets copies on the same input, each driving at most CTS_CLUSTER_SIZE
-# of the loads nearest to it along x, so the tree keeps its depth.
-set splits 0
-for {set round 0} {$round < 3} {incr round} {
-  set split_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
-    if {[[[$driver getInst] getMaster] getName] ni $::env(CTS_BUF_LIST)} continue
-    lappend split_nets [list $net $driver $loads]
-  }
-  if {![llength $split_nets]} break
-
-  foreach entry $split_nets {
-    lassign $entry net driver loads
-    set buffer [$driver getInst]
-    set input  [[$buffer findITerm A] getNet]
-    set loads  [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
-    set groups [expr {int(ceil(double([llength $loads]) / $::env(CTS_CLUSTER_SIZE)))}]
-    set size   [expr {int(ceil(double([llength $loads]) / $groups))}]
-    for {set group 1} {$group < $groups} {incr group} {
-      set name "[$buffer getName]_split$group"
-      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-      [$copy findITerm A] connect $input
-      set copy_net [odb::dbNet_create $block ${name}_clock]
-      $copy_net setSigType CLOCK
-      [$copy findITerm X] connect $copy_net
-      set xs {}
-      set ys {}
-      foreach pair [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
-        set iterm [lindex $pair 1]
-        lassign [$iterm getAvgXY] ok x y
-        lappend xs $x
-        lappend ys $y
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-      $copy setLocation [expr {round([::tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-                        [expr {round([::tcl::mathop::+ {*}$ys] / [llength $ys])}]
-      $copy setPlacementStatus PLACED
-      incr splits
-    }
-  }
-}
-puts "split clock buffers: $splits"
+source $::env(ROOT)/flow/scripts/clock_branches.tcl
+puts "split clock buffers: [split_clock_buffers $::env(CTS_CLUSTER_SIZE) $::env(CTS_BUF_LIST)]"
 
 global_connect
 detailed_placement
@@ -136,7 +93,7 @@ report_stage_timing "clock tree, before repair"
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
-repair_design
+repair_design {*}$::repair_margins
 repair_timing -setup -skip_pin_swap
 detailed_placement
 estimate_parasitics -placement
@@ -150,7 +107,6 @@ estimate_parasitics -placement
 # ahead of the latest core sink. A gate whose earliest sink is more than
 # CTS_SKEW_TARGET ahead of its clock's latest sink gets buffers in front of
 # its clock pin until it is not.
-source $::env(ROOT)/flow/scripts/clock_branches.tcl
 
 set latest [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -185,7 +141,7 @@ foreach inst [$block getInsts] {
     set early [tcl::mathfunc::min {*}[lmap iterm $sinks {sink_arrival $iterm}]]
     if {$early >= $floor} break
     insert_buffer -buffer_cell $::env(CTS_DELAY_BUF) -load_pins [get_pins [$inst getName]/CLK] \
-      -location $location -buffer_name branch_delay -net_name branch_delay
+      -location $location -buffer_name branch_delay -net_name branch_delay_clock
     estimate_parasitics -placement
     incr delays
   }
@@ -194,6 +150,21 @@ puts "branch delay buffers: $delays"
 
 detailed_placement
 check_placement -verbose
+
+# Stop on a copy that legalization left far from its gate
+set far {}
+foreach pair $copy_pairs {
+  lassign $pair copy child
+  lassign [$copy getLocation] copy_x copy_y
+  lassign [$child getLocation] child_x child_y
+  set distance [ord::dbu_to_microns [expr {abs($copy_x - $child_x) + abs($copy_y - $child_y)}]]
+  if {$distance > $::env(CTS_COPY_DISTANCE)} {
+    lappend far "[$copy getName] [format %.1f $distance] um"
+  }
+}
+if {[llength $far]} {
+  error "gate copies far from their gates: [join $far {, }]"
+}
 
 estimate_parasitics -placement
 set violations [sta::max_fanout_violation_count]

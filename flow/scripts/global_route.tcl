@@ -38,7 +38,7 @@ report_stage_timing "global route, before repair"
 # Slew and capacitance are repaired on the routed estimate. Setup repair runs
 # only on what is still failing.
 global_route -start_incremental
-repair_design
+repair_design {*}$::repair_margins
 repair_timing -setup -skip_pin_swap
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/$::env(STAGE)_repair_congestion.rpt

@@ -12,13 +12,14 @@ source $::env(ROOT)/flow/scripts/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -skip_pin_swap
+keep_port_nets
+repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap
 detailed_placement
 check_placement -verbose
 
 # At the slow corner setup is repaired again, since the fast pass could not
 # see what its hold buffers cost there.
-if {$::stage_corners eq "slow"} {
+if {$::stage_corners eq "slow" && $::stage_mode eq "func"} {
   estimate_parasitics -placement
   repair_timing -setup -skip_pin_swap
   detailed_placement
@@ -29,4 +30,5 @@ estimate_parasitics -placement
 report_worst_slack -min -digits 3
 report_design_area
 
+keep_port_nets 0
 write_db $::env(STAGE_OUT)

@@ -37,6 +37,12 @@ if {[file extension $::env(STAGE_IN)] eq ".v"} {
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 
+# A stage named *_shift_* repairs the scan shift mode
+set ::stage_mode func
+if {[info exists ::env(STAGE)] && [string match *_shift_* $::env(STAGE)]} {
+  set ::stage_mode shift
+  set ::env(SDC_FILE) [string map {.func.sdc .shift.sdc} $::env(SDC_FILE)]
+}
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -47,9 +53,30 @@ set_dont_use [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) sg13g2_slg
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 
+# Routed nets come out longer than placement estimates them, and the routed
+# repair rounds can only resize. Slew and capacitance are repaired with margin
+# so that the routed nets stay within the kit's limits, and within an SRAM
+# input's 0.476 ns at the typical corner, which the flow does not load.
+set ::repair_margins [list -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN)]
+set ::hold_margin [expr {$::stage_mode eq "shift" ? $::env(SHIFT_HOLD_MARGIN) : $::env(HOLD_MARGIN)}]
+
 # ------------------------------------------------------------------------------
 # Shared procedures
 # ------------------------------------------------------------------------------
+
+# Hold repair must not put its buffers between a port and its port buffer,
+# where they would delay every branch behind the port. The time count's
+# Gray bits need hold delay towards the core register beside the pin but
+# none towards their synchronizer, which has 2 ns of its 6 ns bound.
+# The mark is kept in the database, so it is taken off before writing.
+proc keep_port_nets {{keep 1}} {
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch $keep
+    }
+  }
+}
 
 # Worst slack, totals and the failing endpoints of each path group, slow corner
 proc report_stage_timing {label} {
