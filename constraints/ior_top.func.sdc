@@ -83,21 +83,25 @@ set_output_delay {*}$ring_arrival -max 16.0 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_arrival -min 0.0  [get_ports {ring_out_data[*] ring_out_frame}]
 
 # Scan ports, one chain per clock tree: 3N to 3N+2 belong to u_laneN, 12 and
-# 13 are the top's own core and ring chains.
+# 13 are the top's own core and ring chains. Nothing drives or samples them in
+# this mode, so they keep 2.0 ns outside the block only to stay timed. Shift
+# mode holds the same paths to 0.0 ns after the mean scan arrival, about
+# 4.3 ns into the cycle, which puts 1.5 ns of hold delay on the receive chains'
+# outputs. With 5.2 ns outside, those outputs then missed setup by 1.6 ns.
 foreach lane $lanes {
   set rx_arrival [at_mean_arrival lane${lane}_rx_clk]
   foreach {offset arrival} [list 0 $rx_arrival 1 $core_arrival 2 $ring_arrival] {
     set index [expr {3 * $lane + $offset}]
-    set_input_delay  {*}$arrival -max 5.2 [get_ports scan_in\[$index\]]
+    set_input_delay  {*}$arrival -max 2.0 [get_ports scan_in\[$index\]]
     set_input_delay  {*}$arrival -min 0.0 [get_ports scan_in\[$index\]]
-    set_output_delay {*}$arrival -max 5.2 [get_ports scan_out\[$index\]]
+    set_output_delay {*}$arrival -max 2.0 [get_ports scan_out\[$index\]]
     set_output_delay {*}$arrival -min 0.0 [get_ports scan_out\[$index\]]
   }
 }
 foreach {index arrival} [list 12 $core_arrival 13 $ring_arrival] {
-  set_input_delay  {*}$arrival -max 5.2 [get_ports scan_in\[$index\]]
+  set_input_delay  {*}$arrival -max 2.0 [get_ports scan_in\[$index\]]
   set_input_delay  {*}$arrival -min 0.0 [get_ports scan_in\[$index\]]
-  set_output_delay {*}$arrival -max 5.2 [get_ports scan_out\[$index\]]
+  set_output_delay {*}$arrival -max 2.0 [get_ports scan_out\[$index\]]
   set_output_delay {*}$arrival -min 0.0 [get_ports scan_out\[$index\]]
 }
 

@@ -712,6 +712,15 @@ The top passes scan_in and scan_out of indices 0 to 11 to the partitions, and
 scan_clk, scan_mode and scan_enable to all partitions. Clock gates take
 SCE = scan_mode.
 
+In shift mode every port of the top has 10.0 ns outside the block and must hold
+0.0 ns after the mean scan clock arrival. Because that arrival is about 4.3 ns into
+the cycle at the slow corner, the receive chains' scan outputs, launched from the
+partitions' early receive trees, need about 1.5 ns of hold delay at the top. In the
+functional mode nothing drives or samples the scan ports, and they keep 2.0 ns
+outside the block only so that every port stays timed. With the partition's 5.2 ns
+there, the receive chains' outputs missed setup by 1.6 ns once the shift mode's hold
+delay was in.
+
 12 Clock gating and idle power
 ==============================
 

@@ -49,12 +49,13 @@ lib  = { slow = "$lane/ior_lane_slow.lib", typical = "$lane/ior_lane_typ.lib", f
 # Port budgets
 # ------------------------------------------------------------------------------
 
-# Scan ports in functional mode, on the tree of their chain
+# Scan ports in functional mode, on the tree of their chain. Nothing uses them
+# in this mode, and the shift mode's hold delay on them leaves 2.0 ns outside.
 [[timing.port]]
 name      = ["scan_in", "scan_out"]
 modes     = ["func"]
-input_ns  = [0.0, 5.2]
-output_ns = [0.0, 5.2]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 # ------------------------------------------------------------------------------
 # Crossings
