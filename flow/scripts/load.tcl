@@ -67,12 +67,20 @@ set ::hold_margin [expr {$::stage_mode eq "shift" ? $::env(SHIFT_HOLD_MARGIN) : 
 # Hold repair must not put its buffers between a port and its port buffer,
 # where they would delay every branch behind the port. The time count's
 # Gray bits need hold delay towards the core register beside the pin but
-# none towards their synchronizer, which has 2 ns of its 6 ns bound.
+# none towards their synchronizer, which has 2 ns of its 6 ns bound. A top
+# port wired to partition pins alone has no port buffer and stays free.
 # The mark is kept in the database, so it is taken off before writing.
 proc keep_port_nets {{keep 1}} {
   foreach bterm [$::block getBTerms] {
     set net [$bterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set cells 0
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        incr cells
+      }
+    }
+    if {$cells} {
       $net setDoNotTouch $keep
     }
   }
