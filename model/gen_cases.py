@@ -345,6 +345,15 @@ def merge_order():
     stalled = case.packet(3, beats=24)
     case.add(stalled, EDIT_CUT_STALL, 60, start=2000)
     case.traffic(3, 6, first_gap=GAP_WAIT)
+
+    # Write on lane 2, interrupt on lane 1 started 9 cycles later, so their
+    # SOPs sit on either side of the 8-cycle ordering limit. A step of 69
+    # cycles takes the write's stamp through every residue modulo 8, and the
+    # extra cycle after every eight pairs moves the receive clock phase.
+    for index in range(64):
+        start = 3600 + 69 * index + index // 8
+        case.add(case.packet(2, beats=8), start=start)
+        case.add(case.packet(1, beats=0), start=start + 9)
     return case
 
 

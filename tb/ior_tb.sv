@@ -45,6 +45,7 @@ module ior_tb;
   // Design and lane adapters
   // ==========================================================================
   logic [19:0] rx_data [LANES];
+  logic [19:0] rx_pins [LANES];
   logic        lane_credit [LANES];
   logic        lane_ack [LANES];
 
@@ -74,22 +75,22 @@ module ior_tb;
   ior_top dut (
     .lane0_rx_clk   (rx_clk[0]),
     .lane0_rx_rst_n (rx_rst_n[0]),
-    .lane0_rx_data  (rx_data[0]),
+    .lane0_rx_data  (rx_pins[0]),
     .lane0_credit   (lane_credit[0]),
     .lane0_ack      (lane_ack[0]),
     .lane1_rx_clk   (rx_clk[1]),
     .lane1_rx_rst_n (rx_rst_n[1]),
-    .lane1_rx_data  (rx_data[1]),
+    .lane1_rx_data  (rx_pins[1]),
     .lane1_credit   (lane_credit[1]),
     .lane1_ack      (lane_ack[1]),
     .lane2_rx_clk   (rx_clk[2]),
     .lane2_rx_rst_n (rx_rst_n[2]),
-    .lane2_rx_data  (rx_data[2]),
+    .lane2_rx_data  (rx_pins[2]),
     .lane2_credit   (lane_credit[2]),
     .lane2_ack      (lane_ack[2]),
     .lane3_rx_clk   (rx_clk[3]),
     .lane3_rx_rst_n (rx_rst_n[3]),
-    .lane3_rx_data  (rx_data[3]),
+    .lane3_rx_data  (rx_pins[3]),
     .lane3_credit   (lane_credit[3]),
     .lane3_ack      (lane_ack[3]),
     .a_ready        (a_ready),
@@ -122,6 +123,14 @@ module ior_tb;
     .scan_in        (14'b0),
     .scan_out       (scan_out)
   );
+
+  // Words that replace the adapter's on the receive pins
+  bit          rx_forced [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic [19:0] rx_forced_word [LANES] = '{20'h0, 20'h0, 20'h0, 20'h0};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_pins
+    assign rx_pins[lane] = rx_forced[lane] ? rx_forced_word[lane] : rx_data[lane];
+  end
 
   int allowed_group [LANES] = '{15, 15, 15, 15};
   int slips         [LANES] = '{0, 0, 0, 0};
@@ -1117,10 +1126,33 @@ module ior_tb;
     check_registers(1'b1, 4'hF, no_base);
   endtask
 
+  // Lane 0's idle word turned by 13 bits, so its commas sit at another bit
+  // offset than the lane's own
+  localparam logic [19:0] DECOY_WORD = 20'h6BE50;
+
+  // The decoy holds the pins for edges 1 to 3 after the receive reset rises.
+  // Edges 1 and 2 still fall in the reset, so the lane sees one decoy comma
+  // and must not align to it. Zero words follow at edges 4 to 6. They hold no
+  // comma and no code group, and a lane aligned to the decoy would count them
+  // as code errors.
+  int   decoy_lane = 0;
+  event decoy_start;
+
+  initial forever begin
+    @(decoy_start);
+    rx_forced_word[decoy_lane] = DECOY_WORD;
+    rx_forced[decoy_lane] = 1'b1;
+    repeat (3) @(negedge rx_clk[decoy_lane]);
+    rx_forced_word[decoy_lane] = '0;
+    repeat (3) @(negedge rx_clk[decoy_lane]);
+    rx_forced[decoy_lane] = 1'b0;
+  end
+
   task automatic run_reset_rx();
     int two [LANES] = '{2, 2, 2, 2};
     int earlier [LANES];
     real release_ns;
+    logic [31:0] code_count;
     power_up();
     wait_trained();
     start_markers(250);
@@ -1139,6 +1171,10 @@ module ior_tb;
       rx_read_lane = lane;
       -> rx_read_start;
       repeat (50) @(negedge rx_clk[lane]);
+      if (lane == 0) begin
+        decoy_lane = lane;
+        -> decoy_start;
+      end
       rx_rst_n[lane] = 1'b1;
       release_ns = $realtime;
       wait_cycles(20);
@@ -1152,6 +1188,12 @@ module ior_tb;
           rx_read_value[1] != 1'b1)
         fail($sformatf("lane %0d rx status read across the receive reset: done %0b, answered %0b, hop %02h, %08h at %0.0f ns, reset ended at %0.0f ns",
                        lane, rx_read_done, rx_read_ok, rx_read_hop, rx_read_value, rx_read_ns, release_ns));
+      if (lane == 0) begin
+        ring_read(lane + 1, 9, code_count);
+        if (code_count != 0)
+          fail($sformatf("lane %0d counts %0d code errors after words sampled before its receive reset ended",
+                         lane, code_count));
+      end
       exempt_until[lane] = core_cycle + 1000;
       note($sformatf("lane %0d has credits again", lane));
       for (int other = 0; other < LANES; other++)
