@@ -67,10 +67,14 @@ $(eval $(call stage_rule,5_4_extract,$(STAGE_DIR)/5_3_route.odb,extract))
 $(eval $(call stage_rule,5_5_eco_fast,$(STAGE_DIR)/5_4_extract.odb,eco))
 $(eval $(call stage_rule,5_6_eco_slow,$(STAGE_DIR)/5_5_eco_fast.odb,eco))
 $(eval $(call stage_rule,5_7_eco_shift_slow,$(STAGE_DIR)/5_6_eco_slow.odb,eco))
-$(eval $(call stage_rule,6_final,$(STAGE_DIR)/5_7_eco_shift_slow.odb,final))
+$(eval $(call stage_rule,5_8_eco_shift_fast,$(STAGE_DIR)/5_7_eco_shift_slow.odb,eco))
 
-# A level's own later stages
+# A level's own later stages and settings of the chain
 -include $(ROOT)/flow/$(LEVEL)/stages.mk
+
+# The final stage takes the last repair round that the level runs
+LAST_REPAIR ?= 5_8_eco_shift_fast
+$(eval $(call stage_rule,6_final,$(STAGE_DIR)/$(LAST_REPAIR).odb,final))
 
 .PHONY: floorplan place cts global-route route final
 floorplan: $(STAGE_DIR)/2_6_pdn.odb
@@ -93,6 +97,13 @@ export ANTENNA_ITERATIONS    ?= 3
 export REPAIR_SLEW_MARGIN ?= 20
 export REPAIR_CAP_MARGIN  ?= 25
 export PORT_BUFFER        ?= sg13g2_buf_4
+export REPAIR_BUFFER      ?= sg13g2_buf_4
+
+# Clock pin slew is held to 150 ps at the typical corner, which the repair
+# rounds do not load. These are its equivalents at the slow and fast corners.
+export CLOCK_LEAF_BUFFER  ?= sg13g2_buf_8
+export CLOCK_SLEW_SLOW    ?= 0.20
+export CLOCK_SLEW_FAST    ?= 0.11
 
 # Wire capacitance at the slow and fast corners against the kit's nominal
 # extraction rules (RCX_RULES), as the spread of the kit's other rule sets

@@ -48,6 +48,10 @@ if {[llength $held]} {
 repair_design {*}$::repair_margins
 read_sdc $::env(SDC_FILE)
 
+source $::env(ROOT)/flow/scripts/electrical.tcl
+puts "buffers on routed slew and load misses: [buffer_routed_violators $::env(REPAIR_BUFFER)]"
+puts "clock leaf buffers for slew: [repair_slow_clock_leaves $::env(CLOCK_LEAF_BUFFER) $::env(CLOCK_SLEW_[string toupper $corner])]"
+
 keep_port_nets
 repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap
 if {$corner eq "slow" && $::stage_mode eq "func"} {

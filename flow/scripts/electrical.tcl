@@ -1,0 +1,116 @@
+# ==============================================================================
+# electrical.tcl       Slew and load repair on routed nets
+# ==============================================================================
+
+# Pins over their slew or capacitance limit, from the violator report
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unread violator line: $line"
+    }
+  }
+  lsort -unique $pins
+}
+
+# repair_design sizes a routed net from placement estimates, which run
+# straight across a macro, while the route goes round it. Such nets keep
+# their slew and load misses after the repair rounds. A macro input over its
+# slew limit gets a buffer beside the macro's edge at the pin. Any other
+# violating net gets a buffer beside its driver that takes every load, so
+# that the driver sees one short net. Returns the number of buffers.
+proc buffer_routed_violators {cell} {
+  set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set nets {}
+  set inserted 0
+  foreach name [electrical_violators] {
+    # A register's name keeps its brackets literal, a macro's bus pin does not
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $pin]} {
+      set pin [get_pins -quiet $name]
+    }
+    if {![llength $pin]} {
+      error "no pin $name"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst  [$iterm getInst]
+    set net   [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+
+    if {[[$inst getMaster] isBlock] && [$iterm isInputSignal]} {
+      set box [$inst getBBox]
+      lassign [$iterm getAvgXY] found x y
+      set y [expr {$y >= ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $halo : [$box yMin] - $halo}]
+      insert_buffer -buffer_cell $cell -load_pins $pin -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name pin_buffer -net_name pin_buffered
+      incr inserted
+      continue
+    }
+
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+      }
+    }
+    if {![llength $loads] || [llength [$net getBTerms]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name drive_buffer -net_name drive_buffered
+    incr inserted
+  }
+  return $inserted
+}
+
+# Clock pins must see a sharp edge (sign-off allows 150 ps at the typical
+# corner), which the tree builder does not check after routing. The slow
+# leaves found after routing had drivers with a 0.1 ns edge and lost the rest
+# on the wire to sinks that legalization had put far away. A tree buffer
+# driving such pins becomes the largest one, and the slow pins get a buffer
+# of their own at their centre. Returns the number of buffers added.
+proc repair_slow_clock_leaves {cell limit} {
+  set master [[ord::get_db] findMaster $cell]
+  set slow [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    dict lappend slow [$net getName] $iterm
+  }
+
+  set added 0
+  dict for {name iterms} $slow {
+    set net [$::block findNet $name]
+    set driver [[$net getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      $driver swapMaster $master
+    }
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+      -buffer_name leaf_buffer -net_name leaf_clock
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    incr added
+  }
+  return $added
+}
