@@ -53,15 +53,15 @@ DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync ass
        8.3 ns and b_valid 9.2 ns after an edge,            the core reset at a core edge, two edges
        so B takes a beat that A does not.                  after the pin, so every core register
                                                            enters reset in the same cycle.
-DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  placed timing run,
-       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   timing +7.215 ns,
-       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    routed top of the
-                                                                                                                               placed lane views
-DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          placed timing run,
-       the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of   routed and flat
-       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            timing run, port
-                                                           paths must sit within the sign-off                                  skew open in the
-                                                           window of that mean.                                                lane
+DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  routed run top_close,
+       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   a_ready 1.027 ns,
+       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    b_ready 0.764 ns,
+                                                                                                                               mostly on Metal3 (open)
+DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          sign-off of runs
+       the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of   lane_close and top_close,
+       at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            port skew met in the
+                                                           paths must sit within the sign-off                                  functional mode at both
+                                                           window of that mean.                                                levels, open in shift
 DR-10  The payload bank's 6.5 ns output was      none      Not taken. The beat is registered beside  flat timing of the        placed timing run,
        taken to the top in one cycle.                      the bank and the trip to the top has a    payload path at both      timing +6.205 ns
                                                            cycle of its own (Specification, section  corners                   (lane 0, slow)
@@ -137,7 +137,36 @@ M3     Records keep arriving during a floor      medium    A snapshot is applied
        lane goes offline after 256 cycles.
 =====  ========================================  ========  ========================================  ========================  ==================
 
-4 Status
+4 Implementation findings
+=========================
+
+The routed runs found three faults that change the plan's clocking or power. They are
+given in the following table in the same form.
+
+=====  ========================================  ========  ========================================  ========================  ==================
+ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
+=====  ========================================  ========  ========================================  ========================  ==================
+I1     Lanes send skips only and both sides are  high      None yet. Each partition's receive        make idle-power on the    open
+       parked. Standard-cell power is 66.50% of            domain (1,414 sinks at 100 MHz) runs at   final netlists
+       full load on the routed netlists, 41.27             idle, and so does the core tree above
+       of its 61.89 mW in clock nets.                      the unit-root gates with its delay and
+                                                           pin buffers. Gating the receive side
+                                                           behind the aligner and the core tree
+                                                           nearer its root needs an RTL change.
+I2     In shift mode each partition's scan_clk   medium    None yet. The top must give each          make flat-timing, shift   open
+       pin gets the scan clock about 2 ns                  partition's scan_clk pin the delay of     mode
+       before its core_clk pin, which comes                its core_clk pin, as it does for the
+       through the top's core tree. The                    core clock in functional mode.
+       partitions' receive-to-core
+       synchronizers miss hold by up to 1.826
+       ns.
+I3     Shift-mode hold at the mean scan arrival  low       The scan ports keep 2.0 ns outside the    sign-off slack of run     fixed in the top's
+       puts 1.5 ns of delay on the receive                 block in functional mode, where nothing   top_close                 constraints
+       chains' scan outputs, which then miss a             uses them (Specification, section 11).
+       functional budget of 5.2 ns by 1.6 ns.
+=====  ========================================  ========  ========================================  ========================  ==================
+
+5 Status
 ========
 
 All fixes above are part of the specification. The status column states only what
@@ -155,5 +184,7 @@ exists now, as follows.
   replays their exact counterexample cycles.
 - "placed timing run" means that placed timing exists for both levels. In run
   placed_d8, with ideal clocks at the slow corner, the worst setup slack was
-  +1.078 ns in ior_lane and +0.132 ns in ior_top. Routed timing and flat timing
-  have not been run and are planned.
+  +1.078 ns in ior_lane and +0.132 ns in ior_top.
+- Runs lane_close and top_close routed both levels to GDS, and each had a whole
+  sign-off run. Their figures and the flat timing of both are in the run
+  records.

@@ -1033,6 +1033,13 @@ gates of section 12.
 |                                          | 1,001.70 um, 50.6%   |                  | 2,071.44 um (2:1), |
 |                                          | placed               |                  | placed only        |
 +------------------------------------------+----------------------+------------------+--------------------+
+| outline, runs lane_close and top_close   | 980.16 um x          | band of 1,047.06 | 4,140.96 um x      |
+| (both routed)                            | 1,001.70 um, 51.4%   | um               | 2,071.44 um (2:1), |
+|                                          | placed, 61.4% routed |                  | 8.58 mm2           |
++------------------------------------------+----------------------+------------------+--------------------+
+| standard cells, run lane_close (routed,  | 18,724               |                  |                    |
+| tree, hold and port buffers, no fillers) |                      |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
 
 The cell counts of the second flow pass include 1,071 buffers, 2 ties and the 2
 SRAMs in the partition. In the same flow pass, a synthesis of the partition RTL
@@ -1046,9 +1053,11 @@ are counted. The partition outline was 900 um wide until the first routing and i
 outline of run placed_d8 is 3,820.32 um by 1,908.90 um (2:1, 7.29 mm2), set by the
 row of four partitions, and the partition outline of run placed_d8 is 900.00 um by 1,092.42 um (0.98 mm2). The routed partition of run
 lane_route is 980.16 um by 1,001.70 um (0.98 mm2), and the top's floorplan stage
-gives it a die of 4,140.96 um by 2,071.44 um (8.58 mm2). That die has been
-floorplanned and placed but not yet routed, so the die of the routed top is still
-the earlier one. The outline is fixed at RTL freeze, which is not declared yet.
+gives it a die of 4,140.96 um by 2,071.44 um (8.58 mm2, channels of 39.84 to 40.32 um).
+Runs lane_close and top_close routed both levels with these outlines. The partition
+is 51.4% utilized as placed and 61.4% once the clock trees, hold buffers and port
+buffers are in. The outline is fixed at RTL freeze, which is not declared yet,
+because the idle power of section 12 still needs an RTL change.
 
 15 Protocol models
 ==================
