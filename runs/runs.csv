@@ -23,6 +23,6 @@ lane_route,2026-12-21 16:26,5f3aedc+,ior_lane,final (6_final),0.072,0.000,0.014,
 top_route,2026-12-21 17:43,5f3aedc+,ior_top,final with GDS (ECO on routed lane views),-0.016,-0.016,-0.108,0,0,4463949,18952
 top_route_lane_views,2026-12-21 16:58,5f3aedc+,ior_top,clock tree (stopped on fanout),-1.386,-4.354,-1.111,,,4403796,
 lane_close,2026-12-21 20:10,cfed821,ior_lane,shift-mode hold (4_4),0.546,0.000,0.043,,,664343,18037
-lane_close,2026-12-21 23:11,09ee28a,ior_lane,final (6_final),0.315,0.000,0.068,0,LANE_DRC_COUNT,671871,18724
+lane_close,2026-12-21 23:11,09ee28a,ior_lane,final (6_final),0.315,0.000,0.068,0,0,671871,18724
 top_close,2026-12-21 20:43,cfed821,ior_top,shift-mode hold (4_4),0.377,0.000,0.045,,,4456408,
-top_close,2026-12-21 23:08,09ee28a,ior_top,final with GDS (6_final),-0.273,-0.769,-0.023,0,TOP_DRC_COUNT,4471584,19665
+top_close,2026-12-21 23:08,09ee28a,ior_top,final with GDS (6_final),-0.273,-0.769,-0.023,0,,4471584,19665
