@@ -43,13 +43,21 @@ set pin [odb::dbBPin_create [$block findBTerm ack]]
 odb::dbBox_create $pin [$tech findLayer TopMetal2] $x1 [$die yMin] [expr {$x1 + 1640}] [expr {[$die yMin] + 1640}]
 $pin setPlacementStatus PLACED
 
-# Chain 1
+# Chain 1, behind the port buffer
 set scan_in [[$block findBTerm {scan_in[1]}] getNet]
+foreach term [$scan_in getITerms] {
+  if {[[$term getMTerm] getName] eq "A"} {
+    set scan_in [[[$term getInst] findITerm X] getNet]
+  }
+}
 set first ""
 foreach term [$scan_in getITerms] {
   if {[[$term getMTerm] getName] eq "SCD"} {
     set first [$term getInst]
   }
+}
+if {$first eq ""} {
+  error "no scan flop on scan_in[1]"
 }
 set second ""
 foreach term [[[$first findITerm Q] getNet] getITerms] {
