@@ -20,14 +20,12 @@ are routed to GDS, the top on the routed partition's own abstract and GDS. Each
 level has had a whole `signoff run` on its final database. The partition's run
 passes 25 checks, DRC, LVS, gate-level simulation, mutants and every slack and
 electrical item among them, and leaves one listed miss, the shift mode's port
-skew.
-The top's run passes gate-level simulation, equivalence, rtl, crossings, grid,
+skew. The top's run passes gate-level simulation, equivalence, rtl, crossings, grid,
 IR drop, routing and antenna checks, and fails setup on the merge path (-0.273
 ns), some hold, electrical and shift-mode clock items, and its partition
 abstract check. Its LVS is clean, run again once the partition's own run had
 passed LVS, and its DRC had not finished when these figures were written. Every
-miss is a row of `signoff/pending` with its figure and cause.
-The idle-to-load power (66.5% on the routed netlists, against 15%) needs
+miss is a row of `signoff/pending` with its figure and cause. The idle-to-load power (66.5% on the routed netlists, against 15%) needs
 an RTL change to the receive side and to the clock gating of the idle units, so
 the RTL is not frozen.
 
@@ -55,8 +53,8 @@ the final databases of those runs.
 | Ring skew across stations | 0.5 ns | 0.484 ns | `make clock-skew` |
 | Flat timing across the hierarchy | no negative slack | func setup -0.429 ns (4), fast hold -0.025 ns (4); shift hold -1.826 ns at 403 partition synchronizers (open) | `make flat-timing` |
 | Ready crossing (DR-8) | about 3 ns of 8.4 ns | a_ready 1.027 ns from port buffer to register, slow | top_close |
-| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | met at both corners | `make gray-spread` |
-| Idle standard-cell power | 15% of full load | 66.50% on the routed netlists (61.89 of 93.07 mW, typical), 54.12% on the synthesis netlists (open) (open) | `make idle-power` |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.547 ns worst, 1.001 ns spread (slow); met at both corners | `make gray-spread` |
+| Idle standard-cell power | 15% of full load | 66.50% on the routed netlists (61.89 of 93.07 mW, typical), 54.12% on the synthesis netlists (open) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 96.6% and 96.0%, top 97.1% and 96.5% | bench |
@@ -117,12 +115,10 @@ Open, each with its figure and cause in `signoff/pending`:
 
 ## Building and testing
 
-The project needs the installed tools of this machine kind: the `signoff`
-command
+The project needs the installed tools of this machine kind: the `signoff` command
 (the project's sign-off; only its SIGNOFF PASS is sign-off), OpenROAD and
 OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with read_slang, Verilator, Icarus
-Verilog, the IHP SG13G2 kit in `$PDK_ROOT`, and Debian's `rumur` for the
-protocol
+Verilog, the IHP SG13G2 kit in `$PDK_ROOT`, and Debian's `rumur` for the protocol
 models (`apt-get install rumur`).
 
 | Command | What it does |
