@@ -35,10 +35,11 @@ The clock tree stage ran on the partition's views of its own clock tree stage, w
 while the partition routed, since the partition's outline and pins no longer change
 with its routing (``make -f flow/level.mk LEVEL=ior_lane abstract
 ABSTRACT_STAGE=4_4_shift_slow``). ``make signoff`` writes the views from the routed
-partition before the top is placed, so it does not repeat this order. The stage copies the top's unit-root gates beside the gates they clock, pads
-the partitions' core_clk pins and the early top registers, and now splits tree buffers
-that drive more than 8 loads, which had stopped its first pass on the routed views of
-run lane_route. The stage's own report of the core sinks across the hierarchy, at the
+partition before the top is placed, so it does not repeat this order. The stage
+copies the top's unit-root gates beside the gates they clock, pads the partitions'
+core_clk pins and the early top registers, and now splits tree buffers that drive more
+than 8 loads, which had stopped run top_route_lane_views on the routed views of run
+lane_route. The stage's own report of the core sinks across the hierarchy, at the
 slow corner with placement parasitics (logs stages/4_1_cts.log):
 
 .. code-block:: text
@@ -52,8 +53,8 @@ slow corner with placement parasitics (logs stages/4_1_cts.log):
    all                              3.947    4.622  spread 0.675, insertion 4.622
 
 The estimate meets both the 0.8 ns skew and the 5.1 ns insertion of the specification.
-In run top_route, on the views of the partition with the late payload branch, the same
-stage had stopped at a spread of 2.527 ns.
+In run top_route_lane_views, on the views of the partition with the late payload
+branch, the same stage had reached a spread of 2.527 ns before it stopped.
 
 4 Scan ports and shift-mode hold
 ================================
@@ -128,7 +129,7 @@ section 6 gives 1.238 ns.
 
 The ready crossings of DR-8 were routed mostly on Metal3, not on Metal5 as the review
 states: ``a_ready_crossing13138`` has 740 um on Metal3 and ``a_ready_crossing13136`` 735 um
-on Metal5. The guides that global routing stage writes for these nets were not
+on Metal5. The guides that the global routing stage writes for these nets were not
 followed by detailed routing or the repair rounds, which was not traced further. Both
 crossings still take 1.0 ns or less of the 3 ns estimate.
 
