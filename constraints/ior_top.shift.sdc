@@ -10,6 +10,9 @@
 # and each partition's receive mux does the same inside. The partition's view
 # is written in functional mode, where its rx_clk pin stands for that receive
 # tree, so the shift clock is also defined on the lane clock ports that feed it.
+# In the layout the receive mux takes the core clock's branch at the partition's
+# scan_clk pin, about 2.3 ns later than these ports, so the views time the
+# receive chains' ports early. Flat timing sees the real arrival.
 create_clock -name scan_clk -period 40.0 [get_ports {scan_clk lane*_rx_clk}]
 
 set_clock_uncertainty -setup 0.80 [get_clocks scan_clk]

@@ -80,7 +80,11 @@ shift  1          1            scan_clk at 25 MHz on all roots, reset synchroniz
 Each clock root is switched to scan_clk by a clock mux beside its pin. The core
 and ring muxes (u_core_clock_mux, u_ring_clock_mux) sit in the top next to their
 pins. The receive mux (u_rx_clock_mux) sits in each partition next to its rx_clk
-pin and counts in the partition's receive insertion delay.
+pin and counts in the partition's receive insertion delay. The top drives each
+partition's scan_clk pin from the core clock after u_core_clock_mux, and its clock
+tree stage joins that pin to the net of the partition's core_clk pin. In scan mode
+the receive tree then starts where the partition's core tree does, as the
+partition's shift constraints assume.
 
 4 Data flow
 ===========
@@ -714,8 +718,11 @@ SCE = scan_mode.
 
 In shift mode every port of the top has 10.0 ns outside the block and must hold
 0.0 ns after the mean scan clock arrival. Because that arrival is about 4.3 ns into
-the cycle at the slow corner, the receive chains' scan outputs, launched from the
-partitions' early receive trees, need about 1.5 ns of hold delay at the top. In the
+the cycle at the slow corner, the receive chains' scan outputs need about 1.5 ns of
+hold delay at the top. The partition's timing view launches them from its rx_clk
+pin, which the top's shift constraints clock at the lane clock ports, about 2 ns
+ahead of the receive tree's real start at the partition's scan_clk pin (section 3).
+Flat timing of the shift mode sees the real arrival. In the
 functional mode nothing drives or samples the scan ports, and they keep 2.0 ns
 outside the block only so that every port stays timed. With the partition's 5.2 ns
 there, the receive chains' outputs missed setup by 1.6 ns once the shift mode's hold
@@ -911,7 +918,12 @@ delivers the clock to each partition's core_clk pin within 2.4 ns, and the parti
 adds 2.2 ns to its sinks. The top balances its own sinks to the same total of about
 4.6 ns, which leaves 0.5 ns of the limit. The receive tree of each partition has at
 most 2.7 ns from rx_clk (2.2 ns planned, mux and root gate included) and skew within
-0.5 ns. The ring tree spans all five stations with skew within 0.5 ns.
+0.5 ns. The ring tree spans all five stations with skew within 0.5 ns. In shift
+mode every tree of the partition runs on scan_clk, and its port registers must sit
+within the window of one mean arrival. The partition's ring tree, whose 78 sinks
+arrive about 0.7 ns after its pin, therefore starts behind a chain of buffers that
+brings them to the mean arrival of the core and receive sinks, and the top balances
+its own ring sinks against that latency.
 
 Port budgets count from the mean clock arrival at the registers, so insertion does
 not consume them, but each register on a port path must sit within the sign-off

@@ -44,6 +44,13 @@ $(STAGE_DIR)/$(1).odb: $(2) $(call stage_script,$(3)) $(SCRIPTS)/load.tcl \
 	$(SCRIPTS)/check_log.sh $(STAGE_DIR)/$(1).log
 endef
 
+# A level's own stages go between the routed repair rounds. ECO_INPUT feeds
+# the first round and SHIFT_INPUT the shift rounds.
+ECO_INPUT   ?= 5_4_extract
+SHIFT_INPUT ?= 5_6_eco_slow
+LAST_REPAIR ?= 5_8_eco_shift_fast
+-include $(ROOT)/flow/$(LEVEL)/stages.mk
+
 $(eval $(call stage_rule,2_1_floorplan,$(SYNTH_DIR)/1_2_yosys.v,floorplan))
 $(eval $(call stage_rule,2_2_macros,$(STAGE_DIR)/2_1_floorplan.odb,macros))
 $(eval $(call stage_rule,2_3_pins,$(STAGE_DIR)/2_2_macros.odb,pins))
@@ -64,16 +71,12 @@ $(eval $(call stage_rule,5_1_global_route,$(STAGE_DIR)/4_4_shift_slow.odb,global
 $(eval $(call stage_rule,5_2_fill,$(STAGE_DIR)/5_1_global_route.odb,fill))
 $(eval $(call stage_rule,5_3_route,$(STAGE_DIR)/5_2_fill.odb,detail_route))
 $(eval $(call stage_rule,5_4_extract,$(STAGE_DIR)/5_3_route.odb,extract))
-$(eval $(call stage_rule,5_5_eco_fast,$(STAGE_DIR)/5_4_extract.odb,eco))
+$(eval $(call stage_rule,5_5_eco_fast,$(STAGE_DIR)/$(ECO_INPUT).odb,eco))
 $(eval $(call stage_rule,5_6_eco_slow,$(STAGE_DIR)/5_5_eco_fast.odb,eco))
-$(eval $(call stage_rule,5_7_eco_shift_slow,$(STAGE_DIR)/5_6_eco_slow.odb,eco))
+$(eval $(call stage_rule,5_7_eco_shift_slow,$(STAGE_DIR)/$(SHIFT_INPUT).odb,eco))
 $(eval $(call stage_rule,5_8_eco_shift_fast,$(STAGE_DIR)/5_7_eco_shift_slow.odb,eco))
 
-# A level's own later stages and settings of the chain
--include $(ROOT)/flow/$(LEVEL)/stages.mk
-
 # The final stage takes the last repair round that the level runs
-LAST_REPAIR ?= 5_8_eco_shift_fast
 $(eval $(call stage_rule,6_final,$(STAGE_DIR)/$(LAST_REPAIR).odb,final))
 
 .PHONY: floorplan place cts global-route route final

@@ -212,6 +212,10 @@ module ior_top (
   // Lane partitions
   // ---------------------------------------------------------------------------
 
+  // Each partition's scan_clk pin takes the core clock after its mux, which is
+  // scan_clk in scan mode. The receive tree then starts from the same branch
+  // as the partition's core tree, as the partition's shift constraints assume.
+
   ior_lane u_lane0 (
     .rx_clk           (lane0_rx_clk),
     .rx_rst_n         (lane0_rx_rst_n),
@@ -240,7 +244,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[0]),
     .ring_out_data    (ring_data[1]),
     .ring_out_frame   (ring_frame[1]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (core_clock),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[2:0]),
@@ -275,7 +279,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[1]),
     .ring_out_data    (ring_data[2]),
     .ring_out_frame   (ring_frame[2]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (core_clock),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[5:3]),
@@ -310,7 +314,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[2]),
     .ring_out_data    (ring_data[3]),
     .ring_out_frame   (ring_frame[3]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (core_clock),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[8:6]),
@@ -345,7 +349,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[3]),
     .ring_out_data    (ring_data[4]),
     .ring_out_frame   (ring_frame[4]),
-    .scan_clk         (scan_clk),
+    .scan_clk         (core_clock),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[11:9]),

@@ -65,8 +65,10 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # ------------------------------------------------------------------------------
 
 # Partitions in a row along the south edge, lane 0 west, with plain channels
-# between them. The die is twice as wide as it is high.
+# between them and rows below them for the lane ports' buffers. The die is
+# twice as wide as it is high.
 export PARTITION_CHANNEL  = 40.0
+export PORT_BUFFER_ROWS   = 3
 export PARTITION_MARGIN   = 40.0
 export EPOCH_GAP          = 100.0
 export CORE_MARGIN        = 10.0
@@ -116,6 +118,7 @@ export CTS_LEAF_SKEW         = 0.30
 export CTS_LEAF_PASSES       = 6
 export CTS_PIN_BUF           = sg13g2_buf_4
 export CTS_PIN_MAX_BUFFERS   = 8
+export SKEW_MAX_BUFFERS      = 8
 # One typical-corner endpoint missed hold by 5 ps after repair at the slow
 # and fast corners with 20 ps of margin.
 export HOLD_MARGIN           = 0.05
@@ -127,6 +130,9 @@ export SHIFT_HOLD_MARGIN     = 0.10
 
 # Each ready input crosses from its edge pin to its register on Metal5, with a
 # repeater about every millimetre.
+# The edge diodes come after repair, and with 20% of slew margin one diode
+# net into a partition ended 36 ps over the kit's limit at the slow corner.
+export REPAIR_SLEW_MARGIN         = 50
 export PARTITION_DIODE            = sg13g2_antennanp
 export CROSSING_PORTS             = a_ready b_ready
 export CROSSING_REPEATER          = sg13g2_buf_4

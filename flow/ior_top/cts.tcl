@@ -201,6 +201,20 @@ foreach inst [$block getInsts] {
 }
 puts "partition pin buffers: $pin_buffers"
 
+# Each partition's scan_clk pin is on the core clock too, though its view
+# declares no clock there, so the tree builder left it on the root net. It
+# joins its core_clk pin's net, so that its receive tree starts with its
+# core tree in scan mode.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ior_lane"} continue
+  set scan_pin [$inst findITerm scan_clk]
+  set core_net [[$inst findITerm core_clk] getNet]
+  if {[$scan_pin getNet] ne $core_net} {
+    $scan_pin disconnect
+    $scan_pin connect $core_net
+  }
+}
+
 # The port budgets' mean arrival moved with the pins, and the paths between
 # partitions and the top with it.
 read_sdc $::env(SDC_FILE)

@@ -47,6 +47,18 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# The first round moves the top's register branches into the partitions'
+# window of core sinks with routed wires, ahead of its hold repair. The
+# placement estimate had put the top's registers 0.24 ns later than routing
+# did in run top_close.
+if {$::env(STAGE) eq "5_5_eco_fast"} {
+  source $::env(ROOT)/flow/scripts/clock_branches.tcl
+  source $::env(ROOT)/flow/ior_top/hierarchy.tcl
+  report_core_sinks $corner [core_sink_groups $corner]
+  puts "branch skew buffers: [delay_top_branches $corner $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
+  report_core_sinks $corner [core_sink_groups $corner]
+}
+
 # repair_design leaves nets under case analysis alone, and scan_mode reaches
 # every clock gate's SCE pin (3.1 ns of slew after routing). Its case analysis
 # is lifted for the repair and the constraints read again after it.

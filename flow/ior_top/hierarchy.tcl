@@ -255,3 +255,109 @@ proc delay_early_sinks {floor cell passes} {
   }
   return $inserted
 }
+
+# ------------------------------------------------------------------------------
+# Routed branch delay
+# ------------------------------------------------------------------------------
+
+# Clock pins where the core tree splits off a branch that clocks the top's
+# registers alone, found from the net below the clock mux. A branch that
+# also reaches a partition or an epoch bank is followed further down.
+proc top_branch_roots {net} {
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set child [[$inst findITerm X] getNet]
+      if {$child eq "NULL"} continue
+      set mixed 0
+      foreach leaf [clock_leaves $child] {
+        if {[[[$leaf getInst] getMaster] isBlock]} {
+          set mixed 1
+          break
+        }
+      }
+      if {$mixed} {
+        lappend roots {*}[top_branch_roots $child]
+      } else {
+        lappend roots $iterm
+      }
+    } elseif {[$inst findITerm GCLK] ne "NULL" || [$master isSequential]} {
+      lappend roots $iterm
+    }
+  }
+  return $roots
+}
+
+proc leaf_arrivals {iterm} {
+  set inst [$iterm getInst]
+  set output [$inst findITerm X]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  set leaves [expr {$output eq "NULL" ? [list $iterm] : [clock_leaves [$output getNet]]}]
+  set arrivals {}
+  foreach leaf $leaves {
+    set arrival [sink_arrival $leaf]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    return {}
+  }
+  list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# After routing, each top branch whose earliest register arrives ahead of
+# the partitions' earliest sink gets buffers in front of its root, while its
+# latest register stays within the partitions' latest sink. Returns the
+# number of buffers put in.
+proc delay_top_branches {corner cell passes} {
+  set groups [core_sink_groups $corner]
+  set low  {}
+  set high {}
+  dict for {name entry} $groups {
+    if {[string match "u_lane* sinks" $name]} {
+      lappend low  [lindex $entry 1]
+      lappend high [lindex $entry 2]
+    }
+  }
+  set floor   [tcl::mathfunc::min {*}$low]
+  set ceiling [tcl::mathfunc::max {*}$high]
+
+  set root_net ""
+  foreach iterm [[[$::block findBTerm core_clk] getNet] getITerms] {
+    set output [[$iterm getInst] findITerm X]
+    if {$output ne "NULL"} {
+      set root_net [$output getNet]
+    }
+  }
+  if {$root_net eq ""} {
+    error "no clock mux below the core_clk port"
+  }
+
+  set inserted 0
+  foreach root [top_branch_roots $root_net] {
+    set name [[$root getInst] getName]/[[$root getMTerm] getName]
+    lassign [$root getAvgXY] found x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set range [leaf_arrivals $root]
+    if {![llength $range]} continue
+    set step 0.0
+    for {set count 0} {$count < $passes} {incr count} {
+      lassign $range early late
+      if {$early >= $floor || $late + $step > $ceiling} break
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
+        -buffer_name branch_skew -net_name branch_skew_clock
+      [$root getNet] setSigType CLOCK
+      set range [leaf_arrivals $root]
+      set step  [expr {[lindex $range 1] - $late}]
+      incr inserted
+    }
+  }
+  return $inserted
+}

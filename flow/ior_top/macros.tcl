@@ -47,10 +47,15 @@ if {[llength $partitions] != 4 || [llength $banks] != 2} {
 # ------------------------------------------------------------------------------
 
 # Lane 0 sits west. Every partition keeps R0, so its lane pins face south.
+# PORT_BUFFER_ROWS rows below the row and its halo hold the buffers of the
+# lane ports, each at its pin.
+set row_height [$site getHeight]
+set row_y [expr {[$core yMin] + $row_height * int(ceil(($::env(PORT_BUFFER_ROWS) * $row_height + \
+  [ord::microns_to_dbu $::env(MACRO_HALO)]) / double($row_height)))}]
 set x [expr {[$core xMin] + $margin}]
 foreach inst [by_name $partitions] {
   $inst setOrient R0
-  $inst setLocation [snap $x] [$core yMin]
+  $inst setLocation [snap $x] $row_y
   $inst setPlacementStatus FIRM
   set x [expr {$x + [[$inst getMaster] getWidth] + $channel}]
 }

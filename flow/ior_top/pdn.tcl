@@ -23,10 +23,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # TopMetal2 runs across the whole die, partitions included. TopMetal1 serves
 # the top's own rows and stops at the partitions, whose TopMetal1 is their own.
+# The first TopMetal2 strap runs over the port buffer rows below the
+# partitions, where the TopMetal1 straps end short of the partitions' halo.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.20 -pitch 75.60 -offset 13.60
-add_pdn_stripe  -grid core -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 37.80
+add_pdn_stripe  -grid core -layer TopMetal2 -width 4.00 -pitch 75.60 -offset 7.56
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -2,11 +2,6 @@
 # stages.mk            Top reports and layout pictures
 # ==============================================================================
 
-# Each repair round on the routed top takes 25 to 45 minutes, most of it in
-# detailed routing over the whole die. The shift mode's hold is repaired at
-# placement (4_4_shift_slow) and left to sign-off after routing.
-LAST_REPAIR := 5_6_eco_slow
-
 # Core sinks across the hierarchy and the ready crossings, one corner a
 # session, for each stage in TOP_STAGES. PARASITICS=placement times a routed
 # stage as placed.

@@ -17,46 +17,20 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 
 # buffer_ports puts a buffer next to its logic, which at the top can be
-# across a partition from the pin. Each goes to its pin instead. A top port
-# that reaches partition pins alone loses its buffer, since the partition
-# buffers the port itself and the wire would otherwise cross the partition
-# twice.
+# across a partition from the pin. Each goes to its pin instead.
 set core [$block getCoreArea]
-set unbuffered 0
 foreach bterm [$block getBTerms] {
   set port_net [$bterm getNet]
   if {$port_net eq "NULL" || [$port_net getSigType] in {POWER GROUND CLOCK}} continue
   foreach iterm [$port_net getITerms] {
     set buffer [$iterm getInst]
     if {![regexp {^(input|output)[0-9]+$} [$buffer getName]]} continue
-    set pin [expr {[$iterm isInputSignal] ? "X" : "A"}]
-    set inner_net [[$buffer findITerm $pin] getNet]
-
-    set logic 0
-    foreach load [$inner_net getITerms] {
-      if {[$load getInst] ne $buffer && ![[[$load getInst] getMaster] isBlock]} {
-        set logic 1
-      }
-    }
-    if {!$logic} {
-      foreach load [$inner_net getITerms] {
-        if {[$load getInst] eq $buffer} continue
-        $load disconnect
-        $load connect $port_net
-      }
-      odb::dbInst_destroy $buffer
-      odb::dbNet_destroy $inner_net
-      incr unbuffered
-      break
-    }
-
     lassign [$bterm getFirstPinLocation] ok x y
     set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
     $buffer setLocation $x $y
   }
 }
-puts "ports left to the partitions' buffers: $unbuffered"
 
 # ------------------------------------------------------------------------------
 # Repair and legalization

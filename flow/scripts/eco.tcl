@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# A level's own edits of the round come ahead of the repairs
+set edits $::env(ROOT)/flow/$::env(LEVEL)/eco_edits.tcl
+if {[file exists $edits]} {
+  source $edits
+}
+
 # repair_design leaves nets under case analysis alone, and scan_mode reaches
 # every clock gate's SCE pin (3.1 ns of slew after routing). Its case analysis
 # is lifted for the repair and the constraints read again after it.

@@ -23,7 +23,8 @@ proc electrical_violators {} {
 # their slew and load misses after the repair rounds. A macro input over its
 # slew limit gets a buffer beside the macro's edge at the pin. Any other
 # violating net gets a buffer beside its driver that takes every load, so
-# that the driver sees one short net. Returns the number of buffers.
+# that the driver sees one short net. A macro's output pin takes the place of
+# the driver's origin there. Returns the number of buffers.
 proc buffer_routed_violators {cell} {
   set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
   set nets {}
@@ -64,6 +65,11 @@ proc buffer_routed_violators {cell} {
     }
     if {![llength $loads] || [llength [$net getBTerms]]} continue
     lassign [[$driver getInst] getLocation] x y
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set box [[$driver getInst] getBBox]
+      lassign [$driver getAvgXY] found x y
+      set y [expr {$y >= ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $halo : [$box yMin] - $halo}]
+    }
     insert_buffer -buffer_cell $cell -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name drive_buffer -net_name drive_buffered
     incr inserted

@@ -1,0 +1,81 @@
+# ==============================================================================
+# eco_edits.tcl        Ring tree delay for the shift mode
+# ==============================================================================
+
+# In shift mode every tree runs on scan_clk, and the 78-sink ring tree arrived
+# about 1.3 ns ahead of the core and receive trees (port skew 1.367 ns against
+# 1.2). The shift round at the slow corner puts buffers between the ring_clk
+# pin and its tree until the ring sinks' mean arrival meets that of the rest.
+# The top balances its own ring tree against the view, which carries the delay
+# in both modes.
+if {$::env(STAGE) eq "5_7_eco_shift_slow"} {
+  # Register clock pins below a net, by the names that the timer gives them
+  proc tree_registers {net} {
+    set names {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set output [$inst findITerm GCLK]
+      if {$output eq "NULL"} {
+        set output [$inst findITerm X]
+      }
+      if {$output ne "NULL"} {
+        if {[$output getNet] ne "NULL"} {
+          lappend names {*}[tree_registers [$output getNet]]
+        }
+      } elseif {[[$inst getMaster] isSequential]} {
+        lappend names [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
+      }
+    }
+    return $names
+  }
+
+  proc mean_arrival {pins} {
+    set arrivals {}
+    foreach pin $pins {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals $arrival
+      }
+    }
+    expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+  }
+
+  set port_net [[$block findBTerm ring_clk] getNet]
+  set ring_names [tree_registers $port_net]
+  set ring   {}
+  set others {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_full_name $pin] in $ring_names} {
+      lappend ring $pin
+    } else {
+      lappend others $pin
+    }
+  }
+  set target [mean_arrival $others]
+
+  lassign [[$block findBTerm ring_clk] getFirstPinLocation] ok pin_x pin_y
+  set core [$block getCoreArea]
+  set location [list [ord::dbu_to_microns [expr {min(max($pin_x, [$core xMin]), [$core xMax])}]] \
+                     [ord::dbu_to_microns [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]]]
+
+  set arrival [mean_arrival $ring]
+  puts [format "ring sinks %d at %.3f ns, other sinks %d at %.3f ns" \
+    [llength $ring] $arrival [llength $others] $target]
+  set step 0.0
+  for {set count 0} {$count < $::env(RING_DELAY_MAX_BUFFERS)} {incr count} {
+    if {$target - $arrival <= $step / 2.0} break
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell $::env(RING_DELAY_BUF) -load_pins $loads -location $location \
+      -buffer_name ring_delay -net_name ring_delay_clock
+    foreach iterm [$port_net getITerms] {
+      [[[$iterm getInst] findITerm X] getNet] setSigType CLOCK
+    }
+    set step    [expr {[mean_arrival $ring] - $arrival}]
+    set arrival [mean_arrival $ring]
+  }
+  puts [format "ring delay buffers: %d, ring sinks at %.3f ns" $count $arrival]
+}
