@@ -212,9 +212,39 @@ module ior_top (
   // Lane partitions
   // ---------------------------------------------------------------------------
 
-  // Each partition's scan_clk pin takes the core clock after its mux, which is
-  // scan_clk in scan mode. The receive tree then starts from the same branch
-  // as the partition's core tree, as the partition's shift constraints assume.
+  // Each partition's scan_clk pin takes the core clock after its mux through a
+  // gate of its own that only scan mode opens. The receive tree then starts
+  // from the same branch as the partition's core tree, as the partition's shift
+  // constraints assume, and the pin stays low in functional mode.
+  logic [3:0] lane_scan_clock;
+
+  ior_clock_gate u_lane0_scan_gate (
+    .clk       (core_clock),
+    .enable    (1'b0),
+    .scan_mode (scan_mode),
+    .gclk      (lane_scan_clock[0])
+  );
+
+  ior_clock_gate u_lane1_scan_gate (
+    .clk       (core_clock),
+    .enable    (1'b0),
+    .scan_mode (scan_mode),
+    .gclk      (lane_scan_clock[1])
+  );
+
+  ior_clock_gate u_lane2_scan_gate (
+    .clk       (core_clock),
+    .enable    (1'b0),
+    .scan_mode (scan_mode),
+    .gclk      (lane_scan_clock[2])
+  );
+
+  ior_clock_gate u_lane3_scan_gate (
+    .clk       (core_clock),
+    .enable    (1'b0),
+    .scan_mode (scan_mode),
+    .gclk      (lane_scan_clock[3])
+  );
 
   ior_lane u_lane0 (
     .rx_clk           (lane0_rx_clk),
@@ -244,7 +274,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[0]),
     .ring_out_data    (ring_data[1]),
     .ring_out_frame   (ring_frame[1]),
-    .scan_clk         (core_clock),
+    .scan_clk         (lane_scan_clock[0]),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[2:0]),
@@ -279,7 +309,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[1]),
     .ring_out_data    (ring_data[2]),
     .ring_out_frame   (ring_frame[2]),
-    .scan_clk         (core_clock),
+    .scan_clk         (lane_scan_clock[1]),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[5:3]),
@@ -314,7 +344,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[2]),
     .ring_out_data    (ring_data[3]),
     .ring_out_frame   (ring_frame[3]),
-    .scan_clk         (core_clock),
+    .scan_clk         (lane_scan_clock[2]),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[8:6]),
@@ -349,7 +379,7 @@ module ior_top (
     .ring_in_frame    (ring_frame[3]),
     .ring_out_data    (ring_data[4]),
     .ring_out_frame   (ring_frame[4]),
-    .scan_clk         (core_clock),
+    .scan_clk         (lane_scan_clock[3]),
     .scan_mode        (scan_mode),
     .scan_enable      (scan_enable),
     .scan_in          (scan_in[11:9]),

@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
   if {$output eq "NULL"} continue
   set sinks {}
   foreach iterm [branch_sinks [$output getNet]] {
-    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
       set sinks {}
       break
     }
@@ -201,18 +201,22 @@ foreach inst [$block getInsts] {
 }
 puts "partition pin buffers: $pin_buffers"
 
-# Each partition's scan_clk pin is on the core clock too, though its view
-# declares no clock there, so the tree builder left it on the root net. It
-# joins its core_clk pin's net, so that its receive tree starts with its
-# core tree in scan mode.
+# Each partition's scan_clk pin hangs on a gate of its own that only scan
+# mode opens. The gate joins the net of the partition's core_clk pin and
+# stands beside it, so that the receive tree starts with the core tree in
+# scan mode.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ior_lane"} continue
-  set scan_pin [$inst findITerm scan_clk]
+  set gate [scan_clock_gate $inst]
   set core_net [[$inst findITerm core_clk] getNet]
-  if {[$scan_pin getNet] ne $core_net} {
-    $scan_pin disconnect
-    $scan_pin connect $core_net
-  }
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect $core_net
+  set box [[$inst findITerm core_clk] getBBox]
+  $gate setLocation [expr {([$box xMin] + [$box xMax]) / 2}] \
+                    [expr {[$box yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]
+  $gate setPlacementStatus PLACED
+  puts "[$inst getName] scan_clk gate [$gate getName] on [$core_net getName]"
 }
 
 # The port budgets' mean arrival moved with the pins, and the paths between

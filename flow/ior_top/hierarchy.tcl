@@ -45,6 +45,23 @@ proc late_arrival {pin} {
   return $arrival
 }
 
+# The clock gate that drives a partition's scan_clk pin, through clock
+# buffers if the tree builder put any in between
+proc scan_clock_gate {partition} {
+  set net [[$partition findITerm scan_clk] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm A] getNet]
+  }
+  error "no clock gate drives [$partition getName]/scan_clk"
+}
+
 # ------------------------------------------------------------------------------
 # Sink groups
 # ------------------------------------------------------------------------------
