@@ -47,16 +47,24 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The first round moves the top's register branches into the partitions'
-# window of core sinks with routed wires, ahead of its hold repair. The
-# placement estimate had put the top's registers 0.24 ns later than routing
-# did in run top_close.
+# The first round aligns the partitions' core_clk pins on the latest one and
+# moves the top's register branches into the partitions' window of core
+# sinks, with routed wires and ahead of its hold repair. In run top_close the
+# top's registers came 0.24 ns earlier after routing than placement estimated,
+# and in this flow the pins that had no pin buffer came 0.45 ns early. The
+# figures come from a session of their own at the slow corner.
 if {$::env(STAGE) eq "5_5_eco_fast"} {
   source $::env(ROOT)/flow/scripts/clock_branches.tcl
   source $::env(ROOT)/flow/ior_top/hierarchy.tcl
-  report_core_sinks $corner [core_sink_groups $corner]
-  puts "branch skew buffers: [delay_top_branches $corner $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
-  report_core_sinks $corner [core_sink_groups $corner]
+  set ::env(SKEW_MEASURE) $::env(REPORT_DIR)/$::env(STAGE)_skew.tcl
+  exec openroad -threads $::env(NUM_CORES) -no_init -no_splash -exit \
+    $::env(ROOT)/flow/ior_top/skew_measure.tcl >@ stdout 2>@ stderr
+  source $::env(SKEW_MEASURE)
+  set pin [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "partition pin skew buffers: [align_partition_pins $arrivals $pin $step \
+    $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
+  puts "branch skew buffers: [delay_top_branches $ranges [expr {$pin + [lindex $window 0]}] \
+    [expr {$pin + [lindex $window 1]}] $step $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
 }
 
 # repair_design leaves nets under case analysis alone, and scan_mode reaches

@@ -319,7 +319,7 @@ proc leaf_arrivals {iterm} {
   set arrivals {}
   foreach leaf $leaves {
     set arrival [sink_arrival $leaf]
-    if {$arrival ne ""} {
+    if {$arrival ne "" && abs($arrival) < 1e3} {
       lappend arrivals $arrival
     }
   }
@@ -329,23 +329,43 @@ proc leaf_arrivals {iterm} {
   list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# After routing, each top branch whose earliest register arrives ahead of
-# the partitions' earliest sink gets buffers in front of its root, while its
-# latest register stays within the partitions' latest sink. Returns the
-# number of buffers put in.
-proc delay_top_branches {corner cell passes} {
-  set groups [core_sink_groups $corner]
-  set low  {}
-  set high {}
-  dict for {name entry} $groups {
-    if {[string match "u_lane* sinks" $name]} {
-      lappend low  [lindex $entry 1]
-      lappend high [lindex $entry 2]
+# The delay of one buffer of a cell on a clock net at the loaded corner, the
+# median over the clock tree's own buffers of that cell. Routed rounds cannot
+# time their own edits, whose nets have no parasitics until the next
+# extraction, so they count buffers in such steps.
+proc buffer_step {cell} {
+  set steps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set from [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set to   [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$from eq "" || $to eq "" || $to <= $from} continue
+    lappend steps [expr {$to - $from}]
+    if {[llength $steps] >= 25} break
+  }
+  if {![llength $steps]} {
+    error "no $cell on a clock net to measure a step with"
+  }
+  lindex [lsort -real $steps] [expr {[llength $steps] / 2}]
+}
+
+# Each partition's core_clk pin arrival, as a dict of instance to ns
+proc partition_pin_arrivals {} {
+  set arrivals [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "ior_lane"} {
+      dict set arrivals $inst [late_arrival [$inst getName]/core_clk]
     }
   }
-  set floor   [tcl::mathfunc::min {*}$low]
-  set ceiling [tcl::mathfunc::max {*}$high]
+  return $arrivals
+}
 
+# Each top register branch with its earliest and latest register, from the
+# net below the clock mux
+proc top_branch_ranges {} {
   set root_net ""
   foreach iterm [[[$::block findBTerm core_clk] getNet] getITerms] {
     set output [[$iterm getInst] findITerm X]
@@ -356,25 +376,59 @@ proc delay_top_branches {corner cell passes} {
   if {$root_net eq ""} {
     error "no clock mux below the core_clk port"
   }
-
-  set inserted 0
+  set ranges {}
   foreach root [top_branch_roots $root_net] {
-    set name [[$root getInst] getName]/[[$root getMTerm] getName]
-    lassign [$root getAvgXY] found x y
-    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     set range [leaf_arrivals $root]
-    if {![llength $range]} continue
-    set step 0.0
-    for {set count 0} {$count < $passes} {incr count} {
-      lassign $range early late
-      if {$early >= $floor || $late + $step > $ceiling} break
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] -location $location \
-        -buffer_name branch_skew -net_name branch_skew_clock
-      [$root getNet] setSigType CLOCK
-      set range [leaf_arrivals $root]
-      set step  [expr {[lindex $range 1] - $late}]
+    if {[llength $range]} {
+      lappend ranges [list $root {*}$range]
+    }
+  }
+  return $ranges
+}
+
+# Each partition's core_clk pin ahead of target gets buffers in front of it,
+# and so does the gate of its scan_clk pin, which hangs on the same net.
+# Arrivals, a dict of instance name to ns, are measured before any edit.
+proc align_partition_pins {arrivals target step cell passes} {
+  set inserted 0
+  dict for {name arrival} $arrivals {
+    set inst [$::block findInst $name]
+    set count [expr {min($passes, int(round(($target - $arrival) / $step)))}]
+    set pins [list [get_pins [$inst getName]/core_clk] [get_pins [[scan_clock_gate $inst] getName]/CLK]]
+    set box  [[$inst findITerm core_clk] getBBox]
+    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                       [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name [$inst getName]_pin_skew -net_name [$inst getName]_pin_skew_clock
+      [[$inst findITerm core_clk] getNet] setSigType CLOCK
       incr inserted
     }
+    puts [format "%s core_clk pin at %.3f ns: %d buffers of %.3f ns" [$inst getName] $arrival $count $step]
+  }
+  return $inserted
+}
+
+# Each top branch whose earliest register arrives ahead of floor gets buffers
+# in front of its root, as long as its latest register stays within ceiling.
+# Ranges, {instance pin early late} each, are measured before any edit.
+proc delay_top_branches {ranges floor ceiling step cell passes} {
+  set inserted 0
+  foreach entry $ranges {
+    lassign $entry inst_name pin_name early late
+    if {$early >= $floor} continue
+    set count [expr {min($passes, int(ceil(($floor - $early) / $step)), int(floor(($ceiling - $late) / $step)))}]
+    set root [[$::block findInst $inst_name] findITerm $pin_name]
+    set name $inst_name/$pin_name
+    lassign [$root getAvgXY] found x y
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name branch_skew -net_name branch_skew_clock
+      [$root getNet] setSigType CLOCK
+      incr inserted
+    }
+    puts [format "%s: registers at %.3f to %.3f ns, %d buffers" $name $early $late $count]
   }
   return $inserted
 }
