@@ -215,33 +215,36 @@ module ior_top (
   // Each partition's scan_clk pin takes the core clock after its mux through a
   // gate of its own that only scan mode opens. The receive tree then starts
   // from the same branch as the partition's core tree, as the partition's shift
-  // constraints assume, and the pin stays low in functional mode.
+  // constraints assume, and the pin stays low in functional mode. The enable is
+  // scan_mode too, not a constant: with its enable tied low the timer holds the
+  // gate's output at 0 whatever its test pin does, and the receive tree then
+  // has no clock in shift mode.
   logic [3:0] lane_scan_clock;
 
   ior_clock_gate u_lane0_scan_gate (
     .clk       (core_clock),
-    .enable    (1'b0),
+    .enable    (scan_mode),
     .scan_mode (scan_mode),
     .gclk      (lane_scan_clock[0])
   );
 
   ior_clock_gate u_lane1_scan_gate (
     .clk       (core_clock),
-    .enable    (1'b0),
+    .enable    (scan_mode),
     .scan_mode (scan_mode),
     .gclk      (lane_scan_clock[1])
   );
 
   ior_clock_gate u_lane2_scan_gate (
     .clk       (core_clock),
-    .enable    (1'b0),
+    .enable    (scan_mode),
     .scan_mode (scan_mode),
     .gclk      (lane_scan_clock[2])
   );
 
   ior_clock_gate u_lane3_scan_gate (
     .clk       (core_clock),
-    .enable    (1'b0),
+    .enable    (scan_mode),
     .scan_mode (scan_mode),
     .gclk      (lane_scan_clock[3])
   );

@@ -19,8 +19,43 @@ proc note {line} {
 set coverage $report_dir/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $coverage
 set channel [open $coverage]
-set findings [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*$|^Warning 1010}]
+set lines [lsearch -all -inline -not -regexp [split [read $channel] \n] {^\s*$|^Warning 1010}]
 close $channel
+
+# check_setup lists a register under several clocks even where case analysis
+# lets one clock through, as at each partition's receive mux, whose scan input
+# takes the core clock through a gate that scan mode opens. Such a register
+# stays a finding only if the timer gives its clock pin several clocks.
+set findings {}
+set section ""
+set blocked 0
+foreach line $lines {
+  if {[regexp {^Warning: There are \d+ register/latch pins with multiple clocks} $line]} {
+    set section multiple
+    continue
+  }
+  if {[regexp {^\S} $line]} {
+    set section ""
+    lappend findings $line
+    continue
+  }
+  if {$section eq "multiple"} {
+    set pin [get_pins -quiet [string trim $line]]
+    if {![llength $pin]} {
+      fail "$label: check_setup names an unknown pin: [string trim $line]"
+    }
+    if {[llength [get_property $pin clocks]] > 1} {
+      lappend findings "multiple clocks at [string trim $line]"
+    } else {
+      incr blocked
+    }
+    continue
+  }
+  lappend findings $line
+}
+if {$blocked} {
+  note "$blocked register clock pins reach several clocks only where case analysis holds all but one"
+}
 if {[llength $findings]} {
   puts [join [lrange $findings 0 19] \n]
   fail "$label: check_setup is not clean, see $coverage"

@@ -21,10 +21,11 @@ UTIL_TOP_STAGE  ?= 3_3_place
 UTIL_LANE_DB    ?= $(BUILD)/flow/ior_lane/stages/$(UTIL_LANE_STAGE).odb
 UTIL_TOP_DB     ?= $(BUILD)/flow/ior_top/stages/$(UTIL_TOP_STAGE).odb
 UTIL_HALO       ?= 20.0
+UTIL_PORT_ROWS  ?= 3
 
 utilization:
 	@mkdir -p $(POWER_ROOT)
-	MACRO_HALO=$(UTIL_HALO) LANE_DB=$(UTIL_LANE_DB) TOP_DB=$(UTIL_TOP_DB) \
+	MACRO_HALO=$(UTIL_HALO) PORT_BUFFER_ROWS=$(UTIL_PORT_ROWS) LANE_DB=$(UTIL_LANE_DB) TOP_DB=$(UTIL_TOP_DB) \
 	  $(POWER_OPENROAD) scripts/utilization.tcl 2>&1 | tee $(POWER_ROOT)/utilization.log; \
 	  exit $${PIPESTATUS[0]}
 
@@ -150,11 +151,11 @@ check-power-scripts-bad: $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd
 	@mkdir -p $(POWER_BAD)
 	STAGE_IN=$(UTIL_TOP_DB) STAGE_OUT=$(POWER_BAD)/top_channel.odb \
 	  $(POWER_OPENROAD) tests/cases/utilization_damage.tcl > $(POWER_BAD)/damage.log 2>&1
-	if MACRO_HALO=$(UTIL_HALO) LANE_DB=$(UTIL_LANE_DB) TOP_DB=$(POWER_BAD)/top_channel.odb \
+	if MACRO_HALO=$(UTIL_HALO) PORT_BUFFER_ROWS=$(UTIL_PORT_ROWS) LANE_DB=$(UTIL_LANE_DB) TOP_DB=$(POWER_BAD)/top_channel.odb \
 	  $(POWER_OPENROAD) scripts/utilization.tcl > $(POWER_BAD)/utilization.log 2>&1; then \
 	  echo "utilization.tcl passed a 100 um channel"; exit 1; fi
 	grep -q "^FAIL channels" $(POWER_BAD)/utilization.log
-	if MACRO_HALO=$(UTIL_HALO) LANE_DB=$(POWER_BAD)/missing.odb TOP_DB=$(UTIL_TOP_DB) \
+	if MACRO_HALO=$(UTIL_HALO) PORT_BUFFER_ROWS=$(UTIL_PORT_ROWS) LANE_DB=$(POWER_BAD)/missing.odb TOP_DB=$(UTIL_TOP_DB) \
 	  $(POWER_OPENROAD) scripts/utilization.tcl > $(POWER_BAD)/utilization_missing.log 2>&1; then \
 	  echo "utilization.tcl passed without a partition database"; exit 1; fi
 	bash tests/cases/idle_power_damage.sh $(POWER_DIR)/idle.vcd $(POWER_DIR)/workload.vcd $(POWER_BAD)

@@ -47,6 +47,7 @@ proc area {block box} {
 set target_utilization 52.0
 set utilization_band   3.0
 set macro_halo         $::env(MACRO_HALO)
+set port_buffer_rows   $::env(PORT_BUFFER_ROWS)
 
 set lane [load_block $::env(LANE_DB)]
 set core [$lane getCoreArea]
@@ -111,17 +112,22 @@ if {[llength $row] != 4} {
 }
 set row [lsort -integer -index 0 $row]
 
+# The row stands above the port buffer rows and the partitions' halo
+set row_height [[[lindex [$top getRows] 0] getSite] getHeight]
+set row_y [expr {[$top_core yMin] + $row_height * int(ceil(($port_buffer_rows * $row_height + \
+  $macro_halo * [$top getDbUnitsPerMicron]) / double($row_height)))}]
+
 set names   {}
 set offsets {}
 foreach entry $row {
   set box [[lindex $entry 1] getBBox]
   lappend names [[lindex $entry 1] getName]
-  if {[$box yMin] != [$top_core yMin]} {
-    lappend offsets [format "%s %.2f um" [[lindex $entry 1] getName] [um $top [expr {[$box yMin] - [$top_core yMin]}]]]
+  if {[$box yMin] != $row_y} {
+    lappend offsets [format "%s %.2f um" [[lindex $entry 1] getName] [um $top [expr {[$box yMin] - $row_y}]]]
   }
 }
 result partition_row [expr {$names eq {u_lane0 u_lane1 u_lane2 u_lane3} && ![llength $offsets]}] \
-  "west to east $names, off the core's south edge: [expr {[llength $offsets] ? $offsets : {none}}]"
+  "west to east $names, [um $top [expr {$row_y - [$top_core yMin]}]] um above the core's south edge, off it: [expr {[llength $offsets] ? $offsets : {none}}]"
 
 # The partition placed at the top is the one measured above
 set master [[lindex $row 0 1] getMaster]

@@ -82,7 +82,11 @@ proc buffer_routed_violators {cell} {
 # leaves found after routing had drivers with a 0.1 ns edge and lost the rest
 # on the wire to sinks that legalization had put far away. A tree buffer
 # driving such pins becomes the largest one, and the slow pins get a buffer
-# of their own at their centre. Returns the number of buffers added.
+# of their own at their centre. A partition's clock pin is left out: its view
+# gives it the input load of its whole port net (0.46 pF on core_clk), so no
+# buffer meets the limit there, and in run top_align each routed round put
+# one more in front of every pin (0.55 ns at the slow corner after three).
+# Returns the number of buffers added.
 proc repair_slow_clock_leaves {cell limit} {
   set master [[ord::get_db] findMaster $cell]
   set slow [dict create]
@@ -90,6 +94,7 @@ proc repair_slow_clock_leaves {cell limit} {
     set slew [get_property $pin slew_max_rise]
     if {$slew eq "" || $slew <= $limit} continue
     set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] getName] eq "ior_lane"} continue
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
     dict lappend slow [$net getName] $iterm
