@@ -147,19 +147,20 @@ given in the following table in the same form.
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
 I1     Lanes send skips only and both sides are  high      None yet. Each partition's receive        make idle-power on the    open
-       parked. Standard-cell power is 66.50% of            domain (1,414 sinks at 100 MHz) runs at   final netlists
-       full load on the routed netlists, 41.27             idle, and so does the core tree above
-       of its 61.89 mW in clock nets.                      the unit-root gates with its delay and
+       parked. Standard-cell power is 67.25% of            domain (1,414 sinks at 100 MHz) runs at   final netlists
+       full load on the routed netlists, 43.35             idle, and so does the core tree above
+       of its 63.99 mW in clock nets.                      the unit-root gates with its delay and
                                                            pin buffers. Gating the receive side
                                                            behind the aligner and the core tree
                                                            nearer its root needs an RTL change.
-I2     In shift mode each partition's scan_clk   medium    None yet. The top must give each          make flat-timing, shift   open
-       pin gets the scan clock about 2 ns                  partition's scan_clk pin the delay of     mode
-       before its core_clk pin, which comes                its core_clk pin, as it does for the
-       through the top's core tree. The                    core clock in functional mode.
-       partitions' receive-to-core
-       synchronizers miss hold by up to 1.826
-       ns.
+I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top,
+       pin gets the scan clock about 2 ns                  core clock after its mux through a gate   mode                      not yet timed flat
+       before its core_clk pin, which comes                that only scan mode opens, on the net of
+       through the top's core tree. The                    its core_clk pin (Specification, section
+       partitions' receive-to-core                         3). Flat timing of run top_align could
+       synchronizers miss hold by up to 1.826              not time it, because the gate's enable
+       ns.                                                 was tied low; the enable is now
+                                                           scan_mode.
 I3     Shift-mode hold at the mean scan arrival  low       The scan ports keep 2.0 ns outside the    sign-off slack of run     fixed in the top's
        puts 1.5 ns of delay on the receive                 block in functional mode, where nothing   top_close                 constraints
        chains' scan outputs, which then miss a             uses them (Specification, section 11).

@@ -750,10 +750,11 @@ full-load figures come from the idle and workload runs of the top testbench.
 
 The die is a 2:1 rectangle, fixed at RTL freeze from the measured partition size.
 The four partitions sit in a row along the south edge, lane 0 at the west, with
-plain channels of 40 um between them, below the 60 um allowed. The top's logic
-fills the band north of the partitions. The die of the ior_top placement run of the
-second flow pass is 3,820.32 um by 1,908.90 um, with a band of 627.48 um north of
-the row.
+plain channels of 40 um between them, below the 60 um allowed. Three rows of
+standard cells run along the south edge below the partitions and their 20 um halo,
+and hold the buffers of the lane ports at their pins, so the row stands 34.02 um
+above the core's south edge. The top's logic fills the band north of the
+partitions. The final die is given in section 14.10.
 
 The top's pins are placed on the edges shown in the following table.
 
@@ -1066,8 +1067,9 @@ outline of run placed_d8 is 3,820.32 um by 1,908.90 um (2:1, 7.29 mm2), set by t
 row of four partitions, and the partition outline of run placed_d8 is 900.00 um by 1,092.42 um (0.98 mm2). The routed partition of run
 lane_route is 980.16 um by 1,001.70 um (0.98 mm2), and the top's floorplan stage
 gives it a die of 4,140.96 um by 2,071.44 um (8.58 mm2, channels of 39.84 to 40.32 um).
-Runs lane_close and top_close routed both levels with these outlines. The partition
-is 51.4% utilized as placed and 61.4% once the clock trees, hold buffers and port
+Runs lane_close and top_close routed both levels with these outlines, and so did runs
+lane_ring and top_align, whose top keeps the die while its partition row stands
+34.02 um above the core's south edge. The partition is 51.4% utilized as placed and 61.4% once the clock trees, hold buffers and port
 buffers are in. The outline is fixed at RTL freeze, which is not declared yet,
 because the idle power of section 12 still needs an RTL change.
 

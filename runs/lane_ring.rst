@@ -67,7 +67,30 @@ its fix needs the early receive sinks delayed and hold repaired again at both co
 4 Sign-off run
 ==============
 
-To be filled from the whole run.
+The whole ``signoff run signoff/ior_lane.toml -j 3 --record`` ran three times on this
+database. At commit a5af162 the top drove the partition's scan_clk pin straight from
+the core clock, and the bench and power checks stopped on a clock that the partition
+declares for shift only (``fail clock/scan_clk: period_ns is null; the runs applied
+8.696 ns``, and IR after power). The top now gates the pin with scan_mode, and at
+commit c7d4da7 every check passed except clocks, whose only fail was the pending row of
+the shift mode's port skew, under which nothing failed any more. With that row taken
+out, the whole run at commit be8d8d6 (build/signoff/ior_lane) ended:
+
+.. code-block:: text
+
+   PASS  lvs          11 of 11 items passed, 569 s
+   PASS  slack        42 of 42 items passed, 1335 s
+   PASS  power        5 of 5 items passed, 1720 s
+   PASS  ir           2 of 2 items passed, 2354 s
+   PASS  clocks       16 of 16 items passed, 2931 s
+   PASS  drc          3 of 3 items passed, 3086 s
+   PASS  gatesim      24 of 24 items passed, 3110 s
+   PASS  mutants      2 of 2 items passed, 3430 s
+   SIGNOFF PASS ior_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Sign-off's own extraction gives setup +0.184 ns and hold +0.055 ns, static IR drop
+0.161% (1.93 mV) and 14.14 mW on the workload at the typical corner. The mutant draws
+catch 27 of 30 and 15 of 20. The DRC check notes that density was not checked.
 
 5 Not checked
 =============

@@ -26,3 +26,6 @@ lane_close,2026-12-21 20:10,cfed821,ior_lane,shift-mode hold (4_4),0.546,0.000,0
 lane_close,2026-12-21 23:11,09ee28a,ior_lane,final (6_final),0.315,0.000,0.068,0,0,671871,18724
 top_close,2026-12-21 20:43,cfed821,ior_top,shift-mode hold (4_4),0.377,0.000,0.045,,,4456408,
 top_close,2026-12-21 23:08,09ee28a,ior_top,final with GDS (6_final),-0.273,-0.769,-0.023,0,,4471584,19665
+lane_ring,2026-12-22 02:26,a5af162,ior_lane,final (6_final),0.314,0.000,0.068,0,0,672312,18751
+top_align,2026-12-22 03:31,c7d4da7,ior_top,global route (5_1),0.303,0.000,-0.222,0,,,
+top_align,2026-12-22 06:16,be8d8d6,ior_top,final with GDS (6_final),-0.267,-0.641,-0.028,0,,4480846,20302
