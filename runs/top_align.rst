@@ -189,8 +189,15 @@ DRC in a run of its own; the mutant draws had run on the same RTL earlier in the
    FAIL  gatesim      5 of 24 items passed, 1407 s
    FAIL  clocks       13 of 14 items passed, 1409 s
    PASS  ir           2 of 2 items passed, 1490 s
+   PASS  lvs          11 of 11 items passed, 1972 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL ior_top (not signed off): 22 passed; failed: gatesim, macros, slack, clocks, electrical; open: levels
 
-Electrical, macros and clocks failed only on pending rows under which nothing fails any
+LVS is clean, with the partition and the kit's SRAM as black boxes. The levels check
+finds the partition's passing run older than rtl/ior_top.sv, which changed while this
+run was going (commit 2f02fb1, the scan_clk gates' enable). The bench and coverage had
+run before that change, and the rtl check compares with scan_mode at 0, where both
+versions hold the gates closed. Electrical, macros and clocks failed only on pending rows under which nothing fails any
 more: slew, capacitance and the 96 unbuffered ports, the abstract's obstructions, and
 the shift mode's port skew. Those rows were taken out. Slack passes the shift mode's
 output hold now, and misses setup at head_pop (-0.513 ns) and hold at four time_high
@@ -209,8 +216,7 @@ The cause was not found in this pass. Each miss is a row of signoff/pending.
 
 The top's DRC on this run's GDS had not ended when this record was written, and on
 run top_close's GDS signoff stopped two of its nine deck runs after 180 minutes (the
-seven that ended found no violation). The top's LVS and the levels check had not
-reported when this record was written. The shift mode was not timed flat. The
+seven that ended found no violation). The shift mode was not timed flat. The
 partition's views were written once, after its ring delay round, and the top used them
 from its clock tree stage on; its placement used the same abstract, whose LEF did not
 change.

@@ -22,9 +22,9 @@ views. Its sign-off passes equivalence, rtl, crossings, bench, coverage,
 placement, power, routing, grid, IR drop, antenna, every electrical item and
 every clock item, and misses setup on the merge path (-0.513 ns), fast-corner
 hold at four pins (-0.028 ns), gate-level simulation from one random start on
-each netlist, and the mutant bar by one (25 of 30). Its LVS and DRC had not
-reported when these figures were written, and signoff stopped two DRC decks on
-the earlier top after its 180-minute limit. The project's flat checks find the
+each netlist, and the mutant bar by one (25 of 30). Its LVS is clean. Its DRC
+had not reported when these figures were written, and signoff stopped two DRC
+decks on the earlier top after its 180-minute limit. The project's flat checks find the
 core and ring skew across the hierarchy over their limits, from clock buffers
 that the routed repair rounds put in front of every partition pin; the flow no
 longer does that. Idle power is 67.25% of full load against 15%, which needs an
@@ -50,7 +50,7 @@ commit c7d4da7.
 | Top setup, slow corner | no negative slack | -0.513 ns in sign-off, 4 head_pop endpoints (open) | top_align |
 | Top hold | no negative slack | -0.028 ns at 4 fast endpoints in both modes (open) | top_align |
 | Top slew, capacitance, port buffers | kit and macro limits | met at every corner and mode | top_align |
-| Top DRC and LVS | kit decks, no waiver | not reported (open) | top_align |
+| Top DRC and LVS | kit decks, no waiver | LVS clean; DRC not reported (open) | top_align |
 | Core skew across the hierarchy | 0.8 ns | 1.470 ns slow (4.246 to 5.716 ns), 0.716 ns fast (open) | `make clock-skew` on top_align and lane_ring |
 | Core insertion to any sink | 5.1 ns | 5.716 ns slow (open) | `make clock-skew` |
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.084 ns, 0.519 ns (open) | `make clock-skew` |
@@ -112,8 +112,10 @@ Open, each with its figure and cause in `signoff/pending`:
   returned); the cause has not been found.
 - Top shift mode flat: the timer holds each partition's scan_clk gate at 0
   while its enable is tied low; commit 2f02fb1 gives the enable scan_mode.
-- Top DRC and LVS of run top_align not reported; on the earlier top, signoff
-  stopped two DRC decks after its 180-minute limit (a `tool:` row).
+- Top DRC of run top_align not reported; on the earlier top, signoff stopped
+  two DRC decks after its 180-minute limit (a `tool:` row).
+- The levels check wants the partition's passing run repeated after the top's
+  RTL change of commit 2f02fb1, which its bench uses.
 - Each partition's receive tree is 0.019 ns over its 0.5 ns skew.
 - Idle power, and with it RTL freeze (see above).
 - Top mutants: 25 of 30, one short of the bar.
