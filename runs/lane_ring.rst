@@ -88,6 +88,11 @@ out, the whole run at commit be8d8d6 (build/signoff/ior_lane) ended:
    PASS  mutants      2 of 2 items passed, 3430 s
    SIGNOFF PASS ior_lane: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
+The top's RTL, which the partition's bench and power runs use, changed after that
+(commit 2f02fb1, the enable of the scan_clk gates), and the top's levels check then
+asked for the run again. The whole run at commit 70144b9 (``-j 6 --record``) also ended
+in SIGNOFF PASS with 28 checks, and the top's ``--only levels`` then passed.
+
 Sign-off's own extraction gives setup +0.184 ns and hold +0.055 ns, static IR drop
 0.161% (1.93 mV) and 14.14 mW on the workload at the typical corner. The mutant draws
 catch 27 of 30 and 15 of 20. The DRC check notes that density was not checked.

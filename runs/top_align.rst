@@ -197,7 +197,9 @@ LVS is clean, with the partition and the kit's SRAM as black boxes. The levels c
 finds the partition's passing run older than rtl/ior_top.sv, which changed while this
 run was going (commit 2f02fb1, the scan_clk gates' enable). The bench and coverage had
 run before that change, and the rtl check compares with scan_mode at 0, where both
-versions hold the gates closed. Electrical, macros and clocks failed only on pending rows under which nothing fails any
+versions hold the gates closed. Once the partition's whole run had passed again at
+commit 70144b9, ``--only levels`` passed (build/signoff/ior_top_levels). Electrical,
+macros and clocks failed only on pending rows under which nothing fails any
 more: slew, capacitance and the 96 unbuffered ports, the abstract's obstructions, and
 the shift mode's port skew. Those rows were taken out. Slack passes the shift mode's
 output hold now, and misses setup at head_pop (-0.513 ns) and hold at four time_high

@@ -17,7 +17,8 @@ table are in `doc/` (start at `doc/specification.rst`).
 
 The design is **not signed off**, and RTL freeze is not declared. The lane
 partition is: its whole `signoff run` ends in SIGNOFF PASS (run lane_ring,
-commit be8d8d6, 28 checks). The top is routed to GDS on that partition's final
+28 checks, at commit be8d8d6 and again at 70144b9 after the top's RTL change),
+and the top's levels check accepts it. The top is routed to GDS on that partition's final
 views. Its sign-off passes equivalence, rtl, crossings, bench, coverage,
 placement, power, routing, grid, IR drop, antenna, every electrical item and
 every clock item, and misses setup on the merge path (-0.513 ns), fast-corner
@@ -114,8 +115,6 @@ Open, each with its figure and cause in `signoff/pending`:
   while its enable is tied low; commit 2f02fb1 gives the enable scan_mode.
 - Top DRC of run top_align not reported; on the earlier top, signoff stopped
   two DRC decks after its 180-minute limit (a `tool:` row).
-- The levels check wants the partition's passing run repeated after the top's
-  RTL change of commit 2f02fb1, which its bench uses.
 - Each partition's receive tree is 0.019 ns over its 0.5 ns skew.
 - Idle power, and with it RTL freeze (see above).
 - Top mutants: 25 of 30, one short of the bar.
