@@ -114,7 +114,8 @@ Open, each with its figure and cause in `signoff/pending`:
 - Top shift mode flat: the timer holds each partition's scan_clk gate at 0
   while its enable is tied low; commit 2f02fb1 gives the enable scan_mode.
 - Top DRC of run top_align not reported; on the earlier top, signoff stopped
-  two DRC decks after its 180-minute limit (a `tool:` row).
+  two DRC decks after its 180-minute limit (a `tool:` row), and no own DRC run
+  of the kit's decks stands in for them yet.
 - Each partition's receive tree is 0.019 ns over its 0.5 ns skew.
 - Idle power, and with it RTL freeze (see above).
 - Top mutants: 25 of 30, one short of the bar.
