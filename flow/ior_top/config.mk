@@ -73,6 +73,12 @@ export PARTITION_MARGIN   = 40.0
 export EPOCH_GAP          = 100.0
 export CORE_MARGIN        = 10.0
 export MACRO_HALO         = 20.0
+
+# Partition outputs whose nets run further than this get a buffer of their own
+# at the pin (detail_place.tcl), so that the partition's view no longer times
+# the wire across the die at its pin.
+export BLOCK_OUTPUT_BUFFER = sg13g2_buf_8
+export BLOCK_OUTPUT_MIN_UM = 300
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = TopMetal1
 export PIN_LAYER_V        = Metal4

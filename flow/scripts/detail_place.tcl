@@ -32,6 +32,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Long outputs of hardened blocks get a buffer at the pin (electrical.tcl)
+if {[info exists ::env(BLOCK_OUTPUT_BUFFER)]} {
+  source $::env(ROOT)/flow/scripts/electrical.tcl
+  set added [buffer_block_outputs $::env(BLOCK_OUTPUT_BUFFER) $::env(BLOCK_OUTPUT_MIN_UM)]
+  puts "block output buffers $added"
+}
+
 # ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------

@@ -125,3 +125,61 @@ proc repair_slow_clock_leaves {cell limit} {
   }
   return $added
 }
+
+# A partition's output pin drives the top's wire through its own port buffer,
+# and its view times the whole wire's load there: in run top_align
+# u_lane3/head_floor_valid left the partition 3.17 ns after its clock with
+# 0.44 pF on the pin, and the merge's head_pop missed setup by 0.51 ns. Each
+# output of a hardened block whose net runs further than min_um (half
+# perimeter) and reaches no top port gets a buffer just outside the block's
+# nearest edge, which then drives the wire. Returns the number added.
+proc buffer_block_outputs {cell min_um} {
+  set block  [ord::get_db_block]
+  set halo   [ord::microns_to_dbu $::env(MACRO_HALO)]
+  set limit  [ord::microns_to_dbu $min_um]
+  set inserted 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$net getBTerms]]} continue
+      set loads {}
+      set xs {}
+      set ys {}
+      lassign [$iterm getAvgXY] found px py
+      lappend xs $px
+      lappend ys $py
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        lassign [[$load getInst] getLocation] lx ly
+        lappend xs $lx
+        lappend ys $ly
+      }
+      if {![llength $loads]} continue
+      set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$hpwl < $limit} continue
+      # Nearest edge of the block, then just outside it
+      set x $px
+      set y $py
+      set edges [list [expr {$py - [$box yMin]}] S [expr {[$box yMax] - $py}] N \
+                      [expr {$px - [$box xMin]}] W [expr {[$box xMax] - $px}] E]
+      set edge [lindex [lsort -stride 2 -integer $edges] 1]
+      switch $edge {
+        S { set y [expr {[$box yMin] - $halo}] }
+        N { set y [expr {[$box yMax] + $halo}] }
+        W { set x [expr {[$box xMin] - $halo}] }
+        E { set x [expr {[$box xMax] + $halo}] }
+      }
+      insert_buffer -buffer_cell $cell -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name block_out_buffer -net_name block_out_buffered
+      incr inserted
+    }
+  }
+  return $inserted
+}
