@@ -140,7 +140,7 @@ M3     Records keep arriving during a floor      medium    A snapshot is applied
 4 Implementation findings
 =========================
 
-The routed runs found three faults that change the plan's clocking or power. They are
+The routed runs found four faults that change the plan's clocking, power or reset. They are
 given in the following table in the same form.
 
 =====  ========================================  ========  ========================================  ========================  ==================
@@ -153,8 +153,8 @@ I1     Lanes send skips only and both sides are  high      None yet. Each partit
                                                            pin buffers. Gating the receive side
                                                            behind the aligner and the core tree
                                                            nearer its root needs an RTL change.
-I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top,
-       pin gets the scan clock about 2 ns                  core clock after its mux through a gate   mode                      not yet timed flat
+I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top;
+       pin gets the scan clock about 2 ns                  core clock after its mux through a gate   mode                      0.060 ns left
        before its core_clk pin, which comes                that only scan mode opens, on the net of
        through the top's core tree. The                    its core_clk pin (Specification, section
        partitions' receive-to-core                         3). Flat timing of run top_align could
@@ -165,6 +165,15 @@ I3     Shift-mode hold at the mean scan arrival  low       The scan ports keep 2
        puts 1.5 ns of delay on the receive                 block in functional mode, where nothing   top_close                 constraints
        chains' scan outputs, which then miss a             uses them (Specification, section 11).
        functional budget of 5.2 ns by 1.6 ns.
+I4     From one random start the two-state       medium    None yet. Opening the partition's unit    signoff gatesim,          open
+       gate-level simulation leaves the                    clock gates while core_rst_n is low       random starts
+       partition's core reset low from time                cured the synthesized netlist's runs but
+       zero, so no asynchronous reset branch               not the final netlist's, which then
+       runs, and registers behind a unit clock             showed a wrong payload word; the second
+       gate that stays closed during reset keep            cause is not found (run top_pinbuf).
+       their start value: a lane stops after 8
+       packets. In silicon the reset acts on
+       its level.
 =====  ========================================  ========  ========================================  ========================  ==================
 
 5 Status
