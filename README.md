@@ -109,13 +109,15 @@ Open, each with its figure and cause in `signoff/pending`:
   netlist in a scratch copy but not the final one (a wrong payload word), so
   no RTL change was made and the second cause is not found.
 - Top DRC: signoff runs each kit deck flat on one thread and stopped two of
-  them on an earlier top after its 180-minute limit (a `tool:` row). The
-  project's stand-in (`make drc-deep`, the kit's own runner in deep mode over
-  several processes, seen to fail on a generated Metal1 spacing fault) reports
-  1,044 items on the partition's GDS, which signoff's DRC passes (1,024 Metal1
-  pin off-grid, 20 density), so its rule selection must match sign-off's
-  before it can stand in; its run on the top's GDS had not ended at this
-  commit.
+  them on an earlier top after its 180-minute limit (a `tool:` row); it was
+  not run on this GDS. The project's stand-in (`make drc-deep`, the kit's own
+  runner in deep mode, seen to fail on a generated Metal1 spacing fault) does
+  not match sign-off's rule selection yet: it reports 1,044 items on the
+  partition's GDS, which signoff's DRC passes. On run top_pinbuf's GDS all of
+  its rule tables ended within an hour and reported only Metal1 pin off-grid
+  items inside the kit's two SRAM cells (2,048) and density and filler items
+  at the die (251; the design carries no metal fill); the runner's remaining
+  rules had not ended at this commit.
 - Flat hold in shift mode at the partitions' synchronizer first stages
   (-0.060 ns): the top balances each partition's scan_clk and core_clk pins
   only in func mode. One fast-corner func hold endpoint (-0.015 ns).
