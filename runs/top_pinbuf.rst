@@ -141,8 +141,11 @@ found.
 
 signoff's DRC was not run on this GDS: on run top_close's it stopped two decks at its
 180-minute limit. The project's stand-in (``make drc-deep``, the kit's runner in deep
-mode over 6 processes) was started on this GDS and had not ended when this was
-written. Run on the partition's GDS, which signoff's DRC passes, the stand-in reports
+mode over 6 processes) was started on this GDS. Within an hour all 41 of its rule
+tables had ended and reported 2,048 metal1_pin_Offgrid items, 1,024 inside each of the
+kit's two SRAM cells, and 251 density and filler items at the die (the design carries
+no metal fill), and nothing else; the runner's remaining rules, those outside its
+tables, had not ended when this was written. Run on the partition's GDS, which signoff's DRC passes, the stand-in reports
 1,044 items, 1,024 of them metal1_pin_Offgrid and 20 density rules: its rule
 selection does not yet match sign-off's, so it cannot stand in as it is.
 
