@@ -20,9 +20,9 @@ module ior_tb;
   logic rx_clk [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
   bit   rx_running [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
-  logic core_rst_n = 1'b0;
-  logic ring_rst_n = 1'b0;
-  logic rx_rst_n [LANES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic rx_rst_n [LANES] = '{1'b1, 1'b1, 1'b1, 1'b1};
 
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
@@ -732,7 +732,17 @@ module ior_tb;
     note($sformatf("case %s: %0d packets", name, packet_count));
   endtask
 
+  // The resets stay released for four ring cycles before they are asserted,
+  // so that every reset synchronizer falls once. A two-state netlist
+  // simulation starts them at random values, and one that starts low would
+  // never act on the registers behind a closed clock gate. In silicon the
+  // reset acts on its level.
   task automatic power_up();
+    #170.0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      rx_rst_n[lane] = 1'b0;
     #100.0;
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
