@@ -5,6 +5,10 @@
 include = "signoff/ior_top.limits.toml"
 design  = "designs/ior_top.json"
 
+# DRC on the full die runs for hours, so every tool gets three times its
+# time-out.
+patience = 3
+
 [vars]
 lane = "build/flow/ior_lane/abstract"
 
@@ -44,6 +48,16 @@ name = "ior_lane"
 lef  = "$lane/ior_lane.lef"
 gds  = "build/flow/ior_lane/stages/6_final.gds"
 lib  = { slow = "$lane/ior_lane_slow.lib", typical = "$lane/ior_lane_typ.lib", fast = "$lane/ior_lane_fast.lib" }
+
+# ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The kit's extra decks run flat on one thread, and two of them had not ended
+# after 180 minutes on the top's GDS. A release run leaves them out above
+# 10,000 cells, so every top run does the same.
+[decks]
+extra_rules = false
 
 # ------------------------------------------------------------------------------
 # Port budgets
