@@ -1,9 +1,9 @@
 name,figure,value
 ior_lane,bench_drain_mbps,6979.3
-ior_lane,bench_idle_begin_ns,2965
-ior_lane,bench_idle_end_ns,17749
-ior_lane,bench_load_begin_ns,1226
-ior_lane,bench_load_end_ns,22387
+ior_lane,bench_idle_begin_ns,3131
+ior_lane,bench_idle_end_ns,17914
+ior_lane,bench_load_begin_ns,1391
+ior_lane,bench_load_end_ns,22547
 ior_lane,cell_area_um2,425943
 ior_lane,core_area_um2,939859
 ior_lane,die_area_um2,981826
@@ -17,3 +17,8 @@ ior_lane,setup_slack_ns,0.184337
 ior_lane,synth_cells,13463
 ior_lane,timed_endpoints,24773
 ior_lane,wire_length_um,1.22659e+06
+ior_top,bench_drain_mbps,6979.3
+ior_top,bench_idle_begin_ns,3131
+ior_top,bench_idle_end_ns,17914
+ior_top,bench_load_begin_ns,1391
+ior_top,bench_load_end_ns,22547
