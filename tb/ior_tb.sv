@@ -1148,6 +1148,72 @@ module ior_tb;
     rx_forced[decoy_lane] = 1'b0;
   end
 
+  // ==========================================================================
+  // Receive resets shorter than the core's flush response
+  // ==========================================================================
+  real rx_rise_ns [LANES] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_rise
+    always @(posedge rx_clk[lane])
+      rx_rise_ns[lane] = $realtime;
+  end
+
+  // The pulse starts 0.5 ns after a core edge and ends 0.5 to 4.5 ns before
+  // a receive edge. The receive side then samples at its first edge out of
+  // reset before the core raises its flush request, so the bridge's access
+  // after the reset takes its data one cycle ahead of the flush.
+  task automatic short_rx_reset(input int lane, input real earliest_ns, input real latest_ns,
+                                output bit applied);
+    real gap;
+    applied = 1'b0;
+    if (earliest_ns > $realtime)
+      #(earliest_ns - $realtime);
+    while (!applied && $realtime < latest_ns) begin
+      @(posedge core_clk);
+      gap = rx_rise_ns[lane] + rx_period[lane] - $realtime;
+      if (gap >= 1.5 && gap <= 5.5 && $realtime < latest_ns) begin
+        #0.5;
+        rx_rst_n[lane] = 1'b0;
+        #0.5;
+        rx_rst_n[lane] = 1'b1;
+        applied = 1'b1;
+      end
+    end
+  endtask
+
+  // A read of rx_status with a short receive reset within 20 ns of the
+  // request reaching the lane's receive bridge, which answers 30 ns after it
+  // at the earliest. The bridge repeats the access after the reset, and the
+  // receive side must already show its restart wait.
+  task automatic rx_status_short_reset(input int lane, output bit applied);
+    logic [31:0] value;
+    bit   ok;
+    real  start_ns;
+    real  request_ns;
+    @(negedge ring_clk);
+    start_ns = $realtime;
+    request_ns = start_ns + 40.0 * real'(8 + lane) + 20.0;
+    exempt_from[lane] = core_cycle;
+    fork
+      ring_access(lane + 1, 1'b0, 8, '0, value, ok, 200, 1'b1);
+      short_rx_reset(lane, request_ns - 20.0, request_ns + 20.0, applied);
+    join
+    if (!ok || ring_hop != 8'hFF)
+      fail($sformatf("lane %0d rx status read across a short receive reset: answered %0b, hop %02h",
+                     lane, ok, ring_hop));
+    else if (applied && value[1] != 1'b1)
+      fail($sformatf("lane %0d rx status %08h read after a short receive reset: not in its restart wait",
+                     lane, value));
+    if (applied)
+      note($sformatf("lane %0d rx status %08h across a short receive reset", lane, value));
+    else
+      note($sformatf("lane %0d rx status read with no short receive reset: no pair of edges found", lane));
+    wait_cycles(20);
+    if (applied)
+      wait_credits(lane, 3000);
+    exempt_until[lane] = core_cycle + 1000;
+  endtask
+
   task automatic run_reset_rx();
     int two [LANES] = '{2, 2, 2, 2};
     int earlier [LANES];
@@ -1224,6 +1290,21 @@ module ior_tb;
     end
 
     finish_traffic(12000);
+
+    // Short receive resets under a read of rx_status, until one pulse per
+    // lane finds its pair of edges
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit applied;
+      applied = 1'b0;
+      for (int attempt = 0; attempt < 4 && !applied; attempt++) begin
+        rx_status_short_reset(lane, applied);
+        two[lane] += int'(applied);
+        wait_cycles(100);
+      end
+      if (!applied)
+        fail($sformatf("lane %0d: no short receive reset applied under an rx status read", lane));
+    end
+
     check_restarts(two, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
