@@ -1214,6 +1214,84 @@ module ior_tb;
     exempt_until[lane] = core_cycle + 1000;
   endtask
 
+  // ==========================================================================
+  // Restart acknowledge consumed as a receive reset is seen
+  // ==========================================================================
+  // Lane 2's receive period of 10.000 ns and the core's 8.696 ns line up again
+  // every 10,870 ns, so a receive reset asserted at the same point of that
+  // cycle replays the lane's restart edge for edge.
+  localparam int  REPLAY_LANE     = 2;
+  localparam real PHASE_REPEAT_NS = 10870.0;
+
+  task automatic replay_restart(output longint base_edge, output longint request_edge,
+                                input longint stop_edge);
+    real base_ns;
+    base_ns = PHASE_REPEAT_NS * ($floor($realtime / PHASE_REPEAT_NS) + 1.0) + 1.0;
+    #(base_ns - $realtime);
+    base_edge = core_edges;
+    rx_rst_n[REPLAY_LANE] = 1'b0;
+    repeat (8) @(negedge rx_clk[REPLAY_LANE]);
+    rx_rst_n[REPLAY_LANE] = 1'b1;
+    request_edge = 0;
+    while (core_edges < base_edge + stop_edge) begin
+      @(negedge core_clk);
+      if (lane_credit[REPLAY_LANE] && lane_ack[REPLAY_LANE] && request_edge == 0)
+        request_edge = core_edges - base_edge;
+    end
+  endtask
+
+  // The first replay gives the edge of the first grant after the restart
+  // request. The RESTART_ACK was consumed two cycles before that edge. The
+  // second replay asserts the receive reset so that the core side sees it in
+  // the cycle before, while the parser holds the record. The acknowledge then
+  // meets the flush and must not end the restart, so the credits stay
+  // reserved until the restart after the flush.
+  task automatic restart_ack_at_reset();
+    longint base_edge;
+    longint request_edge;
+    longint grant_edge;
+    longint replay_request;
+    logic [31:0] value;
+    int held;
+
+    replay_restart(base_edge, request_edge, 0);
+    grant_edge = 0;
+    while (grant_edge == 0 && core_edges < base_edge + 3000) begin
+      @(negedge core_clk);
+      if (lane_credit[REPLAY_LANE] && lane_ack[REPLAY_LANE] && request_edge == 0)
+        request_edge = core_edges - base_edge;
+      else if (lane_credit[REPLAY_LANE] && !lane_ack[REPLAY_LANE] && request_edge != 0)
+        grant_edge = core_edges - base_edge;
+    end
+    if (request_edge == 0 || grant_edge == 0) begin
+      fail($sformatf("lane %0d replay: restart request at edge %0d, first grant at edge %0d", REPLAY_LANE,
+                     request_edge, grant_edge));
+      return;
+    end
+    note($sformatf("lane %0d replay: restart request at edge %0d, first grant at edge %0d", REPLAY_LANE,
+                   request_edge, grant_edge));
+    wait_credits(REPLAY_LANE, 3000);
+    wait_cycles(300);
+    held = credits_held[REPLAY_LANE];
+
+    replay_restart(base_edge, replay_request, grant_edge - 5);
+    rx_rst_n[REPLAY_LANE] = 1'b0;
+    if (replay_request != request_edge)
+      fail($sformatf("lane %0d replay: restart request at edge %0d, first run at edge %0d", REPLAY_LANE,
+                     replay_request, request_edge));
+    ring_read(REPLAY_LANE + 1, 0, value);
+    if (value[2] != 1'b1 || int'(value[15:8]) != held)
+      fail($sformatf("lane %0d core status %08h after a RESTART_ACK consumed as a receive reset was seen: %0d credits were reserved",
+                     REPLAY_LANE, value, held));
+    else
+      note($sformatf("lane %0d still reserves %0d credits after a RESTART_ACK met a receive reset", REPLAY_LANE,
+                     held));
+    @(negedge rx_clk[REPLAY_LANE]);
+    rx_rst_n[REPLAY_LANE] = 1'b1;
+    wait_credits(REPLAY_LANE, 3000);
+    wait_cycles(300);
+  endtask
+
   task automatic run_reset_rx();
     int two [LANES] = '{2, 2, 2, 2};
     int earlier [LANES];
@@ -1304,6 +1382,9 @@ module ior_tb;
       if (!applied)
         fail($sformatf("lane %0d: no short receive reset applied under an rx status read", lane));
     end
+
+    restart_ack_at_reset();
+    two[REPLAY_LANE] += 3;
 
     check_restarts(two, exact);
     check_registers(1'b1, 4'hF, no_base);
