@@ -1158,6 +1158,150 @@ module ior_tb;
     rx_forced[decoy_lane] = 1'b0;
   end
 
+  // ==========================================================================
+  // Receive resets shorter than the core's flush response
+  // ==========================================================================
+  real rx_rise_ns [LANES] = '{0.0, 0.0, 0.0, 0.0};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_rise
+    always @(posedge rx_clk[lane])
+      rx_rise_ns[lane] = $realtime;
+  end
+
+  // The pulse starts 0.5 ns after a core edge and ends 0.5 to 4.5 ns before
+  // a receive edge. The receive side then samples at its first edge out of
+  // reset before the core raises its flush request, so the bridge's access
+  // after the reset takes its data one cycle ahead of the flush.
+  task automatic short_rx_reset(input int lane, input real earliest_ns, input real latest_ns,
+                                output bit applied);
+    real gap;
+    applied = 1'b0;
+    if (earliest_ns > $realtime)
+      #(earliest_ns - $realtime);
+    while (!applied && $realtime < latest_ns) begin
+      @(posedge core_clk);
+      gap = rx_rise_ns[lane] + rx_period[lane] - $realtime;
+      if (gap >= 1.5 && gap <= 5.5 && $realtime < latest_ns) begin
+        #0.5;
+        rx_rst_n[lane] = 1'b0;
+        #0.5;
+        rx_rst_n[lane] = 1'b1;
+        applied = 1'b1;
+      end
+    end
+  endtask
+
+  // A read of rx_status with a short receive reset within 20 ns of the
+  // request reaching the lane's receive bridge, which answers 30 ns after it
+  // at the earliest. The bridge repeats the access after the reset, and the
+  // receive side must already show its restart wait.
+  task automatic rx_status_short_reset(input int lane, output bit applied);
+    logic [31:0] value;
+    bit   ok;
+    real  start_ns;
+    real  request_ns;
+    @(negedge ring_clk);
+    start_ns = $realtime;
+    request_ns = start_ns + 40.0 * real'(8 + lane) + 20.0;
+    exempt_from[lane] = core_cycle;
+    fork
+      ring_access(lane + 1, 1'b0, 8, '0, value, ok, 200, 1'b1);
+      short_rx_reset(lane, request_ns - 20.0, request_ns + 20.0, applied);
+    join
+    if (!ok || ring_hop != 8'hFF)
+      fail($sformatf("lane %0d rx status read across a short receive reset: answered %0b, hop %02h",
+                     lane, ok, ring_hop));
+    else if (applied && value[1] != 1'b1)
+      fail($sformatf("lane %0d rx status %08h read after a short receive reset: not in its restart wait",
+                     lane, value));
+    if (applied)
+      note($sformatf("lane %0d rx status %08h across a short receive reset", lane, value));
+    else
+      note($sformatf("lane %0d rx status read with no short receive reset: no pair of edges found", lane));
+    wait_cycles(20);
+    if (applied)
+      wait_credits(lane, 3000);
+    exempt_until[lane] = core_cycle + 1000;
+  endtask
+
+  // ==========================================================================
+  // Restart acknowledge consumed as a receive reset is seen
+  // ==========================================================================
+  // Lane 2's receive period of 10.000 ns and the core's 8.696 ns line up again
+  // every 10,870 ns, so a receive reset asserted at the same point of that
+  // cycle replays the lane's restart edge for edge.
+  localparam int  REPLAY_LANE     = 2;
+  localparam real PHASE_REPEAT_NS = 10870.0;
+
+  task automatic replay_restart(output longint base_edge, output longint request_edge,
+                                input longint stop_edge);
+    real base_ns;
+    base_ns = PHASE_REPEAT_NS * ($floor($realtime / PHASE_REPEAT_NS) + 1.0) + 1.0;
+    #(base_ns - $realtime);
+    base_edge = core_edges;
+    rx_rst_n[REPLAY_LANE] = 1'b0;
+    repeat (8) @(negedge rx_clk[REPLAY_LANE]);
+    rx_rst_n[REPLAY_LANE] = 1'b1;
+    request_edge = 0;
+    while (core_edges < base_edge + stop_edge) begin
+      @(negedge core_clk);
+      if (lane_credit[REPLAY_LANE] && lane_ack[REPLAY_LANE] && request_edge == 0)
+        request_edge = core_edges - base_edge;
+    end
+  endtask
+
+  // The first replay gives the edge of the first grant after the restart
+  // request. The RESTART_ACK was consumed two cycles before that edge. The
+  // second replay asserts the receive reset so that the core side sees it in
+  // the cycle before, while the parser holds the record. The acknowledge then
+  // meets the flush and must not end the restart, so the credits stay
+  // reserved until the restart after the flush.
+  task automatic restart_ack_at_reset();
+    longint base_edge;
+    longint request_edge;
+    longint grant_edge;
+    longint replay_request;
+    logic [31:0] value;
+    int held;
+
+    replay_restart(base_edge, request_edge, 0);
+    grant_edge = 0;
+    while (grant_edge == 0 && core_edges < base_edge + 3000) begin
+      @(negedge core_clk);
+      if (lane_credit[REPLAY_LANE] && lane_ack[REPLAY_LANE] && request_edge == 0)
+        request_edge = core_edges - base_edge;
+      else if (lane_credit[REPLAY_LANE] && !lane_ack[REPLAY_LANE] && request_edge != 0)
+        grant_edge = core_edges - base_edge;
+    end
+    if (request_edge == 0 || grant_edge == 0) begin
+      fail($sformatf("lane %0d replay: restart request at edge %0d, first grant at edge %0d", REPLAY_LANE,
+                     request_edge, grant_edge));
+      return;
+    end
+    note($sformatf("lane %0d replay: restart request at edge %0d, first grant at edge %0d", REPLAY_LANE,
+                   request_edge, grant_edge));
+    wait_credits(REPLAY_LANE, 3000);
+    wait_cycles(300);
+    held = credits_held[REPLAY_LANE];
+
+    replay_restart(base_edge, replay_request, grant_edge - 5);
+    rx_rst_n[REPLAY_LANE] = 1'b0;
+    if (replay_request != request_edge)
+      fail($sformatf("lane %0d replay: restart request at edge %0d, first run at edge %0d", REPLAY_LANE,
+                     replay_request, request_edge));
+    ring_read(REPLAY_LANE + 1, 0, value);
+    if (value[2] != 1'b1 || int'(value[15:8]) != held)
+      fail($sformatf("lane %0d core status %08h after a RESTART_ACK consumed as a receive reset was seen: %0d credits were reserved",
+                     REPLAY_LANE, value, held));
+    else
+      note($sformatf("lane %0d still reserves %0d credits after a RESTART_ACK met a receive reset", REPLAY_LANE,
+                     held));
+    @(negedge rx_clk[REPLAY_LANE]);
+    rx_rst_n[REPLAY_LANE] = 1'b1;
+    wait_credits(REPLAY_LANE, 3000);
+    wait_cycles(300);
+  endtask
+
   task automatic run_reset_rx();
     int two [LANES] = '{2, 2, 2, 2};
     int earlier [LANES];
@@ -1234,6 +1378,24 @@ module ior_tb;
     end
 
     finish_traffic(12000);
+
+    // Short receive resets under a read of rx_status, until one pulse per
+    // lane finds its pair of edges
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit applied;
+      applied = 1'b0;
+      for (int attempt = 0; attempt < 4 && !applied; attempt++) begin
+        rx_status_short_reset(lane, applied);
+        two[lane] += int'(applied);
+        wait_cycles(100);
+      end
+      if (!applied)
+        fail($sformatf("lane %0d: no short receive reset applied under an rx status read", lane));
+    end
+
+    restart_ack_at_reset();
+    two[REPLAY_LANE] += 3;
+
     check_restarts(two, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
