@@ -65,6 +65,11 @@ if {$::env(STAGE) eq "5_5_eco_fast"} {
     $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
   puts "branch skew buffers: [delay_top_branches $ranges [expr {$pin + [lindex $window 0]}] \
     [expr {$pin + [lindex $window 1]}] $step $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
+
+  # On the pin's net the scan_clk gate put its own delay after the core
+  # tree's, and the receive synchronizers' first stages missed hold by up to
+  # 0.060 ns in flat shift-mode timing (run top_pinbuf).
+  set gate_nets [move_scan_gates_ahead]
 }
 
 # repair_design leaves nets under case analysis alone, and scan_mode reaches
@@ -125,6 +130,11 @@ foreach inst $changed {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set nets [$net getName] $net
     }
+  }
+}
+if {[info exists gate_nets]} {
+  foreach net $gate_nets {
+    dict set nets [$net getName] $net
   }
 }
 dict for {name net} $nets {

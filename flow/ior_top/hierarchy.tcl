@@ -432,3 +432,33 @@ proc delay_top_branches {ranges floor ceiling step cell passes} {
   }
   return $inserted
 }
+
+# Each partition's scan_clk gate moves from the core_clk pin's net to the
+# input of the buffer that drives it, so that in shift mode both pins come
+# one cell after the same net. Returns the nets whose loads changed.
+proc move_scan_gates_ahead {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "ior_lane"} continue
+    set gate  [scan_clock_gate $inst]
+    set clock_pin [$gate findITerm CLK]
+    set net   [[$inst findITerm core_clk] getNet]
+    if {[$clock_pin getNet] ne $net} {
+      error "[$gate getName] is not on the net of [$inst getName]/core_clk"
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      error "[$inst getName]/core_clk is driven by [$driver getName], not a buffer"
+    }
+    set upstream [[$driver findITerm A] getNet]
+    if {[llength [$upstream getITerms]] > 8} {
+      puts "[$gate getName] stays: [$upstream getName] has no room for another load"
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $upstream
+    lappend nets $net $upstream
+    puts "[$gate getName] moved ahead of [$driver getName] onto [$upstream getName]"
+  }
+  return $nets
+}
