@@ -25,3 +25,14 @@ top-image:
 	test -n "$(RUN)"
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(STAGE_DIR)/$(IMAGE_STAGE).odb IMAGE=$(ROOT)/runs/$(RUN)_$(LEVEL).png \
 	  $(OPENROAD) $(SCRIPTS)/layout_image.tcl
+
+# ------------------------------------------------------------------------------
+# Last routed ECO
+# ------------------------------------------------------------------------------
+
+# Routed slew and load misses at the slow corner, and hold delay at the side
+# port registers for the hierarchy's later mean arrival (eco_last.tcl).
+export ECO_PORT_HOLD_SLACK ?= 0.20
+export ECO_PORT_HOLD_CELL  ?= sg13g2_dlygate4sd1_1
+LAST_REPAIR := 5_9_eco_last
+$(eval $(call stage_rule,5_9_eco_last,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco_last))
