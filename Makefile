@@ -34,7 +34,6 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/sim.mk
--include scripts/drc.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, outside CI

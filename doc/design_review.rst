@@ -140,40 +140,52 @@ M3     Records keep arriving during a floor      medium    A snapshot is applied
 4 Implementation findings
 =========================
 
-The routed runs found four faults that change the plan's clocking, power or reset. They are
+The routed runs and probes found five faults that change the plan's clocking, power or reset. They are
 given in the following table in the same form.
 
 =====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
-I1     Lanes send skips only and both sides are  high      None yet. Each partition's receive        make idle-power on the    open
-       parked. Standard-cell power is 67.25% of            domain (1,414 sinks at 100 MHz) runs at   final netlists
-       full load on the routed netlists, 43.35             idle, and so does the core tree above
-       of its 63.99 mW in clock nets.                      the unit-root gates with its delay and
-                                                           pin buffers. Gating the receive side
-                                                           behind the aligner and the core tree
-                                                           nearer its root needs an RTL change.
-I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top;
-       pin gets the scan clock about 2 ns                  core clock after its mux through a gate   mode                      0.060 ns left
-       before its core_clk pin, which comes                that only scan mode opens, on the net of
-       through the top's core tree. The                    its core_clk pin (Specification, section
-       partitions' receive-to-core                         3). Flat timing of run top_align could
-       synchronizers miss hold by up to 1.826              not time it, because the gate's enable
-       ns.                                                 was tied low; the enable is now
-                                                           scan_mode.
+I1     Lanes send skips only and both sides are  high      None in this design. Each partition's     make idle-power on the    open
+       parked. Standard-cell power is 66.72% of            receive domain (1,414 sinks at 100 MHz)   final netlists
+       full load on the routed netlists, 42.71             runs at idle, and so does the core tree
+       of its 63.35 mW in clock nets (run                  above the unit-root gates. An RTL
+       top_scangate).                                      revision that gates the receive stages
+                                                           behind the input register and holds
+                                                           the pointer and floor registers while
+                                                           unchanged gave 35.34% on the synthesis
+                                                           netlists (54.09% before), with 13,125
+                                                           logic cells a partition and one
+                                                           control mutant short at the partition.
+                                                           It was not taken through the flow. The
+                                                           time synchronizer and floor of the
+                                                           receive side keep about 30% at idle.
+I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top
+       pin gets the scan clock about 2 ns                  core clock through a gate that only       mode
+       before its core_clk pin, which comes                scan mode opens. The gate hangs on the
+       through the top's core tree. The                    input of the buffer that drives the
+       partitions' receive-to-core                         core_clk pin, so both pins come one cell
+       synchronizers miss hold by up to 1.826              after the same net (Specification,
+       ns.                                                 section 3). Flat shift hold passes at
+                                                           the slow corner (run top_scangate).
 I3     Shift-mode hold at the mean scan arrival  low       The scan ports keep 2.0 ns outside the    sign-off slack of run     fixed in the top's
        puts 1.5 ns of delay on the receive                 block in functional mode, where nothing   top_close                 constraints
        chains' scan outputs, which then miss a             uses them (Specification, section 11).
        functional budget of 5.2 ns by 1.6 ns.
-I4     From one random start the two-state       medium    None yet. Opening the partition's unit    signoff gatesim,          open
-       gate-level simulation leaves the                    clock gates while core_rst_n is low       random starts
-       partition's core reset low from time                cured the synthesized netlist's runs but
-       zero, so no asynchronous reset branch               not the final netlist's, which then
-       runs, and registers behind a unit clock             showed a wrong payload word; the second
-       gate that stays closed during reset keep            cause is not found (run top_pinbuf).
-       their start value: a lane stops after 8
+I4     From one random start the two-state       medium    The testbench releases every reset for    signoff gatesim,          fixed in the
+       gate-level simulation leaves the                    four ring cycles before it asserts the    random starts             testbench
+       partition's core reset low from time                power-on reset, so each reset
+       zero, so no asynchronous reset branch               synchronizer falls once whatever its
+       runs, and registers behind a unit clock             start value. Gate-level simulation then
+       gate that stays closed during reset keep            passes every run on both netlists from
+       their start value: a lane stops after 8             every start (run top_scangate).
        packets. In silicon the reset acts on
        its level.
+I5     A receive reset of 150 ns arrives one     medium    None yet. The Interface Specification,    a probe of the bench,     open
+       ring edge after the partition's receive             section 6.2, has the access repeated      not a bench run
+       bridge has acknowledged a read of                   after a reset during an access. The
+       rx_status. The answer frame carries                 same case under a core reset at the
+       0x00000000 with a normal hop count.                 core-side bridge was not run.
 =====  ========================================  ========  ========================================  ========================  ==================
 
 5 Status

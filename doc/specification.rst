@@ -81,10 +81,11 @@ Each clock root is switched to scan_clk by a clock mux beside its pin. The core
 and ring muxes (u_core_clock_mux, u_ring_clock_mux) sit in the top next to their
 pins. The receive mux (u_rx_clock_mux) sits in each partition next to its rx_clk
 pin and counts in the partition's receive insertion delay. The top drives each
-partition's scan_clk pin from the core clock after u_core_clock_mux, and its clock
-tree stage joins that pin to the net of the partition's core_clk pin. In scan mode
-the receive tree then starts where the partition's core tree does, as the
-partition's shift constraints assume.
+partition's scan_clk pin from the core clock after u_core_clock_mux, through a
+clock gate that only scan_mode opens. The gate takes its clock from the input of
+the buffer that drives the partition's core_clk pin, so both pins are one cell
+after the same net. In scan mode the receive tree then starts where the
+partition's core tree does, as the partition's shift constraints assume.
 
 4 Data flow
 ===========

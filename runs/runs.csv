@@ -31,3 +31,5 @@ top_align,2026-12-22 03:31,c7d4da7,ior_top,global route (5_1),0.303,0.000,-0.222
 top_align,2026-12-22 06:16,be8d8d6,ior_top,final with GDS (6_final),-0.267,-0.641,-0.028,0,,4480846,20302
 top_pinbuf,2026-12-22 18:22,ff4b4cf,ior_top,final with GDS (6_final),0.070,0.000,0.017,0,0,4500168,
 lane_rebuild,2026-12-22 16:04,91732af,ior_lane,final (6_final; equals lane_ring),0.314,0.000,0.068,0,0,,
+lane_rebuild,2026-12-22 21:10,ad17108,ior_lane,final (6_final; equals lane_ring),0.314,0.000,0.068,0,0,,
+top_scangate,2026-12-22 23:24,505fa67,ior_top,final with GDS (6_final),0.164,0.000,0.052,0,0,4500549,
