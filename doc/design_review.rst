@@ -178,7 +178,8 @@ I4     From one random start the two-state       medium    The testbench release
        zero, so no asynchronous reset branch               synchronizer falls once whatever its
        runs, and registers behind a unit clock             start value. Gate-level simulation then
        gate that stays closed during reset keep            passes every run on both netlists from
-       their start value: a lane stops after 8             every start (run top_scangate).
+       their start value: a lane stops after 8             three random starts and all ones (run
+                                                           top_scangate).
        packets. In silicon the reset acts on
        its level.
 I5     A receive reset of 150 ns arrives one     medium    None yet. The Interface Specification,    a probe of the bench,     open

@@ -15,60 +15,56 @@ table are in `doc/` (start at `doc/specification.rst`).
 
 ## Status
 
-The design is **not signed off**, and RTL freeze is not declared. The lane
-partition is: its whole `signoff run` ends in SIGNOFF PASS (run lane_ring,
-recorded at commit 70144b9; rebuilt from an empty build folder at commit 91732af
-with the same figures, where the whole run passed again, 29 checks), and the
-top's levels check accepts it. The top is routed to GDS on that partition's
-final views (run top_pinbuf). Its sign-off passes every timing item (setup
-+0.064 ns, hold +0.022 ns), every clock and electrical item, LVS, equivalence,
-rtl, crossings, bench, coverage, placement, power, routing, grid, IR drop and
-antenna; it misses gate-level simulation from one random start on each
-netlist and the mutant bar by one (25 of 30), and its DRC is not known:
-signoff stopped two DRC decks on an earlier top after its 180-minute limit,
-and the project's stand-in does not match sign-off's rule selection yet. The
-project's flat checks find core and ring skew and insertion within their
-limits, the partition's receive skew 0.019 ns over, and flat hold misses of
-up to 0.060 ns at partition synchronizers in shift mode. Idle power is 66.72%
-of full load against 15%, which needs an RTL change, so the RTL is not frozen.
-Every miss is a row of `signoff/pending` with its figure and cause.
+The design is **not signed off** as a whole, and RTL freeze is not declared.
+Both levels' own sign-off passes: the lane partition's whole `signoff run` ends
+in SIGNOFF PASS (run lane_ring, rebuilt at commit ad17108 with the same figures
+and run again on this bench, 29 checks), and so does the top's (run
+top_scangate, 31 checks, DRC included). The top meets setup (+0.164 ns) and hold
+(+0.062 ns) in sign-off, its gate-level simulation passes every run on both
+netlists from signoff's three random starts and from all ones, and signoff's DRC decks find nothing in its GDS. The
+project's flat checks pass flat timing in both modes at both corners and core
+and ring skew and insertion across the hierarchy. What is still open is the
+partition's receive skew (0.519 ns against 0.5) and idle power (66.72% of full
+load against 15%), which needs an RTL change, so the RTL is not frozen. Every
+miss is a row of `signoff/pending` with its figure and cause.
 
 The lane figures come from run lane_ring (flow of be8d8d6, reproduced at
-91732af) and the top figures from run top_pinbuf (flow of ff4b4cf, RTL of
-2f02fb1), with their sign-off runs (records in `runs/`). The bench figures
-come from commit c7d4da7.
+ad17108) and the top figures from run top_scangate (flow of 505fa67, RTL of
+2f02fb1), with their sign-off runs on the bench of 505fa67 (records in
+`runs/`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane_ring |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane_ring |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (the kit's extra decks not run, as at a release) | top_scangate |
 | Lane setup, slow corner | no negative slack | +0.314 ns (rx_clk), +0.525 ns (core_clk), flow's extraction; +0.184 ns in sign-off | lane_ring |
 | Lane hold, both modes | no negative slack | +0.226 ns slow, +0.068 ns fast (func); +0.055 ns in sign-off | lane_ring |
 | Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_ring |
 | Lane core skew at port registers | 0.5 ns (func), 1.2 ns (shift) | met in both modes | lane_ring |
 | Lane static IR drop | 1.5% | 0.161% (1.93 mV) | lane_ring |
-| Top static IR drop | 1.5% | 0.159% (1.90 mV) | top_pinbuf |
-| Top setup, slow corner | no negative slack | +0.064 ns in sign-off; +0.070 ns after the flow's slow routed round | top_pinbuf |
-| Top hold | no negative slack | +0.022 ns in sign-off, both modes | top_pinbuf |
-| Top slew, capacitance, port buffers | kit and macro limits | met at every corner and mode | top_pinbuf |
-| Top DRC and LVS | kit decks, no waiver | LVS clean; DRC not run by signoff on this GDS (open) | top_pinbuf |
-| Core skew across the hierarchy | 0.8 ns | 0.772 ns slow (3.952 to 4.724 ns), 0.373 ns fast | `make clock-skew` on top_pinbuf and lane_ring |
-| Core insertion to any sink | 5.1 ns | 4.724 ns slow | `make clock-skew` |
+| Top static IR drop | 1.5% | 0.159% (1.90 mV) | top_scangate |
+| Top setup, slow corner | no negative slack | +0.164 ns in sign-off | top_scangate |
+| Top hold | no negative slack | +0.062 ns in sign-off (fast, func), +0.070 ns in shift mode | top_scangate |
+| Top slew, capacitance, port buffers | kit and macro limits | met at every corner and mode | top_scangate |
+| Top DRC and LVS | kit decks, no waiver | 0 violations (main decks; extra decks not run), LVS clean | top_scangate |
+| Core skew across the hierarchy | 0.8 ns | 0.778 ns slow (3.948 to 4.726 ns), 0.371 ns fast | `make clock-skew` on top_scangate and lane_ring |
+| Core insertion to any sink | 5.1 ns | 4.726 ns slow | `make clock-skew` |
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.084 ns, 0.519 ns (open) | `make clock-skew` |
-| Ring skew across stations | 0.5 ns | 0.233 ns slow | `make clock-skew` |
-| Flat timing across the hierarchy | no negative slack | func setup met (+0.000 ns, no failing endpoint), fast func hold -0.015 ns (1), shift hold -0.060 ns slow (20) and -0.034 ns fast (18) (open) | `make flat-timing` |
-| Ready crossing (DR-8) | about 3 ns of 8.4 ns | setup slack 5.509 ns or more, hold 0.427 ns or more, slow, flat | `make flat-timing` |
-| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.365 ns worst, 1.034 ns spread (slow); 0.817 and 0.277 ns fast | `make gray-spread` |
+| Ring skew across stations | 0.5 ns | 0.230 ns slow | `make clock-skew` |
+| Flat timing across the hierarchy | no negative slack | setup +0.105 ns (slow, func); hold +0.063 ns (fast, func), +0.040 ns (fast, shift), +0.151 ns (slow) | `make flat-timing` |
+| Ready crossing (DR-8) | about 3 ns of 8.4 ns | setup slack 5.494 ns or more, slow, flat | `make flat-timing` |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.457 ns worst, 1.070 ns spread (slow); 0.854 and 0.328 ns fast | `make gray-spread` |
 | Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains | `make scan-shift` |
-| Idle standard-cell power | 15% of full load | 66.72% on the routed netlists (63.36 of 94.96 mW, typical) (open) | `make idle-power` |
+| Idle standard-cell power | 15% of full load | 66.72% on the routed netlists (63.35 of 94.95 mW, typical) (open) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 96.6% and 96.0%, top 97.1% and 96.5% | bench |
-| Mutants caught, partition draw | 85% of 30, 70% of 20 | 27 of 30, 15 of 20 | lane_ring |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 25 of 30 (open), 16 of 20 | top_pinbuf |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 27 of 30, 14 of 20 | sign-off of lane_ring on this bench |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | top_scangate |
 | Partition utilization | 52% | 51.4% placed | lane_close |
 | Partition outline | set by 52% utilization | 980.16 x 1,001.70 um (0.98 mm2) | lane_ring |
-| Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_pinbuf |
-| Cells | 13,000 a partition, 10,000 top, 62,000 block | 12,595 logic (18,751 routed) a partition; 11,441 logic at the top | lane_ring, placed_d8 |
+| Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_scangate |
+| Cells | 13,000 a partition, 10,000 top, 62,000 block | 12,595 logic (18,751 routed) a partition; 11,486 logic at the top; 61,866 in all levels | lane_ring, top_scangate |
 
 ## Closed and open
 
@@ -77,21 +73,29 @@ Closed:
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
 - Full RTL of both levels, and the self-checking testbench: twelve runs pass at
-  both levels on RTL. Coverage and both mutant draws run in CI; the partition's
-  draws meet both bars.
+  both levels on RTL and on both netlists of each level, from signoff's
+  three random starts and from all ones. Coverage and both mutant draws run in CI, and both levels' draws meet
+  both bars.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
   level's own edits: the partition's ring tree delay, the top's routed pin and
-  branch alignment), extraction and final stages (`flow/`). Both levels are
-  routed with no router or antenna violation and streamed to GDS.
-- The lane partition is signed off (SIGNOFF PASS, run lane_ring).
-- The top's port buffers stand at their pins, three rows below the partitions
-  holding those of the lane ports, and each partition's scan_clk pin takes the
-  core clock's branch through a gate that only scan mode opens (review item I2).
-- The top meets setup and hold in sign-off, with a buffer at each long
-  partition output pin, and its core and ring trees meet skew and insertion
-  across the hierarchy (run top_pinbuf).
+  branch alignment and its scan_clk gates), the top's last routed ECO stage,
+  extraction and final stages (`flow/`). Both levels are routed with no router
+  or antenna violation and streamed to GDS.
+- The lane partition is signed off (SIGNOFF PASS, run lane_ring), and so is the
+  top on it (SIGNOFF PASS, run top_scangate). signoff's DRC on the top runs the
+  kit's main decks with the partition's passing DRC taken for its cells. The
+  kit's extra decks are left out above 10,000 cells, as a release run does
+  (`extra_rules = false` in `signoff/ior_top.toml`). Density rules are not
+  checked at either level, since the design carries no metal fill.
+- The top's port buffers stand at their pins, each partition's scan_clk pin
+  takes the core clock through a gate that only scan mode opens, one cell
+  after the same net as its core_clk pin (review item I2), and the top's core
+  and ring trees meet skew and insertion across the hierarchy.
+- The testbench releases every reset for four ring cycles before the power-on
+  reset, so that a two-state netlist simulation from a random start sees each
+  reset synchronizer fall (review item I4).
 - The project's own scripts, each seen to fail on a damaged input from
   `tests/cases/`: flat timing across the hierarchy, the Gray-bus spread report,
   core skew and insertion across the hierarchy (`scripts/checks.mk`), the
@@ -99,36 +103,25 @@ Closed:
   (`scripts/power.mk`), the scan shift simulation through every chain and the
   four-state reset simulation (`scripts/sim.mk`).
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` or the review table:
 
-- Top gate-level simulation from one random start on each netlist: a lane
-  stops after 8 packets. On the synthesized netlist the cause is that the
-  two-state simulator starts the partition's core reset low, so it never
-  falls, and registers behind a unit clock gate that stays closed during
-  reset keep their random start; opening the gates during reset cured that
-  netlist in a scratch copy but not the final one (a wrong payload word), so
-  no RTL change was made and the second cause is not found.
-- Top DRC: signoff runs each kit deck flat on one thread and stopped two of
-  them on an earlier top after its 180-minute limit (a `tool:` row); it was
-  not run on this GDS. The project's stand-in (`make drc-deep`, the kit's own
-  runner in deep mode, seen to fail on a generated Metal1 spacing fault) does
-  not match sign-off's rule selection yet: it reports 1,044 items on the
-  partition's GDS, which signoff's DRC passes. On run top_pinbuf's GDS all of
-  its rule tables ended within an hour and reported only Metal1 pin off-grid
-  items inside the kit's two SRAM cells (2,048) and density and filler items
-  at the die (251; the design carries no metal fill); the runner's remaining
-  rules had not ended at this commit.
-- Flat hold in shift mode at the partitions' synchronizer first stages
-  (-0.060 ns): the top balances each partition's scan_clk and core_clk pins
-  only in func mode. One fast-corner func hold endpoint (-0.015 ns).
+- Idle power, 66.72% of full load against 15%, and with it RTL freeze. An RTL
+  revision that gates the receive stages and holds unchanging registers gave
+  35.34% on the synthesis netlists (54.09% before) but was not taken through
+  the flow, and the receive side's time synchronizer and floor keep about 30%
+  (review item I1).
 - Each partition's receive tree is 0.019 ns over its 0.5 ns skew.
-- Idle power, and with it RTL freeze (see above).
-- Top mutants: 25 of 30, one short of the bar.
+- A receive reset just after the partition's receive bridge has acknowledged a
+  ring read makes the answer frame carry zeros (review item I5, found by a
+  probe of the bench, not by a bench run); the Interface Specification has the
+  access repeated.
+- The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5
+  as the review states; their timing is met.
 - Known weaknesses listed in `doc/design_review.rst` and the run records: a
   ring answer arriving after a station's time-out can be taken by the next
   frame; a ring acknowledge held by a stopped clock blocks the ring; the bench
   does not reach the saturation of the 16-bit counters or time-count bits 24
-  and up.
+  and up (top mutants 23 and 25 survive for that reason).
 
 ## Building and testing
 
@@ -149,7 +142,6 @@ models (`apt-get install rumur`).
 | `make flat-timing`, `make gray-spread`, `make clock-skew` | flat timing, Gray-bus spread, and clock skew and insertion across the hierarchy |
 | `make utilization`, `make idle-power` | partition utilization, channels and die, and the idle-to-load power figure |
 | `make scan-shift`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
-| `make drc-deep`, `make check-drc-bad` | the kit's DRC runner in deep mode on the top's GDS (a stand-in, not sign-off), and its damaged-input check |
 | `make signoff` | rebuilds every level to GDS, runs `signoff run` on each and every script above (hours, outside CI) |
 
 CI runs `.ci/run`, which calls `make test`.
