@@ -15,18 +15,20 @@ table are in `doc/` (start at `doc/specification.rst`).
 
 ## Status
 
-The design is **not signed off** as a whole, and RTL freeze is not declared.
-Both levels' own sign-off passes: the lane partition's whole `signoff run` ends
-in SIGNOFF PASS (run lane_ring, rebuilt at commit ad17108 with the same figures
-and run again on this bench, 29 checks), and so does the top's (run
-top_scangate, 31 checks, DRC included). The top meets setup (+0.164 ns) and hold
-(+0.062 ns) in sign-off, its gate-level simulation passes every run on both
-netlists from signoff's three random starts and from all ones, and signoff's DRC decks find nothing in its GDS. The
-project's flat checks pass flat timing in both modes at both corners and core
-and ring skew and insertion across the hierarchy. What is still open is the
-partition's receive skew (0.519 ns against 0.5) and idle power (66.72% of full
-load against 15%), which needs an RTL change, so the RTL is not frozen. Every
-miss is a row of `signoff/pending` with its figure and cause.
+Both levels end in SIGNOFF PASS, but two of the specification's targets that
+the project's own scripts measure are still missed, and RTL freeze is not
+declared. The lane partition's whole `signoff run` passes (run lane_ring,
+rebuilt at commit ad17108 with the same figures and run again on this bench,
+29 checks), and so does the top's (run top_scangate, 31 checks, DRC included).
+The top meets setup (+0.164 ns) and hold (+0.062 ns) in sign-off, its
+gate-level simulation passes every run on both netlists from signoff's three
+random starts and from all ones, and signoff's DRC decks find nothing in its
+GDS. The project's flat checks pass flat timing in both modes at both corners,
+and core and ring skew and insertion across the hierarchy. The partition's
+receive skew (0.519 ns against 0.5) and idle power (66.72% of full load against
+15%) are missed. Idle power needs an RTL change, and so does a ring access
+fault found by a probe (review item I5), so the RTL is not frozen. Every miss
+is a row of `signoff/pending` or of the review table with its figure and cause.
 
 The lane figures come from run lane_ring (flow of be8d8d6, reproduced at
 ad17108) and the top figures from run top_scangate (flow of 505fa67, RTL of
