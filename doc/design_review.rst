@@ -182,11 +182,17 @@ I4     From one random start the two-state       medium    The testbench release
                                                            top_scangate).
        packets. In silicon the reset acts on
        its level.
-I5     A receive reset of 150 ns arrives one     medium    None yet. The Interface Specification,    a probe of the bench,     open
-       ring edge after the partition's receive             section 6.2, has the access repeated      not a bench run
-       bridge has acknowledged a read of                   after a reset during an access. The
-       rx_status. The answer frame carries                 same case under a core reset at the
-       0x00000000 with a normal hop count.                 core-side bridge was not run.
+I5     A receive or core reset takes effect  medium    None yet. The register bridge resets ack  a probe of the bench,     open
+       within four ring cycles after the                   and rdata with its domain, while the      not a bench run
+       partition's register bridge has raised              ring station still sees the ack already
+       ack for a ring read. The answer frame               in its two synchronizers and takes
+       carries 0x00000000 with hop count 0xFF,             acc_rdata at that edge. The hop-0xFF
+       in 48 of 63 reads swept across the                  answer must carry the read data
+       window, at both bridges.                            (Interface Specification, section 6.2).
+                                                           Taking req_sync, ack and rdata out of
+                                                           the reset cured all 63 reads in a
+                                                           scratch copy of the RTL, not yet taken
+                                                           through sign-off or the flow.
 =====  ========================================  ========  ========================================  ========================  ==================
 
 5 Status

@@ -113,10 +113,11 @@ Open, each with its figure and cause in `signoff/pending` or the review table:
   the flow, and the receive side's time synchronizer and floor keep about 30%
   (review item I1).
 - Each partition's receive tree is 0.019 ns over its 0.5 ns skew.
-- A receive reset just after the partition's receive bridge has acknowledged a
-  ring read makes the answer frame carry zeros (review item I5, found by a
-  probe of the bench, not by a bench run); the Interface Specification has the
-  access repeated.
+- A receive or core reset within four ring cycles after a partition's register
+  bridge has acknowledged a ring read makes the answer frame carry zeros,
+  because the bridge's reset clears the read data that the ring station still
+  takes (review item I5, found by a probe of the bench, not by a bench run).
+  The fix is in the bridge's RTL and is not made yet.
 - The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5
   as the review states; their timing is met.
 - Known weaknesses listed in `doc/design_review.rst` and the run records: a
