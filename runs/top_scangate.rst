@@ -133,7 +133,10 @@ then ended in ``SIGNOFF PASS ior_top: 31 passed; not applicable: frozen, rebuilt
 faults`` (build/signoff/ior_top_whole), with every figure within the record.
 
 The top's DRC runs the kit's main decks on the die in tiles. The extra decks were left
-out, as a release run leaves them out above 10,000 cells. Density rules were not
+out, as a release run leaves them out above 10,000 cells. A probe run of signoff's DRC
+with them, from an uncommitted copy of the configuration with extra_rules set, ended
+four of the six extra decks (extra1, extra2, extra3 and extra5) with no marker; extra0
+and extra4 had run for 80 minutes without ending when this was written. Density rules were not
 checked, since the design carries no metal fill. The mutant draw now catches survivors
 0 and 31 of run top_pinbuf with two new checks in run reset_rx. Survivors 23 and 25
 change only time-count bits 24 and 34, which no run reaches within the bench's 40 s.
