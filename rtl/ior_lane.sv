@@ -199,23 +199,26 @@ module ior_lane #(
   // ---------------------------------------------------------------------------
   // Unit clock gates
   // ---------------------------------------------------------------------------
+  // Every unit gate stays open while its domain's reset is held. A reset that
+  // is low from power-up has no edge, and the registers behind a closed gate
+  // would then never see it in a two-state simulation.
   ior_clock_gate u_parse_clock_gate (
     .clk       (core_clk),
-    .enable    (packet_clock_enable),
+    .enable    (packet_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (packet_clock)
   );
 
   ior_clock_gate u_queue_clock_gate (
     .clk       (core_clk),
-    .enable    (file_clock_enable),
+    .enable    (file_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (file_clock)
   );
 
   ior_clock_gate u_payload_clock_gate (
     .clk       (core_clk),
-    .enable    (bank_clock_enable),
+    .enable    (bank_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (bank_clock)
   );

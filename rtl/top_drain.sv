@@ -132,7 +132,7 @@ module top_drain (
 
   ior_clock_gate u_drain_clock_gate (
     .clk       (clk),
-    .enable    (swap | awake),
+    .enable    (swap | awake | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gated_clk)
   );

@@ -37,7 +37,7 @@ module top_epoch (
   // The enable is not registered here, because a write comes with no warning
   // and a registered enable would lose the first one after an idle spell.
   // All four terms leave flops in the merge, the boundary and the drain.
-  assign enable = wr_en | rd_en | swap | done;
+  assign enable = wr_en | rd_en | swap | done | ~rst_n;
 
   ior_clock_gate u_clock_gate (
     .clk       (clk),

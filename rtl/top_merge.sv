@@ -45,7 +45,7 @@ module top_merge (
 
   ior_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (active),
+    .enable    (active | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gclk)
   );

@@ -61,7 +61,7 @@ module top_side (
 
   ior_clock_gate u_output_clock_gate (
     .clk       (clk),
-    .enable    (clock_enable),
+    .enable    (clock_enable | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gated_clk)
   );
