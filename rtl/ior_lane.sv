@@ -88,6 +88,7 @@ module ior_lane #(
     .rx_rst_n         (rx_reset_n),
     .rx_data          (rx_data),
     .time_gray        (time_gray),
+    .scan_mode        (scan_mode),
     .flush            (rx_flush),
     .restart_toggle   (restart_toggle),
     .word_full        (rx_word_full),

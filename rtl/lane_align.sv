@@ -8,9 +8,11 @@ module lane_align (
   input  logic [19:0] rx_data,
   input  logic        check_valid,
   input  logic        check_error,
+  input  logic        scan_mode,
   output logic [9:0]  sym0,
   output logic [9:0]  sym1,
   output logic        sym_valid,
+  output logic        sym_loaded,
   output logic        aligned
 );
 
@@ -28,6 +30,11 @@ module lane_align (
   logic        lose;
   logic [9:0]  sym0_next;
   logic [9:0]  sym1_next;
+  logic        window_moved;
+  logic        window_loaded_q;
+  logic        symbol_enable;
+  logic        window_clk;
+  logic        symbol_clk;
 
   // ---------------------------------------------------------------------------
   // Input register and window
@@ -47,6 +54,39 @@ module lane_align (
   assign window = {data_q, previous_q};
 
   // ---------------------------------------------------------------------------
+  // Stage clock gates
+  // ---------------------------------------------------------------------------
+
+  // A trained link that sends skips repeats the same word, so the stages
+  // behind the input register load only when the window has moved.
+  assign window_moved  = window != window_q;
+  assign symbol_enable = window_loaded_q || !(aligned && sym_valid);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_loaded_q <= 1'b0;
+      sym_loaded      <= 1'b0;
+    end else begin
+      window_loaded_q <= window_moved;
+      sym_loaded      <= symbol_enable;
+    end
+  end
+
+  ior_clock_gate u_window_clock_gate (
+    .clk       (clk),
+    .enable    (window_moved | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (window_clk)
+  );
+
+  ior_clock_gate u_symbol_clock_gate (
+    .clk       (clk),
+    .enable    (symbol_enable | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (symbol_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Comma search
   // ---------------------------------------------------------------------------
 
@@ -58,7 +98,7 @@ module lane_align (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       comma_q  <= '0;
       window_q <= '0;
@@ -120,7 +160,7 @@ module lane_align (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge symbol_clk or negedge rst_n) begin
     if (!rst_n) begin
       sym0      <= '0;
       sym1      <= '0;

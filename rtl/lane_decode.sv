@@ -8,6 +8,8 @@ module lane_decode (
   input  logic [9:0] sym0,
   input  logic [9:0] sym1,
   input  logic       sym_valid,
+  input  logic       sym_loaded,
+  input  logic       scan_mode,
   output logic [7:0] data0,
   output logic       k0,
   output logic       error0,
@@ -165,14 +167,55 @@ module lane_decode (
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Stage 1: table lookup
+  // Stage clock gates
   // ---------------------------------------------------------------------------
 
+  // Each stage loads only after its inputs have moved. The second stage also
+  // loads while its own disparity or valid bit still changes.
   logic [17:0] entry0_q;
   logic [17:0] entry1_q;
   logic        valid_q;
+  logic        disparity_q;
+  logic        disparity_end;
+  logic        entry_loaded_q;
+  logic        output_moved;
+  logic        output_moved_q;
+  logic        output_enable;
+  logic        entry_clk;
+  logic        output_clk;
+
+  assign output_moved  = (disparity_end != disparity_q) || (valid_q != valid);
+  assign output_enable = entry_loaded_q || output_moved_q || output_moved;
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_loaded_q <= 1'b0;
+      output_moved_q <= 1'b0;
+    end else begin
+      entry_loaded_q <= sym_loaded;
+      output_moved_q <= output_moved;
+    end
+  end
+
+  ior_clock_gate u_entry_clock_gate (
+    .clk       (clk),
+    .enable    (sym_loaded | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (entry_clk)
+  );
+
+  ior_clock_gate u_output_clock_gate (
+    .clk       (clk),
+    .enable    (output_enable | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (output_clk)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Stage 1: table lookup
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry0_q <= '0;
       entry1_q <= '0;
@@ -188,8 +231,6 @@ module lane_decode (
   // Stage 2: running disparity across the four sub-blocks
   // ---------------------------------------------------------------------------
 
-  logic       disparity_q;
-  logic       disparity_end;
   logic       running;
   logic [3:0] rule [4];
   logic [3:0] wrong;
@@ -215,7 +256,7 @@ module lane_decode (
   // Running disparity starts negative after reset. The first word after
   // alignment is not checked against it, because the words before alignment
   // left it at an arbitrary value.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       disparity_q <= 1'b0;
       data0       <= '0;

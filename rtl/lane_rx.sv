@@ -7,6 +7,7 @@ module lane_rx (
   input  logic        rx_rst_n,
   input  logic [19:0] rx_data,
   input  logic [31:0] time_gray,
+  input  logic        scan_mode,
 
   // elastic buffer, receive side
   input  logic        flush,
@@ -31,6 +32,7 @@ module lane_rx (
   logic [9:0]  sym0;
   logic [9:0]  sym1;
   logic        sym_valid;
+  logic        sym_loaded;
   logic [7:0]  data0;
   logic        k0;
   logic        error0;
@@ -47,25 +49,29 @@ module lane_rx (
     .rx_data     (rx_data),
     .check_valid (decoded_valid),
     .check_error (error0 | error1),
+    .scan_mode   (scan_mode),
     .sym0        (sym0),
     .sym1        (sym1),
     .sym_valid   (sym_valid),
+    .sym_loaded  (sym_loaded),
     .aligned     (aligned)
   );
 
   lane_decode u_decode (
-    .clk       (rx_clk),
-    .rst_n     (rx_rst_n),
-    .sym0      (sym0),
-    .sym1      (sym1),
-    .sym_valid (sym_valid),
-    .data0     (data0),
-    .k0        (k0),
-    .error0    (error0),
-    .data1     (data1),
-    .k1        (k1),
-    .error1    (error1),
-    .valid     (decoded_valid)
+    .clk        (rx_clk),
+    .rst_n      (rx_rst_n),
+    .sym0       (sym0),
+    .sym1       (sym1),
+    .sym_valid  (sym_valid),
+    .sym_loaded (sym_loaded),
+    .scan_mode  (scan_mode),
+    .data0      (data0),
+    .k0         (k0),
+    .error0     (error0),
+    .data1      (data1),
+    .k1         (k1),
+    .error1     (error1),
+    .valid      (decoded_valid)
   );
 
   lane_time_sync u_time_sync (
@@ -93,6 +99,7 @@ module lane_rx (
     .error1           (error1),
     .valid            (decoded_valid),
     .time_now         (time_now),
+    .scan_mode        (scan_mode),
     .flush            (flush),
     .restart_toggle   (toggle_rx),
     .word_full        (word_full),

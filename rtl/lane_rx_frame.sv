@@ -15,6 +15,7 @@ module lane_rx_frame (
   input  logic        error1,
   input  logic        valid,
   input  logic [31:0] time_now,
+  input  logic        scan_mode,
 
   // elastic buffer, receive side
   input  logic        flush,
@@ -109,6 +110,8 @@ module lane_rx_frame (
   // Stage 1: classify and count code errors
   // ---------------------------------------------------------------------------
 
+  logic       frame_clk;
+  logic       frame_quiet;
   symbol_t    class0_q;
   symbol_t    class1_q;
   logic [7:0] byte0_q;
@@ -122,7 +125,7 @@ module lane_rx_frame (
   assign class1     = classify(data1, k1, error1);
   assign errors_now = valid ? (2'(class0 == SYM_ERROR) + 2'(class1 == SYM_ERROR)) : 2'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       class0_q <= SYM_SKIP;
       class1_q <= SYM_SKIP;
@@ -458,7 +461,7 @@ module lane_rx_frame (
   // Stage 2: state update
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q.waiting   <= 1'b1;
       frame_q.in_packet <= 1'b0;
@@ -547,7 +550,7 @@ module lane_rx_frame (
   // Restart request toggle
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       toggle_seen_q <= 1'b0;
       ack_guard_q   <= '0;
@@ -562,20 +565,44 @@ module lane_rx_frame (
   end
 
   // ---------------------------------------------------------------------------
+  // Framing clock gate
+  // ---------------------------------------------------------------------------
+
+  // Skip pairs outside a packet, with no record, word, guard or restart
+  // pending, leave every register of both stages as it is. The code error
+  // count and the floor run on the free clock.
+  assign frame_quiet = valid && class0 == SYM_SKIP && class1 == SYM_SKIP
+                    && valid_q && class0_q == SYM_SKIP && class1_q == SYM_SKIP
+                    && linked_q && !flush && !restart_seen && !guard_active
+                    && !frame_q.in_packet && !owed_q && pack_count_q == 2'd0
+                    && !word_wr && !record_valid && !hold_valid_q && ack_guard_q == 7'd0;
+
+  ior_clock_gate u_frame_clock_gate (
+    .clk       (clk),
+    .enable    (!frame_quiet | ~rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (frame_clk)
+  );
+
+  // ---------------------------------------------------------------------------
   // Outputs
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The word register loads only with a write, as the buffer reads it only
+  // then.
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_wr   <= 1'b0;
       word_data <= '0;
     end else begin
-      word_wr   <= word_ok && !flush;
-      word_data <= word_next;
+      word_wr <= word_ok && !flush;
+      if (word_ok) begin
+        word_data <= word_next;
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid  <= 1'b0;
       record_stamp  <= '0;
@@ -603,7 +630,7 @@ module lane_rx_frame (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_valid_q  <= 1'b0;
       hold_stamp_q  <= '0;
