@@ -543,6 +543,35 @@ module lane_parse #(
   // newer head or to one already popped, and either is still a lower bound.
   assign candidate_valid = online & (occupied | ((state != STATE_GUARD) & (~rec_pending | (rec_status == STATUS_GOOD))));
 
+  // --------------------------------------------------------------------------
+  // Load enables
+  // --------------------------------------------------------------------------
+  // At idle the candidate moves only with each floor snapshot, so the wide
+  // registers of the pipeline load only when their value changes.
+  logic [31:0] select_next;
+  logic        select_moved_q;
+  logic [55:0] result_next;
+
+  assign select_next = rec_pending ? rec_stamp : rx_floor;
+
+  always_comb begin
+    if (extend_queue) begin
+      result_next = head_time;
+    end else if (extend_borrow && extend_now_high == 24'd0) begin
+      result_next = '0;
+    end else begin
+      result_next = {extend_now_high - {23'd0, extend_borrow}, extend_raw};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_moved_q <= 1'b0;
+    end else begin
+      select_moved_q <= select_next != select_raw;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid    <= 1'b0;
@@ -558,21 +587,23 @@ module lane_parse #(
     end else begin
       select_valid <= candidate_valid;
       select_queue <= occupied;
-      select_raw   <= rec_pending ? rec_stamp : rx_floor;
+      if (select_next != select_raw) begin
+        select_raw <= select_next;
+      end
 
-      extend_valid    <= select_valid & online;
-      extend_queue    <= select_queue;
-      extend_raw      <= select_raw;
-      extend_borrow   <= select_raw > now[31:0];
-      extend_now_high <= now[55:32];
+      extend_valid  <= select_valid & online;
+      extend_queue  <= select_queue;
+      extend_borrow <= select_raw > now[31:0];
+      if (select_moved_q) begin
+        extend_raw <= select_raw;
+      end
+      if (now[55:32] != extend_now_high) begin
+        extend_now_high <= now[55:32];
+      end
 
       result_valid <= extend_valid & online;
-      if (extend_queue) begin
-        result_time <= head_time;
-      end else if (extend_borrow && extend_now_high == 24'd0) begin
-        result_time <= '0;
-      end else begin
-        result_time <= {extend_now_high - {23'd0, extend_borrow}, extend_raw};
+      if (result_next != result_time) begin
+        result_time <= result_next;
       end
     end
   end
@@ -600,10 +631,13 @@ module lane_parse #(
 
       if (!compare_phase) begin
         compare_valid      <= result_valid & online;
-        compare_time       <= result_time;
         compare_above_high <= result_time[55:32] > head_floor[55:32];
         compare_equal_high <= result_time[55:32] == head_floor[55:32];
         compare_above_low  <= result_time[31:0] > head_floor[31:0];
+      end
+
+      if (!compare_phase && compare_time != result_time) begin
+        compare_time <= result_time;
       end
 
       if (!online) begin
