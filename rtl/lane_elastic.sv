@@ -483,8 +483,10 @@ module lane_elastic (
       sram_rd_en_q   <= 1'b0;
       sram_rd_addr_q <= '0;
     end else begin
-      sram_rd_en_q   <= issue;
-      sram_rd_addr_q <= word_fetch_q[7:0];
+      sram_rd_en_q <= issue;
+      if (issue) begin
+        sram_rd_addr_q <= word_fetch_q[7:0];
+      end
     end
   end
 

@@ -130,15 +130,21 @@ module lane_parse #(
   logic [23:0] high_pin;
   logic [55:0] now;
 
+  // The high half steps once in 2^32 cycles and loads only on a change.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gray_pin <= '0;
-      high_pin <= '0;
-      now      <= '0;
+      gray_pin   <= '0;
+      high_pin   <= '0;
+      now        <= '0;
     end else begin
-      gray_pin <= time_gray;
-      high_pin <= time_high;
-      now      <= {high_pin, gray_to_binary(gray_pin)};
+      gray_pin   <= time_gray;
+      now[31:0]  <= gray_to_binary(gray_pin);
+      if (time_high != high_pin) begin
+        high_pin <= time_high;
+      end
+      if (high_pin != now[55:32]) begin
+        now[55:32] <= high_pin;
+      end
     end
   end
 
@@ -546,13 +552,22 @@ module lane_parse #(
   // --------------------------------------------------------------------------
   // Load enables
   // --------------------------------------------------------------------------
-  // At idle the candidate moves only with each floor snapshot, so the wide
-  // registers of the pipeline load only when their value changes.
+  // At idle the candidate moves only with each floor snapshot. Each wide
+  // register loads only after an input of its stage has moved, and the
+  // result also while it takes the queue head.
   logic [31:0] select_next;
   logic        select_moved_q;
+  logic        now_high_moved;
+  logic        borrow_next;
+  logic        extend_moved_q;
+  logic        result_enable;
+  logic        result_dirty_q;
   logic [55:0] result_next;
 
-  assign select_next = rec_pending ? rec_stamp : rx_floor;
+  assign select_next    = rec_pending ? rec_stamp : rx_floor;
+  assign now_high_moved = now[55:32] != extend_now_high;
+  assign borrow_next    = select_raw > now[31:0];
+  assign result_enable  = extend_queue | extend_moved_q;
 
   always_comb begin
     if (extend_queue) begin
@@ -567,8 +582,13 @@ module lane_parse #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_moved_q <= 1'b0;
+      extend_moved_q <= 1'b0;
+      result_dirty_q <= 1'b0;
     end else begin
       select_moved_q <= select_next != select_raw;
+      extend_moved_q <= select_moved_q | now_high_moved | (borrow_next != extend_borrow)
+                      | (select_queue != extend_queue);
+      result_dirty_q <= result_enable | (result_dirty_q & compare_phase);
     end
   end
 
@@ -593,16 +613,16 @@ module lane_parse #(
 
       extend_valid  <= select_valid & online;
       extend_queue  <= select_queue;
-      extend_borrow <= select_raw > now[31:0];
+      extend_borrow <= borrow_next;
       if (select_moved_q) begin
         extend_raw <= select_raw;
       end
-      if (now[55:32] != extend_now_high) begin
+      if (now_high_moved) begin
         extend_now_high <= now[55:32];
       end
 
       result_valid <= extend_valid & online;
-      if (result_next != result_time) begin
+      if (result_enable) begin
         result_time <= result_next;
       end
     end
@@ -636,7 +656,7 @@ module lane_parse #(
         compare_above_low  <= result_time[31:0] > head_floor[31:0];
       end
 
-      if (!compare_phase && compare_time != result_time) begin
+      if (!compare_phase && result_dirty_q) begin
         compare_time <= result_time;
       end
 
