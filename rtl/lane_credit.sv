@@ -168,10 +168,10 @@ module lane_credit #(
         request_pending <= 1'b0;
       end
 
-      if (!restart_wait || send_restart) begin
-        repeat_timer <= 12'd0;
-      end else begin
+      if (restart_wait && !send_restart) begin
         repeat_timer <= repeat_timer + 12'd1;
+      end else if (repeat_timer != 12'd0) begin
+        repeat_timer <= 12'd0;
       end
     end
   end

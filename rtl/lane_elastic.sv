@@ -149,13 +149,19 @@ module lane_elastic (
   // Space
   // ---------------------------------------------------------------------------
 
+  // Pointer registers on both sides load only on a change, as the pointers
+  // stand still at idle.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       word_rd_rx_q <= '0;
       rec_rd_rx_q  <= '0;
     end else begin
-      word_rd_rx_q <= word_binary(word_rd_gray_rx);
-      rec_rd_rx_q  <= record_binary(rec_rd_gray_rx);
+      if (word_binary(word_rd_gray_rx) != word_rd_rx_q) begin
+        word_rd_rx_q <= word_binary(word_rd_gray_rx);
+      end
+      if (record_binary(rec_rd_gray_rx) != rec_rd_rx_q) begin
+        rec_rd_rx_q <= record_binary(rec_rd_gray_rx);
+      end
     end
   end
 
@@ -183,8 +189,10 @@ module lane_elastic (
       word_wr_gray_q <= '0;
       sram_wr_en_q   <= 1'b0;
     end else begin
-      word_wr_gray_q <= word_gray(word_wr_ptr_q);
-      sram_wr_en_q   <= rx_word_wr;
+      if (word_gray(word_wr_ptr_q) != word_wr_gray_q) begin
+        word_wr_gray_q <= word_gray(word_wr_ptr_q);
+      end
+      sram_wr_en_q <= rx_word_wr;
       if (rx_word_wr) begin
         word_wr_ptr_q  <= word_wr_ptr_q + 9'd1;
         sram_wr_addr_q <= word_wr_ptr_q[7:0];
@@ -205,7 +213,9 @@ module lane_elastic (
       rec_wr_ptr_q  <= '0;
       rec_wr_gray_q <= '0;
     end else begin
-      rec_wr_gray_q <= record_gray(rec_wr_ptr_q);
+      if (record_gray(rec_wr_ptr_q) != rec_wr_gray_q) begin
+        rec_wr_gray_q <= record_gray(rec_wr_ptr_q);
+      end
       if (record_write) begin
         rec_wr_ptr_q <= rec_wr_ptr_q + 6'd1;
       end
@@ -338,8 +348,12 @@ module lane_elastic (
       word_wr_q <= '0;
       rec_wr_q  <= '0;
     end else begin
-      word_wr_q <= word_binary(word_wr_gray_core);
-      rec_wr_q  <= record_binary(rec_wr_gray_core);
+      if (word_binary(word_wr_gray_core) != word_wr_q) begin
+        word_wr_q <= word_binary(word_wr_gray_core);
+      end
+      if (record_binary(rec_wr_gray_core) != rec_wr_q) begin
+        rec_wr_q <= record_binary(rec_wr_gray_core);
+      end
     end
   end
 
@@ -586,8 +600,12 @@ module lane_elastic (
       if (word_shown_q != word_taken_q) begin
         word_shown_q <= word_shown_q + 9'd1;
       end
-      word_rd_gray_q <= word_gray(word_shown_q);
-      rec_rd_gray_q  <= record_gray(rec_fetch_q);
+      if (word_gray(word_shown_q) != word_rd_gray_q) begin
+        word_rd_gray_q <= word_gray(word_shown_q);
+      end
+      if (record_gray(rec_fetch_q) != rec_rd_gray_q) begin
+        rec_rd_gray_q <= record_gray(rec_fetch_q);
+      end
     end
   end
 
