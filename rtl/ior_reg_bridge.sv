@@ -21,11 +21,14 @@ module ior_reg_bridge (
   logic req_sync;
   logic start;
 
+  // The answer side has no reset. The ring station may still take rdata on
+  // an ack already in its synchronizers when this domain is reset, so neither
+  // may change then. ack falls once req is seen low, also after power-up.
   ior_sync #(
     .WIDTH (1)
   ) u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_sync)
   );
@@ -35,7 +38,7 @@ module ior_reg_bridge (
 
   // Access capture and strobes
   // write, addr and wdata are asynchronous but stable while req is high. A
-  // reset of this domain during an access repeats the access afterwards,
+  // reset of this domain before ack rises repeats the access afterwards,
   // because req is still high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -54,19 +57,14 @@ module ior_reg_bridge (
   end
 
   // Acknowledge and read data
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ack   <= 1'b0;
-      rdata <= '0;
-    end else begin
-      if (reg_wr | reg_rd) begin
-        ack <= 1'b1;
-      end else if (!req_sync) begin
-        ack <= 1'b0;
-      end
-      if (reg_rd) begin
-        rdata <= reg_rdata;
-      end
+  always_ff @(posedge clk) begin
+    if (reg_wr | reg_rd) begin
+      ack <= 1'b1;
+    end else if (!req_sync) begin
+      ack <= 1'b0;
+    end
+    if (reg_rd) begin
+      rdata <= reg_rdata;
     end
   end
 

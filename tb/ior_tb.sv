@@ -1043,6 +1043,52 @@ module ior_tb;
     rx_read_done = 1'b1;
   end
 
+  // Reset under a ring read
+  // The reset falls at 20 ns steps across the answer window of a read of the
+  // rx status (receive side) or the lane status (core side). Under hop count
+  // FF the answer is the value read before, or shows the restart wait that
+  // follows the reset, never anything else.
+  task automatic reset_under_read(input bit core_side, input int lane, input real offset_ns,
+                                  input logic [31:0] prior, output logic [31:0] value);
+    bit ok;
+    int register;
+    int wait_bit;
+    register = core_side ? 0 : 8;
+    wait_bit = core_side ? 2 : 1;
+    @(negedge ring_clk);
+    exempt_from[lane] = core_cycle;
+    fork
+      ring_access(lane + 1, 1'b0, register, '0, value, ok, 400, 1'b1);
+      begin
+        #(40.0 * real'(8 + lane) + 20.0 + offset_ns);
+        if (core_side) core_rst_n = 1'b0; else rx_rst_n[lane] = 1'b0;
+        #150.0;
+        if (core_side) core_rst_n = 1'b1; else rx_rst_n[lane] = 1'b1;
+      end
+    join
+    if (ok && ring_hop == 8'hFF && value != prior && value[wait_bit] != 1'b1)
+      fail($sformatf("%s reset %0.0f ns into a read of lane %0d: answer %08h under hop FF, read before %08h",
+                     core_side ? "core" : "receive", offset_ns, lane, value, prior));
+    wait_cycles(20);
+    if (core_side) begin
+      for (int other = 0; other < LANES; other++)
+        wait_credits(other, 3000);
+    end else
+      wait_credits(lane, 3000);
+    exempt_until[lane] = core_cycle + 1000;
+    wait_cycles(100);
+  endtask
+
+  task automatic sweep_reset_under_read(input bit core_side);
+    logic [31:0] prior;
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane += LANES - 1)
+      for (int step = 0; step <= 10; step++) begin
+        ring_read(lane + 1, core_side ? 0 : 8, prior);
+        reset_under_read(core_side, lane, 20.0 * step, prior, value);
+      end
+  endtask
+
   task automatic run_reset_core();
     int two [LANES] = '{2, 2, 2, 2};
     int three [LANES] = '{3, 3, 3, 3};
@@ -1134,6 +1180,9 @@ module ior_tb;
     finish_traffic(12000);
     check_restarts(three, exact);
     check_registers(1'b1, 4'hF, no_base);
+
+    // Core reset under ring reads
+    sweep_reset_under_read(1'b1);
   endtask
 
   // Lane 0's idle word turned by 13 bits, so its commas sit at another bit
@@ -1398,6 +1447,9 @@ module ior_tb;
 
     check_restarts(two, exact);
     check_registers(1'b1, 4'hF, no_base);
+
+    // Receive reset under ring reads
+    sweep_reset_under_read(1'b0);
   endtask
 
   // A frame whose first byte is sampled before the reset has ended performs
