@@ -182,17 +182,16 @@ I4     From one random start the two-state       medium    The testbench release
                                                            top_scangate).
        packets. In silicon the reset acts on
        its level.
-I5     A receive or core reset takes effect  medium    None yet. The register bridge resets ack  a probe of the bench,     open
-       within four ring cycles after the                   and rdata with its domain, while the      not a bench run
-       partition's register bridge has raised              ring station still sees the ack already
-       ack for a ring read. The answer frame               in its two synchronizers and takes
-       carries 0x00000000 with hop count 0xFF,             acc_rdata at that edge. The hop-0xFF
-       in 48 of 63 reads swept across the                  answer must carry the read data
-       window, at both bridges.                            (Interface Specification, section 6.2).
-                                                           Taking req_sync, ack and rdata out of
-                                                           the reset cured all 63 reads in a
-                                                           scratch copy of the RTL, not yet taken
-                                                           through sign-off or the flow.
+I5     A receive or core reset takes effect      medium    The register bridge's answer side, its    bench runs reset_rx and   fixed in
+       within four ring cycles after the                   req synchronizer, ack and rdata, has no   reset_core                ior_reg_bridge
+       partition's register bridge has raised              reset, so a reset after ack leaves the
+       ack for a ring read. The answer frame               answer standing until req falls. The
+       carries 0x00000000 with hop count 0xFF,             hop-0xFF answer must carry the read data
+       in 48 of 63 reads swept across the                  (Interface Specification, section 6.2).
+       window, at both bridges.                            Both runs sweep the reset at 20 ns
+                                                           steps across the answer window of a read
+                                                           at lanes 0 and 3, with 16 bad answers
+                                                           each on the old bridge and none now.
 =====  ========================================  ========  ========================================  ========================  ==================
 
 5 Status

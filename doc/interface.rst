@@ -321,7 +321,9 @@ domain answers later.
 With the register's domain clocked and out of reset, the reply starts within 16 ring
 cycles of the frame's last byte, and the station is idle again within 16 ring cycles
 of the reply's last byte. An access to a core register during a core reset is
-answered after the reset ends or by the time-out, whichever comes first.
+answered after the reset ends or by the time-out, whichever comes first. A reset of
+the register's domain after the domain has answered leaves the answer unchanged, so
+the frame carries the value read before the reset.
 
 The ring master sends one frame at a time, waits for it to return with hop count
 0xFF or 0xFE, and leaves at least 2 idle ring cycles (ring_in_frame low) between
