@@ -1,7 +1,27 @@
 # ==============================================================================
-# stages.mk            Partition settings of the routed rounds
+# stages.mk            Partition settings from clock trees on
 # ==============================================================================
 
 # Ring tree delay of the shift round (eco_edits.tcl)
 export RING_DELAY_BUF         = sg13g2_buf_4
 export RING_DELAY_MAX_BUFFERS = 16
+
+# Receive tree delay chains and leaf delay (cts.tcl)
+export CTS_TRIM_CLOCKS        = rx_clk
+export CTS_TRIM_TARGET        = 2.30
+export CTS_LEAF_CLOCKS        = rx_clk
+export CTS_LEAF_SKEW          = 0.25
+export CTS_LEAF_PASSES        = 4
+
+# Setup margin of the routed slow round (eco.tcl)
+export ROUTED_SETUP_MARGIN    = 0.40
+
+# ------------------------------------------------------------------------------
+# Last routed ECO
+# ------------------------------------------------------------------------------
+
+# Routed slew and load misses and setup by resizing, on the extraction of
+# the last round (eco_last.tcl)
+export ECO_SETUP_MARGIN       = 0.10
+LAST_REPAIR := 5_9_eco_last
+$(eval $(call stage_rule,5_9_eco_last,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco_last))

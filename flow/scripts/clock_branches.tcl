@@ -87,3 +87,102 @@ proc split_clock_buffers {size buffers} {
   }
   return $splits
 }
+
+# ------------------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------------------
+
+# Register and macro clock pins below a clock net, through buffers and gates
+proc clock_leaves {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst   [$iterm getInst]
+    set master [$inst getMaster]
+    set output "NULL"
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      set output [$inst findITerm X]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      if {[[$iterm getMTerm] getName] eq "CLK"} {
+        set output [$inst findITerm GCLK]
+      }
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend leaves $iterm
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend leaves {*}[clock_leaves [$output getNet]]
+    }
+  }
+  return $leaves
+}
+
+proc latest_leaf {leaves} {
+  set latest 0.0
+  foreach iterm $leaves {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$arrival ne "" && $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc single_load {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}
+}
+
+# The tree builder pads a branch with a chain of delay buffers (delaybuf_*) to
+# meet the insertion of its other branches. Each chain whose head matches
+# pattern loses buffers from its end while its latest leaf is later than the
+# target. At the top, a chain that also feeds a partition is shortened too,
+# since the partition's pin is delayed again afterwards. Returns the number
+# of buffers taken out.
+proc trim_delay_chains {target {pattern delaybuf_*}} {
+  set heads {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+      lappend heads $inst
+    }
+  }
+
+  set removed 0
+  foreach head $heads {
+    set chain [list $head]
+    while 1 {
+      set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+      if {$load eq "NULL" || ![string match delaybuf_* [[$load getInst] getName]]} break
+      lappend chain [$load getInst]
+    }
+    set leaves {}
+    foreach leaf [clock_leaves [[[lindex $chain end] findITerm X] getNet]] {
+      if {[[[$leaf getInst] getMaster] getName] ne "ior_lane"} {
+        lappend leaves $leaf
+      }
+    }
+
+    while {[llength $chain] && [latest_leaf $leaves] > $target} {
+      set buffer [lindex $chain end]
+      set chain  [lrange $chain 0 end-1]
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      incr removed
+    }
+  }
+  return $removed
+}

@@ -90,6 +90,19 @@ estimate_parasitics -placement
 report_stage_timing "clock tree, before repair"
 
 # ------------------------------------------------------------------------------
+# Delay chains
+# ------------------------------------------------------------------------------
+
+# The builder pads the receive tree's ungated registers with a chain of delay
+# buffers that took them 0.3 ns past its gated branches, and the tree over its
+# insertion limit. The chains of each clock in CTS_TRIM_CLOCKS are shortened
+# until their latest sink is within CTS_TRIM_TARGET. The early sinks further
+# down take up what is left of the spread.
+foreach clock $::env(CTS_TRIM_CLOCKS) {
+  puts "delay buffers taken out of $clock: [trim_delay_chains $::env(CTS_TRIM_TARGET) delaybuf_*_$clock]"
+}
+
+# ------------------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------------------
 
@@ -147,6 +160,65 @@ foreach inst [$block getInsts] {
   }
 }
 puts "branch delay buffers: $delays"
+
+# ------------------------------------------------------------------------------
+# Early sinks
+# ------------------------------------------------------------------------------
+
+# The receive tree's own leaf clusters came out with registers 0.52 ns ahead
+# of the latest receive sink after routing, above the tree's skew limit. On
+# each clock in CTS_LEAF_CLOCKS, the registers more than CTS_LEAF_SKEW ahead
+# of its latest sink are put behind CTS_DELAY_BUF, one buffer for those on one
+# net, in at most CTS_LEAF_PASSES rounds. The margin below the limit is for
+# the early sinks' drift of about 0.2 ns from this stage to the routed tree.
+estimate_parasitics -placement
+set sink_delays 0
+foreach clock $::env(CTS_LEAF_CLOCKS) {
+  set floor ""
+  for {set pass 0} {$pass < $::env(CTS_LEAF_PASSES)} {incr pass} {
+    set arrivals {}
+    foreach pin [get_pins -quiet [all_registers -clock_pins -clock $clock]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival ne ""} {
+        lappend arrivals [list $pin $arrival]
+      }
+    }
+
+    # The floor stays where the first pass put it, so that a delayed sink
+    # that comes out past the latest one does not raise it
+    if {$floor eq ""} {
+      set floor [expr {[tcl::mathfunc::max {*}[lmap pair $arrivals {lindex $pair 1}]] - $::env(CTS_LEAF_SKEW)}]
+    }
+    set early [dict create]
+    foreach pair $arrivals {
+      lassign $pair pin arrival
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$arrival >= $floor || ![[[$iterm getInst] getMaster] isSequential]} continue
+      dict lappend early [$iterm getNet] $iterm
+    }
+    if {![dict size $early]} break
+
+    dict for {net iterms} $early {
+      set xs {}
+      set ys {}
+      set pins {}
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+      insert_buffer -buffer_cell $::env(CTS_DELAY_BUF) -load_pins $pins -location [list $x $y] \
+        -buffer_name sink_delay -net_name sink_delay_clock
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr sink_delays
+    }
+    estimate_parasitics -placement
+  }
+}
+puts "sink delay buffers: $sink_delays"
 
 detailed_placement
 check_placement -verbose

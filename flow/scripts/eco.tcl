@@ -60,8 +60,11 @@ puts "clock leaf buffers for slew: [repair_slow_clock_leaves $::env(CLOCK_LEAF_B
 
 keep_port_nets
 repair_timing -hold -hold_margin $::hold_margin -skip_pin_swap
+# The repair times its new buffers' nets by wire load until the next
+# extraction, which put the payload gate copies' enable 0.32 ns later than
+# the repair saw. The slow round repairs to ROUTED_SETUP_MARGIN for that.
 if {$corner eq "slow" && $::stage_mode eq "func"} {
-  repair_timing -setup -skip_pin_swap
+  repair_timing -setup -skip_pin_swap -setup_margin $::env(ROUTED_SETUP_MARGIN)
 }
 
 set changed {}

@@ -22,9 +22,9 @@ proc electrical_violators {} {
 # straight across a macro, while the route goes round it. Such nets keep
 # their slew and load misses after the repair rounds. A macro input over its
 # slew limit gets a buffer beside the macro's edge at the pin. Any other
-# violating net gets a buffer beside its driver that takes every load, so
-# that the driver sees one short net. A macro's output pin takes the place of
-# the driver's origin there. Returns the number of buffers.
+# violating net gets buffers beside its driver that take its loads, so that
+# the driver sees short nets. A macro's output pin takes the place of the
+# driver's origin there. Returns the number of buffers.
 proc buffer_routed_violators {cell} {
   set halo [ord::microns_to_dbu $::env(MACRO_HALO)]
   set nets {}
@@ -70,9 +70,17 @@ proc buffer_routed_violators {cell} {
       lassign [$driver getAvgXY] found x y
       set y [expr {$y >= ([$box yMin] + [$box yMax]) / 2 ? [$box yMax] + $halo : [$box yMin] - $halo}]
     }
-    insert_buffer -buffer_cell $cell -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name drive_buffer -net_name drive_buffered
-    incr inserted
+
+    # Loads go in groups within the kit's fanout limit of 8, split along x
+    set loads [lsort -real -index 0 [lmap pin $loads {list [lindex [[sta::sta_to_db_pin $pin] getAvgXY] 1] $pin}]]
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set share  [expr {int(ceil(double([llength $loads]) / $groups))}]
+    for {set group 0} {$group < $groups} {incr group} {
+      set pins [lmap pair [lrange $loads [expr {$group * $share}] [expr {($group + 1) * $share - 1}]] {lindex $pair 1}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name drive_buffer -net_name drive_buffered
+      incr inserted
+    }
   }
   return $inserted
 }

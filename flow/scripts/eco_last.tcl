@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco_last.tcl         Last routed ECO at the top
+# eco_last.tcl         Last routed ECO on the final extraction
 # ==============================================================================
 
 set ::clock_tree_built 1
@@ -31,52 +31,22 @@ global_route -start_incremental
 # Routed slew and load misses
 puts "buffers on routed slew and load misses: [buffer_routed_violators $::env(REPAIR_BUFFER)]"
 
-# Side port registers
+# Setup by resizing alone
 #
-# The side inputs are timed from the mean core arrival. Across the hierarchy
-# that mean includes the partitions' sinks and lies up to 0.1 ns later than
-# the top's view gives, so flat timing found hold misses of up to 0.042 ns at
-# these registers (run top_scangate). Each register fed from a side input
-# with less than ECO_PORT_HOLD_SLACK of view hold slack at the fast corner
-# gets a delay cell at its D pin.
-proc buffered_loads {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-      lappend pins {*}[buffered_loads [[$inst findITerm X] getNet]]
-    } else {
-      lappend pins $iterm
-    }
-  }
-  return $pins
+# Buffers that a repair adds are timed by wire load until the next
+# extraction, which put some of the partition's gate enables 0.3 ns later
+# than the routed rounds saw. Here only cells are resized, which the loaded
+# extraction times in full. A level that sets ECO_SETUP_MARGIN gets it.
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_buffering \
+    -skip_gate_cloning -skip_buffer_removal
 }
 
-set side_ports {a_ready a_marker a_marker_valid b_ready b_marker b_marker_valid}
-set delayed 0
-foreach bterm [$block getBTerms] {
-  regsub {\[\d+\]$} [$bterm getName] {} port
-  if {$port ni $side_ports} continue
-  foreach iterm [buffered_loads [$bterm getNet]] {
-    if {[[$iterm getMTerm] getName] ne "D"} continue
-    set pin [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/D]
-    set slack [get_property $pin slack_min]
-    if {$slack eq "" || $slack >= $::env(ECO_PORT_HOLD_SLACK)} continue
-    set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
-
-    # A ready crossing's net keeps its do-not-touch mark, lifted for the edit
-    set net [$iterm getNet]
-    set held [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -load_pins $pin -location $location \
-      -buffer_name port_hold -net_name port_hold_net
-    $net setDoNotTouch $held
-    puts [format "%s: hold slack %.3f ns" [get_full_name $pin] $slack]
-    incr delayed
-  }
+# A level's own edits of the round
+set edits $::env(ROOT)/flow/$::env(LEVEL)/eco_last_edits.tcl
+if {[file exists $edits]} {
+  source $edits
 }
-puts "port hold delay cells: $delayed"
 
 set changed {}
 foreach inst [$block getInsts] {
@@ -122,13 +92,9 @@ dict for {name net} $nets {
 }
 puts "changed cells: [llength $changed], nets rerouted: [dict size $nets]"
 
-source $::env(ROOT)/flow/ior_top/crossings.tcl
-dict for {name net} $nets {
-  foreach port $::env(CROSSING_PORTS) {
-    if {[string match ${port}_crossing* $name]} {
-      guide_on_layer $net $::env(CROSSING_LAYER)
-    }
-  }
+# A level's edits may guide the rerouted nets
+if {[llength [info procs guide_changed_nets]]} {
+  guide_changed_nets $nets
 }
 
 set markers $::env(REPORT_DIR)/$::env(STAGE)_drc.rpt
