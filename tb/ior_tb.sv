@@ -136,6 +136,8 @@ module ior_tb;
   int slips         [LANES] = '{0, 0, 0, 0};
   int bit_offset    [LANES] = '{0, 7, 13, 4};
   int polarity      [LANES] = '{0, 0, 0, 0};
+  bit answer_hold   [LANES] = '{0, 0, 0, 0};
+  int answers_forced [LANES] = '{0, 0, 0, 0};
   int credits_held  [LANES];
   int restarts      [LANES];
   int acks          [LANES];
@@ -156,6 +158,8 @@ module ior_tb;
       .slips           (slips[lane]),
       .initial_delay   (bit_offset[lane]),
       .answer_polarity (polarity[lane]),
+      .answer_hold     (answer_hold[lane]),
+      .answers_forced  (answers_forced[lane]),
       .credits_held    (credits_held[lane]),
       .restarts        (restarts[lane]),
       .acks            (acks[lane]),
@@ -1857,11 +1861,83 @@ module ior_tb;
     return count;
   endfunction
 
+  // ==========================================================================
+  // Restart answer withheld past the request repeat
+  // ==========================================================================
+  // With its answer withheld the lane repeats the restart request every 4096
+  // core cycles. The bench allows one cycle more, since the count restarts
+  // after the cycle that sends a request. Near each repeat the adapter sends
+  // one K28.3, 7 to 5 core cycles ahead of the predicted request, and the
+  // receive phase moves by about 1.8 ns from one repeat to the next. Some of
+  // these reach the framing stage after the newer request was stamped but
+  // before its toggle, so they answer the older request with a stamp a
+  // cycle or two after the newer one, and the core side must drop them. The
+  // adapter flags any credit that comes before a K28.3 sent after the guard
+  // of the newest request.
+  localparam longint REQUEST_REPEAT = 4096;
+  localparam int     LATE_ANSWERS   = 6;
+
+  task automatic watch_request(input int lane, input longint until_edge, input bit stop_at_request,
+                               inout longint request_edge);
+    while (core_edges < until_edge && !(stop_at_request && request_edge != 0)) begin
+      wait_cycles(1);
+      if (lane_credit[lane] && lane_ack[lane] && request_edge == 0)
+        request_edge = core_edges;
+    end
+  endtask
+
+  task automatic withheld_answer(input int lane, output int requests);
+    longint previous_edge;
+    longint request_edge;
+    int     offset;
+    answer_hold[lane] = 1'b1;
+    exempt_from[lane] = core_cycle;
+    exempt_until[lane] = core_cycle + 1000000;
+    #0.7;
+    rx_rst_n[lane] = 1'b0;
+    note($sformatf("lane %0d receive reset with the restart answer withheld", lane));
+    repeat (8) @(negedge rx_clk[lane]);
+    rx_rst_n[lane] = 1'b1;
+    request_edge = 0;
+    watch_request(lane, core_edges + 3000, 1'b1, request_edge);
+    requests = 1;
+    if (request_edge == 0) begin
+      fail($sformatf("lane %0d made no restart request after its receive reset", lane));
+      answer_hold[lane] = 1'b0;
+      return;
+    end
+
+    for (int answer = 0; answer < LATE_ANSWERS; answer++) begin
+      offset = -7 + answer % 3;
+      previous_edge = request_edge;
+      request_edge = 0;
+      watch_request(lane, previous_edge + REQUEST_REPEAT + offset, 1'b0, request_edge);
+      answers_forced[lane]++;
+      watch_request(lane, previous_edge + REQUEST_REPEAT + 200, 1'b1, request_edge);
+      if (request_edge == 0) begin
+        fail($sformatf("lane %0d sent no repeat of its restart request within %0d core cycles", lane,
+                       REQUEST_REPEAT + 200));
+        break;
+      end
+      requests++;
+      if (request_edge - previous_edge < REQUEST_REPEAT || request_edge - previous_edge > REQUEST_REPEAT + 1)
+        fail($sformatf("lane %0d repeated its restart request after %0d core cycles, expected %0d", lane,
+                       request_edge - previous_edge, REQUEST_REPEAT));
+    end
+    note($sformatf("lane %0d repeated its restart request %0d times with a K28.3 sent ahead of each",
+                   lane, requests - 1));
+    wait_cycles(300);
+    answer_hold[lane] = 1'b0;
+    wait_credits(lane, 3000);
+    exempt_until[lane] = core_cycle + 1000;
+  endtask
+
   task automatic run_offline_restart();
     int expected [LANES] = '{2, 3, 2, 3};
     bit at_least [LANES] = '{0, 1, 0, 0};
     longint hold_start;
     int earlier;
+    int requests;
     power_up();
     wait_trained();
     start_markers(250);
@@ -1962,6 +2038,9 @@ module ior_tb;
     end
     polarity[1] = 0;
 
+    withheld_answer(0, requests);
+    expected[0] += requests;
+
     finish_traffic(12000);
     check_restarts(expected, at_least);
     check_registers(1'b1, 4'b1101, no_base);
@@ -1975,7 +2054,7 @@ module ior_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     load_case(test_name);
-    watchdog_ns = 300_000;
+    watchdog_ns = (test_name == "offline_restart") ? 1_000_000 : 300_000;
 
     fork
       begin

@@ -22,6 +22,8 @@ module ior_tb_adapter
   input  int          slips,
   input  int          initial_delay,
   input  int          answer_polarity,
+  input  bit          answer_hold,
+  input  int          answers_forced,
 
   output int          credits_held,
   output int          restarts,
@@ -156,6 +158,7 @@ module ior_tb_adapter
   int          spent_base = 0;
   int          restarts_handled = 0;
   int          skips_before_answer = 8;
+  int          answers_sent = 0;
   bit          disparity_positive = 1'b0;
   int          skips_since_packet = 0;
   int          current = -1;
@@ -282,6 +285,14 @@ module ior_tb_adapter
     if (state == LINK_RESTART) begin
       if (held() > 0) begin
         state = LINK_NORMAL;
+      end else if (answers_forced != answers_sent) begin
+        // One K28.3 at the time the bench asks for, whatever the guard
+        answers_sent++;
+        if ($realtime >= request_ns + GUARD_RX_CYCLES * rx_period_ns)
+          answered = 1'b1;
+        return {2'(SYM_CONTROL), K28_3};
+      end else if (answer_hold) begin
+        return symbol;
       end else if (answer_polarity != 0) begin
         // Commas of one running disparity only, always in the first slot.
         // K28.3 flips the disparity back, and EOP, which is balanced, moves
