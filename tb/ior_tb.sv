@@ -138,6 +138,7 @@ module ior_tb;
   int polarity      [LANES] = '{0, 0, 0, 0};
   bit answer_hold   [LANES] = '{0, 0, 0, 0};
   int answers_forced [LANES] = '{0, 0, 0, 0};
+  int uncredited    [LANES] = '{0, 0, 0, 0};
   int credits_held  [LANES];
   int restarts      [LANES];
   int acks          [LANES];
@@ -160,6 +161,7 @@ module ior_tb;
       .answer_polarity (polarity[lane]),
       .answer_hold     (answer_hold[lane]),
       .answers_forced  (answers_forced[lane]),
+      .uncredited      (uncredited[lane]),
       .credits_held    (credits_held[lane]),
       .restarts        (restarts[lane]),
       .acks            (acks[lane]),
@@ -1729,7 +1731,11 @@ module ior_tb;
       fail($sformatf("lane 2 code error counter reads %08h after a write", value));
   endtask
 
+  localparam int UNCREDITED_PACKETS = 20;
+
   task automatic run_full();
+    int two_for_lane0 [LANES] = '{2, 1, 1, 1};
+    int sent_before;
     longint limit;
     longint quiet;
     logic [31:0] value;
@@ -1757,12 +1763,21 @@ module ior_tb;
       note($sformatf("lane %0d stalled after %0d packets", lane, next_packet[lane]));
     end
 
+    // Packets sent on lane 0 without a credit
+    sent_before = next_packet[0];
+    uncredited[0] = UNCREDITED_PACKETS;
+    limit = core_cycle + 4000;
+    while (next_packet[0] < sent_before + UNCREDITED_PACKETS && core_cycle < limit)
+      wait_cycles(1);
+    wait_cycles(100);
+    note($sformatf("lane 0 sent %0d packets without a credit", next_packet[0] - sent_before));
+
     start_markers(100, 1);
     finish_traffic(12000);
     if (closing_entries.size() == 0 || closing_entries[0] != 256)
       fail($sformatf("first epoch holds %0d entries, expected a full bank of 256",
                      closing_entries.size() > 0 ? closing_entries[0] : -1));
-    check_restarts(one_restart, exact);
+    check_restarts(two_for_lane0, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
 

@@ -24,6 +24,7 @@ module ior_tb_adapter
   input  int          answer_polarity,
   input  bit          answer_hold,
   input  int          answers_forced,
+  input  int          uncredited,
 
   output int          credits_held,
   output int          restarts,
@@ -130,6 +131,7 @@ module ior_tb_adapter
                                    : credit_seen ? "credit" : "ack"));
 
     if (credit_seen && ack_seen) begin
+      count_void = 1'b0;
       restart_requests++;
       restarts <= restart_requests;
       restart_due = 1'b0;
@@ -159,6 +161,8 @@ module ior_tb_adapter
   int          restarts_handled = 0;
   int          skips_before_answer = 8;
   int          answers_sent = 0;
+  int          uncredited_sent = 0;
+  bit          count_void = 1'b0;
   bit          disparity_positive = 1'b0;
   int          skips_since_packet = 0;
   int          current = -1;
@@ -254,12 +258,17 @@ module ior_tb_adapter
     end
     return field_group(p) <= allowed_group &&
            core_cycle >= start_base + longint'(field_start(p)) &&
-           settled && held() >= need;
+           settled && (held() >= need || (held() == 0 && need == 1 && uncredited_sent < uncredited));
   endfunction
 
   function automatic void start_sending(int p);
     current = p;
-    spent++;
+    if (held() > 0) begin
+      spent++;
+    end else begin
+      uncredited_sent++;
+      count_void = 1'b1;
+    end
     if (!sent[p])
       first_restarts[p] = restarts_handled;
     sent[p] = 1'b1;
@@ -396,9 +405,11 @@ module ior_tb_adapter
       credits_held <= held();
       finished <= (next_packet == lane_packets[LANE].size()) && !in_packet && retry.size() == 0;
 
-      if (held() > MAX_CREDITS)
+      // A packet sent without a credit ends one of the lane's count when it
+      // is consumed, so the two counts part until the next restart request.
+      if (held() > MAX_CREDITS && !count_void)
         fail($sformatf("lane %0d adapter holds %0d credits", LANE, held()));
-      if (held() + unacked.size() > MAX_CREDITS + 2)
+      if (held() + unacked.size() > MAX_CREDITS + 2 && !count_void)
         fail($sformatf("lane %0d credits and unacked packets reach %0d", LANE, held() + unacked.size()));
 
       // One bit of delay per slip
