@@ -135,7 +135,7 @@ The pulses follow these rules:
 - A restart request is sent at the end of every flush and after every consumed
   FRAMING, ORPHAN, ABORT or RESTART record, but never while a flush runs. A flush
   follows every core reset, receive reset and watchdog expiry. The request is
-  repeated every 4096 core cycles until a K28.3 received after the guard of 72
+  repeated 4097 core cycles after the last one until a K28.3 received after the guard of 72
   receive cycles completes the restart.
 - No credit is granted from the cycle in which the lane sees a receive reset, a
   watchdog expiry or the start of a flush, until the restart has completed. After a

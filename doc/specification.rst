@@ -380,7 +380,7 @@ header or length check, only drop the packet and end its credit.
 On a trigger the lane stops granting and sends a restart request, one cycle with
 credit and ack both high. Acks still owed for pushed descriptors are pulsed before
 it. No request is sent while a flush runs, because the end of the flush sends one.
-The request is repeated every 4096 core cycles (35.6 us) until the restart has
+The request is repeated 4097 core cycles (35.6 us) after the last one until the restart has
 completed, and each request, repeats included, toggles a signal toward the receive
 side.
 

@@ -1879,10 +1879,10 @@ module ior_tb;
   // ==========================================================================
   // Restart answer withheld past the request repeat
   // ==========================================================================
-  // With its answer withheld the lane repeats the restart request every 4096
-  // core cycles. The bench allows one cycle more, since the count restarts
-  // after the cycle that sends a request. Near each repeat the adapter sends
-  // one K28.3, 7 to 5 core cycles ahead of the predicted request, and the
+  // With its answer withheld the lane repeats the restart request 4097 core
+  // cycles after the last one, since the count of 4096 starts again after the
+  // cycle that sends a request. Near each repeat the adapter sends one K28.3,
+  // 8 to 6 core cycles ahead of the request, and the
   // receive phase moves by about 1.8 ns from one repeat to the next. Some of
   // these reach the framing stage after the newer request was stamped but
   // before its toggle, so they answer the older request with a stamp a
@@ -1935,9 +1935,9 @@ module ior_tb;
         break;
       end
       requests++;
-      if (request_edge - previous_edge < REQUEST_REPEAT || request_edge - previous_edge > REQUEST_REPEAT + 1)
+      if (request_edge - previous_edge != REQUEST_REPEAT + 1)
         fail($sformatf("lane %0d repeated its restart request after %0d core cycles, expected %0d", lane,
-                       request_edge - previous_edge, REQUEST_REPEAT));
+                       request_edge - previous_edge, REQUEST_REPEAT + 1));
     end
     note($sformatf("lane %0d repeated its restart request %0d times with a K28.3 sent ahead of each",
                    lane, requests - 1));
