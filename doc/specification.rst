@@ -738,10 +738,21 @@ clock trees are most of what remains at that load, each unit that is idle then h
 clock gate at its root (ior_clock_gate, an sg13g2_slgcp_1 with SCE from scan_mode).
 Synthesis adds a gate (sg13g2_slgcp_1, SCE on scan_mode) for every register enable
 shared by at least 4 registers. The kit has no enable flop, and a gate costs less
-area than the enable multiplexers of 4 registers. The receive front end, the core side of the
-elastic buffer with the floor handshake and the watchdog, and the time count run at
-idle. The root gates count in the insertion budgets of section 14.6. The idle and
-full-load figures come from the idle and workload runs of the top testbench.
+area than the enable multiplexers of 4 registers. The root gates count in the
+insertion budgets of section 14.6.
+
+At idle a trained link repeats the same pair of skip symbols. The receive stages
+behind the input register (window, symbol lookup and decoder) have clock gates of
+their own that load a stage only after its inputs have moved, and the framing stages
+stop on skip pairs outside a packet while no record, word, guard or restart is
+pending. Registers whose value stands still at idle load only on a change. These are
+the elastic buffer's pointers on both sides, the floor pipeline's wide registers and
+compare results, the high half of the time and the credit repeat timer. Every unit
+gate is open while its domain's reset is asserted, so that the reset reaches the
+registers behind it. The receive input register, the receive side's time
+synchronizer and floor, the core side of the elastic buffer with the floor handshake
+and the watchdog, and the time count still run at idle. The idle and full-load
+figures come from the idle and workload runs of the top testbench.
 
 13 Floorplan
 ============
