@@ -1,6 +1,10 @@
 # ==============================================================================
-# eco_edits.tcl        Ring tree delay for the shift mode
+# eco_edits.tcl        Partition edits of the routed rounds
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Ring tree delay
+# ------------------------------------------------------------------------------
 
 # In shift mode every tree runs on scan_clk, and the 78-sink ring tree arrived
 # about 1.3 ns ahead of the core and receive trees (port skew 1.367 ns against
@@ -78,4 +82,18 @@ if {$::env(STAGE) eq "5_7_eco_shift_slow"} {
     set arrival [mean_arrival $ring]
   }
   puts [format "ring delay buffers: %d, ring sinks at %.3f ns" $count $arrival]
+}
+
+# ------------------------------------------------------------------------------
+# Core chains round the payload bank
+# ------------------------------------------------------------------------------
+
+# The parser's unit gate takes its clock round the payload bank, which
+# placement estimates as a straight line, and its sinks came out 0.45 ns
+# after the rest of the core tree once routed. The slow round takes buffers
+# off the head of each core delay chain whose latest leaf is after
+# ECO_CHAIN_TARGET. The func round 5_9_eco_fast repairs hold after it.
+if {$::env(STAGE) eq "5_6_eco_slow"} {
+  source $::env(ROOT)/flow/scripts/clock_branches.tcl
+  puts "core delay buffers taken out: [trim_chain_heads $::env(ECO_CHAIN_TARGET) delaybuf_*_core_clk]"
 }

@@ -2,9 +2,9 @@
 # stages.mk            Partition settings from clock trees on
 # ==============================================================================
 
-# Ring tree delay of the shift round (eco_edits.tcl)
-export RING_DELAY_BUF         = sg13g2_buf_4
-export RING_DELAY_MAX_BUFFERS = 16
+# ------------------------------------------------------------------------------
+# Clock trees
+# ------------------------------------------------------------------------------
 
 # Receive tree delay chains and leaf delay (cts.tcl)
 export CTS_TRIM_CLOCKS        = rx_clk
@@ -13,8 +13,22 @@ export CTS_LEAF_CLOCKS        = rx_clk
 export CTS_LEAF_SKEW          = 0.25
 export CTS_LEAF_PASSES        = 4
 
+# ------------------------------------------------------------------------------
+# Routed rounds
+# ------------------------------------------------------------------------------
+
+# Ring tree delay of the shift round (eco_edits.tcl)
+export RING_DELAY_BUF         = sg13g2_buf_4
+export RING_DELAY_MAX_BUFFERS = 16
+
+# Core delay chains of the slow round (eco_edits.tcl)
+export ECO_CHAIN_TARGET       = 2.75
+
 # Setup margin of the routed slow round (eco.tcl)
 export ROUTED_SETUP_MARGIN    = 0.40
+
+# Hold at the fast corner again after the slow round's chain edits
+$(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
 
 # ------------------------------------------------------------------------------
 # Last routed ECO
@@ -23,5 +37,5 @@ export ROUTED_SETUP_MARGIN    = 0.40
 # Routed slew and load misses and setup by resizing, on the extraction of
 # the last round (eco_last.tcl)
 export ECO_SETUP_MARGIN       = 0.10
-LAST_REPAIR := 5_9_eco_last
-$(eval $(call stage_rule,5_9_eco_last,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco_last))
+LAST_REPAIR := 5_10_eco_last
+$(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))

@@ -139,11 +139,11 @@ proc single_load {net} {
 
 # The tree builder pads a branch with a chain of delay buffers (delaybuf_*) to
 # meet the insertion of its other branches. Each chain whose head matches
-# pattern loses buffers from its end while its latest leaf is later than the
-# target. At the top, a chain that also feeds a partition is shortened too,
-# since the partition's pin is delayed again afterwards. Returns the number
-# of buffers taken out.
-proc trim_delay_chains {target {pattern delaybuf_*}} {
+# pattern loses buffers from its end (or its head) while its latest leaf is
+# later than the target. At the top, a chain that also feeds a partition is
+# shortened too, since the partition's pin is delayed again afterwards.
+# Returns the number of buffers taken out.
+proc trim_delay_chains {target {pattern delaybuf_*} {side end}} {
   set heads {}
   foreach inst [$::block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
@@ -169,8 +169,13 @@ proc trim_delay_chains {target {pattern delaybuf_*}} {
     }
 
     while {[llength $chain] && [latest_leaf $leaves] > $target} {
-      set buffer [lindex $chain end]
-      set chain  [lrange $chain 0 end-1]
+      if {$side eq "head"} {
+        set buffer [lindex $chain 0]
+        set chain  [lrange $chain 1 end]
+      } else {
+        set buffer [lindex $chain end]
+        set chain  [lrange $chain 0 end-1]
+      }
       set input  [[$buffer findITerm A] getNet]
       set output [[$buffer findITerm X] getNet]
       foreach iterm [$output getITerms] {
@@ -183,6 +188,62 @@ proc trim_delay_chains {target {pattern delaybuf_*}} {
       estimate_parasitics -placement
       incr removed
     }
+  }
+  return $removed
+}
+
+# On a routed database, whose extraction a netlist edit leaves incomplete,
+# each chain's excess over the target is read once. A chain here starts
+# after any buffer that fans out, so that a branch's own buffers are found. Buffers then come off its
+# head, where its nets are short, for as long as their own delay does not
+# take the chain below the target. The nets that took over a buffer's loads
+# are kept in trimmed_nets for routing. Returns the number of buffers taken
+# out.
+proc trim_chain_heads {target pattern} {
+  set heads {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]] ||
+        [single_load [$driver getNet]] eq "NULL"} {
+      lappend heads $inst
+    }
+  }
+
+  set removed 0
+  foreach head $heads {
+    set chain [list $head]
+    while 1 {
+      set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+      if {$load eq "NULL" || ![string match delaybuf_* [[$load getInst] getName]]} break
+      lappend chain [$load getInst]
+    }
+    set head_name [$head getName]
+    set latest [latest_leaf [clock_leaves [[[lindex $chain end] findITerm X] getNet]]]
+    set excess [expr {$latest - $target}]
+    set count  0
+
+    foreach buffer $chain {
+      set name   [$buffer getName]
+      set delay  [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$excess < $delay / 2.0} break
+      set input  [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      lappend ::trimmed_nets $input
+      set excess [expr {$excess - $delay}]
+      incr count
+    }
+    if {$count} {
+      puts [format "chain at %s: %d of %d buffers taken out, latest leaf %.3f ns" $head_name $count [llength $chain] $latest]
+    }
+    incr removed $count
   }
   return $removed
 }

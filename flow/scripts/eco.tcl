@@ -39,6 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # A level's own edits of the round come ahead of the repairs
+set ::trimmed_nets {}
 set edits $::env(ROOT)/flow/$::env(LEVEL)/eco_edits.tcl
 if {[file exists $edits]} {
   source $edits
@@ -106,6 +107,9 @@ foreach inst $changed {
       dict set nets [$net getName] $net
     }
   }
+}
+foreach net $::trimmed_nets {
+  dict set nets [$net getName] $net
 }
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
