@@ -35,7 +35,10 @@ $(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
 # ------------------------------------------------------------------------------
 
 # Routed slew and load misses and setup by resizing, on the extraction of
-# the last round (eco_last.tcl)
-export ECO_SETUP_MARGIN       = 0.10
+# the last round (eco_last.tcl). Sign-off's session put the core inputs'
+# reference 0.30 ns later than the flow's (crc_error_count[10] at 2.462 ns
+# against consumed_stamp[12] at 2.164 ns), and core_rst_n's paths to the
+# payload gate copies missed setup by 0.119 ns there. The margin covers that.
+export ECO_SETUP_MARGIN       = 0.45
 LAST_REPAIR := 5_10_eco_last
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
