@@ -84,9 +84,9 @@ domains become paths on one clock and are not checked.
 4 Pins and placement
 ====================
 
-The die is a 2:1 rectangle, fixed at RTL freeze. It is 3,820.32 um by 1,908.90 um in
-the ior_top placement run of the second flow pass. The pins are placed on the edges
-shown in the following table.
+The die is a 2:1 rectangle, fixed at RTL freeze. It is 4,140.96 um by 2,071.44 um
+(8.58 mm2) in run top_freeze. The pins are placed on the edges shown in the following
+table.
 
 ======  =====  ==================================================================================
 Edge    Pins   Ports

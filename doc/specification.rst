@@ -1065,6 +1065,18 @@ gates of section 12.
 | standard cells, run lane_close (routed,  | 18,724               |                  |                    |
 | tree, hold and port buffers, no fillers) |                      |                  |                    |
 +------------------------------------------+----------------------+------------------+--------------------+
+| standard cells at RTL freeze, run        | 16,496               |                  |                    |
+| lane_freeze (placed)                     |                      |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which logic cells (no buffers, ties)  | 13,263               |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| of which flops (scan) and clock gates    | 3,983 and 112        |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
+| outline at RTL freeze, runs lane_freeze  | 980.16 um x          | band of 1,028.16 | 4,140.96 um x      |
+| and top_freeze                           | 1,020.60 um          | um               | 2,071.44 um (2:1), |
+|                                          | (1.00 mm2), 51.2%    |                  | 8.58 mm2           |
+|                                          | placed               |                  |                    |
++------------------------------------------+----------------------+------------------+--------------------+
 
 The cell counts of the second flow pass include 1,071 buffers, 2 ties and the 2
 SRAMs in the partition. In the same flow pass, a synthesis of the partition RTL
@@ -1082,8 +1094,15 @@ gives it a die of 4,140.96 um by 2,071.44 um (8.58 mm2, channels of 39.84 to 40.
 Runs lane_close and top_close routed both levels with these outlines, and so did runs
 lane_ring and top_align, whose top keeps the die while its partition row stands
 34.02 um above the core's south edge. The partition is 51.4% utilized as placed and 61.4% once the clock trees, hold buffers and port
-buffers are in. The outline is fixed at RTL freeze, which is not declared yet,
-because the idle power of section 12 still needs an RTL change.
+buffers are in.
+
+RTL freeze is declared at commit 90ac3b1, after the idle power gating of section 12
+and the register bridge fix of the Interface Specification, section 6.2. The frozen
+partition RTL places as 13,263 logic cells (run lane_freeze), 5.3% more than before,
+so the floorplan stage gives the partition 980.16 um by 1,020.60 um (1.00 mm2) at
+51.2% placed utilization. The die stays 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2),
+since it is set by the row's width, and the top's band north of the row becomes
+1,028.16 um (run top_freeze). This outline and die are fixed from here on.
 
 15 Protocol models
 ==================
