@@ -33,3 +33,4 @@ top_pinbuf,2026-12-22 18:22,ff4b4cf,ior_top,final with GDS (6_final),0.070,0.000
 lane_rebuild,2026-12-22 16:04,91732af,ior_lane,final (6_final; equals lane_ring),0.314,0.000,0.068,0,0,,
 lane_rebuild,2026-12-22 21:10,ad17108,ior_lane,final (6_final; equals lane_ring),0.314,0.000,0.068,0,0,,
 top_scangate,2026-12-22 23:24,505fa67,ior_top,final with GDS (6_final),0.164,0.000,0.052,0,0,4500549,
+lane_freeze,2026-12-23 05:42,206b698,ior_lane,final (6_final),0.468,0.000,0.004,0,0,686347,19822

@@ -68,7 +68,7 @@ run top_scangate (flow of 505fa67, RTL of 2f02fb1) unless marked otherwise
 | Idle standard-cell power | 15% of full load | 35.34% on the frozen RTL's synthesis netlists; 66.72% on the routed netlists before freeze (open) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Coverage | 90% of lines and branches | lane 97.7% and 97.1% | lane_freeze |
+| Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_freeze; `make test` at 5fb9b58 |
 | Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lane_freeze |
 | Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 on the frozen RTL | `signoff run --only mutants` |
 | Partition utilization | 52% | 51.2% placed | lane_freeze |
@@ -83,9 +83,10 @@ Closed:
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
 - Full RTL of both levels, frozen, and the self-checking testbench: twelve
-  runs pass at both levels on RTL and on both netlists of each level, from
-  signoff's three random starts and from all ones. Coverage and both mutant
-  draws run in CI, and both levels' draws meet both bars.
+  runs pass at both levels on RTL, and on both netlists of the partition of
+  run lane_freeze from signoff's three random starts and from all ones (the
+  top's netlists of the frozen RTL are not built yet). Coverage and both
+  mutant draws run in CI, and both levels' draws meet both bars.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
