@@ -70,7 +70,7 @@ run top_scangate (flow of 505fa67, RTL of 2f02fb1) unless marked otherwise
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_freeze; `make test` at 5fb9b58 |
 | Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lane_freeze |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 on the frozen RTL | `signoff run --only mutants` |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 on the frozen RTL | `make test` at 5fb9b58 |
 | Partition utilization | 52% | 51.2% placed | lane_freeze |
 | Partition outline | set by 52% utilization | 980.16 x 1,020.60 um (1.00 mm2) | lane_freeze |
 | Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2) | top floorplan stage of top_freeze |
