@@ -30,8 +30,12 @@ top-image:
 # Last routed ECO
 # ------------------------------------------------------------------------------
 
-# Routed slew and load misses at the slow corner, and hold delay at the side
-# port registers for the hierarchy's later mean arrival (eco_last.tcl).
+# Routed slew and load misses at the slow corner, setup by resizing, and hold
+# delay at the side port registers for the hierarchy's later mean arrival
+# (eco_last.tcl and eco_last_edits.tcl). The merge compare's path from a
+# partition's head_floor_valid to head_pop ended the slow routed round at
+# -0.084 ns with the partition of the frozen RTL, which the resizing takes up.
+export ECO_SETUP_MARGIN    ?= 0.10
 export ECO_PORT_HOLD_SLACK ?= 0.20
 export ECO_PORT_HOLD_CELL  ?= sg13g2_dlygate4sd1_1
 LAST_REPAIR := 5_9_eco_last
