@@ -147,17 +147,20 @@ given in the following table in the same form.
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
 I1     Lanes send skips only and both sides are  high      The receive stages behind the input       make idle-power on the    open
-       parked. Standard-cell power was 66.72%              register have gates that load a stage     synthesis netlists
+       parked. Standard-cell power was 66.72%              register have gates that load a stage     final netlists
        of full load on the routed netlists                 only after its inputs move, and
        before freeze, 42.71 of its 63.35 mW in             unchanging pointer, floor and timer
        clock nets (run top_scangate).                      registers load only on a change
                                                            (Specification, section 12). The frozen
                                                            RTL gives 35.34% on the synthesis
-                                                           netlists (54.09% before). The receive
-                                                           side's time synchronizer and floor, the
-                                                           core side of the elastic buffer and the
-                                                           core tree above the unit gates still run
-                                                           at idle, so 15% is not met.
+                                                           netlists (54.09% before) and 52.54% on
+                                                           the routed netlists of run top_freeze,
+                                                           33.83 of its 45.36 mW in clock nets. The
+                                                           receive side's time synchronizer and
+                                                           floor, the core side of the elastic
+                                                           buffer and the clock trees above the
+                                                           unit gates still run at idle, so 15% is
+                                                           not met.
 I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top
        pin gets the scan clock about 2 ns                  core clock through a gate that only       mode
        before its core_clk pin, which comes                scan mode opens. The gate hangs on the

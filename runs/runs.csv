@@ -34,3 +34,4 @@ lane_rebuild,2026-12-22 16:04,91732af,ior_lane,final (6_final; equals lane_ring)
 lane_rebuild,2026-12-22 21:10,ad17108,ior_lane,final (6_final; equals lane_ring),0.314,0.000,0.068,0,0,,
 top_scangate,2026-12-22 23:24,505fa67,ior_top,final with GDS (6_final),0.164,0.000,0.052,0,0,4500549,
 lane_freeze,2026-12-23 05:42,206b698,ior_lane,final (6_final),0.468,0.000,0.004,0,0,686347,19822
+top_freeze,2026-12-23 07:15,9373220,ior_top,final with GDS (6_final),0.135,0.000,0.070,0,0,4566722,18599

@@ -8,9 +8,9 @@ when both processor sides present the same epoch marker, delivers each epoch to
 side A and side B as identical 64-bit beats in the same cycles. The block is
 built in IHP SG13G2 for a 115 MHz core clock, with 10 SRAM macros.
 
-![Routed top with its four partitions, run top_scangate (RTL before freeze)](runs/top_scangate_ior_top.png)
+![Routed top with its four partitions, run top_freeze](runs/top_freeze_ior_top.png)
 
-![Routed partition of the frozen RTL, run lane_freeze](runs/lane_freeze_ior_lane.png)
+![Routed partition, run lane_freeze](runs/lane_freeze_ior_lane.png)
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (start at `doc/specification.rst`).
@@ -19,62 +19,62 @@ table are in `doc/` (start at `doc/specification.rst`).
 
 The RTL is frozen at commit 90ac3b1. Its last changes gate the receive stages
 and hold unchanging registers for idle power (review item I1), and keep the
-register bridge's answer out of its domain's reset (review item I5). The
-partition was built again from it to GDS (run lane_freeze), and its whole
-`signoff run` ends in SIGNOFF OPEN (run lane_freeze, 27 checks pass, DRC and LVS clean), with one item open
-under its pending row: two port registers of its core tree sit 0.530 ns from
-the mean arrival against 0.5. The top of this pass (run top_freeze) was still
-in its routed repair rounds when this was landed, so the top's figures below
-come from run top_scangate, which was built and signed off (SIGNOFF PASS) on
-the RTL before freeze. The partition measures 980.16 um by 1,020.60 um
-(1.00 mm2, 51.2% placed), and the die that four of them in a row give is
-4,140.96 um by 2,071.44 um (2:1, 8.58 mm2).
+register bridge's answer out of its domain's reset (review item I5). Both
+levels were built again from it to GDS (runs lane_freeze and top_freeze). The
+partition's whole `signoff run` ends in SIGNOFF OPEN, 27 checks passing, with
+one item open under its pending row: two port registers of its core tree sit
+0.530 ns from the mean arrival against 0.5. The top's whole run on it passes 29 checks, DRC and LVS included. Its levels
+check is open because the partition's run is, and its record check failed only
+on two figures recorded from run top_scangate: power on the workload fell from
+71.46 to 56.69 mW and cell area from 386,880 to 378,960 um2. @REC@ The partition
+measures 980.16 um by 1,020.60 um (1.00 mm2, 51.2% placed), and the die that
+four of them in a row give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2),
+with channels of 39.84 to 40.32 um.
 
-Two targets are missed on the frozen RTL, and the top's figures on it are not
-known yet. The partition's own core tree spans 0.899 ns at the slow corner,
-over the 0.8 ns that the whole hierarchy may take, because the parser's unit
-gate takes its clock round the payload bank (run lane_freeze, section 4). Idle
-power is 35.34% of full load on the synthesis netlists of the frozen RTL
-(66.72% on the routed netlists before freeze) against 15%, and has not been
-measured on routed netlists of this pass. Every miss is a row of
+The project's flat checks pass flat timing in both modes at both corners, the
+Gray-bus spread, scan shift through all 14 chains and the four-state reset
+simulation. Two targets are missed. The core tree spans 1.189 ns across the
+hierarchy against 0.8 ns, because each partition's own core sinks span
+0.899 ns: the parser's unit gate takes its clock round the payload bank
+(run lane_freeze, section 4). Idle power is 52.54% of full load on the routed
+netlists against 15% (66.72% before freeze). Every miss is a row of
 `signoff/pending` or of the review table with its figure and cause.
 
-The partition's figures come from run lane_freeze (flow of 206b698, RTL of
-90ac3b1) and its sign-off run at commit 206b698. The top's figures come from
-run top_scangate (flow of 505fa67, RTL of 2f02fb1) unless marked otherwise
-(records in `runs/`).
+All figures come from runs lane_freeze and top_freeze (flow of 9373220, RTL of
+90ac3b1) and their sign-off runs on the bench of the same commit (records in
+`runs/`).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, func port skew open | lane_freeze |
-| Top sign-off | SIGNOFF PASS | not run on the frozen RTL; SIGNOFF PASS, 31 checks, on the RTL before freeze | top_scangate |
+| Top sign-off | SIGNOFF PASS | 29 checks pass, DRC and LVS included; levels open (the partition), record @RECSHORT@ | top_freeze |
 | Lane setup, slow corner | no negative slack | +0.170 ns in sign-off (+0.468 ns in the flow's timing, derates in) | lane_freeze |
 | Lane hold, both modes | no negative slack | +0.069 ns in sign-off (fast), +0.243 ns (slow) | lane_freeze |
 | Lane DRC and LVS | kit decks, no waiver | 0 violations (862 rules), LVS clean | lane_freeze |
 | Lane core skew at port registers | 0.5 ns (func), 1.2 ns (shift) | 0.530 ns func slow (open), 0.530 ns shift | lane_freeze |
 | Lane static IR drop | 1.5% | 0.217% (2.6 mV) | lane_freeze |
-| Lane power on the workload | none | 10.48 mW (typical), 14.14 mW before freeze | lane_freeze, lane_ring |
-| Top static IR drop | 1.5% | 0.159% (1.90 mV) | top_scangate |
-| Top setup, slow corner | no negative slack | +0.164 ns in sign-off | top_scangate |
-| Top hold | no negative slack | +0.062 ns in sign-off (fast, func), +0.070 ns in shift mode | top_scangate |
-| Top DRC and LVS | kit decks, no waiver | 0 violations (main decks; extra decks not run), LVS clean | top_scangate |
-| Core skew across the hierarchy | 0.8 ns | 0.778 ns slow before freeze; the frozen partition alone spans 0.899 ns (open) | `make clock-skew` on top_scangate; lane_freeze |
-| Core insertion to any sink | 5.1 ns | 4.726 ns slow before freeze | `make clock-skew` on top_scangate |
-| Receive insertion and skew | 2.7 ns, 0.5 ns | partition 1.918 to 2.313 ns, skew 0.395 ns (slow); 0.519 ns before freeze | lane_freeze |
-| Ring skew across stations | 0.5 ns | 0.230 ns slow before freeze; partition stations within 0.030 ns | `make clock-skew` on top_scangate; lane_freeze |
-| Flat timing across the hierarchy | no negative slack | passes in both modes at both corners before freeze; not run on the frozen RTL | `make flat-timing` on top_scangate |
-| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.457 ns worst, 1.070 ns spread (slow) before freeze | `make gray-spread` on top_scangate |
-| Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains, before freeze | `make scan-shift` on top_scangate |
-| Idle standard-cell power | 15% of full load | 35.34% on the frozen RTL's synthesis netlists; 66.72% on the routed netlists before freeze (open) | `make idle-power` |
+| Top static IR drop | 1.5% | 0.173% (2.08 mV) | top_freeze |
+| Top setup, slow corner | no negative slack | +0.135 ns in sign-off | top_freeze |
+| Top hold | no negative slack | +0.070 ns in sign-off (fast, func), +0.097 ns in shift mode | top_freeze |
+| Top DRC and LVS | kit decks, no waiver | 0 violations (590 rules of the main decks; extra decks not run), LVS clean | top_freeze |
+| Core skew across the hierarchy | 0.8 ns | 1.189 ns slow (3.911 to 5.099 ns), 0.536 ns fast (open) | `make clock-skew` |
+| Core insertion to any sink | 5.1 ns | 5.099 ns slow | `make clock-skew` |
+| Receive insertion and skew | 2.7 ns, 0.5 ns | 2.332 ns, 0.395 ns (slow) | `make clock-skew` |
+| Ring skew across stations | 0.5 ns | 0.452 ns slow | `make clock-skew` |
+| Flat timing across the hierarchy | no negative slack | setup +0.111 ns (slow, func); hold +0.062 ns (fast, func and shift), +0.191 ns (slow) | `make flat-timing` |
+| Ready crossing (DR-8) | about 3 ns of 8.4 ns | setup slack 5.637 ns or more, slow, flat | `make flat-timing` |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.189 ns worst, 0.678 ns spread (slow); 0.784 and 0.277 ns fast | `make gray-spread` |
+| Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains | `make scan-shift` |
+| Idle standard-cell power | 15% of full load | 52.54% on the routed netlists (45.36 of 86.33 mW, typical) (open); 35.34% on the synthesis netlists | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_freeze; `make test` at 5fb9b58 |
+| Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_freeze, top_freeze |
 | Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lane_freeze |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 on the frozen RTL | `make test` at 5fb9b58 |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | top_freeze |
 | Partition utilization | 52% | 51.2% placed | lane_freeze |
 | Partition outline | set by 52% utilization | 980.16 x 1,020.60 um (1.00 mm2) | lane_freeze |
-| Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2) | top floorplan stage of top_freeze |
-| Cells | 13,000 a partition, 10,000 top, 62,000 block | 13,263 logic (19,822 routed) a partition; 11,486 logic at the top before freeze | lane_freeze, top_scangate |
+| Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_freeze |
+| Cells | 13,000 a partition, 10,000 top, 62,000 block | 13,263 logic (19,822 routed) a partition; 11,497 logic at the top; 64,549 in all levels | lane_freeze, top_freeze |
 
 ## Closed and open
 
@@ -83,10 +83,10 @@ Closed:
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
 - Full RTL of both levels, frozen, and the self-checking testbench: twelve
-  runs pass at both levels on RTL, and on both netlists of the partition of
-  run lane_freeze from signoff's three random starts and from all ones (the
-  top's netlists of the frozen RTL are not built yet). Coverage and both
-  mutant draws run in CI, and both levels' draws meet both bars.
+  runs pass at both levels on RTL and on both netlists of each level of runs
+  lane_freeze and top_freeze, from signoff's three random starts and from all
+  ones. Coverage and both mutant draws run in CI, and both levels' draws meet
+  both bars.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
@@ -102,7 +102,8 @@ Closed:
 - Review items I2 (scan_clk gates), I4 (resets released once before the
   power-on reset) and I5 (register bridge answer without reset, with a bench
   sweep of receive and core resets across a ring read) are fixed.
-- The partition's receive tree meets its skew (0.395 ns against 0.5).
+- The partition's receive tree meets its skew (0.395 ns against 0.5), and the
+  core insertion across the hierarchy is within 5.1 ns (5.099 ns).
 - The project's own scripts, each seen to fail on a damaged input from
   `tests/cases/`: flat timing across the hierarchy, the Gray-bus spread report,
   core skew and insertion across the hierarchy (`scripts/checks.mk`), the
@@ -112,20 +113,19 @@ Closed:
 
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
-- The top of the frozen RTL (run top_freeze) is not finished: it was in its
-  routed repair rounds at landing, so its whole sign-off and the project's flat
-  checks on it have not run.
-- Core skew across the hierarchy: the partition's own core sinks span 0.899 ns
-  (limit 0.8 ns for the whole tree), because the parser's unit gate takes its
-  clock round the payload bank on Metal2 and Metal3. The partition's func port
-  skew (0.530 ns against 0.5) has the same cause. The fix is a Metal5 guide for
-  that net across the bank, or the delay chain placed beside the gate.
-- Idle power: 35.34% of full load on the synthesis netlists of the frozen RTL
-  against 15% (review item I1). The receive side's time synchronizer and
-  floor and the core tree above the unit gates keep running at idle.
-
-- The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5
-  as the review states; their timing is met.
+- Core skew across the hierarchy: 1.189 ns at the slow corner against 0.8 ns.
+  Each partition's own core sinks span 0.899 ns, because the parser's unit
+  gate takes its clock round the payload bank on Metal2 and Metal3, and the
+  partition's func port skew (0.530 ns against 0.5) has the same cause. The
+  fix is a Metal5 guide for that net across the bank, or the delay chain
+  placed beside the gate, and then the top's pin alignment again.
+- Idle power: 52.54% of full load on the routed netlists against 15% (review
+  item I1). The receive side's time synchronizer and floor, the core side of
+  the elastic buffer and the clock trees above the unit gates keep running at
+  idle.
+- The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate,
+  not only on Metal5 as the review states, and were not traced again in run
+  top_freeze; their timing is met (5.637 ns of slack or more, flat).
 - Known weaknesses listed in `doc/design_review.rst` and the run records: a
   ring answer arriving after a station's time-out can be taken by the next
   frame; a ring acknowledge held by a stopped clock blocks the ring; the bench
