@@ -22,7 +22,7 @@ ior_top,bench_idle_begin_ns,3131
 ior_top,bench_idle_end_ns,17914
 ior_top,bench_load_begin_ns,1391
 ior_top,bench_load_end_ns,22547
-ior_top,cell_area_um2,386883
+ior_top,cell_area_um2,378956
 ior_top,core_area_um2,8.44253e+06
 ior_top,die_area_um2,8.57775e+06
 ior_top,excepted_endpoints,372
@@ -30,8 +30,8 @@ ior_top,exceptions,8
 ior_top,hold_slack_ns,0.062166
 ior_top,max_delays_ns,6
 ior_top,period_ns,8.696
-ior_top,power_mw,71.4594
+ior_top,power_mw,56.6916
 ior_top,setup_slack_ns,0.164304
 ior_top,synth_cells,12663
 ior_top,timed_endpoints,18637
-ior_top,wire_length_um,3.17051e+06
+ior_top,wire_length_um,3.14056e+06

@@ -104,7 +104,10 @@ signoff/ior_top.toml -j 8`` on this layout (build/signoff/ior_top_whole) gave:
 Setup is +0.135 ns and hold +0.070 ns (fast, func), static IR drop 0.173%, and the
 mutant draws catch 27 of 30 and 16 of 20. The record check compares with the figures
 of run top_scangate, and both moved with the frozen RTL, power on the workload from
-71.46 to 56.69 mW. @RECRUN@
+71.46 to 56.69 mW. A run of power, placement and routing with ``--record`` (build/signoff/top_rec_fz)
+then wrote die area, core area, cell area, wire length and power to runs/signoff.csv.
+The whole run was not repeated after it, so no whole top run has passed its record
+check on these figures yet.
 
 5 Not checked
 =============

@@ -26,7 +26,7 @@ one item open under its pending row: two port registers of its core tree sit
 0.530 ns from the mean arrival against 0.5. The top's whole run on it passes 29 checks, DRC and LVS included. Its levels
 check is open because the partition's run is, and its record check failed only
 on two figures recorded from run top_scangate: power on the workload fell from
-71.46 to 56.69 mW and cell area from 386,880 to 378,960 um2. @REC@ The partition
+71.46 to 56.69 mW and cell area from 386,880 to 378,960 um2. A run of power, placement and routing with `--record` then wrote the new figures to `runs/signoff.csv`, and the whole run was not repeated after it. The partition
 measures 980.16 um by 1,020.60 um (1.00 mm2, 51.2% placed), and the die that
 four of them in a row give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2),
 with channels of 39.84 to 40.32 um.
@@ -47,7 +47,7 @@ All figures come from runs lane_freeze and top_freeze (flow of 9373220, RTL of
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, func port skew open | lane_freeze |
-| Top sign-off | SIGNOFF PASS | 29 checks pass, DRC and LVS included; levels open (the partition), record @RECSHORT@ | top_freeze |
+| Top sign-off | SIGNOFF PASS | 29 checks pass, DRC and LVS included; levels open (the partition), record failed on the power and cell area recorded before freeze (renewed since, whole run not repeated) | top_freeze |
 | Lane setup, slow corner | no negative slack | +0.170 ns in sign-off (+0.468 ns in the flow's timing, derates in) | lane_freeze |
 | Lane hold, both modes | no negative slack | +0.069 ns in sign-off (fast), +0.243 ns (slow) | lane_freeze |
 | Lane DRC and LVS | kit decks, no waiver | 0 violations (862 rules), LVS clean | lane_freeze |
