@@ -24,12 +24,15 @@ levels were built again from it to GDS (runs lane_freeze and top_freeze). The
 partition's whole `signoff run` ends in SIGNOFF OPEN, 27 checks passing, with
 one item open under its pending row: two port registers of its core tree sit
 0.530 ns from the mean arrival against 0.5. The top's whole run on it passes
-29 checks, DRC and LVS included. Its levels check is open because the partition's run is, and its record check failed only
-on two figures recorded from run top_scangate: power on the workload fell from
-71.46 to 56.69 mW and cell area from 386,880 to 378,960 um2. A run of power, placement and routing with `--record` then wrote the new figures to `runs/signoff.csv`, and the whole run was not repeated after it. The partition
-measures 980.16 um by 1,020.60 um (1.00 mm2, 51.2% placed), and the die that
-four of them in a row give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2),
-with channels of 39.84 to 40.32 um.
+29 checks, DRC and LVS included. Its levels check is open because the
+partition's run is, and its record check failed only on two figures recorded
+from run top_scangate: power on the workload fell from 71.46 to 56.69 mW and
+cell area from 386,880 to 378,960 um2. A run of power, placement and routing
+with `--record` then wrote the new figures to `runs/signoff.csv`, and the
+whole run was not repeated after it. The partition measures 980.16 um by
+1,020.60 um (1.00 mm2, 51.2% placed), and the die that four of them in a row
+give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2), with channels of 39.84 to
+40.32 um.
 
 The project's flat checks pass flat timing in both modes at both corners, the
 Gray-bus spread, scan shift through all 14 chains and the four-state reset
