@@ -93,7 +93,23 @@ if {$::env(STAGE) eq "5_7_eco_shift_slow"} {
 # after the rest of the core tree once routed. The slow round takes buffers
 # off the head of each core delay chain whose latest leaf is after
 # ECO_CHAIN_TARGET. The func round 5_9_eco_fast repairs hold after it.
+#
+# The tree itself came out with its core registers from 2.1 to 2.85 ns once
+# routed (run lane_freeze): the payload bank spans 80% of the width and its
+# obstructions cover Metal2 to Metal4, so no vertical layer of the partition
+# crosses it, and 65 clock nets with loads across the bank from their driver
+# were taken round it, which placement and the tree builder estimate as
+# straight lines. The chain trim also takes the delay off the other branches
+# of a trimmed chain (the parser gate's copy south of the bank among them).
+# After the trim, the same round puts each core register that arrives ahead
+# of ECO_SINK_FLOOR behind delay buffers. Their step and the arrivals come
+# from the routed extraction, but the trimmed nets, whose loads changed, are
+# timed without their wires until the next extraction.
 if {$::env(STAGE) eq "5_6_eco_slow"} {
   source $::env(ROOT)/flow/scripts/clock_branches.tcl
+  set step [buffer_step $::env(CTS_DELAY_BUF)]
   puts "core delay buffers taken out: [trim_chain_heads $::env(ECO_CHAIN_TARGET) delaybuf_*_core_clk]"
+  puts [format "core sink delay step %.3f ns" $step]
+  puts "core sink delay buffers: [delay_early_registers core_clk $::env(ECO_SINK_FLOOR) $step \
+    $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS)]"
 }

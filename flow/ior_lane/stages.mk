@@ -21,8 +21,12 @@ export CTS_LEAF_PASSES        = 4
 export RING_DELAY_BUF         = sg13g2_buf_4
 export RING_DELAY_MAX_BUFFERS = 16
 
-# Core delay chains of the slow round (eco_edits.tcl)
+# Core delay chains and early core registers of the slow round
+# (eco_edits.tcl). The floor is the latest sinks' 3.0 ns less a 0.6 ns
+# window, which keeps the port registers within 0.5 ns of their mean.
 export ECO_CHAIN_TARGET       = 2.75
+export ECO_SINK_FLOOR         = 2.40
+export ECO_SINK_MAX_BUFFERS   = 3
 
 # Setup margin of the routed slow round (eco.tcl)
 export ROUTED_SETUP_MARGIN    = 0.40

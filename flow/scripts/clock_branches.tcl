@@ -247,3 +247,78 @@ proc trim_chain_heads {target pattern} {
   }
   return $removed
 }
+
+# ------------------------------------------------------------------------------
+# Routed sink delay
+# ------------------------------------------------------------------------------
+
+# The delay of one buffer of a cell on a clock net at the loaded corner, the
+# median over the clock tree's own buffers of that cell. Routed rounds cannot
+# time their own edits, whose nets have no parasitics until the next
+# extraction, so they count buffers in such steps.
+proc buffer_step {cell} {
+  set steps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set input  [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set from [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set to   [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$from eq "" || $to eq "" || $to <= $from} continue
+    lappend steps [expr {$to - $from}]
+    if {[llength $steps] >= 25} break
+  }
+  if {![llength $steps]} {
+    error "no $cell on a clock net to measure a step with"
+  }
+  lindex [lsort -real $steps] [expr {[llength $steps] / 2}]
+}
+
+# Registers of one clock whose late arrival is ahead of floor get a chain of
+# cell buffers in front of their clock pins, one buffer for each step of the
+# gap (rounded, at most passes), one chain for the registers of one net that
+# need the same count. Arrivals are read once, before any edit, from the
+# routed extraction: the new nets have no parasitics until the next one.
+# Returns the number of buffers.
+proc delay_early_registers {clock floor step cell passes} {
+  set groups [dict create]
+  foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins -clock $clock]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival >= $floor} continue
+    set iterm  [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set count [expr {min($passes, int(floor(($floor - $arrival) / $step + 0.5)))}]
+    if {$count < 1} continue
+    dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
+  }
+
+  set inserted 0
+  set histogram [dict create]
+  dict for {key iterms} $groups {
+    set count [lindex $key 1]
+    set xs {}
+    set ys {}
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set x [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]]
+    set y [ord::dbu_to_microns [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    for {set buffer 0} {$buffer < $count} {incr buffer} {
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+        -buffer_name sink_delay -net_name sink_delay_clock
+      [[lindex $iterms 0] getNet] setSigType CLOCK
+      incr inserted
+    }
+    dict incr histogram $count [llength $iterms]
+  }
+  foreach count [lsort -integer [dict keys $histogram]] {
+    puts [format "%s registers behind %d delay buffers: %d" $clock $count [dict get $histogram $count]]
+  }
+  return $inserted
+}
