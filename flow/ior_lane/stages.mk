@@ -44,5 +44,8 @@ $(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
 # against consumed_stamp[12] at 2.164 ns), and core_rst_n's paths to the
 # payload gate copies missed setup by 0.119 ns there. The margin covers that.
 export ECO_SETUP_MARGIN       = 0.45
+# Routed nets over 90% of the kit's slew limit at the slow corner (2.507 ns)
+# get drive buffers in the same stage, since its routing can move them.
+export ECO_SLEW_LIMIT         = 2.25
 LAST_REPAIR := 5_10_eco_last
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))

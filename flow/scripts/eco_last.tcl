@@ -28,8 +28,19 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Routed slew and load misses
+# Routed slew and load misses. A level that sets ECO_SLEW_LIMIT takes every
+# net over it as a miss: in the partition a data net taken round the payload
+# bank (_08404_, 2.386 ns at the slow corner) came out of this stage's routing
+# at 2.542 ns against the kit's 2.507 ns, without any edit of its own, since
+# the router moved it with its neighbours. The design-wide limit is then
+# raised above the kit's, which leaves the kit's limits in force.
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+}
 puts "buffers on routed slew and load misses: [buffer_routed_violators $::env(REPAIR_BUFFER)]"
+if {[info exists ::env(ECO_SLEW_LIMIT)]} {
+  set_max_transition 100 [current_design]
+}
 
 # Setup by resizing alone
 #
