@@ -47,13 +47,17 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The first round aligns the partitions' core_clk pins on the latest one and
-# moves the top's register branches into the partitions' window of core
+# The first round gives each partition's core_clk pin a driver of its own
+# and moves the top's register branches into the partitions' window of core
 # sinks, with routed wires and ahead of its hold repair. In run top_close the
 # top's registers came 0.24 ns earlier after routing than placement estimated,
 # and in this flow the pins that had no pin buffer came 0.45 ns early. The
-# figures come from a session of their own at the slow corner.
-if {$::env(STAGE) eq "5_5_eco_fast"} {
+# figures come from a session of their own at the slow corner. The slow round
+# measures the pins again, with their drivers routed, and puts a delay chain
+# in front of each driver until the pin meets the latest one. In run
+# top_freeze, where one round inserted buffers at the pins themselves, the
+# pins ended 0.29 ns apart.
+if {$::env(STAGE) in {5_5_eco_fast 5_6_eco_slow}} {
   source $::env(ROOT)/flow/scripts/clock_branches.tcl
   source $::env(ROOT)/flow/ior_top/hierarchy.tcl
   set ::env(SKEW_MEASURE) $::env(REPORT_DIR)/$::env(STAGE)_skew.tcl
@@ -61,15 +65,20 @@ if {$::env(STAGE) eq "5_5_eco_fast"} {
     $::env(ROOT)/flow/ior_top/skew_measure.tcl >@ stdout 2>@ stderr
   source $::env(SKEW_MEASURE)
   set pin [tcl::mathfunc::max {*}[dict values $arrivals]]
-  puts "partition pin skew buffers: [align_partition_pins $arrivals $pin $step \
-    $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
+
+  if {$::env(STAGE) eq "5_5_eco_fast"} {
+    puts "partition pin drivers: [isolate_partition_pins $::env(PIN_DRIVER_BUF)]"
+
+    # On the pin's net the scan_clk gate put its own delay after the core
+    # tree's, and the receive synchronizers' first stages missed hold by up
+    # to 0.060 ns in flat shift-mode timing (run top_pinbuf).
+    set gate_nets [move_scan_gates_ahead]
+  } else {
+    puts "partition pin skew buffers: [delay_partition_pins $arrivals $pin $chain_step \
+      $::env(PIN_CHAIN_BUF) $::env(SKEW_MAX_BUFFERS)]"
+  }
   puts "branch skew buffers: [delay_top_branches $ranges [expr {$pin + [lindex $window 0]}] \
     [expr {$pin + [lindex $window 1]}] $step $::env(CTS_DELAY_BUF) $::env(SKEW_MAX_BUFFERS)]"
-
-  # On the pin's net the scan_clk gate put its own delay after the core
-  # tree's, and the receive synchronizers' first stages missed hold by up to
-  # 0.060 ns in flat shift-mode timing (run top_pinbuf).
-  set gate_nets [move_scan_gates_ahead]
 }
 
 # repair_design leaves nets under case analysis alone, and scan_mode reaches

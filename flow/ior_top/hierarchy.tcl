@@ -237,29 +237,6 @@ proc leaf_arrivals {iterm} {
   list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
 }
 
-# The delay of one buffer of a cell on a clock net at the loaded corner, the
-# median over the clock tree's own buffers of that cell. Routed rounds cannot
-# time their own edits, whose nets have no parasitics until the next
-# extraction, so they count buffers in such steps.
-proc buffer_step {cell} {
-  set steps {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne $cell} continue
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    if {$input eq "NULL" || $output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
-    set from [get_property [get_pins [$inst getName]/A] arrival_max_rise]
-    set to   [get_property [get_pins [$inst getName]/X] arrival_max_rise]
-    if {$from eq "" || $to eq "" || $to <= $from} continue
-    lappend steps [expr {$to - $from}]
-    if {[llength $steps] >= 25} break
-  }
-  if {![llength $steps]} {
-    error "no $cell on a clock net to measure a step with"
-  }
-  lindex [lsort -real $steps] [expr {[llength $steps] / 2}]
-}
-
 # Each partition's core_clk pin arrival, as a dict of instance to ns
 proc partition_pin_arrivals {} {
   set arrivals [dict create]
@@ -294,25 +271,104 @@ proc top_branch_ranges {} {
   return $ranges
 }
 
-# Each partition's core_clk pin ahead of target gets buffers in front of it,
-# and so does the gate of its scan_clk pin, which hangs on the same net.
+# The delay of one buffer of a delay chain: the median over the clock
+# buffers of cell whose output drives another buffer alone.
+proc chain_step {cell} {
+  set steps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+    set load [single_load $output]
+    if {$load eq "NULL" || ![string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} continue
+    set from [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set to   [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+    if {$from eq "" || $to eq "" || $to <= $from} continue
+    lappend steps [expr {$to - $from}]
+  }
+  if {[llength $steps] < 3} {
+    error "fewer than three chain buffers of $cell to measure a step with"
+  }
+  lindex [lsort -real $steps] [expr {[llength $steps] / 2}]
+}
+
+# The buffer that drives a partition's core_clk pin on a net of its own, with
+# at most the partition's scan_clk gate and diodes beside it; empty where the
+# pin shares a tree net.
+proc pin_driver {partition} {
+  set net [[$partition findITerm core_clk] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "no driver on [$partition getName]/core_clk"
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set gate [scan_clock_gate $partition]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    if {$load eq $partition || $load eq $gate || [[$load getMaster] getType] eq "CORE_ANTENNACELL"} continue
+    return ""
+  }
+  return $inst
+}
+
+proc pin_location {partition} {
+  set box [[$partition findITerm core_clk] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+       [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]]
+}
+
+# A partition whose core_clk pin shares a tree net gets a buffer of cell in
+# front of it (and of its scan_clk gate, when that hangs on the same net). The
+# pin's 0.46 pF in the view made each buffer of run top_freeze's alignment,
+# inserted at the pin, 0.23 to 0.27 ns long against the 0.16 ns that the
+# tree's own buffers of that cell gave, so that the pins ended 0.29 ns apart.
+# The delay chain goes in front of this driver, where each buffer drives one
+# buffer input, as in the tree builder's own chains.
+proc isolate_partition_pins {cell} {
+  set inserted 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "ior_lane" || [pin_driver $inst] ne ""} continue
+    set net  [[$inst findITerm core_clk] getNet]
+    set pins [list [get_pins [$inst getName]/core_clk]]
+    set gate [[scan_clock_gate $inst] findITerm CLK]
+    if {[$gate getNet] eq $net} {
+      lappend pins [get_pins [[$gate getInst] getName]/CLK]
+    }
+    insert_buffer -buffer_cell $cell -load_pins $pins -location [pin_location $inst] \
+      -buffer_name [$inst getName]_pin_driver -net_name [$inst getName]_pin_clock
+    [[$inst findITerm core_clk] getNet] setSigType CLOCK
+    incr inserted
+  }
+  return $inserted
+}
+
+# Each partition's core_clk pin ahead of target gets a chain of cell in front
+# of its own driver, one buffer for each step of the gap, to the nearest.
 # Arrivals, a dict of instance name to ns, are measured before any edit.
-proc align_partition_pins {arrivals target step cell passes} {
+proc delay_partition_pins {arrivals target step cell passes} {
   set inserted 0
   dict for {name arrival} $arrivals {
-    set inst [$::block findInst $name]
-    set count [expr {min($passes, int(round(($target - $arrival) / $step)))}]
-    set pins [list [get_pins [$inst getName]/core_clk] [get_pins [[scan_clock_gate $inst] getName]/CLK]]
-    set box  [[$inst findITerm core_clk] getBBox]
-    set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                       [ord::dbu_to_microns [expr {[$box yMax] + [ord::microns_to_dbu $::env(MACRO_HALO)]}]]]
+    set inst   [$::block findInst $name]
+    set driver [pin_driver $inst]
+    if {$driver eq ""} {
+      error "$name/core_clk has no driver of its own"
+    }
+    set gap   [expr {($target - $arrival) / $step}]
+    set count [expr {max(0, min($passes, int(round($gap))))}]
+    lassign [$driver getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
     for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name [$inst getName]_pin_skew -net_name [$inst getName]_pin_skew_clock
-      [[$inst findITerm core_clk] getNet] setSigType CLOCK
+      insert_buffer -buffer_cell $cell -load_pins [get_pins [$driver getName]/A] -location $location \
+        -buffer_name ${name}_pin_skew -net_name ${name}_pin_skew_clock
+      [[$driver findITerm A] getNet] setSigType CLOCK
       incr inserted
     }
-    puts [format "%s core_clk pin at %.3f ns: %d buffers of %.3f ns" [$inst getName] $arrival $count $step]
+    puts [format "%s core_clk pin at %.3f ns: %d buffers of %.3f ns ahead of %s" \
+      $name $arrival $count $step [$driver getName]]
   }
   return $inserted
 }

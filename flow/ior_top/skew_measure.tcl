@@ -29,6 +29,7 @@ lassign [view_tree_paths [partition_view slow] core_clk] inner_min inner_max
 
 set channel [open $::env(SKEW_MEASURE) w]
 puts $channel [list set step [buffer_step $::env(CTS_DELAY_BUF)]]
+puts $channel [list set chain_step [chain_step $::env(PIN_CHAIN_BUF)]]
 puts $channel [list set arrivals $arrivals]
 puts $channel [list set ranges $ranges]
 puts $channel [list set window [list [expr {$::late_derate * $inner_min}] [expr {$::late_derate * $inner_max}]]]

@@ -27,6 +27,18 @@ top-image:
 	  $(OPENROAD) $(SCRIPTS)/layout_image.tcl
 
 # ------------------------------------------------------------------------------
+# Partition pins in the routed rounds
+# ------------------------------------------------------------------------------
+
+# The first routed round gives each partition's core_clk pin a driver of its
+# own, and the slow round puts a delay chain in front of that driver until
+# the pin meets the latest one (eco.tcl). A func round at the fast corner
+# repairs hold after the slow round's edits.
+export PIN_DRIVER_BUF ?= sg13g2_buf_16
+export PIN_CHAIN_BUF  ?= sg13g2_buf_8
+$(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
+
+# ------------------------------------------------------------------------------
 # Last routed ECO
 # ------------------------------------------------------------------------------
 
@@ -38,5 +50,5 @@ top-image:
 export ECO_SETUP_MARGIN    ?= 0.10
 export ECO_PORT_HOLD_SLACK ?= 0.20
 export ECO_PORT_HOLD_CELL  ?= sg13g2_dlygate4sd1_1
-LAST_REPAIR := 5_9_eco_last
-$(eval $(call stage_rule,5_9_eco_last,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco_last))
+LAST_REPAIR := 5_10_eco_last
+$(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
