@@ -153,9 +153,9 @@ I1     Lanes send skips only and both sides are  high      The receive stages be
        clock nets (run top_scangate).                      registers load only on a change
                                                            (Specification, section 12). The frozen
                                                            RTL gives 35.34% on the synthesis
-                                                           netlists (54.09% before) and 52.54% on
-                                                           the routed netlists of run top_freeze,
-                                                           33.83 of its 45.36 mW in clock nets. The
+                                                           netlists (54.09% before) and 52.17% on
+                                                           the routed netlists of run top_skew,
+                                                           33.94 of its 45.48 mW in clock nets. The
                                                            receive side's time synchronizer and
                                                            floor, the core side of the elastic
                                                            buffer and the clock trees above the

@@ -4,34 +4,34 @@ ior_lane,bench_idle_begin_ns,3131
 ior_lane,bench_idle_end_ns,17914
 ior_lane,bench_load_begin_ns,1391
 ior_lane,bench_load_end_ns,22547
-ior_lane,cell_area_um2,439977
+ior_lane,cell_area_um2,442485
 ior_lane,core_area_um2,958003
 ior_lane,die_area_um2,1.00035e+06
 ior_lane,excepted_endpoints,442
 ior_lane,exceptions,8
-ior_lane,hold_slack_ns,0.068909
+ior_lane,hold_slack_ns,0.036629
 ior_lane,max_delays_ns,6
 ior_lane,period_ns,8.696
-ior_lane,power_mw,10.4829
-ior_lane,setup_slack_ns,0.170023
+ior_lane,power_mw,10.5304
+ior_lane,setup_slack_ns,0.57302
 ior_lane,synth_cells,14211
 ior_lane,timed_endpoints,24825
-ior_lane,wire_length_um,1.28258e+06
+ior_lane,wire_length_um,1.28814e+06
 ior_top,bench_drain_mbps,6979.3
 ior_top,bench_idle_begin_ns,3131
 ior_top,bench_idle_end_ns,17914
 ior_top,bench_load_begin_ns,1391
 ior_top,bench_load_end_ns,22547
-ior_top,cell_area_um2,378956
+ior_top,cell_area_um2,386845
 ior_top,core_area_um2,8.44253e+06
 ior_top,die_area_um2,8.57775e+06
 ior_top,excepted_endpoints,372
 ior_top,exceptions,8
-ior_top,hold_slack_ns,0.062166
+ior_top,hold_slack_ns,0.072132
 ior_top,max_delays_ns,6
 ior_top,period_ns,8.696
-ior_top,power_mw,56.6916
-ior_top,setup_slack_ns,0.164304
-ior_top,synth_cells,12663
-ior_top,timed_endpoints,18637
-ior_top,wire_length_um,3.14056e+06
+ior_top,power_mw,57.0189
+ior_top,setup_slack_ns,0.115505
+ior_top,synth_cells,12705
+ior_top,timed_endpoints,18567
+ior_top,wire_length_um,3.14529e+06
