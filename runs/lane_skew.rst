@@ -14,7 +14,10 @@ The partition of the frozen RTL (commit 90ac3b1) was taken again through the rou
 rounds with the flow of commit ddb145e. Synthesis, placement, the clock tree and
 routing reproduced run lane_freeze exactly (the clock tree stage's database and the
 extracted database of routing have the same cells, places and nets, compared by a
-checksum), so the run starts to differ in the routed slow round. Its core sinks now
+checksum). The first routed round (5_5_eco_fast) was therefore not run again: its
+database and extraction are those of run lane_freeze, taken on from there, and the run
+starts to differ in the routed slow round. (Synthesis had run again only because a
+file's date had changed; the netlist and every stage up to routing came out the same.) Its core sinks now
 span 2.319 to 2.978 ns at the slow corner, against 2.120 to 3.019 ns in run
 lane_freeze, and the whole sign-off run ends in SIGNOFF PASS.
 
