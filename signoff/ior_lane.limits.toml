@@ -36,3 +36,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 40.0             # every root switched to scan_clk at 25 MHz
 uncertainty_ns = [0.05, 0.8]
+
+# Outline fixed at RTL freeze: 980.16 x 1,020.60 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 1000250
+max    = 1000450

@@ -88,3 +88,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_drain_mbps"       # FIGURE drain_mbps from the workload run
 min    = 6400
+
+# Die fixed at RTL freeze: 4,140.96 x 2,071.44 um (2:1), four partitions of
+# 52% utilization in a row with 40 um channels
+[[goal]]
+figure = "die_area_um2"
+min    = 8576900
+max    = 8578600
