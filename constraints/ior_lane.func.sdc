@@ -85,7 +85,7 @@ source /opt/signoff/sdc.tcl
 
 set core_inputs  [get_ports {head_pop pay_rd_en pay_rd_addr[*] pay_free pay_free_beats[*]}]
 set core_outputs [get_ports {head_valid head_time[*] head_desc[*] head_floor[*]
-                             head_floor_valid pay_rd_valid pay_rd_data[*]}]
+                             head_floor_valid head_floor_idle pay_rd_valid pay_rd_data[*]}]
 set ring_inputs  [get_ports {ring_rst_n ring_in_data[*] ring_in_frame}]
 set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
 

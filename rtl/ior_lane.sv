@@ -21,6 +21,7 @@ module ior_lane #(
   output logic [63:0] head_desc,
   output logic [55:0] head_floor,
   output logic        head_floor_valid,
+  output logic        head_floor_idle,
   input  logic        head_pop,
 
   input  logic        pay_rd_en,
@@ -65,6 +66,47 @@ module ior_lane #(
   );
 
   // ===========================================================================
+  // Receive root gate
+  // ===========================================================================
+  // Only the input register, the time synchronizer, the floor handshake and
+  // the synchronizers on the free clock run at idle. Every later receive
+  // stage opens with the first word that differs from the repeated skip pair,
+  // and closes 8 cycles after the last stage has settled.
+  logic       rx_stage_clock;
+  logic       rx_front_active;
+  logic       rx_buffer_active;
+  logic       rx_busy;
+  logic       rx_awake;
+  logic       rx_awake_q;
+  logic [3:0] rx_quiet_q;
+  logic       rx_reg_wr;
+  logic       rx_reg_rd;
+
+  assign rx_busy  = rx_front_active | rx_buffer_active | rx_reg_wr | rx_reg_rd;
+  assign rx_awake = rx_busy | (rx_quiet_q != 4'd8);
+
+  always_ff @(posedge rx_clock or negedge rx_reset_n) begin
+    if (!rx_reset_n) begin
+      rx_quiet_q <= '0;
+      rx_awake_q <= 1'b1;
+    end else begin
+      rx_awake_q <= rx_awake;
+      if (rx_busy) begin
+        rx_quiet_q <= '0;
+      end else if (rx_quiet_q != 4'd8) begin
+        rx_quiet_q <= rx_quiet_q + 4'd1;
+      end
+    end
+  end
+
+  ior_clock_gate u_rx_root_gate (
+    .clk       (rx_clock),
+    .enable    (rx_awake | ~rx_reset_n),
+    .scan_mode (scan_mode),
+    .gclk      (rx_stage_clock)
+  );
+
+  // ===========================================================================
   // Receive front end
   // ===========================================================================
   logic        rx_flush;
@@ -85,6 +127,7 @@ module ior_lane #(
 
   lane_rx u_rx (
     .rx_clk           (rx_clock),
+    .stage_clk        (rx_stage_clock),
     .rx_rst_n         (rx_reset_n),
     .rx_data          (rx_data),
     .time_gray        (time_gray),
@@ -103,7 +146,8 @@ module ior_lane #(
     .aligned          (rx_aligned),
     .restart_wait     (rx_restart_wait),
     .code_error_clear (code_error_clear),
-    .code_error_count (code_error_count)
+    .code_error_count (code_error_count),
+    .active           (rx_front_active)
   );
 
   // ===========================================================================
@@ -123,9 +167,12 @@ module ior_lane #(
   logic        restart_req;
   logic        flush_busy;
   logic        lane_offline;
+  logic        elastic_active;
+  logic        core_stage_clock;
 
   lane_elastic u_elastic (
     .rx_clk           (rx_clock),
+    .rx_stage_clk     (rx_stage_clock),
     .rx_rst_n         (rx_reset_n),
     .rx_word_wr       (rx_word_wr),
     .rx_word_data     (rx_word_data),
@@ -137,7 +184,10 @@ module ior_lane #(
     .rx_record_full   (rx_record_full),
     .rx_floor_now     (rx_floor_now),
     .rx_flush         (rx_flush),
+    .rx_awake         (rx_awake_q),
+    .rx_active        (rx_buffer_active),
     .core_clk         (core_clk),
+    .core_stage_clk   (core_stage_clock),
     .core_rst_n       (core_rst_n),
     .rec_valid        (rec_valid),
     .rec_stamp        (rec_stamp),
@@ -152,7 +202,8 @@ module ior_lane #(
     .rx_floor_valid   (rx_floor_valid),
     .restart_req      (restart_req),
     .flush_busy       (flush_busy),
-    .lane_offline     (lane_offline)
+    .lane_offline     (lane_offline),
+    .core_active      (elastic_active)
   );
 
   // ===========================================================================
@@ -198,27 +249,75 @@ module ior_lane #(
   logic        clear_framing_drops;
 
   // ---------------------------------------------------------------------------
+  // Core root gate
+  // ---------------------------------------------------------------------------
+  // The elastic buffer's synchronizers, flush sequence, floor handshake and
+  // watchdog, the time count, the register bridge and this control run on
+  // the free clock. The gate closes after 15 quiet cycles, and from then on
+  // head_floor_idle tells the merge to bound the lane from its own count.
+  logic       credit_active;
+  logic       core_reg_wr;
+  logic       core_reg_rd;
+  logic       rx_awake_core;
+  logic       core_busy;
+  logic       core_awake;
+  logic [3:0] core_quiet_q;
+
+  ior_sync #(.WIDTH(1)) u_rx_awake_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (rx_awake_q),
+    .q     (rx_awake_core)
+  );
+
+  assign core_busy  = packet_clock_enable | file_clock_enable | bank_clock_enable | occupied
+                    | (used_beats != 10'd0) | credit_active | elastic_active | rx_awake_core
+                    | core_reg_wr | core_reg_rd | (online ^ head_floor_valid);
+  assign core_awake = core_busy | (core_quiet_q != 4'd15);
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_quiet_q    <= '0;
+      head_floor_idle <= 1'b0;
+    end else begin
+      head_floor_idle <= ~core_awake & online;
+      if (core_busy) begin
+        core_quiet_q <= '0;
+      end else if (core_quiet_q != 4'd15) begin
+        core_quiet_q <= core_quiet_q + 4'd1;
+      end
+    end
+  end
+
+  ior_clock_gate u_core_root_gate (
+    .clk       (core_clk),
+    .enable    (core_awake | ~core_rst_n),
+    .scan_mode (scan_mode),
+    .gclk      (core_stage_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Unit clock gates
   // ---------------------------------------------------------------------------
   // Every unit gate stays open while its domain's reset is held. A reset that
   // is low from power-up has no edge, and the registers behind a closed gate
   // would then never see it in a two-state simulation.
   ior_clock_gate u_parse_clock_gate (
-    .clk       (core_clk),
+    .clk       (core_stage_clock),
     .enable    (packet_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (packet_clock)
   );
 
   ior_clock_gate u_queue_clock_gate (
-    .clk       (core_clk),
+    .clk       (core_stage_clock),
     .enable    (file_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (file_clock)
   );
 
   ior_clock_gate u_payload_clock_gate (
-    .clk       (core_clk),
+    .clk       (core_stage_clock),
     .enable    (bank_clock_enable | ~core_rst_n),
     .scan_mode (scan_mode),
     .gclk      (bank_clock)
@@ -230,7 +329,8 @@ module ior_lane #(
   lane_parse #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_parse (
-    .clk                 (core_clk),
+    .time_clk            (core_clk),
+    .clk                 (core_stage_clock),
     .packet_clk          (packet_clock),
     .rst_n               (core_rst_n),
     .time_gray           (time_gray),
@@ -286,7 +386,7 @@ module ior_lane #(
   lane_desc_queue #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_desc_queue (
-    .clk               (core_clk),
+    .clk               (core_stage_clock),
     .file_clk          (file_clock),
     .rst_n             (core_rst_n),
     .push              (push),
@@ -307,7 +407,7 @@ module ior_lane #(
   // Payload bank
   // ---------------------------------------------------------------------------
   lane_payload u_payload (
-    .clk               (core_clk),
+    .clk               (core_stage_clock),
     .bank_clk          (bank_clock),
     .rst_n             (core_rst_n),
     .pay_rd_en         (pay_rd_en),
@@ -330,12 +430,10 @@ module ior_lane #(
   // ---------------------------------------------------------------------------
   // Credits
   // ---------------------------------------------------------------------------
-  // The credit unit has no root gate. Its grant rule follows the free space
-  // in every cycle, and its few flops carry register enables.
   lane_credit #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_credit (
-    .clk             (core_clk),
+    .clk             (core_stage_clock),
     .rst_n           (core_rst_n),
     .used_entries    (entries),
     .used_beats      (used_beats),
@@ -350,7 +448,8 @@ module ior_lane #(
     .ack             (ack),
     .reserved        (reserved),
     .restart_wait    (restart_wait),
-    .restart_toggle  (restart_toggle)
+    .restart_toggle  (restart_toggle),
+    .active          (credit_active)
   );
 
   // ===========================================================================
@@ -366,8 +465,6 @@ module ior_lane #(
   logic        core_req;
   logic        core_ack;
   logic [31:0] core_rdata;
-  logic        core_reg_wr;
-  logic        core_reg_rd;
   logic [6:0]  core_reg_addr;
   logic [31:0] core_reg_wdata;
   logic [31:0] core_reg_rdata;
@@ -375,8 +472,6 @@ module ior_lane #(
   logic        rx_req;
   logic        rx_ack;
   logic [31:0] rx_rdata;
-  logic        rx_reg_wr;
-  logic        rx_reg_rd;
   logic [6:0]  rx_reg_addr;
   logic [31:0] rx_reg_wdata;
   logic [31:0] rx_reg_rdata;

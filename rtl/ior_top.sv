@@ -79,6 +79,8 @@ module ior_top (
   logic [3:0][63:0] head_desc;
   logic [3:0][55:0] head_floor;
   logic [3:0]       head_floor_valid;
+  logic [3:0]       head_floor_idle;
+  logic [55:0]      time_count;
   logic [3:0]       head_pop;
 
   logic [3:0]       pay_rd_en;
@@ -166,7 +168,7 @@ module ior_top (
   top_time_count u_time_count (
     .clk   (core_clock),
     .rst_n (core_reset_n),
-    .count (),
+    .count (time_count),
     .gray  (time_gray),
     .high  (time_high)
   );
@@ -264,6 +266,7 @@ module ior_top (
     .head_desc        (head_desc[0]),
     .head_floor       (head_floor[0]),
     .head_floor_valid (head_floor_valid[0]),
+    .head_floor_idle  (head_floor_idle[0]),
     .head_pop         (head_pop[0]),
     .pay_rd_en        (pay_rd_en[0]),
     .pay_rd_addr      (pay_rd_addr[0]),
@@ -299,6 +302,7 @@ module ior_top (
     .head_desc        (head_desc[1]),
     .head_floor       (head_floor[1]),
     .head_floor_valid (head_floor_valid[1]),
+    .head_floor_idle  (head_floor_idle[1]),
     .head_pop         (head_pop[1]),
     .pay_rd_en        (pay_rd_en[1]),
     .pay_rd_addr      (pay_rd_addr[1]),
@@ -334,6 +338,7 @@ module ior_top (
     .head_desc        (head_desc[2]),
     .head_floor       (head_floor[2]),
     .head_floor_valid (head_floor_valid[2]),
+    .head_floor_idle  (head_floor_idle[2]),
     .head_pop         (head_pop[2]),
     .pay_rd_en        (pay_rd_en[2]),
     .pay_rd_addr      (pay_rd_addr[2]),
@@ -369,6 +374,7 @@ module ior_top (
     .head_desc        (head_desc[3]),
     .head_floor       (head_floor[3]),
     .head_floor_valid (head_floor_valid[3]),
+    .head_floor_idle  (head_floor_idle[3]),
     .head_pop         (head_pop[3]),
     .pay_rd_en        (pay_rd_en[3]),
     .pay_rd_addr      (pay_rd_addr[3]),
@@ -402,6 +408,8 @@ module ior_top (
     .head_desc        (head_desc),
     .head_floor       (head_floor),
     .head_floor_valid (head_floor_valid),
+    .head_floor_idle  (head_floor_idle),
+    .time_now         (time_count),
     .head_pop         (head_pop),
     .wr_en            (epoch_wr_en),
     .wr_data          (epoch_wr_data),

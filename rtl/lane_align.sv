@@ -4,6 +4,7 @@
 
 module lane_align (
   input  logic        clk,
+  input  logic        stage_clk,
   input  logic        rst_n,
   input  logic [19:0] rx_data,
   input  logic        check_valid,
@@ -13,7 +14,8 @@ module lane_align (
   output logic [9:0]  sym1,
   output logic        sym_valid,
   output logic        sym_loaded,
-  output logic        aligned
+  output logic        aligned,
+  output logic        active
 );
 
   logic [19:0] data_q;
@@ -61,8 +63,9 @@ module lane_align (
   // behind the input register load only when the window has moved.
   assign window_moved  = window != window_q;
   assign symbol_enable = window_loaded_q || !(aligned && sym_valid);
+  assign active        = window_moved || symbol_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       window_loaded_q <= 1'b0;
       sym_loaded      <= 1'b0;
@@ -73,14 +76,14 @@ module lane_align (
   end
 
   ior_clock_gate u_window_clock_gate (
-    .clk       (clk),
+    .clk       (stage_clk),
     .enable    (window_moved | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (window_clk)
   );
 
   ior_clock_gate u_symbol_clock_gate (
-    .clk       (clk),
+    .clk       (stage_clk),
     .enable    (symbol_enable | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (symbol_clk)
@@ -116,7 +119,7 @@ module lane_align (
   assign foreign_comma = (comma_q & ~offset_q) != '0;
   assign lose          = foreign_comma || (check_valid && check_error && error_run_q == 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       aligned       <= 1'b0;
       offset_q      <= '0;

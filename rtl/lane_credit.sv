@@ -22,7 +22,8 @@ module lane_credit #(
   output logic        ack,
   output logic [4:0]  reserved,
   output logic        restart_wait,
-  output logic        restart_toggle
+  output logic        restart_toggle,
+  output logic        active
 );
 
   // --------------------------------------------------------------------------
@@ -198,5 +199,13 @@ module lane_credit #(
       ack_fresh    <= ~ack_age[31] & (ack_age >= ACK_MIN_AGE);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Activity
+  // ---------------------------------------------------------------------------
+
+  // With every credit out and nothing to send or repeat, no register moves.
+  assign active = grant | send_restart | credit | ack | (ack_pending != 2'd0) | request_pending
+                | request_sent | restart_wait | restart_trigger | flush;
 
 endmodule

@@ -16,7 +16,8 @@ module lane_decode (
   output logic [7:0] data1,
   output logic       k1,
   output logic       error1,
-  output logic       valid
+  output logic       valid,
+  output logic       active
 );
 
   // ---------------------------------------------------------------------------
@@ -186,6 +187,7 @@ module lane_decode (
 
   assign output_moved  = (disparity_end != disparity_q) || (valid_q != valid);
   assign output_enable = entry_loaded_q || output_moved_q || output_moved;
+  assign active        = sym_loaded || output_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

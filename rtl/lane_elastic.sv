@@ -5,6 +5,7 @@
 module lane_elastic (
   // receive side
   input  logic        rx_clk,
+  input  logic        rx_stage_clk,
   input  logic        rx_rst_n,
   input  logic        rx_word_wr,
   input  logic [31:0] rx_word_data,
@@ -16,9 +17,12 @@ module lane_elastic (
   output logic        rx_record_full,
   input  logic [31:0] rx_floor_now,
   output logic        rx_flush,
+  input  logic        rx_awake,
+  output logic        rx_active,
 
   // core side
   input  logic        core_clk,
+  input  logic        core_stage_clk,
   input  logic        core_rst_n,
   output logic        rec_valid,
   output logic [31:0] rec_stamp,
@@ -33,7 +37,8 @@ module lane_elastic (
   output logic        rx_floor_valid,
   output logic        restart_req,
   output logic        flush_busy,
-  output logic        lane_offline
+  output logic        lane_offline,
+  output logic        core_active
 );
 
   function automatic logic [8:0] word_gray(input logic [8:0] binary);
@@ -111,14 +116,14 @@ module lane_elastic (
   );
 
   ior_sync #(.WIDTH(9)) u_word_rd_sync (
-    .clk   (rx_clk),
+    .clk   (rx_stage_clk),
     .rst_n (rx_rst_n),
     .d     (word_rd_gray_q),
     .q     (word_rd_gray_rx)
   );
 
   ior_sync #(.WIDTH(6)) u_rec_rd_sync (
-    .clk   (rx_clk),
+    .clk   (rx_stage_clk),
     .rst_n (rx_rst_n),
     .d     (rec_rd_gray_q),
     .q     (rec_rd_gray_rx)
@@ -151,7 +156,7 @@ module lane_elastic (
 
   // Pointer registers on both sides load only on a change, as the pointers
   // stand still at idle.
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  always_ff @(posedge rx_stage_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       word_rd_rx_q <= '0;
       rec_rd_rx_q  <= '0;
@@ -177,7 +182,7 @@ module lane_elastic (
   // Word writes
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  always_ff @(posedge rx_stage_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       word_wr_ptr_q  <= '0;
       word_wr_gray_q <= '0;
@@ -205,7 +210,7 @@ module lane_elastic (
   // Record writes
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  always_ff @(posedge rx_stage_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       rec_wr_ptr_q  <= '0;
       rec_wr_gray_q <= '0;
@@ -222,7 +227,7 @@ module lane_elastic (
     end
   end
 
-  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+  always_ff @(posedge rx_stage_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       for (int entry = 0; entry < 16; entry++) begin
         records_q[entry] <= '0;
@@ -239,6 +244,25 @@ module lane_elastic (
   // The floor register lags the framing state by one cycle and the pointer is
   // taken from this cycle, so no record missing from the pointer is older
   // than the floor.
+  // While the receive stages sleep, a snapshot goes out only every 32 receive
+  // cycles. It then serves the core side's watchdog alone, since the top
+  // bounds an idle lane from its own time count.
+  logic [4:0] heartbeat_q;
+  logic       snapshot_start;
+
+  assign snapshot_start = !snapshot_req_q && !snapshot_ack_rx && !blocked
+                       && (rx_awake || heartbeat_q == 5'd31);
+
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      heartbeat_q <= '0;
+    end else if (snapshot_start) begin
+      heartbeat_q <= '0;
+    end else if (heartbeat_q != 5'd31) begin
+      heartbeat_q <= heartbeat_q + 5'd1;
+    end
+  end
+
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       snapshot_req_q     <= 1'b0;
@@ -248,12 +272,20 @@ module lane_elastic (
       if (snapshot_ack_rx) begin
         snapshot_req_q <= 1'b0;
       end
-    end else if (!snapshot_ack_rx && !blocked) begin
+    end else if (snapshot_start) begin
       snapshot_req_q     <= 1'b1;
       snapshot_floor_q   <= rx_floor_now;
       snapshot_pointer_q <= rec_wr_ptr_q;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Receive side activity
+  // ---------------------------------------------------------------------------
+
+  assign rx_active = flush_req_rx || sram_wr_en_q || rx_record_valid
+                  || word_gray(word_wr_ptr_q) != word_wr_gray_q
+                  || record_gray(rec_wr_ptr_q) != rec_wr_gray_q;
 
   // ===========================================================================
   // Buffer
@@ -264,11 +296,11 @@ module lane_elastic (
   logic [31:0] sram_rd_data;
 
   ior_sram_2p_256x32 u_buffer (
-    .wr_clk  (rx_clk),
+    .wr_clk  (rx_stage_clk),
     .wr_en   (sram_wr_en_q),
     .wr_addr (sram_wr_addr_q),
     .wr_data (sram_wr_data_q),
-    .rd_clk  (core_clk),
+    .rd_clk  (core_stage_clk),
     .rd_en   (sram_rd_en_q),
     .rd_addr (sram_rd_addr_q),
     .rd_data (sram_rd_data)
@@ -278,8 +310,9 @@ module lane_elastic (
   // Core side
   // ===========================================================================
 
-  // The core side has no root clock gate. The floor handshake and the
-  // watchdog run every few cycles at idle, so a gate would save little.
+  // The synchronizers, the flush sequence, the floor handshake and the
+  // watchdog run on the free clock. The record head, the read-ahead and the
+  // read pointers sit behind the partition's core root gate.
 
   typedef enum logic [1:0] {
     FLUSH_IDLE    = 2'd0,
@@ -425,7 +458,7 @@ module lane_elastic (
   // synchronizer. An entry is written one receive cycle before its pointer
   // step, and the step needs three core edges to arrive, so the entry is
   // stable when it is loaded here.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       rec_fetch_q  <= '0;
       head_valid_q <= 1'b0;
@@ -492,7 +525,7 @@ module lane_elastic (
   assign words_ahead  = (rec_words > 7'(AHEAD)) ? (ahead_count_q == 3'(AHEAD))
                                                  : (ahead_count_q >= 3'(rec_words));
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sram_rd_en_q   <= 1'b0;
       sram_rd_addr_q <= '0;
@@ -504,7 +537,7 @@ module lane_elastic (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_base_q   <= '0;
       word_taken_q  <= '0;
@@ -562,7 +595,7 @@ module lane_elastic (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int entry = 0; entry < AHEAD; entry++) begin
         ahead_q[entry] <= '0;
@@ -572,7 +605,7 @@ module lane_elastic (
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_data <= '0;
     end else if (take) begin
@@ -587,7 +620,7 @@ module lane_elastic (
   // A skip moves word_taken_q by a whole packet. The pointer shown to the
   // receive side follows it one step per cycle so that its Gray code never
   // changes more than one bit.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_shown_q   <= '0;
       word_rd_gray_q <= '0;
@@ -705,5 +738,16 @@ module lane_elastic (
   end
 
   assign rx_floor_valid = !lane_offline;
+
+  // ---------------------------------------------------------------------------
+  // Core side activity
+  // ---------------------------------------------------------------------------
+
+  assign core_active = flushing || !ready_core || watchdog_fire || restart_req
+                    || head_valid_q || rec_wr_q != rec_fetch_q
+                    || issue || stage1_q || stage2_q || sram_rd_en_q
+                    || word_shown_q != word_taken_q
+                    || word_gray(word_shown_q) != word_rd_gray_q
+                    || record_gray(rec_fetch_q) != rec_rd_gray_q;
 
 endmodule

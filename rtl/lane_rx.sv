@@ -4,6 +4,7 @@
 
 module lane_rx (
   input  logic        rx_clk,
+  input  logic        stage_clk,
   input  logic        rx_rst_n,
   input  logic [19:0] rx_data,
   input  logic [31:0] time_gray,
@@ -26,7 +27,8 @@ module lane_rx (
   output logic        aligned,
   output logic        restart_wait,
   input  logic        code_error_clear,
-  output logic [15:0] code_error_count
+  output logic [15:0] code_error_count,
+  output logic        active
 );
 
   logic [9:0]  sym0;
@@ -42,9 +44,17 @@ module lane_rx (
   logic        decoded_valid;
   logic [31:0] time_now;
   logic        toggle_rx;
+  logic        align_active;
+  logic        decode_active;
+  logic        frame_active;
+
+  // The input register and the time synchronizer run on the free clock, every
+  // later stage behind the partition's receive root gate.
+  assign active = align_active | decode_active | frame_active;
 
   lane_align u_align (
     .clk         (rx_clk),
+    .stage_clk   (stage_clk),
     .rst_n       (rx_rst_n),
     .rx_data     (rx_data),
     .check_valid (decoded_valid),
@@ -54,11 +64,12 @@ module lane_rx (
     .sym1        (sym1),
     .sym_valid   (sym_valid),
     .sym_loaded  (sym_loaded),
-    .aligned     (aligned)
+    .aligned     (aligned),
+    .active      (align_active)
   );
 
   lane_decode u_decode (
-    .clk        (rx_clk),
+    .clk        (stage_clk),
     .rst_n      (rx_rst_n),
     .sym0       (sym0),
     .sym1       (sym1),
@@ -71,7 +82,8 @@ module lane_rx (
     .data1      (data1),
     .k1         (k1),
     .error1     (error1),
-    .valid      (decoded_valid)
+    .valid      (decoded_valid),
+    .active     (decode_active)
   );
 
   lane_time_sync u_time_sync (
@@ -89,7 +101,7 @@ module lane_rx (
   );
 
   lane_rx_frame u_frame (
-    .clk              (rx_clk),
+    .clk              (stage_clk),
     .rst_n            (rx_rst_n),
     .data0            (data0),
     .k0               (k0),
@@ -113,7 +125,8 @@ module lane_rx (
     .rx_floor         (rx_floor),
     .restart_wait     (restart_wait),
     .code_error_clear (code_error_clear),
-    .code_error_count (code_error_count)
+    .code_error_count (code_error_count),
+    .active           (frame_active)
   );
 
 endmodule

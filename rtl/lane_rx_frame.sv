@@ -33,7 +33,8 @@ module lane_rx_frame (
   // status
   output logic        restart_wait,
   input  logic        code_error_clear,
-  output logic [15:0] code_error_count
+  output logic [15:0] code_error_count,
+  output logic        active
 );
 
   // ---------------------------------------------------------------------------
@@ -669,5 +670,6 @@ module lane_rx_frame (
   end
 
   assign restart_wait = frame_q.waiting;
+  assign active       = !frame_quiet;
 
 endmodule

@@ -11,6 +11,8 @@ module top_merge (
   input  logic [3:0][63:0] head_desc,
   input  logic [3:0][55:0] head_floor,
   input  logic [3:0]       head_floor_valid,
+  input  logic [3:0]       head_floor_idle,
+  input  logic [55:0]      time_now,
   output logic [3:0]       head_pop,
   output logic             wr_en,
   output logic [63:0]      wr_data,
@@ -28,6 +30,7 @@ module top_merge (
   logic             allow;
   logic [1:0]       pop_lane;
   logic [63:0]      pop_desc;
+  logic [55:0]      idle_floor;
 
   // ---------------------------------------------------------------------------
   // Unit clock gate
@@ -54,13 +57,29 @@ module top_merge (
   // Order test
   // ---------------------------------------------------------------------------
 
+  // Floor of a sleeping lane
+  // A lane shows head_floor_idle only while its receive stages sleep and it
+  // holds no record, so its next stamp is taken no earlier than IDLE_LAG
+  // cycles before the count that this register sees. The register loads only
+  // while the merge runs, and a stale value is older and only delays a pop.
+  localparam logic [55:0] IDLE_LAG = 56'd16;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_floor <= '0;
+    end else begin
+      idle_floor <= (time_now > IDLE_LAG) ? time_now - IDLE_LAG : '0;
+    end
+  end
+
   // Bound of each lane
   // An offline lane has no floor, but a head it still shows bounds the other
   // lanes, so its remaining descriptors keep their order.
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      bound_valid[j] = head_floor_valid[j] | head_valid[j];
-      bound[j]       = head_floor_valid[j] ? head_floor[j] : head_time[j];
+      bound_valid[j] = head_floor_idle[j] | head_floor_valid[j] | head_valid[j];
+      bound[j]       = head_floor_idle[j]  ? idle_floor
+                     : head_floor_valid[j] ? head_floor[j] : head_time[j];
     end
   end
 

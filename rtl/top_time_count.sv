@@ -10,11 +10,16 @@ module top_time_count (
   output logic [23:0] high
 );
 
+  // The high half and its copy load only on a carry, so that their clocks
+  // stand still between carries.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count + 56'd1;
+      count[31:0] <= count[31:0] + 32'd1;
+      if (&count[31:0]) begin
+        count[55:32] <= count[55:32] + 24'd1;
+      end
     end
   end
 
@@ -27,7 +32,9 @@ module top_time_count (
       high <= '0;
     end else begin
       gray <= count[31:0] ^ {1'b0, count[31:1]};
-      high <= count[55:32];
+      if (high != count[55:32]) begin
+        high <= count[55:32];
+      end
     end
   end
 

@@ -113,6 +113,12 @@ reason = "four-phase flush and floor snapshot handshakes, and the restart toggle
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["rx_awake_q"]
+to     = ["u_rx_awake_sync.stage1"]
+reason = "receive stages awake, a level that keeps the core root gate open"
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["core_req", "rx_req", "core_ack", "rx_ack"]
 reason = "each bridge's ring access request and acknowledge, four-phase"
 

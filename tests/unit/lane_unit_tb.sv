@@ -57,6 +57,7 @@ module lane_unit_tb;
   logic [63:0] head_desc;
   logic [55:0] head_floor;
   logic        head_floor_valid;
+  logic        head_floor_idle;
   logic        head_pop = 1'b0;
   logic        pay_rd_en = 1'b0;
   logic [8:0]  pay_rd_addr = '0;
@@ -83,6 +84,7 @@ module lane_unit_tb;
     .head_desc        (head_desc),
     .head_floor       (head_floor),
     .head_floor_valid (head_floor_valid),
+    .head_floor_idle  (head_floor_idle),
     .head_pop         (head_pop),
     .pay_rd_en        (pay_rd_en),
     .pay_rd_addr      (pay_rd_addr),

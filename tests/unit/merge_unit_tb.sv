@@ -31,6 +31,8 @@ module merge_unit_tb;
     .head_desc        (head_desc),
     .head_floor       (head_floor),
     .head_floor_valid (head_floor_valid),
+    .head_floor_idle  (4'b0000),
+    .time_now         (56'd0),
     .head_pop         (head_pop),
     .wr_en            (wr_en),
     .wr_data          (wr_data),
