@@ -72,6 +72,7 @@ head_time         out   56     core_clk  north  0      extended stamp of the hea
 head_desc         out   64     core_clk  north  0      descriptor of the head
 head_floor        out   56     core_clk  north  0      timestamp floor of the lane
 head_floor_valid  out   1      core_clk  north  0      the lane is online and head_floor holds
+head_floor_idle   out   1      core_clk  north  0      the lane sleeps, and the top bounds it from its count
 head_pop          in    1      core_clk  north  none   remove the head
 pay_rd_en         in    1      core_clk  north  none   payload read request
 pay_rd_addr       in    9      core_clk  north  none   payload bank beat address
@@ -233,7 +234,8 @@ ones may be delivered in either order.
 5.1 Head port
 -------------
 
-head_valid, head_time, head_desc, head_floor and head_floor_valid are registers. The
+head_valid, head_time, head_desc, head_floor, head_floor_valid and head_floor_idle
+are registers. The
 fields of head_desc are given in the following table.
 
 =======  ==============================================================
@@ -250,6 +252,13 @@ head_pop high in cycle t while head_valid is high removes the head. The removed 
 is still shown in cycle t, head_valid is low in cycle t+1, and the next head, if
 there is one, is shown from cycle t+2. head_pop while head_valid is low is ignored.
 head_floor never decreases while head_floor_valid is high.
+
+head_floor_idle is high while the lane is online and its core root gate is closed.
+The lane then holds no record and no descriptor, and its receive stages have been
+quiet for at least 8 receive cycles, so no stamp it takes later is older than 16
+cycles before the top's time count. head_floor is not updated while
+head_floor_idle is high and may be stale when it falls, which only delays the
+merge.
 
 5.2 Payload read port
 ---------------------

@@ -332,7 +332,22 @@ then stall until the watchdog takes the lane offline. The reasoning is given in 
 Gamelan-IOR protocol models, section 6.
 
 head_floor never decreases while the lane is online, so a delayed copy is always
-safe and only delays the merge. head_floor_valid is low while the lane is offline
+safe and only delays the merge.
+
+A lane whose core root gate is closed (section 12) holds no record and no
+descriptor, and its receive stages have been quiet for at least 8 receive cycles.
+It raises head_floor_idle, and the merge then bounds it by the top's time count
+less IDLE_LAG (16 cycles) in place of head_floor. A packet that starts at the pins
+is stamped with a count that lags the top's count by about 5.5 core cycles (the
+Gray register, the time tap, two synchronizer flops and the binary register) and
+taken about 4 receive cycles after its first word enters the input register. The
+first word changes the input register's window, which opens the receive root gate
+and sets rx_awake_q. That level crosses to the core side in two flops and drops
+head_floor_idle one cycle later, about 5.2 core cycles after the word. The stamp
+is therefore at least count - 1 of the cycle in which the merge last sees the lane
+idle, which IDLE_LAG covers with 10 cycles of margin. The floor pipeline then
+restarts from its held values, and its floor is stale until the next snapshot
+applies, which again only delays the merge. head_floor_valid is low while the lane is offline
 (section 9.2). After a core reset head_floor starts from the extended rx_floor once
 that is valid.
 
@@ -422,9 +437,11 @@ Each core cycle top_merge may pop lane i when all of the following hold:
   bound of lane j, and strictly below it for j < i (ties go to the lower lane)
 - the filling epoch bank holds fewer than 256 entries
 
-A lane's bound is its head_floor while head_floor_valid is high. A lane whose floor
-is invalid but which still shows a valid head bounds the other lanes by that
-head_time. A lane's next head and floor show two cycles after its pop, and until
+A lane's bound is the top's time count less IDLE_LAG while head_floor_idle is high
+(section 6.2), else its head_floor while head_floor_valid is high. A lane whose
+floor is invalid but which still shows a valid head bounds the other lanes by that
+head_time. The idle bound is registered in the merge while it runs, so a value
+left from an earlier spell is older and only delays a pop. A lane's next head and floor show two cycles after its pop, and until
 then its stale floor holds the other lanes back. While all lanes are online the
 merge therefore pops at most once every 3 core cycles, and at most one lane is
 eligible, so the order is fixed by the rule. The rate is derived in section 14.4.
@@ -741,18 +758,69 @@ shared by at least 4 registers. The kit has no enable flop, and a gate costs les
 area than the enable multiplexers of 4 registers. The root gates count in the
 insertion budgets of section 14.6.
 
-At idle a trained link repeats the same pair of skip symbols. The receive stages
-behind the input register (window, symbol lookup and decoder) have clock gates of
-their own that load a stage only after its inputs have moved, and the framing stages
-stop on skip pairs outside a packet while no record, word, guard or restart is
-pending. Registers whose value stands still at idle load only on a change. These are
-the elastic buffer's pointers on both sides, the floor pipeline's wide registers and
-compare results, the high half of the time and the credit repeat timer. Every unit
-gate is open while its domain's reset is asserted, so that the reset reaches the
-registers behind it. The receive input register, the receive side's time
-synchronizer and floor, the core side of the elastic buffer with the floor handshake
-and the watchdog, and the time count still run at idle. The idle and full-load
-figures come from the idle and workload runs of the top testbench.
+Each partition has two root gates, one behind the receive clock mux and one at the
+core_clk pin. The gates of the units and of synthesis sit below them, so a closed
+root gate stops the tree above the unit gates as well, which at idle was most of the
+clock power (section 12.1).
+
+The receive root gate leaves the input register, the time synchronizer, the reset
+and request synchronizers, the flush answer and the floor snapshot requester on the
+free clock. At idle a trained link repeats the same pair of skip symbols, so the
+window behind the input register stands still. A window that moves, a stage that has
+not settled, a framing state other than the quiet one, a word or record on its way
+into the buffer, a flush or a register access opens the gate in the same cycle, and
+it closes 8 cycles after the last of them (rx_quiet_q). rx_awake_q registers the
+gate's enable and crosses to the core side.
+
+The core root gate leaves the elastic buffer's synchronizers, its flush sequence,
+floor handshake and watchdog, the time count registers, the online flag and the
+register bridge on the free clock. The floor pipeline, the packet path, the
+descriptor queue, the payload bank, the credits and the elastic buffer's read side
+sit behind it. It opens in the same cycle as any unit enable, an occupied queue,
+payload in the bank, a credit or acknowledge to send or repeat, a record or word to
+read, a flush, a register access, rx_awake_q from the receive side, or a floor
+pipeline that has not yet taken the online flag. It closes after 15 quiet cycles
+(core_quiet_q), and the lane then raises head_floor_idle (section 6.2).
+
+While the receive stages sleep, the snapshot requester sends a snapshot only every
+32 receive cycles, which keeps the watchdog of section 9.2 fed. The time
+synchronizer keeps running, because a packet is stamped about 4 receive cycles
+after its first word reaches the input register and a synchronizer restarted then
+would still show the count of the last wake-up. The time count's high half and its
+copy load only on a carry.
+
+Every gate is open while its domain's reset is asserted, so that the reset reaches
+the registers behind it. The idle and full-load figures come from the idle and
+workload runs of the top testbench.
+
+12.1 Idle power of the frozen design
+------------------------------------
+
+Before the root gates, run top_skew measured 45.48 mW at idle against 87.18 mW at
+full load (52.17%), typical corner, on the routed netlists with their parasitics.
+The following table splits both figures by level, clock domain and group. Clock
+tree cells are the buffers, inverters and delay cells on a clock net, and a cell or
+register counts as toggling at idle when its idle power exceeds 0.1 uW.
+
+=================================  ========  ========  ===========================
+Group                              Idle, mW  Load, mW  Toggling at idle
+=================================  ========  ========  ===========================
+Partition core clock trees (4)     16.32     24.89     1,204 of 4,560 cells
+Receive clock trees (4)            8.24      17.50     564 of 2,876 cells
+Top core clock tree                7.97      11.37     529 of 1,458 cells
+Partition core registers (4)       4.68      10.29     2,084 of 9,904 registers
+Receive registers (4)              3.97      10.74     1,088 of 5,716 registers
+Top core registers                 2.13      7.44      423 of 2,724 registers
+Clock gates, all levels            0.81      1.59      437 of 604 gates
+Ring clock trees and registers     0.77      0.77      415 of 761 cells
+Other logic                        0.60      2.60
+=================================  ========  ========  ===========================
+
+The unit gates sat near their registers, so the trees above them (with 448 delay
+buffers of the partitions' trees and 280 of the top's) ran at idle, as did the
+floor pipeline, the time registers and the snapshot path of every lane (about 520
+core and 270 receive registers a lane). The root gates of this section stop the
+partitions' share of both.
 
 13 Floorplan
 ============

@@ -17,9 +17,7 @@ module top_time_tap (
       high_out <= '0;
     end else begin
       gray_out <= gray_in;
-      if (high_out != high_in) begin
-        high_out <= high_in;
-      end
+      high_out <= high_in;
     end
   end
 
