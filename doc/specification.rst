@@ -340,7 +340,7 @@ It raises head_floor_idle, and the merge then bounds it by the top's time count
 less IDLE_LAG (16 cycles) in place of head_floor. A packet that starts at the pins
 is stamped with a count that lags the top's count by about 5.5 core cycles (the
 Gray register, the time tap, two synchronizer flops and the binary register) and
-taken about 4 receive cycles after its first word enters the input register. The
+taken 6 receive edges after its first word enters the input register. The
 first word changes the input register's window, which opens the receive root gate
 and sets rx_awake_q. That level crosses to the core side in two flops and drops
 head_floor_idle one cycle later, about 5.2 core cycles after the word. The stamp
@@ -763,20 +763,23 @@ core_clk pin. The gates of the units and of synthesis sit below them, so a close
 root gate stops the tree above the unit gates as well, which at idle was most of the
 clock power (section 12.1).
 
-The receive root gate leaves the input register, the time synchronizer, the reset
-and request synchronizers, the flush answer and the floor snapshot requester on the
-free clock. At idle a trained link repeats the same pair of skip symbols, so the
+The receive root gate leaves the input register, the reset and request
+synchronizers, the flush answer and the floor snapshot requester on the free clock. At idle a trained link repeats the same pair of skip symbols, so the
 window behind the input register stands still. A window that moves, a stage that has
 not settled, a framing state other than the quiet one, a word or record on its way
 into the buffer, a flush or a register access opens the gate in the same cycle, and
 it closes 8 cycles after the last of them (rx_quiet_q). rx_awake_q registers the
 gate's enable and crosses to the core side.
 
-The core root gate leaves the elastic buffer's synchronizers, its flush sequence,
-floor handshake and watchdog, the time count registers, the online flag and the
-register bridge on the free clock. The floor pipeline, the packet path, the
-descriptor queue, the payload bank, the credits and the elastic buffer's read side
-sit behind it. It opens in the same cycle as any unit enable, an occupied queue,
+The core root gate leaves the elastic buffer's flush and snapshot synchronizers,
+its flush sequence, floor handshake and watchdog, the online flag and the register
+bridge on the free clock. The time count registers, the write pointers'
+synchronizers, the floor pipeline, the packet path, the descriptor queue, the
+payload bank, the credits and the elastic buffer's read side sit behind it. The
+write pointers move only while the receive side is awake, and the gate stays open
+for as long and 15 cycles more. Nothing extends a stamp in the first two cycles
+after a wake-up, and a count still held from before it only gives an older floor
+candidate. It opens in the same cycle as any unit enable, an occupied queue,
 payload in the bank, a credit or acknowledge to send or repeat, a record or word to
 read, a flush, a register access, rx_awake_q from the receive side, or a floor
 pipeline that has not yet taken the online flag. It closes after 15 quiet cycles
@@ -784,10 +787,13 @@ pipeline that has not yet taken the online flag. It closes after 15 quiet cycles
 
 While the receive stages sleep, the snapshot requester sends a snapshot only every
 32 receive cycles, which keeps the watchdog of section 9.2 fed. The time
-synchronizer keeps running, because a packet is stamped about 4 receive cycles
-after its first word reaches the input register and a synchronizer restarted then
-would still show the count of the last wake-up. The time count's high half and its
-copy load only on a carry.
+synchronizer sleeps with the receive stages. A first word that enters the input
+register at edge 0 opens the gate for edge 1, where the synchronizer samples the
+count again, and its start symbol reaches the framing stage's stamp register at
+edge 6, which takes time_now of edge 5, the sample of edge 3. That is the stamp a
+synchronizer that never stopped would give. The time count's high half and its
+copy load only on a carry, and the boundary loads each side's marker only while
+it is valid.
 
 Every gate is open while its domain's reset is asserted, so that the reset reaches
 the registers behind it. The idle and full-load figures come from the idle and

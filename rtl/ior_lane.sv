@@ -329,7 +329,7 @@ module ior_lane #(
   lane_parse #(
     .DESC_DEPTH (DESC_DEPTH)
   ) u_parse (
-    .time_clk            (core_clk),
+    .free_clk            (core_clk),
     .clk                 (core_stage_clock),
     .packet_clk          (packet_clock),
     .rst_n               (core_rst_n),

@@ -126,6 +126,13 @@ module ior_top (
 
   logic [3:0][2:0]  lane_scan_out;
 
+  logic             top_stage_clock;
+  logic             merge_clock_enable;
+  logic             epoch_clock_enable;
+  logic             drain_clock_enable;
+  logic             side_a_clock_enable;
+  logic             side_b_clock_enable;
+
   // ---------------------------------------------------------------------------
   // Clock roots and reset synchronizers
   // ---------------------------------------------------------------------------
@@ -396,11 +403,28 @@ module ior_top (
   );
 
   // ---------------------------------------------------------------------------
+  // Top root gate
+  // ---------------------------------------------------------------------------
+
+  // The merge, the epoch banks, the drain and the side outputs keep their own
+  // gates below this one, which is open whenever any of them is. The time
+  // count and its taps, the boundary, the bridge and every wake-up register
+  // stay on the free clock, so the tree above the unit gates stops at idle.
+  ior_clock_gate u_top_root_gate (
+    .clk       (core_clock),
+    .enable    (merge_clock_enable | epoch_clock_enable | drain_clock_enable
+                | side_a_clock_enable | side_b_clock_enable | ~core_reset_n),
+    .scan_mode (scan_mode),
+    .gclk      (top_stage_clock)
+  );
+
+  // ---------------------------------------------------------------------------
   // Merge and epoch banks
   // ---------------------------------------------------------------------------
 
   top_merge u_merge (
     .clk              (core_clock),
+    .stage_clk        (top_stage_clock),
     .rst_n            (core_reset_n),
     .scan_mode        (scan_mode),
     .head_valid       (head_valid),
@@ -413,11 +437,12 @@ module ior_top (
     .head_pop         (head_pop),
     .wr_en            (epoch_wr_en),
     .wr_data          (epoch_wr_data),
-    .full             (epoch_full)
+    .full             (epoch_full),
+    .clock_enable     (merge_clock_enable)
   );
 
   top_epoch u_epoch (
-    .clk       (core_clock),
+    .clk       (top_stage_clock),
     .rst_n     (core_reset_n),
     .scan_mode (scan_mode),
     .wr_en     (epoch_wr_en),
@@ -429,7 +454,8 @@ module ior_top (
     .rd_en     (epoch_rd_en),
     .rd_addr   (epoch_rd_addr),
     .rd_data   (epoch_rd_data),
-    .done      (epoch_done)
+    .done      (epoch_done),
+    .clock_enable (epoch_clock_enable)
   );
 
   // ---------------------------------------------------------------------------
@@ -458,6 +484,7 @@ module ior_top (
 
   top_drain u_drain (
     .clk            (core_clock),
+    .stage_clk      (top_stage_clock),
     .rst_n          (core_reset_n),
     .scan_mode      (scan_mode),
     .swap           (epoch_swap),
@@ -479,7 +506,8 @@ module ior_top (
     .feed_data      (feed_data),
     .feed_addr      (feed_addr),
     .feed_kind      (feed_kind),
-    .feed_pending   (feed_pending)
+    .feed_pending   (feed_pending),
+    .clock_enable   (drain_clock_enable)
   );
 
   // ---------------------------------------------------------------------------
@@ -490,6 +518,7 @@ module ior_top (
 
   top_side u_side_a (
     .clk           (core_clock),
+    .stage_clk     (top_stage_clock),
     .rst_n         (core_reset_n),
     .scan_mode     (scan_mode),
     .ready         (a_ready),
@@ -503,11 +532,13 @@ module ior_top (
     .out_valid     (a_valid),
     .out_data      (a_data),
     .out_addr      (a_addr),
-    .out_kind      (a_kind)
+    .out_kind      (a_kind),
+    .clock_enable  (side_a_clock_enable)
   );
 
   top_side u_side_b (
     .clk           (core_clock),
+    .stage_clk     (top_stage_clock),
     .rst_n         (core_reset_n),
     .scan_mode     (scan_mode),
     .ready         (b_ready),
@@ -521,7 +552,8 @@ module ior_top (
     .out_valid     (b_valid),
     .out_data      (b_data),
     .out_addr      (b_addr),
-    .out_kind      (b_kind)
+    .out_kind      (b_kind),
+    .clock_enable  (side_b_clock_enable)
   );
 
   // ---------------------------------------------------------------------------

@@ -310,9 +310,10 @@ module lane_elastic (
   // Core side
   // ===========================================================================
 
-  // The synchronizers, the flush sequence, the floor handshake and the
-  // watchdog run on the free clock. The record head, the read-ahead and the
-  // read pointers sit behind the partition's core root gate.
+  // The flush and snapshot synchronizers, the flush sequence, the floor
+  // handshake and the watchdog run on the free clock. The write pointers'
+  // synchronizers, the record head, the read-ahead and the read pointers sit
+  // behind the partition's core root gate.
 
   typedef enum logic [1:0] {
     FLUSH_IDLE    = 2'd0,
@@ -360,14 +361,14 @@ module lane_elastic (
   );
 
   ior_sync #(.WIDTH(9)) u_word_wr_sync (
-    .clk   (core_clk),
+    .clk   (core_stage_clk),
     .rst_n (core_rst_n),
     .d     (word_wr_gray_q),
     .q     (word_wr_gray_core)
   );
 
   ior_sync #(.WIDTH(6)) u_rec_wr_sync (
-    .clk   (core_clk),
+    .clk   (core_stage_clk),
     .rst_n (core_rst_n),
     .d     (rec_wr_gray_q),
     .q     (rec_wr_gray_core)
@@ -375,8 +376,10 @@ module lane_elastic (
 
   // A receive reset clears the write pointers at once. The extra register
   // here lets ready_core, which falls at the same instant, arrive no later
-  // than a pointer value taken during that reset.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // than a pointer value taken during that reset. The write pointers move
+  // only while the receive side is awake, and the core root gate stays open
+  // for as long and 15 cycles more, so their synchronizers sleep with it.
+  always_ff @(posedge core_stage_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_wr_q <= '0;
       rec_wr_q  <= '0;

@@ -5,7 +5,7 @@
 module lane_parse #(
   parameter int DESC_DEPTH = 8
 ) (
-  input  logic        time_clk,
+  input  logic        free_clk,
   input  logic        clk,
   input  logic        packet_clk,
   input  logic        rst_n,
@@ -131,10 +131,11 @@ module lane_parse #(
   logic [23:0] high_pin;
   logic [55:0] now;
 
-  // The count and the online flag run on the free clock, so that a stamp or
-  // a snapshot is never extended against a count held by the root gate.
-  // The high half steps once in 2^32 cycles and loads only on a change.
-  always_ff @(posedge time_clk or negedge rst_n) begin
+  // The count sleeps with the core root gate. Nothing extends a stamp in the
+  // first two cycles after a wake-up, and a count still held from before it
+  // only gives an older floor candidate. The high half steps once in 2^32
+  // cycles and loads only on a change.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       gray_pin   <= '0;
       high_pin   <= '0;
@@ -151,7 +152,7 @@ module lane_parse #(
     end
   end
 
-  always_ff @(posedge time_clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       online <= 1'b0;
     end else begin

@@ -48,8 +48,10 @@ module lane_rx (
   logic        decode_active;
   logic        frame_active;
 
-  // The input register and the time synchronizer run on the free clock, every
-  // later stage behind the partition's receive root gate.
+  // Only the input register and the restart toggle's synchronizer run on the
+  // free clock. The time synchronizer wakes with the window stage, three
+  // edges before a start symbol reaches the framing stage takes its stamp,
+  // so the stamp is the one it would be with the synchronizer never stopped.
   assign active = align_active | decode_active | frame_active;
 
   lane_align u_align (
@@ -87,7 +89,7 @@ module lane_rx (
   );
 
   lane_time_sync u_time_sync (
-    .clk       (rx_clk),
+    .clk       (stage_clk),
     .rst_n     (rx_rst_n),
     .time_gray (time_gray),
     .time_now  (time_now)

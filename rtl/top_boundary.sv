@@ -61,10 +61,14 @@ module top_boundary (
       b_marker_q <= '0;
       b_valid_q  <= 1'b0;
     end else begin
-      a_marker_q <= a_marker;
-      a_valid_q  <= a_marker_valid;
-      b_marker_q <= b_marker;
-      b_valid_q  <= b_marker_valid;
+      a_valid_q <= a_marker_valid;
+      b_valid_q <= b_marker_valid;
+      if (a_marker_valid) begin
+        a_marker_q <= a_marker;
+      end
+      if (b_marker_valid) begin
+        b_marker_q <= b_marker;
+      end
     end
   end
 

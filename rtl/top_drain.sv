@@ -4,6 +4,7 @@
 
 module top_drain (
   input  logic              clk,
+  input  logic              stage_clk,
   input  logic              rst_n,
   input  logic              scan_mode,
 
@@ -31,7 +32,8 @@ module top_drain (
   output logic [63:0]       feed_data,
   output logic [39:0]       feed_addr,
   output logic [1:0]        feed_kind,
-  output logic              feed_pending
+  output logic              feed_pending,
+  output logic              clock_enable
 );
 
   localparam logic [1:0] KIND_DMA       = 2'd0;
@@ -130,8 +132,10 @@ module top_drain (
     end
   end
 
+  assign clock_enable = swap | awake;
+
   ior_clock_gate u_drain_clock_gate (
-    .clk       (clk),
+    .clk       (stage_clk),
     .enable    (swap | awake | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gated_clk)

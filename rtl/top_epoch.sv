@@ -15,7 +15,8 @@ module top_epoch (
   input  logic        rd_en,
   input  logic [7:0]  rd_addr,
   output logic [63:0] rd_data,
-  input  logic        done
+  input  logic        done,
+  output logic        clock_enable
 );
 
   logic             enable;
@@ -38,6 +39,8 @@ module top_epoch (
   // and a registered enable would lose the first one after an idle spell.
   // All four terms leave flops in the merge, the boundary and the drain.
   assign enable = wr_en | rd_en | swap | done | ~rst_n;
+
+  assign clock_enable = enable;
 
   ior_clock_gate u_clock_gate (
     .clk       (clk),

@@ -4,6 +4,7 @@
 
 module top_merge (
   input  logic             clk,
+  input  logic             stage_clk,
   input  logic             rst_n,
   input  logic             scan_mode,
   input  logic [3:0]       head_valid,
@@ -16,7 +17,8 @@ module top_merge (
   output logic [3:0]       head_pop,
   output logic             wr_en,
   output logic [63:0]      wr_data,
-  input  logic             full
+  input  logic             full,
+  output logic             clock_enable
 );
 
   logic             active;
@@ -46,8 +48,10 @@ module top_merge (
     end
   end
 
+  assign clock_enable = active;
+
   ior_clock_gate u_clock_gate (
-    .clk       (clk),
+    .clk       (stage_clk),
     .enable    (active | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gclk)

@@ -4,6 +4,7 @@
 
 module top_side (
   input  logic        clk,
+  input  logic        stage_clk,
   input  logic        rst_n,
   input  logic        scan_mode,
 
@@ -20,12 +21,12 @@ module top_side (
   output logic        out_valid,
   output logic [63:0] out_data,
   output logic [39:0] out_addr,
-  output logic [1:0]  out_kind
+  output logic [1:0]  out_kind,
+  output logic        clock_enable
 );
 
   logic        gated_clk;
   logic        pending_q;
-  logic        clock_enable;
 
   logic [63:0] skid_data [2];
   logic [39:0] skid_addr [2];
@@ -60,7 +61,7 @@ module top_side (
   assign clock_enable = pending_q | out_valid | (held != 2'd0);
 
   ior_clock_gate u_output_clock_gate (
-    .clk       (clk),
+    .clk       (stage_clk),
     .enable    (clock_enable | ~rst_n),
     .scan_mode (scan_mode),
     .gclk      (gated_clk)

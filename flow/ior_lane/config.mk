@@ -95,7 +95,9 @@ export CTS_BUF_LIST          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE      = 8
 export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUF_DISTANCE      = 125
-export CTS_GATE_COPIES       = core_clk
+# The unit gates behind the core root gate get copies. The root gate itself
+# keeps one instance at the pin, so that its whole tree stops with it.
+export CTS_GATE_COPIES       = core_stage_clock
 export CTS_SKEW_TARGET       = 0.40
 export CTS_COPY_DISTANCE     = 40
 export CTS_DELAY_BUF         = sg13g2_buf_4

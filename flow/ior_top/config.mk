@@ -114,7 +114,9 @@ export CTS_BUF_LIST          = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE      = 8
 export CTS_CLUSTER_DIAMETER  = 60
 export CTS_BUF_DISTANCE      = 125
-export CTS_GATE_COPIES       = core_clock
+# The unit gates behind the top root gate get copies, and the root gate
+# keeps one instance, so that its whole tree stops with it.
+export CTS_GATE_COPIES       = top_stage_clock
 export CTS_SKEW_TARGET       = 0.40
 export CTS_COPY_DISTANCE     = 40
 export CTS_DELAY_BUF         = sg13g2_buf_4

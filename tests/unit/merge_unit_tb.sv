@@ -24,6 +24,7 @@ module merge_unit_tb;
 
   top_merge dut (
     .clk              (clk),
+    .stage_clk        (clk),
     .rst_n            (rst_n),
     .scan_mode        (1'b0),
     .head_valid       (head_valid),
@@ -33,6 +34,7 @@ module merge_unit_tb;
     .head_floor_valid (head_floor_valid),
     .head_floor_idle  (4'b0000),
     .time_now         (56'd0),
+    .clock_enable     (),
     .head_pop         (head_pop),
     .wr_en            (wr_en),
     .wr_data          (wr_data),
