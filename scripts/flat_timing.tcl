@@ -228,29 +228,60 @@ proc record_named {name setup_paths hold_paths} {
 
 if {$mode eq "func"} {
 
-  # DR-8: each side's registered ready, to its own edge and across the die.
+  # DR-8: each side's ready crosses the die from its edge pin over repeaters
+  # to its register, which feeds the stall enable of both sides and the centre.
   # The scan chain's hop from the ready register is not part of the stall.
+  set crossing_notes {}
   foreach side {a b} {
-    set ends [path_list [find_timing_paths -from [get_ports ${side}_ready] -path_delay max]]
-    if {[llength $ends] != 1} {
-      fail "DR-8: ${side}_ready reaches [llength $ends] registers, not one"
-    }
-    set ready [[lindex $ends 0 2] instance]
     set own [string toupper $side]
+    set port [get_ports ${side}_ready]
+
+    # Crossing, pin to register
     foreach check {max min} {
-      set group($check,local)    {}
-      set group($check,crossing) {}
-      set group($check,centre)   {}
+      set ends [find_timing_paths -from $port -path_delay $check -group_path_count 1000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint]
+      if {[llength $ends] != 1} {
+        fail "DR-8: ${side}_ready reaches [llength $ends] endpoints in $check paths, not one register"
+      }
+      set path_end [lindex $ends 0]
+      set path [$path_end path]
+      set end_pin [$path_end pin]
+      if {[$end_pin is_top_level_port] || [$end_pin port_name] ne "D"} {
+        fail "DR-8: ${side}_ready ends at [get_full_name $end_pin], not a register's D pin"
+      }
+      if {$check eq "max"} {
+        set ready [$end_pin instance]
+        set repeaters {}
+        foreach pin [$path pins] {
+          if {[$pin is_top_level_port]} continue
+          set cell [$pin instance]
+          if {[string match sg13g2_buf* [get_name [$cell liberty_cell]]]} {
+            lappend repeaters [get_full_name $cell]
+          }
+        }
+        set crossing_delay [expr {[$path arrival] - [[$path start_path] arrival]}]
+        lappend crossing_notes [format "DR-8 %s to %s: %s ns, %d repeaters" [get_full_name $port] \
+          [get_full_name $end_pin] [ns $crossing_delay] [llength [lsort -unique $repeaters]]]
+      }
+      set crossing($check) [path_list $ends]
+    }
+    record_named "DR-8 ready $side crossing" $crossing(max) $crossing(min)
+
+    # Registered ready to its own side, the other side and the centre
+    foreach check {max min} {
+      set group($check,local)  {}
+      set group($check,other)  {}
+      set group($check,centre) {}
       foreach path [path_list [find_timing_paths -from $ready -path_delay $check \
                                  -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]] {
         if {[[lindex $path 2] port_name] eq "SCD"} continue
         set where [side_of [[lindex $path 2] instance]]
-        set key [expr {$where eq $own ? "local" : ($where eq "centre" ? "centre" : "crossing")}]
+        set key [expr {$where eq $own ? "local" : ($where eq "centre" ? "centre" : "other")}]
         lappend group($check,$key) $path
       }
     }
-    record_named "DR-8 ready $side crossing" $group(max,crossing) $group(min,crossing)
     record_named "DR-8 ready $side stall enable" $group(max,local) $group(min,local)
+    record_named "DR-8 ready $side other side" $group(max,other) $group(min,other)
     if {[llength $group(max,centre)]} {
       record_named "DR-8 ready $side to centre" $group(max,centre) $group(min,centre)
     }
@@ -276,6 +307,9 @@ if {$mode eq "func"} {
     if {$setup < 0 || ($hold ne "none" && $hold < 0)} {
       incr failures
     }
+  }
+  foreach line $crossing_notes {
+    note $line
   }
 } else {
   note "named paths: timed in func mode only"
