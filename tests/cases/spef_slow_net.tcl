@@ -1,5 +1,5 @@
 # ==============================================================================
-# spef_slow_net.tcl    SPEF copy with one net's resistors raised
+# spef_slow_net.tcl    SPEF copy with chosen nets' resistors raised
 # ==============================================================================
 
 # tclsh spef_slow_net.tcl SOURCE TARGET NET KOHM
@@ -12,6 +12,16 @@ proc plain {name} {
   string map {\\ {}} $name
 }
 
+# A name ending in * takes every net it begins, because repeater nets carry a
+# number that changes from run to run.
+proc chosen {name} {
+  if {[string index $::net_name end] eq "*"} {
+    set prefix [string range $::net_name 0 end-1]
+    return [string equal -length [string length $prefix] $prefix $name]
+  }
+  string equal $::net_name $name
+}
+
 set input  [open $source]
 set output [open $target w]
 set value  $resistance
@@ -19,6 +29,7 @@ set names  [dict create]
 set section ""
 set inside 0
 set changed 0
+set nets {}
 while {[gets $input line] >= 0} {
   if {[regexp {^\*R_UNIT\s+(\S+)\s+(\S+)} $line -> scale unit]} {
     set ohms [dict get {OHM 1.0 KOHM 1e3 MOHM 1e6} [string toupper $unit]]
@@ -37,7 +48,10 @@ while {[gets $input line] >= 0} {
     if {[dict exists $names $name]} {
       set name [dict get $names $name]
     }
-    set inside [expr {[plain $name] eq $net_name}]
+    set inside [chosen [plain $name]]
+    if {$inside} {
+      lappend nets [plain $name]
+    }
     set part ""
   } elseif {$inside && [regexp {^\*(CONN|CAP|RES)} $line -> part]} {
   } elseif {$inside && [string match {\*END*} $line]} {
@@ -55,4 +69,4 @@ if {!$changed} {
   file delete $target
   error "net $net_name has no resistor in $source"
 }
-puts "$net_name: $changed resistors set to $resistance kohm in $target"
+puts "[join $nets {, }]: $changed resistors set to $resistance kohm in $target"
