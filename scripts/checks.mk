@@ -6,7 +6,7 @@ TIMING_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TIMING_DIR  := $(TIMING_ROOT)/build/checks/timing
 TIMING_STA  := sta -no_init -no_splash -exit
 
-.PHONY: flat-timing gray-spread clock-skew check-timing-scripts-bad timing-views
+.PHONY: flat-timing gray-spread clock-skew check-timing-scripts-bad timing-views ready-trace
 
 # ------------------------------------------------------------------------------
 # Libraries
@@ -120,6 +120,26 @@ clock-skew: $(TIMING_VIEWS)
 	@$(call timing_verdict,$(TIMING_RUN)/clocks/slow $(TIMING_RUN)/clocks/fast,40)
 
 # ------------------------------------------------------------------------------
+# Ready crossings, routed layers
+# ------------------------------------------------------------------------------
+
+TIMING_TOP_DB      ?= $(TIMING_ROOT)/build/flow/ior_top/stages/6_final.odb
+TIMING_UNROUTED_DB ?= $(TIMING_ROOT)/build/flow/ior_top/stages/4_4_shift_slow.odb
+
+# One trace of the DR-8 ready nets: database, log folder, report. The report
+# is written only once every net has traced.
+trace_session = rm -rf $(2) $(3) && mkdir -p $(2) && \
+  TRACE_DB=$(1) TRACE_PORTS="a_ready b_ready" \
+  TRACE_REGISTERS="u_drain.ready_a_centre* u_drain.ready_b_centre*" TRACE_REPORT=$(3) \
+  openroad -threads 1 -no_init -no_splash -exit $(TIMING_ROOT)/scripts/ready_trace.tcl > $(2)/session.log 2>&1; \
+  echo $$? > $(2)/exit_code
+
+ready-trace:
+	@$(call trace_session,$(TIMING_TOP_DB),$(TIMING_DIR)/ready_trace,$(TIMING_DIR)/ready_trace.rpt)
+	@$(call timing_verdict,$(TIMING_DIR)/ready_trace,70)
+	test -s $(TIMING_DIR)/ready_trace.rpt
+
+# ------------------------------------------------------------------------------
 # Damaged inputs
 # ------------------------------------------------------------------------------
 
@@ -129,6 +149,7 @@ clock-skew: $(TIMING_VIEWS)
 #   gray_spread    time_gray[7] inside the partition at 80 kohm, spread over 2.0 ns
 #   clock_skew     a delay cell in place of a receive tree buffer
 #   flat_timing    top constraints naming a port that does not exist
+#   ready_trace    a top database from before routing
 TIMING_BAD := $(TIMING_RUN)/bad
 TIMING_CASES := $(TIMING_ROOT)/tests/cases
 
@@ -148,10 +169,12 @@ check-timing-scripts-bad: $(TIMING_VIEWS)
 	@$(call timing_pair,flat_timing slow func $(TIMING_BAD)/flat_ready,gray_spread slow func $(TIMING_BAD)/gray_bit,,,FLAT_TOP_SPEF=$(TIMING_BAD)/top_ready.spef,FLAT_LANE_SPEF=$(TIMING_BAD)/lane_gray.spef)
 	@$(call timing_pair,flat_timing slow func $(TIMING_BAD)/flat_no_spef,clock_skew slow func $(TIMING_BAD)/clock_buffer,,,FLAT_LANE_SPEF=$(TIMING_BAD)/missing.spef,FLAT_LANE_NETLIST=$(TIMING_BAD)/lane_clock.v)
 	@$(call timing_session,flat_timing,slow,func,$(TIMING_BAD)/flat_sdc,FLAT_SDC=$(TIMING_BAD)/ior_top.func.sdc)
+	@$(call trace_session,$(TIMING_UNROUTED_DB),$(TIMING_BAD)/ready_trace,$(TIMING_BAD)/ready_trace/ready_trace.rpt)
 	@status=0; \
 	$(call timing_expect,$(TIMING_BAD)/flat_no_spef,flat_timing,^FAIL input FLAT_LANE_SPEF is missing) \
 	$(call timing_expect,$(TIMING_BAD)/flat_ready,flat_timing,^DR-8 ready a crossing +-[0-9]) \
 	$(call timing_expect,$(TIMING_BAD)/gray_bit,gray_spread,^2 +time .* ([2-9]|[1-9][0-9])\.[0-9]+ +FAIL$$) \
 	$(call timing_expect,$(TIMING_BAD)/clock_buffer,clock_skew,^u_lane2 rx sinks .* FAIL) \
 	$(call timing_expect,$(TIMING_BAD)/flat_sdc,flat_timing,^FAIL constraints .* objects not found) \
+	$(call timing_expect,$(TIMING_BAD)/ready_trace,ready_trace,^FAIL a_ready has no routed wire) \
 	exit $$status
