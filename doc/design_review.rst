@@ -53,10 +53,16 @@ DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync ass
        8.3 ns and b_valid 9.2 ns after an edge,            the core reset at a core edge, two edges
        so B takes a beat that A does not.                  after the pin, so every core register
                                                            enters reset in the same cycle.
-DR-8   The ready crossing the die was planned    medium    Both ready crossings run on Metal5 with   placed and routed timing  routed run top_close,
-       on TopMetal1, which runs north to south             a repeater about every millimetre, about  of the stall path, flat   a_ready 1.027 ns,
-       only, while TopMetal2 carries power.                3 ns of the 8.4 ns.                       timing                    b_ready 0.764 ns,
-                                                                                                                               mostly on Metal3 (open)
+DR-8   The ready crossing the die was planned    medium    Each side's ready runs from its edge      make flat-timing, rows    run top_skew, slow,
+       on TopMetal1, which runs north to south             pin to its register beside the drain      DR-8 ready a and b        flat: setup +1.972 ns
+       only, while TopMetal2 carries power.                over sg13g2_buf_4 repeaters, in wire      crossing, and make        (A) and +2.345 ns
+                                                           segments of 0.75 to 0.87 mm. Metal5 was   ready-trace               (B), hold +0.807 and
+                                                           planned, but run top_skew routes 1,491                              +0.518 ns, met;
+                                                           um of A's crossing on Metal3 and 753 um                             Metal5 guides kept
+                                                           on Metal5, and 852 um and 847 um of                                 on one segment per
+                                                           B's. Each segment is short enough that                              side only (open)
+                                                           Metal3 holds the timing (Specification,
+                                                           section 14.8).
 DR-9   a_data was taken to settle 3.74 ns after  none      Not taken. Port budgets count from the    top timing (sdc,          sign-off of runs
        the edge at the block pin, which fails              mean clock arrival at the registers, so   clocks), flat timing of   lane_close and top_close,
        at 4.6 ns of insertion.                             insertion cancels. Registers on port      the port paths            port skew met in the

@@ -955,13 +955,46 @@ split as 1.5% inside the partition and 1.5% at the top.
 14.8 Stall path
 ---------------
 
-The enable at each edge depends on the other side's registered ready, which crosses
-about 3.7 mm of die. TopMetal1 runs north to south only and TopMetal2 carries power,
-so the crossing runs on Metal5 with a repeater about every millimetre (DR-8). It is
-estimated at about 3 ns of the 8.4 ns left of the core period after uncertainty,
-which leaves about 5.4 ns for the launch register, the AND gate and the buffer tree
-to the output registers of one edge. The path is checked in placed and routed timing
-and in flat timing.
+The enable of both sides' output registers is the AND of the two registered readies
+(section 8.4). In run top_skew the side logic, the two ready registers included, is
+placed beside the drain near the die's centre and not at the edges given in section
+13.1. The registered readies therefore reach both enables and the drain's copies
+within about 250 um, and the die is crossed instead by each side's ready input, from
+its edge pin to its register.
+
+TopMetal1 runs north to south only and TopMetal2 carries power, so the crossings
+were planned on Metal5 with a repeater about every millimetre (DR-8). The top's
+global routing places sg13g2_buf_4 repeaters along each crossing and gives every
+segment Metal5 guides, and hold repair has put a delay cell (sg13g2_dlygate4sd1_1)
+in front of each register. In the final database only the segment nearest each
+register still has Metal5 guides. The other segments have Metal3 guides and are
+routed on Metal3, and the cause has not been found. The following table gives both
+crossings of run top_skew, with layers from make ready-trace and timing from make
+flat-timing at the slow corner in functional mode, flat.
+
+===============================  ==================  ==================
+Figure                           a_ready             b_ready
+===============================  ==================  ==================
+Pin to register, Manhattan       2,281 um            1,714 um
+Repeaters                        3                   2
+Segments between repeaters       747, 764, 804 um    849, 871 um
+Wire on Metal3                   1,491 um            852 um
+Wire on Metal5                   753 um              847 um
+Port to D pin                    1.401 ns            1.037 ns
+Delay cell in front of D         0.356 ns            0.320 ns
+Setup slack                      +1.972 ns           +2.345 ns
+Hold slack                       +0.807 ns           +0.518 ns
+===============================  ==================  ==================
+
+The timing holds on Metal3 because the repeaters keep every segment short. A Metal3
+segment adds 0.016 to 0.029 ns of wire delay, against 0.24 to 0.30 ns in the
+repeater that drives it. The Metal5 segments are the slowest stages, with 0.174 and
+0.188 pF against 0.072 to 0.104 pF on Metal3, 0.37 to 0.38 ns in their repeaters
+and 0.059 to 0.082 ns of wire. The side inputs keep their 4.4 ns outside the block,
+and the register's clock arrives 0.34 ns before the mean arrival that the input delay
+counts from. From the register, the stall enable of the own side has +4.763 ns (A)
+and +5.497 ns (B) of setup slack, and that of the other side +5.619 ns (A) and
++4.642 ns (B). The side outputs return from the centre to the edges as output paths.
 
 14.9 Partition port budgets
 ---------------------------
