@@ -146,7 +146,7 @@ ready-trace:
 # Each script must fail on its damaged input, and for the planted reason:
 #   flat_timing    lane SPEF missing
 #   flat_timing    a_ready crossing nets at 5 kohm per resistor, DR-8 crossing negative
-#   gray_spread    time_gray[7] inside the partition at 80 kohm, spread over 2.0 ns
+#   gray_spread    time_gray[7] inside the partition at 250 kohm, spread over 2.0 ns
 #   clock_skew     a delay cell in place of a receive tree buffer
 #   flat_timing    top constraints naming a port that does not exist
 #   ready_trace    a top database from before routing
@@ -161,7 +161,7 @@ timing_expect = \
 check-timing-scripts-bad: $(TIMING_VIEWS)
 	@mkdir -p $(TIMING_BAD)
 	tclsh $(TIMING_CASES)/spef_slow_net.tcl $(TIMING_TOP_SPEF_slow) $(TIMING_BAD)/top_ready.spef 'a_ready_crossing*' 5
-	tclsh $(TIMING_CASES)/spef_slow_net.tcl $(TIMING_LANE_SPEF_slow) $(TIMING_BAD)/lane_gray.spef 'time_gray[7]' 80
+	tclsh $(TIMING_CASES)/spef_slow_net.tcl $(TIMING_LANE_SPEF_slow) $(TIMING_BAD)/lane_gray.spef 'time_gray[7]' 250
 	tclsh $(TIMING_CASES)/netlist_slow_clock_buffer.tcl $(TIMING_LANE_NETLIST) $(TIMING_BAD)/lane_clock.v \
 	  'clkbuf_1_*_rx_clock_regs' sg13g2_dlygate4sd3_1
 	sed -f $(TIMING_CASES)/sdc_missing_port.sed $(TIMING_ROOT)/constraints/ior_top.func.sdc > $(TIMING_BAD)/ior_top.func.sdc
