@@ -34,6 +34,7 @@ include flow/flow.mk
 -include scripts/checks.mk
 -include scripts/power.mk
 -include scripts/sim.mk
+-include scripts/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
