@@ -153,7 +153,8 @@ views-check-bad: $(VIEWS_FILES_ior_lane)
 	@if $(MAKE) --no-print-directory VIEWS_CHECK_DIR=$(VIEWS_BAD) views-check-ior_lane > $(VIEWS_BAD)/check.log 2>&1; then \
 	  echo "the read-back passed damaged views"; exit 1; fi; \
 	status=0; \
-	for expect in "check_lef_lib.log:^FAIL abstract outline" "check_pg.log:^FAIL .*supply pins off VDD and VSS" \
+	for expect in "check_lef_lib.log:^FAIL abstract outline" "check_lef_lib.log:^FAIL .*_fast.lib and .* differ" \
+	              "check_pg.log:^FAIL .*supply pins off VDD and VSS" \
 	              "check_netlist_slow_func.log:^FAIL .*drivers with loads lack parasitics" \
 	              "check_netlist_typ_func.log:^FAIL SDC func: .*not found" \
 	              "check_gds.log:^FAIL .*ior_lane.gds"; do \

@@ -117,6 +117,7 @@ foreach line $lines {
   if {[regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\] (.*)$} \
          $line -> command delay head pin tail]} {
     set side [expr {[string match "* -min*" " $head"] ? "min" : "max"}]
+    set clock ""
     if {![string match "* -$side*" " $head"]} {
       fail "constraint with a reference pin but neither -min nor -max: $line"
     }
@@ -128,7 +129,8 @@ foreach line $lines {
     if {![string is double -strict $arrival]} {
       fail "no clock arrival at reference pin $pin"
     }
-    dict set arrivals "$pin $side" $arrival
+    regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $head -> clock
+    dict set arrivals "$clock $pin $side" $arrival
     set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     set line [format "%s %.4f %s %s" $command [expr {$delay + $sign * $arrival}] $head $tail]
     incr resolved
@@ -141,7 +143,7 @@ puts $out "# ${level} boundary constraints, $mode mode, $corner corner"
 puts $out "# Written by scripts/views_write.tcl from [file tail $sdc] on the routed database."
 puts $out "# Budgets are taken from the mean register clock arrival at this corner:"
 dict for {key arrival} $arrivals {
-  puts $out [format "#   %-5s %-60s %8.4f ns" [lindex $key 1] [lindex $key 0] $arrival]
+  puts $out [format "#   %-12s %-5s %-56s %8.4f ns" [lindex $key 0] [lindex $key 2] [lindex $key 1] $arrival]
 }
 puts $out [join $kept \n]
 close $out
