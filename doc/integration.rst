@@ -7,12 +7,109 @@
 Gamelan-IOR Integration Notes
 #############################
 
-1 Clocks
+1 Block and views
+=================
+
+Gamelan-IOR is delivered as one hardened block, ior_top, that holds four copies of
+the hardened lane partition ior_lane. The chip reads the block through the views in
+the following table. They are written by ``make views`` from the final databases of
+runs top_skew and lane_skew, without any flow stage run again, and the partition's
+own set is the one the top was built with.
+
+=========================  ==================================================================
+View                       Content
+=========================  ==================================================================
+ior_top.gds                layout stream of the final stage, partitions included
+ior_top.lef                abstract, outline, pins and obstructions
+ior_top_slow.lib,          timing model at each corner, written one corner a session from
+_typ.lib, _fast.lib        the functional constraints without a driving cell
+ior_top.v                  netlist without supply pins, fillers removed
+ior_top.pg.v               netlist with VDD and VSS on every cell, fillers removed
+ior_top.CORNER.spef        extracted parasitics of the top at each corner
+ior_top.MODE.CORNER.sdc    boundary constraints of the func and shift modes at each corner
+=========================  ==================================================================
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C).
+The partition's set under the name ior_lane has the same form and is needed with
+the netlists and parasitics, which keep u_lane0 to u_lane3 as instances of ior_lane.
+Each view is read back once by the tool that uses it, and each read-back fails on a
+damaged copy (``make views-check-bad``). The following table gives what the read-back
+of run top_skew found.
+
+==============================  =========================================================
+Read-back                       Result
+==============================  =========================================================
+LEF in OpenROAD                 4,140.96 x 2,071.44 um, the DEF's die; 433 signal pins
+Liberty in OpenSTA              435 pins at each corner (the LEF's, with VDD and VSS), 247
+                                clock-to-output, 183 setup and 177 hold arcs
+netlist and SPEF in OpenSTA     20,823 cells, every driver with loads annotated, at all
+                                three corners
+boundary SDC in OpenSTA         no object missing; slow func setup +0.116 ns and fast func
+                                hold +0.059 ns on the netlist and SPEF
+netlist with supplies           every supply pin on VDD or VSS
+GDS in KLayout                  one top cell of the die's size, 74 masters placed, none
+                                empty, ior_lane included
+==============================  =========================================================
+
+The boundary SDC gives budgets as plain external delays. In the block's own
+constraints they count from the mean clock arrival at its registers, and the view
+adds that arrival at the corner of the file, which its header names, so that the
+budgets also apply to the timing model. The top's arrivals are taken flat over every
+register of the block, partitions included, as sign-off reads the layout.
+
+2 Outline and pins
+==================
+
+The die is a 2:1 rectangle, fixed at RTL freeze, of 4,140.96 um by 2,071.44 um
+(8.58 mm2, run top_skew). The pins are on Metal3 on the west and east edges and on
+Metal4 on the north and south edges, as shown in the following table.
+
+======  =====  ==================================================================================
+Edge    Pins   Ports
+======  =====  ==================================================================================
+south   96     laneN_rx_clk, laneN_rx_rst_n, laneN_rx_data, laneN_credit, laneN_ack, each group
+               below partition N, lane 0 at the west
+west    142    a_ready, a_marker, a_marker_valid, a_marker_ready, a_valid, a_data, a_addr, a_kind
+east    142    b_ready, b_marker, b_marker_valid, b_marker_ready, b_valid, b_data, b_addr, b_kind
+north   53     core_clk, core_rst_n, ring_*, scan_*
+======  =====  ==================================================================================
+
+The PHYs should sit south of the block, each below its lane. Processor side A
+connects at the west edge and side B at the east edge. The block routes up to
+TopMetal1 and uses TopMetal2 for its supply, so the chip must not route signals
+across it on those layers.
+
+3 Supply
 ========
 
-Gamelan-IOR needs the clocks listed in the following table. They are asynchronous
-to each other in functional mode, and each is switched to scan_clk by a mux inside
-the block when scan_mode is high.
+The block has one supply pair, VDD and VSS, at 1.2 V nominal. Inside the partitions
+the grid is on Metal5 and TopMetal1, with the partition supply pins on TopMetal1. The
+top's TopMetal2 straps join those pins and are the block's supply pins, 28 shapes each
+for VDD and VSS in the abstract. The chip must connect every one of them. The SRAM
+array supply is joined to VDD inside the block.
+
+The Specification, section 14.7, gives the block 3% of static IR drop per rail from
+its TopMetal2 pins inward, 1.5% at the top and 1.5% in the partitions. The chip's own
+drop up to those pins is outside that limit and belongs to the chip's budget. The
+following table gives the measured drops.
+
+=========  =========  ==================  =========
+Level      Limit      Measured            Run
+=========  =========  ==================  =========
+top        1.5%       0.117% (1.41 mV)    top_skew
+partition  1.5%       0.215% (2.58 mV)    lane_skew
+block      3%         0.332% (sum)        both
+=========  =========  ==================  =========
+
+The supply current is about 80 mA on the workload (95.30 mW at the typical corner,
+section 9).
+
+4 Clocks
+========
+
+Gamelan-IOR needs the clocks listed in the following table. They are asynchronous to
+each other in functional mode, and each is switched to scan_clk by a mux inside the
+block when scan_mode is high.
 
 =============  ======  ===================  ==================================================================
 Clock          Edge    Frequency            Source
@@ -23,14 +120,49 @@ ring_clk       north   25 MHz               register ring master
 scan_clk       north   25 MHz               tester, shift only
 =============  ======  ===================  ==================================================================
 
-The core tree inside the block has up to 5.1 ns of insertion delay from the
-core_clk pin, SRAM clock pins included, and a skew within 0.8 ns. Side port budgets
-count from the mean clock arrival at the block's registers, so the chip's registers
-that drive and capture the side ports must be balanced to that mean arrival, not to
-the block's pin. A receive clock may stop at any time. The lane then goes offline
-and recovers when the clock returns, and the other lanes are not affected.
+The insertion delays from each clock pin to the block's sinks, SRAM clock pins
+included, are given in the following table. They were measured flat across the
+hierarchy by ``make clock-skew`` on the final databases of run top_skew.
 
-2 Resets
+=============  ==============  ==============  ==========  ==========
+Clock          Slow (ns)       Fast (ns)       Limit       Skew limit
+=============  ==============  ==============  ==========  ==========
+core_clk       4.172 to 4.875  1.730 to 2.045  5.1 ns      0.8 ns
+laneN_rx_clk   1.937 to 2.335  0.797 to 1.019  2.7 ns      0.5 ns
+ring_clk       4.128 to 4.422  1.705 to 1.801                 0.5 ns
+=============  ==============  ==============  ==========  ==========
+
+Side and lane port budgets count from the mean clock arrival at the block's
+registers. That is 4.204 ns after the core_clk pin at the slow corner and 1.777 ns at
+the fast corner, midway between early and late, and 4.116 ns and 1.680 ns for
+ring_clk (boundary SDC headers of ``make views``, run top_skew). The chip's registers on these ports
+must be clocked at the block's pin arrival plus that mean, not at the block's pin.
+The window that the chip's clock may deviate from this point is derived in the
+following table from the block's flat port slack (``make boundary-timing``, section
+8). A positive deviation is a later chip clock, and the chip's own logic is assumed
+to use its whole budget.
+
+==================  ==============================  ===========================
+Ports               Binding check                   Allowed deviation
+==================  ==============================  ===========================
+side inputs         hold, fast                      at least -0.129 ns
+side inputs         setup, slow                     at most +1.094 ns
+side outputs        hold, fast                      at most +0.421 ns
+side outputs        setup, slow                     at least -0.832 ns
+laneN_credit, ack   hold, fast                      at most +0.327 ns
+ring inputs         hold, fast                      at least -0.084 ns
+ring outputs        hold, fast                      at most +0.994 ns
+==================  ==============================  ===========================
+
+The chip's core_clk tree must therefore hold its registers on the side and lane
+ports within -0.129 ns to +0.327 ns of the block's mean core arrival, and its ring
+registers within -0.084 ns to +0.994 ns of the block's mean ring arrival. The receive
+data are held against laneN_rx_clk at the pin instead (section 7), so the PHY's
+clock and data need only match each other at the block's south edge. A receive clock
+may stop at any time. The lane then goes offline and recovers when the clock returns,
+and the other lanes are not affected.
+
+5 Resets
 ========
 
 The block has one active-low reset per clock domain, as shown in the following table.
@@ -55,15 +187,29 @@ adapter. At power-up all resets are asserted with the clocks running and then
 released. The lanes then send restart requests, the adapters answer with K28.3, and
 credits are granted. The guard of the restart wait makes this training about 78
 receive cycles longer than it would be without the guard. What a reset of one domain
-alone does is given in the Specification, section 9.
+alone does is given in the Specification, section 9. Each raw reset reaches its
+synchronizers within the 6.0 ns bound of a crossing, with no hold check.
 
-3 Scan
+6 Scan
 ======
 
-The block has 14 scan chains. scan_in[i] and scan_out[i] are chain i, numbered as
-in the Specification, section 11. The chains are inserted after synthesis, and
-their lengths will be given with the first netlist. The scan controls are used as
-shown in the following table.
+The block has 14 scan chains, one for each clock tree. scan_in[i] and scan_out[i] are
+chain i, numbered as in the Specification, section 11. The lengths in the following
+table are those that ``make scan-shift`` shifted through on the final netlists of runs
+lane_skew and top_skew.
+
+=========  ================  ============  ======
+Chain      Instance          Tree          Flops
+=========  ================  ============  ======
+3N         u_laneN           receive       1,429
+3N+1       u_laneN           core          2,476
+3N+2       u_laneN           ring          78
+12         top               core          2,724
+13         top               ring          74
+=========  ================  ============  ======
+
+The block holds 18,730 scan flops. The longest chain, 12, takes 2,724 shift cycles,
+109 us at 25 MHz. The scan controls are used as shown in the following table.
 
 ===========  ==========  ===========  ===========================================================
 Phase        scan_mode   scan_enable  Notes
@@ -81,61 +227,129 @@ Only the functional and shift modes are timed. In capture the functional paths r
 at 25 MHz, where they have ample slack, but paths between the functional clock
 domains become paths on one clock and are not checked.
 
-4 Pins and placement
-====================
+7 Port budgets
+==============
 
-The die is a 2:1 rectangle, fixed at RTL freeze. It is 4,140.96 um by 2,071.44 um
-(8.58 mm2) in run top_freeze. The pins are placed on the edges shown in the following
-table.
+The block's port budgets are the external delays of its constraints, given in the
+following table with the block's worst flat slack on the routed netlists of runs
+top_skew and lane_skew (``make boundary-timing``). Inputs are driven by an
+sg13g2_buf_4 and outputs carry 20 fF. The budgets themselves are derived in the
+Interface Specification, section 7.
 
-======  =====  ==================================================================================
-Edge    Pins   Ports
-======  =====  ==================================================================================
-south   96     laneN_rx_clk, laneN_rx_rst_n, laneN_rx_data, laneN_credit, laneN_ack, each group
-               below partition N, lane 0 at the west
-west    142    a_ready, a_marker, a_marker_valid, a_marker_ready, a_valid, a_data, a_addr, a_kind
-east    142    b_ready, b_marker, b_marker_valid, b_marker_ready, b_valid, b_data, b_addr, b_kind
-north   53     core_clk, core_rst_n, ring_*, scan_*
-======  =====  ==================================================================================
+=======================  ============  ================  ============  ===========  ==========
+Ports                    Clock         Input delay       Output delay  Setup, slow  Hold, fast
+=======================  ============  ================  ============  ===========  ==========
+laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.768       +1.015
+                         (at the pin)
+laneN_credit, laneN_ack  core_clk                        3.5 ns        +2.448       +0.327
+a_*, b_* inputs          core_clk      4.4 ns                          +1.094       +0.129
+a_*, b_* outputs         core_clk                        4.7 ns        +0.832       +0.421
+ring_in_*                ring_clk      16 ns                           +19.326      +0.084
+ring_out_*               ring_clk                        16 ns         +20.009      +0.994
+scan_in, scan_out        own tree      2.0 ns            2.0 ns        +3.250       +0.088
+core_rst_n, ring_rst_n   own clock     0.0 ns, bound                   +4.813
+                                       6.0 ns
+=======================  ============  ================  ============  ===========  ==========
 
-The PHYs should sit south of the block, each below its lane. Processor side A
-connects at the west edge and side B at the east edge.
+In shift mode every port has 10 ns of the 40 ns scan period outside the block,
+counted from the mean scan_clk arrival (4.397 ns slow, 1.832 ns fast). The scan
+ports carry no traffic in functional mode and keep their 2.0 ns only to stay timed.
 
-5 Supply
-========
+The block's own constraints are written per level and mode (constraints/ior_top.func.sdc
+and ior_top.shift.sdc, and the same for ior_lane). Each sets scan_mode and scan_enable
+by case analysis. Clock-domain crossings are bounded by set_max_delay with
+-ignore_clock_latency and have their hold checks removed, and each timing exception
+carries its reason beside it. The chip must keep the crossings between the block's
+clocks asynchronous in its own constraints.
 
-The block has one supply pair, VDD and VSS, at 1.2 V nominal. Inside the
-partitions the grid is on Metal5 and TopMetal1, with the partition supply pins on
-TopMetal1. At the top, TopMetal2 carries power and joins each partition's TopMetal1
-pins. The chip connects to the block's TopMetal2 supply. The static IR-drop limit of
-3% per rail is taken from those pins inward, 1.5% at the top and 1.5% in the
-partitions, so the chip's own drop up to the block is outside it. The SRAM array
-supply is joined to VDD inside the block.
+8 Timing model
+==============
 
-6 Constraints
-=============
+The top's Liberty model was timed in a wrapper with the boundary SDC of the func mode
+and compared with flat timing of both levels' netlists and parasitics at the same
+corner (``make boundary-timing``, databases of runs top_skew and lane_skew). The
+following table gives the worst slack of each interface in ns, setup at the slow
+corner and hold at the fast corner, and the model's difference from flat timing.
 
-The constraints are written per level and mode, in the files listed in the following
-table.
+==================  ==========  ===========  ==========  =========  ==========  ==========
+Interface           Setup flat  Setup model  Difference  Hold flat  Hold model  Difference
+==================  ==========  ===========  ==========  =========  ==========  ==========
+lane receive        4.768       4.945        +0.177      1.015      1.092       +0.077
+lane credit, ack    2.448       2.532        +0.084      0.327      0.335       +0.008
+side inputs         1.094       1.396        +0.302      0.129      0.233       +0.104
+side outputs        0.832       0.881        +0.049      0.421      0.418       -0.003
+ring inputs         19.326      19.646       +0.320      0.084      0.173       +0.089
+ring outputs        20.009      20.178       +0.169      0.994      0.942       -0.052
+resets              4.813       8.715        +3.902
+scan inputs         3.250       3.585        +0.335      0.088      0.191       +0.103
+scan outputs        3.502       3.512        +0.010      0.250      0.249       -0.001
+==================  ==========  ===========  ==========  =========  ==========  ==========
 
-=================================  =========  ======  =========================================
-File                               Level      Mode    Contents
-=================================  =========  ======  =========================================
-constraints/ior_top.func.sdc       ior_top    func    functional clocks, top port budgets
-constraints/ior_top.shift.sdc      ior_top    shift   scan_clk on all roots, tester budgets
-constraints/ior_lane.func.sdc      ior_lane   func    functional clocks, partition port budgets
-constraints/ior_lane.shift.sdc     ior_lane   shift   scan_clk on all roots
-=================================  =========  ======  =========================================
+The model follows flat timing on the outputs, within 0.17 ns at the slow corner and
+0.05 ns at the fast corner. On the inputs it reads both setup and hold better than
+flat timing, by up to 0.34 ns of setup and 0.27 ns of hold at the slow corner and
+0.14 ns and 0.10 ns at the fast corner. Both checks gaining at once points to the
+on-chip variation derates of 0.95 and 1.05. The wrapper applies them to the model's
+delay arcs, but the setup and hold arcs of its inputs are check arcs, which they do
+not reach, so the derated share of the input path and of the internal clock is lost.
+This cause was not confirmed further. A chip timed on the model must therefore keep
+0.35 ns of setup margin and 0.27 ns of hold margin on the block's inputs, or time the
+block flat from its netlists and parasitics. The model times the raw resets against their recovery arcs without the
+6.0 ns crossing bound, so its reset slack is not comparable. It was written in
+functional mode only. In shift mode the partition's view times the receive chains'
+ports against the lane clock ports, about 2.3 ns earlier than the layout clocks them.
 
-Each file sets scan_mode and scan_enable by case analysis. Clock-domain crossings
-are bounded by set_max_delay with -ignore_clock_latency and have their hold checks
-removed. Each timing exception carries its reason in a comment beside it. The top
-port budgets are given in the Interface Specification, section 7, and those of the
-partition in the Specification, section 14.9. The same files are delivered with the
-hand-off views.
+9 Power
+=======
 
-7 Adapter obligations
-=====================
+The idle-to-load figure is taken from two bench runs on the routed netlists with
+typical parasitics at the typical corner (``make idle-power`` and ``make reports``,
+runs top_skew and lane_skew). Standard cells take 87.18 mW on the workload and 45.48
+mW at idle, 52.17% against the Specification's 15%. The SRAM macros add 8.12 mW on
+the workload. The following table gives the standard-cell power by level.
+
+=========  =======  ========  ========  =======
+Level      Cells    Idle mW   Load mW   Idle %
+=========  =======  ========  ========  =======
+top        20,819   10.669    23.932    44.58
+u_lane0    20,073   8.701     15.995    54.40
+u_lane1    20,073   8.705     15.603    55.79
+u_lane2    20,073   8.702     15.781    55.14
+u_lane3    20,073   8.704     15.873    54.83
+=========  =======  ========  ========  =======
+
+The following table gives it by clock domain. A cell is counted in the domain of the
+clock at its clock pin, or for a tree cell at its output, and other logic in the
+domain of the data at its output. Cells that see several domains or none take under
+0.001 mW at idle.
+
+=============  =======  ========  ========  =======
+Domain         Cells    Idle mW   Load mW   Idle %
+=============  =======  ========  ========  =======
+core_clk       67,997   32.088    60.294    53.22
+laneN_rx_clk   5,575    3.156     6.552     48.16
+ring_clk       2,328    0.766     0.766     99.96
+=============  =======  ========  ========  =======
+
+The laneN_rx_clk row is lane 0, and lanes 1 to 3 are within 0.01 mW of it. The
+following table gives the power by group.
+
+=================  =======  ========  ========  =======
+Group              Cells    Idle mW   Load mW   Idle %
+=================  =======  ========  ========  =======
+clock tree cells   9,219    33.109    46.235    71.61
+registers          18,730   10.941    28.629    38.22
+clock gates        639      0.826     1.612     51.25
+other logic        72,513   0.604     10.708    5.64
+=================  =======  ========  ========  =======
+
+At idle 2,575 of the 9,219 clock tree cells and 45 of the 639 clock gates still
+toggle, 3,569 of the 18,730 registers are clocked and 721 change their output. The
+clock tree cells take 73% of the idle power, and the ring tree, which has no gate,
+runs at full power.
+
+10 Adapter obligations
+======================
 
 An I/O adapter on lane N must follow these rules:
 
@@ -159,8 +373,8 @@ An I/O adapter on lane N must follow these rules:
 A restart voids every credit the adapter held and every packet it sent without an
 ack before the request. Whether such a packet is sent again is the adapter's choice.
 
-8 Processor side obligations
-============================
+11 Processor side obligations
+=============================
 
 Each processor side must follow these rules:
 
@@ -175,8 +389,8 @@ Each processor side must follow these rules:
    interrupt and kind 2 the closing beat of an epoch, as given in the Interface
    Specification, section 4.3.
 
-9 Ring master obligations
-=========================
+12 Ring master obligations
+==========================
 
 The ring master must follow these rules:
 
@@ -188,3 +402,31 @@ The ring master must follow these rules:
    stopped. The data of such a reply are 0, and a write may still take effect later.
 4. After a ring reset it starts its first frame as given in the Interface
    Specification, section 8.
+
+13 Limits and open items
+========================
+
+The limits below are the Specification's, and each stays open or untested as stated.
+
+1. Idle power is 52.17% of full load against 15% (section 9). Closing it needs an RTL
+   change after freeze, and the chip must budget for the idle figure.
+2. Hold margins are thin: +0.026 ns in flat timing in shift mode at the fast corner,
+   +0.037 ns in the partition's sign-off (fast, shift) and +0.072 ns in the top's
+   (fast, func), runs lane_skew and top_skew. The window of section 4 is derived from
+   flat functional slack only.
+3. The timing model reads the block's inputs up to 0.34 ns (setup) and 0.27 ns (hold)
+   better than flat timing, and the raw resets differently (section 8).
+   It was written in functional mode only, and its typical corner was not used by the
+   top's own flow. The partition's view, which the top was built on, has the same
+   form, and the top's flat timing is met with its derates.
+4. The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate, not
+   only on Metal5, and their layers were not traced again. Their flat setup slack is
+   4.642 ns or more.
+5. The kit's extra DRC decks were not run on the top, and density rules are not
+   checked at either level, since the block carries no metal fill. The chip's fill
+   must respect the block's obstructions.
+6. A ring answer arriving after a station's time-out can be taken by the next frame,
+   and a ring acknowledge held by a stopped clock blocks the ring.
+7. The bench does not reach the saturation of the 16-bit counters or time-count bits
+   24 and up, and no run drives a blocked packet's record.
+8. The SRAM cells inside the block are black boxes to the kit's DRC.

@@ -153,6 +153,26 @@ proc density {pin} {
 proc run_power {run vcd} {
   read_vcd -scope $::env(VCD_SCOPE) [input_file $vcd]
 
+  # The dump must cover the netlists, as the idle-to-load figure requires
+  sta::redirect_string_begin
+  report_activity_annotation
+  set text [sta::redirect_string_end]
+  set pins 0
+  set from_vcd 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([0-9]+)\s*$} $line -> origin count]} {
+      incr pins $count
+      if {$origin eq "vcd"} {
+        set from_vcd $count
+      }
+    } elseif {[string trim $line] ne ""} {
+      fail "$run: unread line in the activity annotation: $line"
+    }
+  }
+  if {!$pins || 100.0 * $from_vcd / $pins < 95.0} {
+    fail "$run: $from_vcd of $pins pins annotated from [file tail $vcd], under 95%"
+  }
+
   sta::redirect_string_begin
   report_power -digits 6
   set text [sta::redirect_string_end]
@@ -186,7 +206,8 @@ proc run_power {run vcd} {
   if {abs($sum - $total) > 0.001 * abs($total)} {
     fail [format "%s: instances sum to %.4f mW, the design to %.4f mW" $run $sum $total]
   }
-  puts [format "%s: %d instances, %.4f mW, report_power total %.4f mW" $run [dict size $power] $sum $total]
+  puts [format "%s: %d instances, %.4f mW, report_power total %.4f mW, %.1f%% of pins from the dump" \
+    $run [dict size $power] $sum $total [expr {100.0 * $from_vcd / $pins}]]
   return $power
 }
 

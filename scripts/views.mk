@@ -47,6 +47,16 @@ views_lefs = $(VIEWS_TECH_LEF) $(VIEWS_CELL_LEF) \
   $(foreach sram,$(VIEWS_SRAMS_$(1)),$(VIEWS_SRAM_DIR)/lef/$(sram).lef) \
   $(if $(filter ior_top,$(1)),$(VIEWS_OUT)/ior_lane/ior_lane.lef)
 
+# The top's boundary SDC comes from a flat session of both levels' netlists,
+# with the cell and SRAM libraries of both
+views_flat_libs = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_$(VIEWS_SUFFIX_CELL_$(1)).lib \
+  $(foreach sram,$(VIEWS_SRAMS_ior_lane) $(VIEWS_SRAMS_ior_top),$(VIEWS_SRAM_DIR)/lib/$(sram)_$(VIEWS_SUFFIX_SRAM_$(1)).lib)
+
+$(foreach corner,$(VIEWS_CORNERS),$(eval VIEWS_SDC_FLAT_$(corner) := \
+  VIEW_LIBS="$(call views_flat_libs,$(corner))" VIEW_NETLIST=$(call views_stage,ior_top).v \
+  VIEW_LANE_NETLIST=$(call views_stage,ior_lane).v VIEW_LANE_SPEF=$(call views_stage,ior_lane)_$(corner).spef \
+  $(VIEWS_STA)))
+
 # ------------------------------------------------------------------------------
 # Views of one level
 # ------------------------------------------------------------------------------
@@ -82,14 +92,13 @@ $(VIEWS_OUT)/$(1)/$(1)_$(corner).lib: $(call views_stage,$(1)).odb $(call views_
 	test -s $$@
 $(foreach mode,$(VIEWS_MODES),
 $(VIEWS_OUT)/$(1)/$(1).$(mode).$(corner).sdc: $(call views_stage,$(1)).odb $(call views_stage,$(1))_$(corner).spef \
-    $(VIEWS_ROOT)/constraints/$(1).$(mode).sdc $(VIEWS_ROOT)/scripts/views_write.tcl \
-    $(if $(filter ior_top,$(1)),$(VIEWS_OUT)/ior_lane/ior_lane_$(corner).lib)
+    $(VIEWS_ROOT)/constraints/$(1).$(mode).sdc $(VIEWS_ROOT)/scripts/views_write.tcl
 	@mkdir -p $(VIEWS_OUT)/$(1)/logs
 	VIEW_TASK=sdc VIEW_MODE=$(mode) VIEW_LEVEL=$(1) VIEW_CORNER=$(corner) VIEW_DIR=$(VIEWS_OUT)/$(1) \
 	  VIEW_LOGS=$(VIEWS_OUT)/$(1)/logs VIEW_DB=$(call views_stage,$(1)).odb \
 	  VIEW_SPEF=$(call views_stage,$(1))_$(corner).spef VIEW_SDC=$(VIEWS_ROOT)/constraints/$(1).$(mode).sdc \
-	  VIEW_LIBS="$(call views_libs,$(1),$(corner))" \
-	  $(VIEWS_OPENROAD) $(VIEWS_ROOT)/scripts/views_write.tcl > $(VIEWS_OUT)/$(1)/logs/sdc_$(mode)_$(corner).log 2>&1 || \
+	  $(if $(filter ior_top,$(1)),$(VIEWS_SDC_FLAT_$(corner)),VIEW_LIBS="$(call views_libs,$(1),$(corner))" $(VIEWS_OPENROAD)) \
+	  $(VIEWS_ROOT)/scripts/views_write.tcl > $(VIEWS_OUT)/$(1)/logs/sdc_$(mode)_$(corner).log 2>&1 || \
 	  { tail -n 20 $(VIEWS_OUT)/$(1)/logs/sdc_$(mode)_$(corner).log; rm -f $$@; exit 1; }
 	test -s $$@
 ))
@@ -222,6 +231,25 @@ reports:
 	  { grep -v "^Warning" $(REPORTS_DIR)/idle_power.log | tail -n 20; exit 1; }
 	@cat $(REPORTS_DIR)/idle_power.rpt
 	@echo "reports: $(REPORTS_DIR)/gray_spread.rpt and $(REPORTS_DIR)/idle_power.rpt"
+
+# A bit missing from one corner's list must stop the Gray report, and an idle
+# dump whose cell pins find no value must stop the power breakdown
+.PHONY: reports-bad
+reports-bad:
+	@test -s $(REPORTS_DIR)/gray/fast/gray_bits.rpt || { echo "run make reports first"; exit 1; }
+	rm -rf $(REPORTS_DIR)/bad && mkdir -p $(REPORTS_DIR)/bad
+	cp -r $(REPORTS_DIR)/gray/slow $(REPORTS_DIR)/gray/fast $(REPORTS_DIR)/bad/
+	sed -E -i -f $(VIEWS_ROOT)/tests/cases/gray_bits_missing.sed $(REPORTS_DIR)/bad/fast/gray_bits.rpt
+	! cmp -s $(REPORTS_DIR)/gray/fast/gray_bits.rpt $(REPORTS_DIR)/bad/fast/gray_bits.rpt
+	@if $(PYTHON_EXE) $(VIEWS_ROOT)/scripts/gray_report.py $(REPORTS_DIR)/bad $(REPORTS_DIR)/bad/gray_spread.rpt \
+	  > $(REPORTS_DIR)/bad/gray_report.log 2>&1; then echo "gray_report.py passed a missing bit"; exit 1; fi
+	grep -E "^FAIL fast: 247 bits reported, 248 expected" $(REPORTS_DIR)/bad/gray_report.log
+	bash $(VIEWS_ROOT)/tests/cases/idle_power_damage.sh $(REPORTS_VCD_DIR)/idle.vcd $(REPORTS_VCD_DIR)/workload.vcd \
+	  $(REPORTS_DIR)/bad
+	@if $(REPORTS_POWER_ENV) IDLE_VCD=$(REPORTS_DIR)/bad/idle_nets_only.vcd POWER_REPORT=$(REPORTS_DIR)/bad/idle_power.rpt \
+	  $(VIEWS_STA) $(VIEWS_ROOT)/scripts/power_breakdown.tcl > $(REPORTS_DIR)/bad/power_breakdown.log 2>&1; then \
+	  echo "power_breakdown.tcl passed an idle dump without cell pins"; exit 1; fi
+	grep -E "^FAIL idle: .* under 95%" $(REPORTS_DIR)/bad/power_breakdown.log
 
 # ------------------------------------------------------------------------------
 # All views

@@ -41,12 +41,31 @@ foreach lib [setting VIEW_LIBS] {
   read_liberty -corner $corner $lib
 }
 
+# The top's boundary SDC is taken flat in OpenSTA, as sign-off reads the
+# layout. Read on the top's database, where the partitions are macros, the
+# mean core arrival would leave out their registers, and the receive clocks
+# would have no register to take a mean from.
 set ::clock_tree_built 1
-read_db [input_file VIEW_DB]
-read_spef [input_file VIEW_SPEF]
-
-if {[[ord::get_db_block] getName] ne $level} {
-  fail "database holds [[ord::get_db_block] getName], not $level"
+if {[info exists ::env(VIEW_LANE_NETLIST)]} {
+  read_verilog [input_file VIEW_LANE_NETLIST]
+  read_verilog [input_file VIEW_NETLIST]
+  if {![link_design $level]} {
+    fail "$level does not link"
+  }
+  read_spef [input_file VIEW_SPEF]
+  set partitions [get_cells -filter "ref_name == ior_lane" *]
+  if {[llength $partitions] != 4} {
+    fail "$level holds [llength $partitions] partitions, not 4"
+  }
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] [input_file VIEW_LANE_SPEF]
+  }
+} else {
+  read_db [input_file VIEW_DB]
+  read_spef [input_file VIEW_SPEF]
+  if {[[ord::get_db_block] getName] ne $level} {
+    fail "database holds [[ord::get_db_block] getName], not $level"
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -140,7 +159,7 @@ foreach line $lines {
 
 set out [open $folder/$level.$mode.$corner.sdc w]
 puts $out "# ${level} boundary constraints, $mode mode, $corner corner"
-puts $out "# Written by scripts/views_write.tcl from [file tail $sdc] on the routed database."
+puts $out "# Written by scripts/views_write.tcl from [file tail $sdc] on the routed [expr {[info exists ::env(VIEW_LANE_NETLIST)] ? "netlists, flat" : "database"}]."
 puts $out "# Budgets are taken from the mean register clock arrival at this corner:"
 dict for {key arrival} $arrivals {
   puts $out [format "#   %-12s %-5s %-56s %8.4f ns" [lindex $key 0] [lindex $key 2] [lindex $key 1] $arrival]
