@@ -75,9 +75,9 @@ north   53     core_clk, core_rst_n, ring_*, scan_*
 ======  =====  ==================================================================================
 
 The PHYs should sit south of the block, each below its lane. Processor side A
-connects at the west edge and side B at the east edge. The block routes up to
-TopMetal1 and uses TopMetal2 for its supply, so the chip must not route signals
-across it on those layers.
+connects at the west edge and side B at the east edge. The block routes signals up to
+TopMetal1 and its supply on TopMetal2, so the chip must not route over the block on
+either layer.
 
 3 Supply
 ========
@@ -129,14 +129,15 @@ Clock          Slow (ns)       Fast (ns)       Limit       Skew limit
 =============  ==============  ==============  ==========  ==========
 core_clk       4.172 to 4.875  1.730 to 2.045  5.1 ns      0.8 ns
 laneN_rx_clk   1.937 to 2.335  0.797 to 1.019  2.7 ns      0.5 ns
-ring_clk       4.128 to 4.422  1.705 to 1.801                 0.5 ns
+ring_clk       4.128 to 4.422  1.705 to 1.801              0.5 ns
 =============  ==============  ==============  ==========  ==========
 
 Side and lane port budgets count from the mean clock arrival at the block's
 registers. That is 4.204 ns after the core_clk pin at the slow corner and 1.777 ns at
 the fast corner, midway between early and late, and 4.116 ns and 1.680 ns for
-ring_clk (boundary SDC headers of ``make views``, run top_skew). The chip's registers on these ports
-must be clocked at the block's pin arrival plus that mean, not at the block's pin.
+ring_clk (boundary SDC headers of ``make views``, run top_skew). The chip's registers
+on these ports must be clocked at the block's pin arrival plus that mean, not at the
+block's pin.
 The window that the chip's clock may deviate from this point is derived in the
 following table from the block's flat port slack (``make boundary-timing``, section
 8). A positive deviation is a later chip clock, and the chip's own logic is assumed
@@ -255,9 +256,9 @@ In shift mode every port has 10 ns of the 40 ns scan period outside the block,
 counted from the mean scan_clk arrival (4.397 ns slow, 1.832 ns fast). The scan
 ports carry no traffic in functional mode and keep their 2.0 ns only to stay timed.
 
-The block's own constraints are written per level and mode (constraints/ior_top.func.sdc
-and ior_top.shift.sdc, and the same for ior_lane). Each sets scan_mode and scan_enable
-by case analysis. Clock-domain crossings are bounded by set_max_delay with
+The block's own constraints are written per level and mode, in the func and shift
+SDC files of ior_top and ior_lane. Each sets scan_mode and scan_enable by case
+analysis. Clock-domain crossings are bounded by set_max_delay with
 -ignore_clock_latency and have their hold checks removed, and each timing exception
 carries its reason beside it. The chip must keep the crossings between the block's
 clocks asynchronous in its own constraints.

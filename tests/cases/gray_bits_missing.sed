@@ -1,2 +1,4 @@
-# Drops bit 17 of lane 1's time count from a Gray bit report
+# ==============================================================================
+# gray_bits_missing.sed  Gray bit report without bit 17 of lane 1's time count
+# ==============================================================================
 /^1 +time +17 /d
