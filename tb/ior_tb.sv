@@ -139,6 +139,7 @@ module ior_tb;
   bit answer_hold   [LANES] = '{0, 0, 0, 0};
   int answers_forced [LANES] = '{0, 0, 0, 0};
   int uncredited    [LANES] = '{0, 0, 0, 0};
+  bit noise         [LANES] = '{0, 0, 0, 0};
   int credits_held  [LANES];
   int restarts      [LANES];
   int acks          [LANES];
@@ -162,6 +163,7 @@ module ior_tb;
       .answer_hold     (answer_hold[lane]),
       .answers_forced  (answers_forced[lane]),
       .uncredited      (uncredited[lane]),
+      .noise           (noise[lane]),
       .credits_held    (credits_held[lane]),
       .restarts        (restarts[lane]),
       .acks            (acks[lane]),
@@ -1729,6 +1731,58 @@ module ior_tb;
     ring_read(3, 9, value);
     if (value != 0)
       fail($sformatf("lane 2 code error counter reads %08h after a write", value));
+
+    code_error_saturation();
+  endtask
+
+  // ==========================================================================
+  // Code error counter saturation
+  // ==========================================================================
+  // Every lane's adapter sends K23.7 in both slots of every receive cycle,
+  // two code errors a cycle, with the lane aligned and idle. The wait gives
+  // about 69,000 errors by the first read, past the counter's 65,535, and a
+  // counter that wraps reads about 4,000 there.
+  localparam longint NOISE_CORE_CYCLES = 39_200;
+
+  task automatic code_error_saturation();
+    logic [31:0] value;
+    int          restarts_before [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_write(lane + 1, 9, 32'h0);
+      restarts_before[lane] = restarts[lane];
+      noise[lane] = 1'b1;
+    end
+    wait_cycles(NOISE_CORE_CYCLES / 2);
+    ring_read(1, 9, value);
+    if (value == 32'h0 || value >= 32'hFFFF)
+      fail($sformatf("lane 0 counts %0d code errors halfway through the noise", value));
+    wait_cycles(NOISE_CORE_CYCLES / 2);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 9, value);
+      if (value != 32'h0000_FFFF)
+        fail($sformatf("lane %0d code error counter reads %08h after more than 65,535 errors", lane, value));
+      ring_read(lane + 1, 8, value);
+      if (value[1:0] != 2'b01)
+        fail($sformatf("lane %0d rx status %08h after the noise: not aligned and out of restart wait", lane,
+                       value));
+    end
+
+    // The count holds at its maximum and a write still clears it
+    for (int lane = 0; lane < LANES; lane++)
+      noise[lane] = 1'b0;
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 9, value);
+      if (value != 32'h0000_FFFF)
+        fail($sformatf("lane %0d code error counter reads %08h once the noise has stopped", lane, value));
+      ring_write(lane + 1, 9, 32'h0);
+      ring_read(lane + 1, 9, value);
+      if (value != 32'h0)
+        fail($sformatf("lane %0d code error counter reads %08h after a write at saturation", lane, value));
+      if (restarts[lane] != restarts_before[lane])
+        fail($sformatf("lane %0d made a credit restart during the noise", lane));
+    end
+    note("code error counters held at 65535 and cleared");
   endtask
 
   localparam int UNCREDITED_PACKETS = 20;
@@ -2069,7 +2123,7 @@ module ior_tb;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
     load_case(test_name);
-    watchdog_ns = (test_name == "offline_restart") ? 1_000_000 : 300_000;
+    watchdog_ns = (test_name inside {"offline_restart", "errors"}) ? 1_000_000 : 300_000;
 
     fork
       begin

@@ -25,6 +25,7 @@ module ior_tb_adapter
   input  bit          answer_hold,
   input  int          answers_forced,
   input  int          uncredited,
+  input  bit          noise,
 
   output int          credits_held,
   output int          restarts,
@@ -398,10 +399,20 @@ module ior_tb_adapter
         state = LINK_RESTART;
       end
 
-      slot = 0;
-      word[9:0] = encode(next_symbol());
-      slot = 1;
-      word[19:10] = encode(next_symbol());
+      // Noise between packets: K23.7, a valid code group with no meaning on
+      // the link, in both slots. Each is a code error, while the decoder and
+      // the alignment see clean symbols.
+      if (noise && !in_packet) begin
+        slot = 0;
+        word[9:0] = encode({2'(SYM_CONTROL), K23_7});
+        slot = 1;
+        word[19:10] = encode({2'(SYM_CONTROL), K23_7});
+      end else begin
+        slot = 0;
+        word[9:0] = encode(next_symbol());
+        slot = 1;
+        word[19:10] = encode(next_symbol());
+      end
       credits_held <= held();
       finished <= (next_packet == lane_packets[LANE].size()) && !in_packet && retry.size() == 0;
 
