@@ -1732,6 +1732,7 @@ module ior_tb;
     if (value != 0)
       fail($sformatf("lane 2 code error counter reads %08h after a write", value));
 
+    clear_lane_counters();
     code_error_saturation();
   endtask
 
@@ -1783,6 +1784,18 @@ module ior_tb;
         fail($sformatf("lane %0d made a credit restart during the noise", lane));
     end
     note("code error counters held at 65535 and cleared");
+  endtask
+
+  // A write clears a lane's packet, CRC error and framing drop counters
+  task automatic clear_lane_counters();
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int register = 1; register <= 3; register++) begin
+        ring_write(lane + 1, register, 32'h5A5A_0000 + 32'(register));
+        ring_read(lane + 1, register, value);
+        if (value != 0)
+          fail($sformatf("lane %0d register %0d reads %08h after a write", lane, register, value));
+      end
   endtask
 
   localparam int UNCREDITED_PACKETS = 20;
