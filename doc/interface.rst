@@ -314,9 +314,22 @@ reduced by 5.
 
 If the register's domain does not answer within 64 ring cycles, the station sends
 the frame on with hop count 0xFE and data 0. This happens, for example, for lane
-registers 8 and 9 while the lane's receive clock is stopped. The station then takes no new access until
-the late answer has cleared. A write that timed out may still take effect when the
-domain answers later.
+registers 8 and 9 while the lane's receive clock is stopped. The station is idle
+again within 16 ring cycles of the reply's last byte, whether or not the domain
+answers later, so a domain whose clock has stopped never holds up frames for other
+stations.
+
+The request of a timed-out frame stays posted to its domain with its own command
+until the domain answers it. That late answer is discarded and never completes
+another frame, and a write that timed out may therefore still take effect when the
+domain runs again. A domain takes a new request only once it has answered the
+posted one and lowered its acknowledge. A frame for a domain that is still busy
+waits for it within the same 64 ring cycles and is answered with 0xFE if the
+domain stays busy, in which case it is not performed. A lane station keeps one
+request for its core domain and one for its receive domain, so the lane's core
+registers stay readable while its receive domain is busy. A ring reset withdraws
+the posted requests. An access that a stopped domain had already started before
+the ring reset may then answer the first request to that domain after it.
 
 With the register's domain clocked and out of reset, the reply starts within 16 ring
 cycles of the frame's last byte, and the station is idle again within 16 ring cycles

@@ -663,7 +663,10 @@ guaranteed.
 
 A ring access to lane register 8 or 9 of a lane whose receive clock has stopped is
 answered by the station's time-out (Gamelan-IOR Interface Specification, section
-6.2), and the other registers of the lane stay readable.
+6.2), and the other registers of the lane stay readable. This holds whatever point
+of the access the clock stopped at, with the acknowledge high or low. The other
+stations keep answering, and the first access after the clock runs again gets its
+own answer, never the late one.
 
 10 Clock-domain crossings
 =========================
