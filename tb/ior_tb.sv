@@ -2056,9 +2056,141 @@ module ior_tb;
     withheld_answer(0, requests);
     expected[0] += requests;
 
+    // Ring accesses to stopped receive domains, one restart each
+    ring_stopped_domain();
+    for (int lane = 0; lane < LANES; lane++)
+      expected[lane]++;
+
     finish_traffic(12000);
     check_restarts(expected, at_least);
     check_registers(1'b1, 4'b1101, no_base);
+  endtask
+
+  // ==========================================================================
+  // Ring access to a receive domain whose clock stops
+  // ==========================================================================
+  // The request reaches the receive bridge of lane L 40 * (8 + L) + 20 ns
+  // after the frame starts, and the bridge's rising edges after it are
+  // counted from 1. The clock then stops after edge 2 (request still in the
+  // synchronizer), 3 (access started, no answer yet), 4 or 5 (answer high,
+  // request still high), one lane for each.
+  localparam logic [6:0] RX_UNUSED = 7'd10;
+
+  int stopped_domain_misses = 0;
+
+  task automatic stopped_check(input string what, input bit ok, input logic [7:0] hop,
+                               input logic [31:0] value, input bit timeout_allowed,
+                               input logic [31:0] expected);
+    if (!ok) begin
+      fail($sformatf("%s: no answer", what));
+      stopped_domain_misses++;
+    end else if (hop == 8'hFE && !timeout_allowed) begin
+      fail($sformatf("%s: answered by time-out", what));
+      stopped_domain_misses++;
+    end else if (hop == 8'hFE && value != 0) begin
+      fail($sformatf("%s: time-out answer carries %08h", what, value));
+      stopped_domain_misses++;
+    end else if (hop == 8'hFF && value != expected) begin
+      fail($sformatf("%s: answer %08h under hop FF, expected %08h", what, value, expected));
+      stopped_domain_misses++;
+    end else if (hop != 8'hFE && hop != 8'hFF) begin
+      fail($sformatf("%s: hop count %02h", what, hop));
+      stopped_domain_misses++;
+    end
+  endtask
+
+  task automatic stopped_read(input int lane, input int edges);
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          ok;
+    real         start_ns;
+    int          earlier;
+    int          other;
+    string       what;
+
+    ring_read(lane + 1, 8, status);
+    earlier = restarts[lane];
+    exempt_from[lane] = core_cycle;
+    exempt_until[lane] = core_cycle + 100000;
+    other = (lane + 2) % LANES;
+
+    // Read of rx_status with the clock stopped under it
+    @(negedge ring_clk);
+    start_ns = $realtime;
+    fork
+      ring_access(lane + 1, 1'b0, 8, '0, value, ok, 200, 1'b1);
+      begin
+        #(start_ns + 40.0 * real'(8 + lane) + 20.0 - $realtime);
+        repeat (edges) @(posedge rx_clk[lane]);
+        #0.5;
+        rx_running[lane] = 1'b0;
+      end
+    join
+    what = $sformatf("lane %0d rx clock stopped after bridge edge %0d", lane, edges);
+    note($sformatf("%s: rx_status answered %0b, hop %02h, %08h", what, ok, ring_hop, value));
+    stopped_check({what, ", rx_status read"}, ok, ring_hop, value, edges < 4, status);
+
+    // Other stations, and the core domain of the same station
+    repeat (2) @(negedge ring_clk);
+    ring_access(STATION_TOP, 1'b0, 3, '0, value, ok);
+    stopped_check({what, ", top last_marker read"}, ok, ring_hop, value, 1'b0, value);
+    @(negedge ring_clk);
+    ring_access(other + 1, 1'b0, 0, '0, value, ok);
+    stopped_check($sformatf("%s, lane %0d core_status read", what, other), ok, ring_hop, value, 1'b0,
+                  value);
+    @(negedge ring_clk);
+    ring_access(lane + 1, 1'b0, 0, '0, value, ok);
+    stopped_check({what, ", own core_status read"}, ok, ring_hop, value, 1'b0, value);
+
+    // Unused receive register, with the clock started again 10 ring cycles
+    // after the request would reach the bridge
+    @(negedge ring_clk);
+    start_ns = $realtime;
+    fork
+      ring_access(lane + 1, 1'b0, RX_UNUSED, '0, value, ok, 200, 1'b1);
+      begin
+        #(start_ns + 40.0 * real'(8 + lane) + 420.0 - $realtime);
+        rx_running[lane] = 1'b1;
+      end
+    join
+    note($sformatf("%s: register 10 read across the restart answered %0b, hop %02h, %08h", what, ok,
+                   ring_hop, value));
+    stopped_check({what, ", register 10 read across the clock restart"}, ok, ring_hop, value, 1'b1, '0);
+
+    // Normal answers once the clock runs
+    wait_cycles(40);
+    @(negedge ring_clk);
+    ring_access(lane + 1, 1'b0, RX_UNUSED, '0, value, ok);
+    stopped_check({what, ", register 10 read after the restart"}, ok, ring_hop, value, 1'b0, '0);
+    @(negedge ring_clk);
+    ring_access(lane + 1, 1'b0, 8, '0, value, ok);
+    stopped_check({what, ", rx_status read after the restart"}, ok, ring_hop, value, 1'b0, value);
+
+    while (restarts[lane] == earlier && core_cycle < exempt_from[lane] + 6000)
+      wait_cycles(1);
+    wait_credits(lane, 3000);
+    exempt_until[lane] = core_cycle + 1000;
+    wait_cycles(300);
+  endtask
+
+  task automatic ring_stopped_domain();
+    stopped_domain_misses = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      stopped_read(lane, lane + 2);
+    note($sformatf("ring accesses with a stopped receive clock: %0d wrong or missing answers",
+                   stopped_domain_misses));
+  endtask
+
+  task automatic run_ring_stopped_domain();
+    int two [LANES] = '{2, 2, 2, 2};
+    power_up();
+    wait_trained();
+    start_markers(250);
+    wait_cycles(600);
+    ring_stopped_domain();
+    finish_traffic(12000);
+    check_restarts(two, exact);
+    check_registers(1'b1, 4'hF, no_base);
   endtask
 
   // ==========================================================================
@@ -2068,7 +2200,7 @@ module ior_tb;
     longint watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    load_case(test_name);
+    load_case(test_name == "ring_stopped_domain" ? "idle" : test_name);
     watchdog_ns = (test_name == "offline_restart") ? 1_000_000 : 300_000;
 
     fork
@@ -2092,6 +2224,7 @@ module ior_tb;
       "drain_single_lane": run_drain_single_lane();
       "merge_order":       run_merge_order();
       "offline_restart":   run_offline_restart();
+      "ring_stopped_domain": run_ring_stopped_domain();
       default:             fail($sformatf("no run named %s", test_name));
     endcase
 
