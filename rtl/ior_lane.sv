@@ -356,12 +356,11 @@ module ior_lane #(
   // ===========================================================================
   // Ring station and register bridges
   // ===========================================================================
-  logic        acc_req;
-  logic        acc_write;
-  logic [6:0]  acc_addr;
-  logic [31:0] acc_wdata;
-  logic        acc_ack;
-  logic [31:0] acc_rdata;
+  logic [1:0]       acc_req;
+  logic [1:0]       acc_write;
+  logic [1:0][6:0]  acc_addr;
+  logic [1:0][31:0] acc_wdata;
+  logic [1:0]       acc_ack;
 
   logic        core_req;
   logic        core_ack;
@@ -381,7 +380,9 @@ module ior_lane #(
   logic [31:0] rx_reg_wdata;
   logic [31:0] rx_reg_rdata;
 
-  ring_station u_ring_station (
+  ring_station #(
+    .DOMAINS (2)
+  ) u_ring_station (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
     .in_data    (ring_in_data),
@@ -393,14 +394,16 @@ module ior_lane #(
     .acc_addr   (acc_addr),
     .acc_wdata  (acc_wdata),
     .acc_ack    (acc_ack),
-    .acc_rdata  (acc_rdata)
+    .acc_rdata  ({rx_rdata, core_rdata})
   );
 
   // ---------------------------------------------------------------------------
   // Domain select
   // ---------------------------------------------------------------------------
-  // Each bridge gets its own registered request, and each answer is
-  // synchronized on its own before the two are merged, so that every first
+  // The station keeps a handshake and a command for each domain (0 core,
+  // 1 receive), so a receive clock that stops under an access leaves the
+  // core registers reachable. Each bridge gets its own registered request,
+  // and each answer is synchronized on its own, so that every first
   // synchronizer stage sees exactly one flop of another domain.
   logic       core_ack_ring;
   logic       rx_ack_ring;
@@ -410,8 +413,8 @@ module ior_lane #(
       core_req <= 1'b0;
       rx_req   <= 1'b0;
     end else begin
-      core_req <= acc_req & ~acc_addr[3];
-      rx_req   <= acc_req & acc_addr[3];
+      core_req <= acc_req[0];
+      rx_req   <= acc_req[1];
     end
   end
 
@@ -422,16 +425,15 @@ module ior_lane #(
     .q     ({core_ack_ring, rx_ack_ring})
   );
 
-  assign acc_ack   = core_ack_ring | rx_ack_ring;
-  assign acc_rdata = acc_addr[3] ? rx_rdata : core_rdata;
+  assign acc_ack = {rx_ack_ring, core_ack_ring};
 
   ior_reg_bridge u_core_bridge (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .req       (core_req),
-    .write     (acc_write),
-    .addr      (acc_addr),
-    .wdata     (acc_wdata),
+    .write     (acc_write[0]),
+    .addr      (acc_addr[0]),
+    .wdata     (acc_wdata[0]),
     .reg_wr    (core_reg_wr),
     .reg_rd    (core_reg_rd),
     .reg_addr  (core_reg_addr),
@@ -445,9 +447,9 @@ module ior_lane #(
     .clk       (rx_clock),
     .rst_n     (rx_reset_n),
     .req       (rx_req),
-    .write     (acc_write),
-    .addr      (acc_addr),
-    .wdata     (acc_wdata),
+    .write     (acc_write[1]),
+    .addr      (acc_addr[1]),
+    .wdata     (acc_wdata[1]),
     .reg_wr    (rx_reg_wr),
     .reg_rd    (rx_reg_rd),
     .reg_addr  (rx_reg_addr),

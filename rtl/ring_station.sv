@@ -2,48 +2,61 @@
 // ring_station.sv    Register access station on the byte-serial ring
 // -----------------------------------------------------------------------------
 
-module ring_station (
-  input  logic        ring_clk,
-  input  logic        ring_rst_n,
-  input  logic [7:0]  in_data,
-  input  logic        in_frame,
-  output logic [7:0]  out_data,
-  output logic        out_frame,
-  output logic        acc_req,
-  output logic        acc_write,
-  output logic [6:0]  acc_addr,
-  output logic [31:0] acc_wdata,
-  input  logic        acc_ack,
-  input  logic [31:0] acc_rdata
+module ring_station #(
+  parameter int DOMAINS = 1
+) (
+  input  logic                     ring_clk,
+  input  logic                     ring_rst_n,
+  input  logic [7:0]               in_data,
+  input  logic                     in_frame,
+  output logic [7:0]               out_data,
+  output logic                     out_frame,
+  output logic [DOMAINS-1:0]       acc_req,
+  output logic [DOMAINS-1:0]       acc_write,
+  output logic [DOMAINS-1:0][6:0]  acc_addr,
+  output logic [DOMAINS-1:0][31:0] acc_wdata,
+  input  logic [DOMAINS-1:0]       acc_ack,
+  input  logic [DOMAINS-1:0][31:0] acc_rdata
 );
 
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
-    SEND,
-    RELEASE
+    SEND
   } state_t;
 
   localparam logic [7:0] HOP_DONE    = 8'hFF;
   localparam logic [7:0] HOP_TIMEOUT = 8'hFE;
   localparam logic [6:0] WAIT_LIMIT  = 7'd64;
 
-  state_t      state;
-  logic        ack_sync;
-  logic [2:0]  position;
-  logic        frame_pass;
-  logic        frame_mine;
-  logic [2:0]  send_index;
-  logic [6:0]  wait_cycles;
-  logic        timed_out;
-  logic        first_byte;
-  logic        hop_zero;
-  logic        forward;
-  logic [7:0]  forward_data;
-  logic [7:0]  send_data;
+  state_t             state;
+  logic [DOMAINS-1:0] ack_sync;
+  logic [DOMAINS-1:0] select;
+  logic [DOMAINS-1:0] raise;
+  logic               domain;
+  logic               domain_req;
+  logic               domain_ack;
+  logic               domain_free;
+  logic               posted;
+  logic               answer;
+  logic               frame_write;
+  logic [6:0]         frame_addr;
+  logic [31:0]        frame_data;
+  logic [2:0]         position;
+  logic               frame_pass;
+  logic               frame_mine;
+  logic [2:0]         send_index;
+  logic [6:0]         wait_cycles;
+  logic               timed_out;
+  logic               first_byte;
+  logic               hop_zero;
+  logic               forward;
+  logic [7:0]         forward_data;
+  logic [31:0]        reply_data;
+  logic [7:0]         send_data;
 
   ior_sync #(
-    .WIDTH (1)
+    .WIDTH (DOMAINS)
   ) u_ack_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
@@ -92,43 +105,86 @@ module ring_station (
   // Access
   // ---------------------------------------------------------------------------
 
-  // Command and data bytes
-  // acc_wdata also carries the read data of the reply. It is overwritten at
-  // the edge that lowers acc_req, long after the target sampled it.
+  // Frame bytes
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
-      acc_write <= 1'b0;
-      acc_addr  <= '0;
-      acc_wdata <= '0;
+      frame_write <= 1'b0;
+      frame_addr  <= '0;
+      frame_data  <= '0;
+      domain      <= 1'b0;
     end else if (frame_mine && in_frame) begin
       case (position)
         3'd1: begin
-          acc_write <= in_data[7];
-          acc_addr  <= in_data[6:0];
+          frame_write <= in_data[7];
+          frame_addr  <= in_data[6:0];
+          domain      <= (DOMAINS > 1) & in_data[3];
         end
-        3'd2: acc_wdata[7:0]   <= in_data;
-        3'd3: acc_wdata[15:8]  <= in_data;
-        3'd4: acc_wdata[23:16] <= in_data;
-        3'd5: acc_wdata[31:24] <= in_data;
+        3'd2: frame_data[7:0]   <= in_data;
+        3'd3: frame_data[15:8]  <= in_data;
+        3'd4: frame_data[23:16] <= in_data;
+        3'd5: frame_data[31:24] <= in_data;
         default: ;
       endcase
-    end else if (state == ACCESS && acc_req && ack_sync && !acc_write) begin
-      acc_wdata <= acc_rdata;
     end
   end
 
-  // Four-phase handshake and reply
-  // req rises only while the synchronized ack is low, so an ack left high by
-  // an access cut short by a ring reset is not taken for a new answer.
-  // The wait is counted from the first ACCESS cycle and req rises one cycle
-  // later, so a time-out leaves req high for exactly WAIT_LIMIT ring cycles.
-  // A time-out also ends in RELEASE, so no frame is taken while a late ack is
-  // high. An ack still inside the target's synchronizer at that point is not
-  // seen, and the next frame may then be loaded under it.
+  // Addressed domain
+  assign select      = DOMAINS'(1) << domain;
+  assign domain_req  = |(acc_req & select);
+  assign domain_ack  = |(ack_sync & select);
+  assign domain_free = ~domain_req & ~domain_ack;
+  assign answer      = (state == ACCESS) & posted & domain_req & domain_ack;
+
+  // The command is loaded at the edge that raises req. A bridge takes it
+  // two of its own edges after it has seen req, long after it has settled.
+  assign raise = (state == ACCESS && !posted && domain_free && wait_cycles != WAIT_LIMIT) ?
+                 select : '0;
+
+  // Command and data of each domain
+  // A domain's command changes only while its handshake is closed, so a
+  // request still up after a time-out keeps its own command, and the other
+  // domain can be served meanwhile. acc_wdata also carries the read data of
+  // the reply. It is overwritten at the edge that lowers acc_req, long after
+  // the target sampled it.
+  for (genvar d = 0; d < DOMAINS; d++) begin : g_command
+    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+      if (!ring_rst_n) begin
+        acc_write[d] <= 1'b0;
+        acc_addr[d]  <= '0;
+        acc_wdata[d] <= '0;
+      end else if (raise[d]) begin
+        acc_write[d] <= frame_write;
+        acc_addr[d]  <= frame_addr;
+        acc_wdata[d] <= frame_data;
+      end else if (answer && select[d] && !acc_write[d]) begin
+        acc_wdata[d] <= acc_rdata[d];
+      end
+    end
+  end
+
+  // Four-phase handshake of each domain
+  // A request stays up until its domain answers, also past the time-out, so
+  // every answer ends the request that caused it. An answer that arrives
+  // after the time-out finds posted low and is dropped, and the domain takes
+  // a new request only once its ack has fallen. req rises only while the
+  // synchronized ack is low, so an ack left high by an access cut short by a
+  // ring reset is not taken for a new answer.
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      acc_req <= '0;
+    end else begin
+      acc_req <= (acc_req & ~ack_sync) | raise;
+    end
+  end
+
+  // Frame sequence
+  // The wait is counted from the first ACCESS cycle, so a domain that does
+  // not answer is given WAIT_LIMIT ring cycles. The station is idle again
+  // after its reply whether or not the domain has answered.
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       state       <= IDLE;
-      acc_req     <= 1'b0;
+      posted      <= 1'b0;
       send_index  <= '0;
       wait_cycles <= '0;
       timed_out   <= 1'b0;
@@ -136,34 +192,28 @@ module ring_station (
       case (state)
         IDLE: begin
           wait_cycles <= '0;
+          posted      <= 1'b0;
           if (frame_mine && in_frame && position == 3'd5) begin
             state <= ACCESS;
           end
         end
         ACCESS: begin
           wait_cycles <= wait_cycles + 7'd1;
-          if (!acc_req && !ack_sync && wait_cycles != WAIT_LIMIT) begin
-            acc_req <= 1'b1;
-          end else if (acc_req && ack_sync) begin
-            acc_req    <= 1'b0;
+          posted      <= posted | (|raise);
+          if (answer) begin
             send_index <= '0;
             timed_out  <= 1'b0;
             state      <= SEND;
           end else if (wait_cycles == WAIT_LIMIT) begin
-            acc_req    <= 1'b0;
             send_index <= '0;
             timed_out  <= 1'b1;
             state      <= SEND;
           end
         end
-        SEND: begin
+        // SEND
+        default: begin
           send_index <= send_index + 3'd1;
           if (send_index == 3'd5) begin
-            state <= RELEASE;
-          end
-        end
-        RELEASE: begin
-          if (!ack_sync) begin
             state <= IDLE;
           end
         end
@@ -186,16 +236,22 @@ module ring_station (
   end
 
   // Reply bytes
-  // A timed-out reply sends zero data but leaves acc_wdata alone, so a target
-  // that wakes up late still writes the data the master sent.
+  // A timed-out reply sends zero data, while the domain keeps the command
+  // for a late answer.
   always_comb begin
+    reply_data = '0;
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (select[d] && !timed_out) begin
+        reply_data = acc_wdata[d];
+      end
+    end
     case (send_index)
       3'd0:    send_data = timed_out ? HOP_TIMEOUT : HOP_DONE;
-      3'd1:    send_data = {acc_write, acc_addr};
-      3'd2:    send_data = timed_out ? 8'd0 : acc_wdata[7:0];
-      3'd3:    send_data = timed_out ? 8'd0 : acc_wdata[15:8];
-      3'd4:    send_data = timed_out ? 8'd0 : acc_wdata[23:16];
-      default: send_data = timed_out ? 8'd0 : acc_wdata[31:24];
+      3'd1:    send_data = {frame_write, frame_addr};
+      3'd2:    send_data = reply_data[7:0];
+      3'd3:    send_data = reply_data[15:8];
+      3'd4:    send_data = reply_data[23:16];
+      default: send_data = reply_data[31:24];
     endcase
   end
 
