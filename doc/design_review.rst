@@ -140,8 +140,9 @@ M3     Records keep arriving during a floor      medium    A snapshot is applied
 4 Implementation findings
 =========================
 
-The routed runs and probes found five faults that change the plan's clocking, power or reset. They are
-given in the following table in the same form.
+The routed runs, probes and bench runs found seven faults that change the plan's
+clocking, power, reset or register access. They are given in the following table
+in the same form.
 
 =====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
@@ -193,6 +194,21 @@ I5     A receive or core reset takes effect      medium    The register bridge's
                                                            steps across the answer window of a read
                                                            at lanes 0 and 3, with 16 bad answers
                                                            each on the old bridge and none now.
+I6     Lane 1's receive clock stops one edge     medium    The station withdrew a request at its     bench runs                bench runs pass
+       after its register bridge has started a             time-out that the domain may still carry  offline_restart and
+       read of register 8. The station answers             out. Each domain's request and command    ring_stopped_domain
+       0xFE, takes the next frame for that                 now stay up until the domain answers,
+       domain, a read of register 10, and the              and an answer that arrives after the
+       read of register 8 answers it as                    time-out is dropped. A domain takes a
+       00000001 under hop count 0xFF.                      new request only after its ack has
+                                                           fallen (Interface Specification, section
+                                                           6.2).
+I7     Lane 2's receive clock stops while its    medium    A station is idle after its reply         bench runs                bench runs pass
+       bridge holds ack high for a read. The               whether or not its domain has lowered     offline_restart and
+       station waits in its release state for              ack. The lane station keeps one           ring_stopped_domain
+       ack to fall and forwards no frame, so no            handshake per domain, so only the
+       station answers until the clock runs                stopped domain answers by time-out and
+       again.                                              the core registers stay readable.
 =====  ========================================  ========  ========================================  ========================  ==================
 
 5 Status
@@ -205,7 +221,10 @@ exists now, as follows.
   signoff run --only design,bench at both levels (the partition is tested where it
   stands in the top). All twelve runs (workload, idle, reset_core, reset_rx,
   reset_ring, stalls, markers, errors, full, drain_single_lane, merge_order and
-  offline_restart) pass, and so do the unit benches in tests/unit.
+  offline_restart) pass, and so do the unit benches in tests/unit. Run
+  offline_restart ends with the ring accesses to stopped receive domains of I6 and
+  I7, which +test=ring_stopped_domain also runs on its own. That run is not one of
+  the twelve that signoff runs.
 - "model passes" means that the Murphi models drain_pipeline and epoch_messages ran
   without error with the sizes of the Specification, sections 8.3 and 8.4. Every
   bench run checks that valid never drops inside an epoch in a cycle whose readies
