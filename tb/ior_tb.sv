@@ -2173,8 +2173,19 @@ module ior_tb;
     wait_cycles(300);
   endtask
 
+  // Writes to unused registers of every station and domain come back with
+  // their command byte and data
+  task automatic ring_unused_writes();
+    for (int station = 0; station <= LANES; station++) begin
+      ring_write(station, 4, 32'h5AC3_3CA5 ^ 32'(station));
+      if (station > 0)
+        ring_write(station, 12, 32'hA53C_C35A ^ 32'(station));
+    end
+  endtask
+
   task automatic ring_stopped_domain();
     stopped_domain_misses = 0;
+    ring_unused_writes();
     for (int lane = 0; lane < LANES; lane++)
       stopped_read(lane, lane + 2);
     note($sformatf("ring accesses with a stopped receive clock: %0d wrong or missing answers",
