@@ -902,6 +902,16 @@ interrupts offer one every 2.01 core cycles. The merge holds such a stream back
 through the credits to about 2/3 of line rate, or 3/4 when the adapters leave one
 receive cycle of skips between packets.
 
+The rate run of the top testbench sends back-to-back packets on all four lanes and
+measures the pops from the entry counts of the epochs. Back-to-back interrupts are
+merged at 0.3333 descriptors per core cycle (38.33 million per second at 115 MHz).
+This is 67% of the line rate, and the adapters wait for a credit 40% of the time.
+With one receive cycle of skips between them the merge rate is the same, 77% of that
+line rate. DMA writes of 1, 2 and 3 beats pass at 0.317, 0.233
+and 0.183 descriptors per core cycle with no credit wait. Packets shorter than a
+one-beat DMA write, which leaves only the interrupt, are therefore held back by
+their credits.
+
 14.5 Gray buses
 ---------------
 

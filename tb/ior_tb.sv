@@ -2062,13 +2062,489 @@ module ior_tb;
   endtask
 
   // ==========================================================================
+  // Cases built in the bench
+  // ==========================================================================
+  logic [31:0] build_state = 32'h6A09_E667;
+
+  function automatic logic [31:0] build_random();
+    build_state ^= build_state << 13;
+    build_state ^= build_state >> 17;
+    build_state ^= build_state << 5;
+    return build_state;
+  endfunction
+
+  function automatic logic [31:0] crc_word(input logic [31:0] crc, input logic [31:0] word);
+    for (int i = 0; i < 32; i++)
+      crc = (crc[0] ^ word[i]) ? (crc >> 1) ^ 32'hEDB8_8320 : crc >> 1;
+    return crc;
+  endfunction
+
+  int build_words = 0;
+  int build_beats = 0;
+  int build_sequence [LANES] = '{0, 0, 0, 0};
+
+  // One good packet on the wire, an interrupt for 0 beats and a DMA write
+  // otherwise. Bits 17:8 of the address hold the packet's index, so no two
+  // packets share a beat address.
+  function automatic int add_packet(input int lane, input int beats, input int group, input int gap = 0);
+    logic [63:0] header;
+    logic [63:0] payload;
+    logic [39:0] address;
+    logic [31:0] random;
+    logic [31:0] crc;
+    logic [7:0]  vector;
+    int p;
+    p = packet_count;
+    random = build_random();
+    address = {random[21:0], 10'(p), 8'h00};
+    random = build_random();
+    vector = (beats == 0) ? random[7:0] : 8'h00;
+    header = {address, vector, 8'(beats), (beats == 0) ? 8'h02 : 8'h01};
+
+    packet_table[p] = {4'(lane), 4'(OUT_DELIVER), 4'(EDIT_NONE), 4'(group), 12'(build_sequence[lane]),
+                       12'd0, 12'(gap), 20'd0, 20'(build_words), 8'(3 + 2 * beats), 20'(build_beats),
+                       8'((beats == 0) ? 1 : beats)};
+    crc = 32'hFFFF_FFFF;
+    word_pool[build_words++] = header[31:0];
+    word_pool[build_words++] = header[63:32];
+    crc = crc_word(crc_word(crc, header[31:0]), header[63:32]);
+    for (int k = 0; k < beats; k++) begin
+      payload = {build_random(), build_random()};
+      word_pool[build_words++] = payload[31:0];
+      word_pool[build_words++] = payload[63:32];
+      crc = crc_word(crc_word(crc, payload[31:0]), payload[63:32]);
+      beat_pool[build_beats++] = {4'd0, address + 40'(8 * k), payload};
+    end
+    word_pool[build_words++] = ~crc;
+    if (beats == 0)
+      beat_pool[build_beats++] = {4'd1, address, 54'd0, 2'(lane), vector};
+
+    lane_packets[lane].push_back(p);
+    address_map[address] = p;
+    build_sequence[lane]++;
+    packet_count++;
+    return p;
+  endfunction
+
+  // Sizes of the rate run, in beats, with the skips left between packets.
+  // The tables are variables, so that Verilator does not unroll the loops
+  // that build the case.
+  localparam int RATE_PHASES = 5;
+  int rate_beats   [RATE_PHASES] = '{0, 0, 1, 2, 3};
+  int rate_gap     [RATE_PHASES] = '{0, 2, 0, 0, 0};
+  int rate_packets [RATE_PHASES] = '{72, 48, 48, 40, 40};
+
+  // Bursts after idle: the first packet of each is a DMA write, so the
+  // epoch that holds it starts with a payload beat
+  int wake_beats [4] = '{2, 0, 1, 5};
+  int wake_packets = 4;
+  int reset_bursts = 3;
+
+  task automatic build_case(input string name);
+    for (int p = 0; p < MAX_PACKETS; p++)
+      packet_table[p] = '1;
+    $readmemh("tests/cases/code8b10b.hex", code_table);
+    clear_state();
+    packet_count = 0;
+    case (name)
+      "rate":
+        for (int phase = 0; phase < RATE_PHASES; phase++)
+          for (int lane = 0; lane < LANES; lane++)
+            for (int i = 0; i < rate_packets[phase]; i++)
+              void'(add_packet(lane, rate_beats[phase], phase, rate_gap[phase]));
+      // Groups 0 to 3 wake one lane each, group 4 all lanes
+      "idle_burst":
+        for (int group = 0; group <= LANES; group++)
+          for (int lane = 0; lane < LANES; lane++)
+            if (group == lane || group == LANES)
+              for (int i = 0; i < wake_packets; i++)
+                void'(add_packet(lane, wake_beats[i], group));
+      // One burst on every lane after each reset
+      "idle_reset":
+        for (int group = 0; group < reset_bursts; group++)
+          for (int lane = 0; lane < LANES; lane++)
+            for (int i = 0; i < wake_packets; i++)
+              void'(add_packet(lane, wake_beats[i], group));
+      default:
+        fail($sformatf("no case is built for %s", name));
+    endcase
+    if (code_table[{2'(SYM_CONTROL), 1'b0, K28_5}] == '0)
+      fail("code table not loaded");
+    note($sformatf("case %s built: %0d packets", name, packet_count));
+  endtask
+
+  function automatic bit built_case(input string name);
+    return name inside {"rate", "idle_burst", "idle_reset"};
+  endfunction
+
+  function automatic void set_start_slot(input int lane, input int slot);
+    case (lane)
+      0: g_lane[0].u_adapter.start_slot = slot;
+      1: g_lane[1].u_adapter.start_slot = slot;
+      2: g_lane[2].u_adapter.start_slot = slot;
+      default: g_lane[3].u_adapter.start_slot = slot;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Merge rate
+  // ==========================================================================
+  bit     rate_window = 1'b0;
+  longint rate_rx_cycles [LANES];
+  longint rate_waiting   [LANES];
+  longint rate_edges = 0;
+  longint rate_release_edges [$];
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_rate_line
+    always @(posedge rx_clk[lane])
+      if (rate_window) begin
+        rate_rx_cycles[lane]++;
+        if (!in_packet[lane] && credits_held[lane] == 0 && !finished[lane])
+          rate_waiting[lane]++;
+      end
+  end
+
+  // marker_ready as sampled at each edge, one cycle behind, the same for every release
+  always @(posedge core_clk) begin
+    rate_edges++;
+    if (a_marker_ready === 1'b1 && core_reset_edges == 0)
+      rate_release_edges.push_back(rate_edges);
+  end
+
+  function automatic int acks_total();
+    int sum;
+    sum = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      sum += acks[lane];
+    return sum;
+  endfunction
+
+  // The merge's pop rate, measured from outside: an epoch holds the pops
+  // from the swap before its release to its own swap, and its closing beat
+  // counts them
+  task automatic rate_phase(input int phase, output real per_cycle, output real waiting_percent);
+    int     base [LANES];
+    int     first_release;
+    int     last_release;
+    int     entries;
+    int     acks_start;
+    longint start_cycle;
+    longint limit;
+    longint window_cycles;
+    bit     warm;
+    bit     done;
+    real    acks_per_cycle;
+    longint waiting;
+    longint cycles;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      base[lane] = next_packet[lane];
+      allowed_group[lane] = phase;
+    end
+
+    // Warm up on 8 packets a lane, then measure until a lane runs out
+    limit = core_cycle + 6000;
+    do begin
+      wait_cycles(1);
+      warm = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (next_packet[lane] < base[lane] + 8)
+          warm = 1'b0;
+    end while (!warm && core_cycle < limit);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rate_rx_cycles[lane] = 0;
+      rate_waiting[lane] = 0;
+    end
+    first_release = rate_release_edges.size();
+    acks_start = acks_total();
+    start_cycle = core_cycle;
+    rate_window = 1'b1;
+    do begin
+      wait_cycles(1);
+      done = 1'b0;
+      for (int lane = 0; lane < LANES; lane++)
+        if (next_packet[lane] == base[lane] + rate_packets[phase])
+          done = 1'b1;
+    end while (!done && core_cycle < limit);
+    rate_window = 1'b0;
+    window_cycles = core_cycle - start_cycle;
+    last_release = rate_release_edges.size() - 1;
+    acks_per_cycle = real'(acks_total() - acks_start) / real'(window_cycles);
+    if (!warm || !done)
+      fail($sformatf("rate phase %0d: lanes did not send their packets", phase));
+
+    // Epochs released inside the window, counted once they have closed
+    limit = core_cycle + 4000;
+    while (closing_entries.size() <= last_release && core_cycle < limit)
+      wait_cycles(8);
+    per_cycle = 0.0;
+    if (last_release - first_release < 2 || closing_entries.size() <= last_release) begin
+      fail($sformatf("rate phase %0d: epochs %0d to %0d released in the window, %0d closed", phase,
+                     first_release, last_release, closing_entries.size()));
+    end else begin
+      entries = 0;
+      for (int k = first_release + 1; k <= last_release; k++)
+        entries += closing_entries[k];
+      per_cycle = real'(entries) /
+                  real'(rate_release_edges[last_release] - rate_release_edges[first_release]);
+    end
+
+    waiting = 0;
+    cycles = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      waiting += rate_waiting[lane];
+      cycles += rate_rx_cycles[lane];
+    end
+    waiting_percent = 100.0 * real'(waiting) / real'(cycles);
+    note($sformatf("rate phase %0d: %0d beats, %0d skips between packets: %0.4f pops and %0.4f acks per core cycle over %0d cycles, adapters waiting for a credit %0.1f%%",
+                   phase, rate_beats[phase], rate_gap[phase], per_cycle, acks_per_cycle, window_cycles,
+                   waiting_percent));
+  endtask
+
+  // The merge pops at most once every 3 core cycles. Packets of one beat
+  // and more arrive slower than that and must pass without a credit wait.
+  task automatic run_rate();
+    real per_cycle [RATE_PHASES];
+    real waiting [RATE_PHASES];
+    real mhz;
+    int  free_beats;
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = -1;
+    power_up();
+    wait_trained();
+    start_markers(100);
+    for (int phase = 0; phase < RATE_PHASES; phase++) begin
+      rate_phase(phase, per_cycle[phase], waiting[phase]);
+      wait_cycles(200);
+    end
+    finish_traffic(12000);
+
+    mhz = 1000.0 / core_period;
+    $display("FIGURE merge_desc_per_cycle %0.4f", per_cycle[0]);
+    $display("FIGURE merge_mdesc_per_s %0.2f", per_cycle[0] * mhz);
+    free_beats = -1;
+    for (int phase = RATE_PHASES - 1; phase >= 0; phase--)
+      if (rate_gap[phase] == 0 && waiting[phase] < 0.5)
+        free_beats = rate_beats[phase];
+    $display("FIGURE merge_free_beats %0d", free_beats);
+
+    for (int phase = 0; phase < RATE_PHASES; phase++) begin
+      if (per_cycle[phase] > 1.0 / 3.0 + 0.002)
+        fail($sformatf("rate phase %0d: merge pops %0.4f per core cycle, more than one in 3", phase,
+                       per_cycle[phase]));
+      if (rate_beats[phase] >= 1 && waiting[phase] >= 0.5)
+        fail($sformatf("rate phase %0d: %0d-beat writes held back, adapters waiting %0.1f%%", phase,
+                       rate_beats[phase], waiting[phase]));
+    end
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'hF, no_base);
+  endtask
+
+  // ==========================================================================
+  // Idle to burst to idle
+  // ==========================================================================
+  localparam longint IDLE_CYCLES = 300;
+
+  // Trained lanes send skips only and both sides stay ready with no marker
+  task automatic stay_idle(input longint cycles, input string what);
+    int valid_before;
+    int releases_before;
+    int acks_before;
+    valid_before = valid_cycles;
+    releases_before = releases;
+    acks_before = acks_total();
+    wait_cycles(cycles);
+    if (valid_cycles != valid_before || releases != releases_before || acks_total() != acks_before)
+      fail($sformatf("%s: %0d beats, %0d releases and %0d acks while idle", what, valid_cycles - valid_before,
+                     releases - releases_before, acks_total() - acks_before));
+    for (int lane = 0; lane < LANES; lane++)
+      if (in_packet[lane] || credits_held[lane] == 0)
+        fail($sformatf("%s: lane %0d is not idle with its credits (%0d held)", what, lane, credits_held[lane]));
+  endtask
+
+  function automatic bit group_delivered(input int lane, input int group);
+    for (int i = 0; i < lane_packets[lane].size(); i++)
+      if (field_group(lane_packets[lane][i]) == group && !delivered[lane_packets[lane][i]])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int group_first(input int lane, input int group);
+    for (int i = 0; i < lane_packets[lane].size(); i++)
+      if (field_group(lane_packets[lane][i]) == group)
+        return lane_packets[lane][i];
+    return -1;
+  endfunction
+
+  // One burst on the lanes of the mask, each SOP in the given adapter slot.
+  // Once every packet is acknowledged and merged, a marker pair is presented
+  // to the parked sides, and the epoch's first beat is held to the bound of
+  // 12 core cycles. The first packet of each lane must be delivered as sent,
+  // with no restart, so its first symbol after idle was received.
+  task automatic wake_burst(input bit [3:0] mask, input int group, input int slot, input string what);
+    int     earlier [LANES];
+    longint limit;
+    bit     acked_all;
+    bit     done;
+    int     p;
+    int     count;
+
+    earlier = restarts;
+    for (int lane = 0; lane < LANES; lane++)
+      if (mask[lane]) begin
+        set_start_slot(lane, slot);
+        allowed_group[lane] = group;
+      end
+    limit = core_cycle + 3000;
+    do begin
+      wait_cycles(1);
+      acked_all = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < lane_packets[lane].size(); i++)
+          if (field_group(lane_packets[lane][i]) == group && !acked[lane_packets[lane][i]])
+            acked_all = 1'b0;
+    end while (!acked_all && core_cycle < limit);
+    if (!acked_all)
+      fail($sformatf("%s: burst not acknowledged within 3000 cycles", what));
+
+    // Head, floors and merge take a few cycles after the last ack
+    wait_cycles(40);
+    count = releases;
+    present(1'b1, 1'b1, marker_value(marker_index));
+    marker_index++;
+    expect_release(count + 1, 40, what);
+    check_first_beat(what);
+    if (first_beat_kind != 2'd0)
+      fail($sformatf("%s: first beat of kind %0d, the burst starts with a DMA write", what, first_beat_kind));
+
+    // Anything merged after the swap goes out with one more epoch
+    limit = core_cycle + 2000;
+    do begin
+      done = 1'b1;
+      for (int lane = 0; lane < LANES; lane++)
+        if (mask[lane] && !group_delivered(lane, group))
+          done = 1'b0;
+      if (!done && !side_a_present && closings == releases && core_cycle + 40 < limit) begin
+        present(1'b1, 1'b1, marker_value(marker_index));
+        marker_index++;
+      end
+      wait_cycles(8);
+    end while (!(done && closings == releases) && core_cycle < limit);
+    if (!done)
+      fail($sformatf("%s: burst not delivered", what));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_start_slot(lane, -1);
+      if (!mask[lane])
+        continue;
+      p = group_first(lane, group);
+      if (p < 0 || !delivered[p] || was_voided[p])
+        fail($sformatf("%s: lane %0d first packet after idle not delivered as sent", what, lane));
+      if (restarts[lane] != earlier[lane])
+        fail($sformatf("%s: lane %0d made %0d restarts", what, lane, restarts[lane] - earlier[lane]));
+    end
+    note($sformatf("%s: delivered, first beat %0d cycles after the pair", what, first_beat_latency));
+  endtask
+
+  task automatic run_idle_burst();
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = -1;
+    power_up();
+    wait_trained();
+    marker_mode = MARKERS_MANUAL;
+    stay_idle(IDLE_CYCLES, "after training");
+
+    // A ring access wakes the ring domain alone
+    ring_read(STATION_TOP, 1, value);
+    if (value != 0)
+      fail($sformatf("top counts %0d epochs released before any marker", value));
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      wake_burst(4'b0001 << lane, lane, 0, $sformatf("lane %0d waking alone", lane));
+      stay_idle(IDLE_CYCLES, $sformatf("after lane %0d woke", lane));
+    end
+    wake_burst(4'hF, LANES, 1, "all lanes waking, SOP in the second slot");
+    stay_idle(IDLE_CYCLES, "after all lanes woke");
+
+    // An empty epoch after idle gives its closing beat alone
+    present(1'b1, 1'b1, marker_value(marker_index));
+    marker_index++;
+    expect_release(releases + 1, 40, "of an empty epoch after idle");
+    check_first_beat("empty epoch after idle");
+    check_restarts(one_restart, exact);
+    check_registers(1'b1, 4'hF, no_base);
+  endtask
+
+  // Each domain's reset asserted while the block is idle, then a burst
+  task automatic run_idle_reset();
+    int expected [LANES] = '{2, 3, 2, 2};
+    logic [31:0] value;
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = -1;
+    power_up();
+    wait_trained();
+    marker_mode = MARKERS_MANUAL;
+    stay_idle(IDLE_CYCLES, "after training");
+
+    // Receive reset of lane 1
+    #0.7;
+    rx_rst_n[1] = 1'b0;
+    note("lane 1 receive reset asserted at idle");
+    repeat (8) @(negedge rx_clk[1]);
+    rx_rst_n[1] = 1'b1;
+    wait_cycles(20);
+    wait_credits(1, 3000);
+    stay_idle(IDLE_CYCLES, "after the receive reset");
+    wake_burst(4'hF, 0, -1, "burst after a receive reset at idle");
+    stay_idle(IDLE_CYCLES, "after the first burst");
+
+    // Core reset
+    core_rst_n = 1'b0;
+    note("core reset asserted at idle");
+    wait_cycles(8);
+    core_rst_n = 1'b1;
+    wait_cycles(20);
+    for (int lane = 0; lane < LANES; lane++)
+      wait_credits(lane, 3000);
+    stay_idle(IDLE_CYCLES, "after the core reset");
+    wake_burst(4'hF, 1, -1, "burst after a core reset at idle");
+    stay_idle(IDLE_CYCLES, "after the second burst");
+
+    // Ring reset, then every station answers
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    note("ring reset asserted at idle");
+    repeat (3) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    repeat (2) @(negedge ring_clk);
+    ring_read(STATION_TOP, 1, value);
+    if (int'(value) != releases_since_reset)
+      fail($sformatf("top counts %0d epochs after the ring reset, %0d seen", value, releases_since_reset));
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 0, value);
+      if (value[2:0] != 3'b010)
+        fail($sformatf("lane %0d core status %08h after the ring reset", lane, value));
+    end
+    stay_idle(IDLE_CYCLES, "after the ring reset");
+    wake_burst(4'hF, 2, -1, "burst after a ring reset at idle");
+    stay_idle(IDLE_CYCLES, "after the last burst");
+
+    check_restarts(expected, exact);
+    check_registers(1'b1, 4'hF, no_base);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
     longint watchdog_ns;
     void'($value$plusargs("test=%s", test_name));
     trace = $test$plusargs("trace");
-    load_case(test_name);
+    if (built_case(test_name))
+      build_case(test_name);
+    else
+      load_case(test_name);
     watchdog_ns = (test_name == "offline_restart") ? 1_000_000 : 300_000;
 
     fork
@@ -2092,6 +2568,9 @@ module ior_tb;
       "drain_single_lane": run_drain_single_lane();
       "merge_order":       run_merge_order();
       "offline_restart":   run_offline_restart();
+      "rate":              run_rate();
+      "idle_burst":        run_idle_burst();
+      "idle_reset":        run_idle_reset();
       default:             fail($sformatf("no run named %s", test_name));
     endcase
 

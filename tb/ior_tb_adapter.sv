@@ -177,6 +177,10 @@ module ior_tb_adapter
   real         last_edge_ns = 0.0;
   bit          link_reset_seen = 1'b1;
 
+  // Symbol slot in which every packet must start, or -1 for either. The
+  // bench sets it by name to place an SOP after idle in a chosen slot.
+  int          start_slot = -1;
+
   initial begin
     next_packet = 0;
     in_packet = 1'b0;
@@ -322,7 +326,7 @@ module ior_tb_adapter
       end
     end
 
-    if (state == LINK_NORMAL && !in_packet) begin
+    if (state == LINK_NORMAL && !in_packet && (start_slot < 0 || slot == start_slot)) begin
       if (retry.size() > 0 && held() > 0 && field_group(retry[0]) <= allowed_group) begin
         start_sending(retry.pop_front());
       end else if (retry.size() == 0 && next_packet < lane_packets[LANE].size()) begin
