@@ -37,6 +37,18 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Extra bench runs
+# ------------------------------------------------------------------------------
+
+# The design's twelve runs are all in use. These three count for coverage and
+# mutants: the merge rate with the shortest packets, wake-up from idle on each
+# lane and on all four, and a reset of each domain at idle.
+[[extra_bench]]
+top      = "ior_tb"
+files    = ["tb/ior_tb_pkg.sv", "tb/ior_tb_adapter.sv", "tb/ior_tb.sv"]
+plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset"]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 

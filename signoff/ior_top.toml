@@ -60,6 +60,18 @@ lib  = { slow = "$lane/ior_lane_slow.lib", typical = "$lane/ior_lane_typ.lib", f
 extra_rules = false
 
 # ------------------------------------------------------------------------------
+# Extra bench runs
+# ------------------------------------------------------------------------------
+
+# The design's twelve runs are all in use. These three count for coverage and
+# mutants: the merge rate with the shortest packets, wake-up from idle on each
+# lane and on all four, and a reset of each domain at idle.
+[[extra_bench]]
+top      = "ior_tb"
+files    = ["tb/ior_tb_pkg.sv", "tb/ior_tb_adapter.sv", "tb/ior_tb.sv"]
+plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset"]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 
