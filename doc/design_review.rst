@@ -153,21 +153,18 @@ in the same form.
 =====  ========================================  ========  ========================================  ========================  ==================
 ID     Failing case                              Severity  Fix or reason for none                    Covered by                Status
 =====  ========================================  ========  ========================================  ========================  ==================
-I1     Lanes send skips only and both sides are  high      The receive stages behind the input       make idle-power on the    open
-       parked. Standard-cell power was 66.72%              register have gates that load a stage     final netlists
-       of full load on the routed netlists                 only after its inputs move, and
-       before freeze, 42.71 of its 63.35 mW in             unchanging pointer, floor and timer
-       clock nets (run top_scangate).                      registers load only on a change
-                                                           (Specification, section 12). The frozen
-                                                           RTL gives 35.34% on the synthesis
-                                                           netlists (54.09% before) and 52.17% on
-                                                           the routed netlists of run top_skew,
-                                                           33.94 of its 45.48 mW in clock nets. The
-                                                           receive side's time synchronizer and
-                                                           floor, the core side of the elastic
-                                                           buffer and the clock trees above the
-                                                           unit gates still run at idle, so 15% is
-                                                           not met.
+I1     Lanes send skips only and both sides are  high      Root gates at each partition's receive    make idle-power on the    open
+       parked. Standard-cell power was 66.72%              mux and core_clk pin and over the top's   final netlists
+       of full load on the routed netlists                 units stop the trees above the unit
+       before freeze, 42.71 of its 63.35 mW in             gates, and an idle lane's floor comes
+       clock nets (run top_scangate), and                  from the top's count (head_floor_idle,
+       52.17% after it (run top_skew).                     Specification, sections 6.2 and 12).
+                                                           The synthesis netlists give 12.68%
+                                                           (35.34% frozen). The first partition
+                                                           build, run lane_idle, came out 0.5 to
+                                                           0.7 ns over the receive insertion limit
+                                                           and was not routed, so no routed figure
+                                                           exists for this RTL.
 I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top
        pin gets the scan clock about 2 ns                  core clock through a gate that only       mode
        before its core_clk pin, which comes                scan mode opens. The gate hangs on the

@@ -1224,6 +1224,16 @@ so the floorplan stage gives the partition 980.16 um by 1,020.60 um (1.00 mm2) a
 since it is set by the row's width, and the top's band north of the row becomes
 1,028.16 um (run top_freeze). This outline and die are fixed from here on.
 
+The frozen RTL was reopened for two reasons. Idle power stayed at 52.17% of full
+load on the routed netlists of runs lane_skew and top_skew, against 15%, because
+the trees above the unit gates and the floor and time registers ran at idle
+(section 12.1), and two faults of the register ring were open (review items I6 and
+I7). The root gates of section 12, head_floor_idle, the heartbeat snapshot and the
+ring station's per-domain requests are the changes. The outline and die stay as
+fixed above. RTL freeze is not declared again until both levels are rebuilt on the
+changed RTL and signed off, since the first partition build (run lane_idle) came
+out over the receive insertion limit.
+
 15 Protocol models
 ==================
 

@@ -37,3 +37,4 @@ lane_freeze,2026-12-23 05:42,206b698,ior_lane,final (6_final),0.468,0.000,0.004,
 top_freeze,2026-12-23 07:15,9373220,ior_top,final with GDS (6_final),0.135,0.000,0.070,0,0,4566722,18599
 lane_skew,2026-12-23 09:32,ddb145e,ior_lane,final (6_final),0.573,0.000,0.042,0,0,688854,19998
 top_skew,2026-12-23 10:40,f474b8d,ior_top,final with GDS (6_final),0.116,0.000,0.058,0,0,4574611,19110
+lane_idle,2026-12-23 17:30,8fbc8a9,ior_lane,global route (GRT-0116 after 4_4_shift_slow),,,0.104,2,,680074,

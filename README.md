@@ -17,32 +17,36 @@ table are in `doc/` (start at `doc/specification.rst`).
 
 ## Status
 
-The RTL is frozen at commit 90ac3b1. Its last changes gate the receive stages
-and hold unchanging registers for idle power (review item I1), and keep the
-register bridge's answer out of its domain's reset (review item I5). Both
-levels were built from it to GDS with the flow of commit f474b8d (runs
-lane_skew and top_skew), and each level's whole `signoff run` ends in SIGNOFF
-PASS: the partition with 28 checks, the top with 30, DRC (main decks), LVS
-and levels included. Against runs lane_freeze and top_freeze, the partition's
-routed slow round puts its early core registers behind delay buffers (its
-core sinks span 0.659 ns, was 0.900 ns; the payload bank blocks every vertical
-layer, so the router takes clock nets round it), and the top gives each
-partition's core_clk pin a driver of its own and aligns the pins a second time
-on the routed extraction (within 0.050 ns, was 0.290 ns). The partition
-measures 980.16 um by 1,020.60 um (1.00 mm2, 51.2% placed), and the die that
-four of them in a row give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2), with
-channels of 39.84 to 40.32 um.
+The RTL was frozen at commit 90ac3b1, and both levels built from it to GDS with
+the flow of commit f474b8d (runs lane_skew and top_skew) end in SIGNOFF PASS:
+the partition with 28 checks, the top with 30, DRC (main decks), LVS and levels
+included. That design missed one target, idle power (52.17% of full load on the
+routed netlists against 15%), so the RTL has been reopened (Specification,
+section 14.10):
 
-The project's own scripts pass flat timing in both modes at both corners, the
-core skew across the hierarchy (0.703 ns against 0.8 ns), the Gray-bus spread,
-scan shift through all 14 chains and the four-state reset simulation. One
-target is missed: idle power is 52.17% of full load on the routed netlists
-against 15%, which needs an RTL change after freeze. It is a row of
-`signoff/pending` and of the review table with its figure and cause.
+- Root clock gates behind each partition's receive clock mux and at its
+  core_clk pin, and over the top's merge, epoch banks, drain and side outputs,
+  stop the trees above the unit gates at idle. An idle lane raises
+  head_floor_idle and the merge bounds it by the top's count less 16 cycles, so
+  the floor pipeline, the time registers and the write pointers' synchronizers
+  sleep with their lane, and the floor handshake slows to a heartbeat.
+- The register ring's stations keep each domain's request up until it answers
+  and are idle after every reply, so a late answer is dropped and a stopped
+  clock no longer blocks the ring (review items I6 and I7).
 
-All figures come from runs lane_skew and top_skew (flow of f474b8d, RTL of
-90ac3b1) and their sign-off runs on the bench of the same commit (records in
-`runs/`).
+The changed RTL passes the bench at both levels (twelve runs, plus three extra
+runs for the merge rate, wake-up from idle and resets at idle), and its
+synthesis netlists give 12.68% idle power against 35.34% for the frozen RTL.
+It is not yet built to GDS: its first partition build (run lane_idle) came out
+0.5 to 0.7 ns over the receive insertion limit and was stopped at global
+routing. RTL freeze is therefore not declared again, and the HEAD design is
+not signed off.
+
+The table gives the targets against the last signed-off build, runs lane_skew
+and top_skew (flow of f474b8d, RTL of 90ac3b1, records in `runs/`), except
+where a row names another run. The partition measures 980.16 um by 1,020.60 um
+(1.00 mm2, 51.2% placed), and the die that four of them in a row give is
+4,140.96 um by 2,071.44 um (2:1, 8.58 mm2), with channels of 39.84 to 40.32 um.
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,10 +66,10 @@ All figures come from runs lane_skew and top_skew (flow of f474b8d, RTL of
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.335 ns, 0.398 ns (slow) | `make clock-skew` |
 | Ring skew across stations | 0.5 ns | 0.294 ns slow | `make clock-skew` |
 | Flat timing across the hierarchy | no negative slack | setup +0.105 ns (slow, func); hold +0.059 ns (fast, func), +0.026 ns (fast, shift), +0.232 ns (slow) | `make flat-timing` |
-| Ready crossing (DR-8) | about 3 ns of 8.4 ns | setup slack 4.642 ns or more, slow, flat | `make flat-timing` |
+| Ready crossing (DR-8), pin to register | met with repeaters | a_ready 1.394 ns (slack +1.972 ns), b_ready 1.029 ns (+2.345 ns), slow, flat; partly on Metal3 | `make flat-timing`, `make ready-trace` |
 | Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.005 ns worst, 0.738 ns spread (slow); 0.720 and 0.278 ns fast | `make gray-spread` |
 | Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains | `make scan-shift` |
-| Idle standard-cell power | 15% of full load | 52.17% on the routed netlists (45.48 of 87.18 mW, typical) (open); 35.34% on the synthesis netlists | `make idle-power` |
+| Idle standard-cell power | 15% of full load | 52.17% on the routed netlists (45.48 of 87.18 mW, typical) (open); synthesis netlists 35.34% (frozen RTL), 12.68% (HEAD RTL, not routed) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_skew, top_skew |
@@ -82,11 +86,12 @@ Closed:
 
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
-- Full RTL of both levels, frozen, and the self-checking testbench: twelve
-  runs pass at both levels on RTL and on both netlists of each level of runs
-  lane_skew and top_skew, from signoff's three random starts and from all
-  ones. Coverage and both mutant draws run in CI, and both levels' draws meet
-  both bars.
+- Full RTL of both levels and the self-checking testbench. On the frozen RTL
+  the twelve runs pass at both levels on RTL and on both netlists of each
+  level of runs lane_skew and top_skew, from signoff's three random starts and
+  from all ones. On the HEAD RTL they pass on RTL, with three extra runs (merge
+  rate, wake-up from idle, resets at idle) that count for coverage and
+  mutants; coverage and both mutant draws run in CI.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
@@ -101,9 +106,11 @@ Closed:
   since the design carries no metal fill.
 - Review items I2 (scan_clk gates), I4 (resets released once before the
   power-on reset) and I5 (register bridge answer without reset, with a bench
-  sweep of receive and core resets across a ring read) are fixed.
-- Both levels are signed off: each whole `signoff run` ends in SIGNOFF PASS
-  (runs lane_skew and top_skew). Every clock tree meets its targets: core
+  sweep of receive and core resets across a ring read) are fixed, and I6 and
+  I7 (a late ring answer, a ring blocked by a stopped clock) are fixed in the
+  HEAD RTL with a bench run that failed on the frozen RTL.
+- The frozen RTL's build is signed off: each whole `signoff run` ends in
+  SIGNOFF PASS (runs lane_skew and top_skew). Every clock tree meets its targets: core
   skew across the hierarchy 0.703 ns against 0.8 and insertion 4.875 ns
   against 5.1, receive 0.398 ns, ring 0.294 ns, partition port skew 0.461 ns
   against 0.5.
@@ -114,25 +121,43 @@ Closed:
   (`scripts/power.mk`), the scan shift simulation through every chain and the
   four-state reset simulation (`scripts/sim.mk`).
 
+- Hand-off views and reports of the last signed-off build: `make views`
+  writes GDS, abstract LEF, Liberty at three corners, netlists with and
+  without supplies, SPEF and boundary SDC of both levels from their final
+  databases and reads each back (`scripts/views.mk`); `make reports` writes the
+  Gray-bus spread report and the idle-to-load power figure with its breakdown
+  by level, domain and group. Both ran on runs lane_skew and top_skew.
+- The DR-8 ready crossings are traced on run top_skew (`make ready-trace`) and
+  timed from pin to register in flat timing; the review row and the
+  specification now state what was built.
+
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
-- Idle power: 52.17% of full load on the routed netlists against 15% (review
-  item I1). The receive side's time synchronizer and floor, the core side of
-  the elastic buffer and the clock trees above the unit gates keep running at
-  idle; closing it needs an RTL change after freeze. The partition's new
-  delay and hold buffers (run lane_skew) add to the clock power.
-- The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate,
-  not only on Metal5 as the review states, and their layers were not traced
-  again since; their timing is met (4.642 ns of slack or more, flat).
+- The HEAD RTL (root clock gates, idle floor and ring fixes) is not built to
+  GDS or signed off. Its first partition build, run lane_idle, put the receive
+  tree at 3.2 to 3.4 ns against 2.7 ns and the latest core sink 0.24 ns later,
+  past the 5.1 ns limit across the hierarchy, and stopped at global routing
+  with 2 overflows. The tree builder moves each root gate to the middle of its
+  sinks, and the registers left on the free clocks are not padded to the gated
+  branches (hold -2.631 ns before repair). RTL freeze is not declared again.
+- Idle power (review item I1): 52.17% of full load on the routed netlists of
+  the frozen RTL against 15%; the HEAD RTL gives 12.68% on its synthesis
+  netlists, which have no clock trees.
+- The DR-8 crossings run partly on Metal3 (A 1,491 of 2,244 um, B 852 of
+  1,699 um): the Metal5 guides written at global routing are lost, except on
+  the segments that the last ECO reroutes. Timing is met with repeaters.
 - Thin margins: flat hold in shift mode at the fast corner is +0.026 ns, and
   the partition's sign-off hold is +0.037 ns (fast, shift).
-- Known weaknesses listed in `doc/design_review.rst` and the run records: a
-  ring answer arriving after a station's time-out can be taken by the next
-  frame; a ring acknowledge held by a stopped clock blocks the ring; the bench
-  does not reach the saturation of the 16-bit counters or time-count bits 24
-  and up (top mutants 23 and 25 survive for that reason); partition mutant
-  105 (a blocked packet's record) is reachable but no run drives it, because
-  the bench's adapter matches acknowledges to packets in sending order.
+- The top's Liberty model reads input ports up to 0.34 ns (setup) and
+  0.27 ns (hold) better than flat timing (`doc/integration.rst`).
+- Back-to-back interrupt packets on four lanes are held back by their credits
+  (the merge pops one head every 3 core cycles, 38.33 M descriptors/s); DMA
+  writes of one beat and more are not (Specification, section 14.4).
+- The bench does not reach time-count bits 24 and up (2^24 cycles) or the
+  saturation of the CRC and framing-drop counters (65,535 bad packets a lane);
+  the code-error counter's saturation is tested. Mutant survivors that change
+  nothing at the pins are argued in the run records, not proved.
+- Release 1.0 is not made: it waits for a signed-off build of the HEAD RTL.
 
 ## Building and testing
 
@@ -153,6 +178,8 @@ models (`apt-get install rumur`).
 | `make flat-timing`, `make gray-spread`, `make clock-skew` | flat timing, Gray-bus spread, and clock skew and insertion across the hierarchy |
 | `make utilization`, `make idle-power` | partition utilization, channels and die, and the idle-to-load power figure |
 | `make scan-shift`, `make xcheck` | scan shift through every chain, and the four-state reset simulation |
+| `make views`, `make reports` | hand-off views of both levels from their final databases, read back, and the Gray-bus and idle-power reports |
+| `make ready-trace` | routed layers of the DR-8 ready crossings on the final top |
 | `make signoff` | rebuilds every level to GDS, runs `signoff run` on each and every script above (hours, outside CI) |
 
 CI runs `.ci/run`, which calls `make test`.
