@@ -31,6 +31,10 @@ module ior_tb;
 
   initial forever #20.0 ring_clk = !ring_clk;
 
+  // Capture mode runs every root on scan_clk, here in step with ring_clk
+  logic scan_mode = 1'b0;
+  wire  scan_clk  = scan_mode & ring_clk;
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_rx_clock
     initial begin
       #(rx_phase[lane]);
@@ -117,8 +121,8 @@ module ior_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .scan_clk       (1'b0),
-    .scan_mode      (1'b0),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
     .scan_enable    (1'b0),
     .scan_in        (14'b0),
     .scan_out       (scan_out)
@@ -1030,6 +1034,33 @@ module ior_tb;
       fail($sformatf("idle block delivered %0d beats and %0d epochs", valid_cycles, releases));
     check_restarts(one_restart, exact);
     check_registers(1'b1, 4'hF, no_base);
+    capture_mode_reads();
+  endtask
+
+  // Capture mode
+  // With scan_mode high every clock root takes scan_clk, so a ring access
+  // still reaches each lane's receive and core registers. The first access
+  // after the switch is not judged, since every root changes clock under it.
+  // The run ends here, as the switch can upset the lanes' state.
+  int capture_registers [2] = '{8, 0};
+
+  task automatic capture_mode_reads();
+    logic [31:0] value;
+    bit          ok;
+    @(negedge ring_clk);
+    scan_mode = 1'b1;
+    repeat (20) @(posedge ring_clk);
+    ring_access(1, 1'b0, 8, '0, value, ok, 400);
+    for (int lane = 0; lane < LANES; lane++) begin
+      foreach (capture_registers[index]) begin
+        ring_access(lane + 1, 1'b0, capture_registers[index], '0, value, ok, 400);
+        if (!ok || ring_hop != 8'hFF)
+          fail($sformatf("capture mode: lane %0d register %0d gives no answer (hop %02h)",
+                         lane, capture_registers[index], ring_hop));
+      end
+    end
+    @(negedge ring_clk);
+    scan_mode = 1'b0;
   endtask
 
   logic [31:0] reset_read_value = '0;
