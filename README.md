@@ -72,9 +72,9 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 | Idle standard-cell power | 15% of full load | 52.17% on the routed netlists (45.48 of 87.18 mW, typical) (open); synthesis netlists 35.34% (frozen RTL), 12.68% (HEAD RTL, not routed) | `make idle-power` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3% | lane_skew, top_skew |
-| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lane_skew |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20 | top_skew |
+| Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3%; HEAD RTL by its own bench: lane 98.2% and 98.1%, top 98.2% and 97.5% | lane_skew, top_skew; HEAD bench |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20; HEAD RTL 26 of 30, 15 of 20 | lane_skew; HEAD bench |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; HEAD RTL 27 of 30, 17 of 20 (before the capture-mode check) | top_skew; HEAD bench |
 | Partition utilization | 52% | 51.2% placed | lane_skew |
 | Partition outline | set by 52% utilization | 980.16 x 1,020.60 um (1.00 mm2) | lane_skew |
 | Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_skew |
