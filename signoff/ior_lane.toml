@@ -42,7 +42,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 # The design's twelve runs are all in use. These three count for coverage and
 # mutants: the merge rate with the shortest packets, wake-up from idle on each
-# lane and on all four, and a reset of each domain at idle. The partition is
+# lane and on all four, a reset of each domain at idle, and ring reads with
+# every root on scan_clk (capture mode). The partition is
 # tested where it stands, so the top's RTL comes with them as in the bench.
 [[extra_bench]]
 top      = "ior_tb"
@@ -50,7 +51,7 @@ files    = ["rtl/ior_reset_sync_edge.sv", "rtl/ior_sram_1p_256x64.sv", "rtl/ior_
             "rtl/top_boundary.sv", "rtl/top_drain.sv", "rtl/top_epoch.sv", "rtl/top_merge.sv",
             "rtl/top_side.sv", "rtl/top_time_count.sv", "rtl/top_time_tap.sv",
             "tb/ior_tb_pkg.sv", "tb/ior_tb_adapter.sv", "tb/ior_tb.sv"]
-plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset"]
+plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset", "+test=idle_capture"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

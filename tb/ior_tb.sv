@@ -1034,6 +1034,10 @@ module ior_tb;
       fail($sformatf("idle block delivered %0d beats and %0d epochs", valid_cycles, releases));
     check_restarts(one_restart, exact);
     check_registers(1'b1, 4'hF, no_base);
+  endtask
+
+  task automatic run_idle_capture();
+    run_idle();
     capture_mode_reads();
   endtask
 
@@ -2785,7 +2789,7 @@ module ior_tb;
     if (built_case(test_name))
       build_case(test_name);
     else
-      load_case(test_name == "ring_stopped_domain" ? "idle" : test_name);
+      load_case(test_name inside {"ring_stopped_domain", "idle_capture"} ? "idle" : test_name);
     watchdog_ns = (test_name inside {"offline_restart", "errors"}) ? 1_000_000 : 300_000;
 
     fork
@@ -2799,6 +2803,7 @@ module ior_tb;
     case (test_name)
       "workload":          run_workload();
       "idle":              run_idle();
+      "idle_capture":      run_idle_capture();
       "reset_core":        run_reset_core();
       "reset_rx":          run_reset_rx();
       "reset_ring":        run_reset_ring();
