@@ -65,7 +65,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 40.0,
+      "period_ns": null,
       "target_ns": 40.0
     }
   ],
