@@ -6,9 +6,13 @@
 # Clock trees
 # ------------------------------------------------------------------------------
 
-# Receive tree delay chains and leaf delay (cts.tcl)
+# Receive tree delay chains and leaf delay (cts.tcl). The chains pad the
+# registers on the free receive clock (input register, reset and flush
+# synchronizers, bridge) to the branches behind the root gate; they are
+# trimmed to the latest gated sink only. A fixed target of 2.30 ns took
+# them back to 1.10 ns, 2.4 ns ahead of the gated stages (run lane_idle).
 export CTS_TRIM_CLOCKS        = rx_clk
-export CTS_TRIM_TARGET        = 2.30
+export CTS_TRIM_TARGET        = gated
 export CTS_LEAF_CLOCKS        = rx_clk
 export CTS_LEAF_SKEW          = 0.25
 export CTS_LEAF_PASSES        = 4

@@ -137,6 +137,32 @@ proc single_load {net} {
   expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}
 }
 
+# The latest late arrival among a clock's register and macro clock pins that
+# no delay chain matching pattern feeds: the latest gated branch that the
+# builder padded its chains to.
+proc latest_unchained_sink {clock pattern} {
+  set chained [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    foreach leaf [clock_leaves [[$inst findITerm X] getNet]] {
+      dict set chained "[[$leaf getInst] getName]/[[$leaf getMTerm] getName]" 1
+    }
+  }
+  set latest ""
+  foreach pin [get_pins -quiet [all_registers -clock_pins -clock $clock]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[dict exists $chained "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+      set latest $arrival
+    }
+  }
+  if {$latest eq ""} {
+    error "no sink of $clock outside its delay chains"
+  }
+  return $latest
+}
+
 # The tree builder pads a branch with a chain of delay buffers (delaybuf_*) to
 # meet the insertion of its other branches. Each chain whose head matches
 # pattern loses buffers from its end (or its head) while its latest leaf is

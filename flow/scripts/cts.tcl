@@ -98,8 +98,16 @@ report_stage_timing "clock tree, before repair"
 # insertion limit. The chains of each clock in CTS_TRIM_CLOCKS are shortened
 # until their latest sink is within CTS_TRIM_TARGET. The early sinks further
 # down take up what is left of the spread.
+# A target of "gated" is the latest sink that no chain feeds: behind a root
+# gate, the chains pad the free registers to the gated branches, and the
+# builder's overshoot past them is taken out, not the padding itself.
 foreach clock $::env(CTS_TRIM_CLOCKS) {
-  puts "delay buffers taken out of $clock: [trim_delay_chains $::env(CTS_TRIM_TARGET) delaybuf_*_$clock]"
+  set target $::env(CTS_TRIM_TARGET)
+  if {$target eq "gated"} {
+    set target [latest_unchained_sink $clock delaybuf_*_$clock]
+    puts [format "trim target of %s: %.3f ns, its latest sink outside the chains" $clock $target]
+  }
+  puts "delay buffers taken out of $clock: [trim_delay_chains $target delaybuf_*_$clock]"
 }
 
 # ------------------------------------------------------------------------------
