@@ -68,6 +68,12 @@ export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
 export PIN_LAYER_V        = Metal4
 export PIN_LAYER_H        = Metal3
+# Every north-south net crosses the payload bank in its side channels on
+# Metal2 and Metal4. With root clock gates the core tree's root sits below
+# the bank and 1,677 of its 2,486 sinks above it, and global routing came
+# out about 15 nets short there (390 overflows) with Metal2 at 0.65 and
+# Metal4 at 0.15.
+export GRT_LAYER_ADJUSTMENTS = Metal2 0.60 Metal3 0.50 Metal4 0.10 Metal5 0.15 TopMetal1 0.15
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -99,7 +105,9 @@ export CTS_BUF_DISTANCE      = 125
 # keeps one instance at the pin, so that its whole tree stops with it.
 export CTS_GATE_COPIES       = core_stage_clock
 export CTS_SKEW_TARGET       = 0.40
-export CTS_COPY_DISTANCE     = 40
+# Behind the core root gate, branch delay buffers go in beside a gate, and
+# legalization put one copy 58 um from its gate.
+export CTS_COPY_DISTANCE     = 60
 export CTS_DELAY_BUF         = sg13g2_buf_4
 export CTS_MAX_DELAY_BUFFERS = 4
 # One typical-corner endpoint missed hold by 5 ps after repair at the slow

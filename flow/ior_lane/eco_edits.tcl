@@ -107,6 +107,42 @@ if {$::env(STAGE) eq "5_7_eco_shift_slow"} {
 # timed without their wires until the next extraction.
 if {$::env(STAGE) eq "5_6_eco_slow"} {
   source $::env(ROOT)/flow/scripts/clock_branches.tcl
+
+  # Gates on long nets
+  #
+  # The tree builder put the payload gate south of the bank and one of its
+  # two loads north of it. The weak gate then drove the routed detour itself
+  # (0.92 ns of slew, 0.84 ns through the gate), and its seven registers and
+  # the bank's clock pin came out 0.6 ns after the rest of the core tree. A
+  # gate whose loads see more than ECO_GATE_SLEW gets a strong buffer beside
+  # it, which takes over the net.
+  set gate_buffers 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} continue
+    set loads {}
+    set iterms {}
+    set slew 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend loads $pin
+      lappend iterms $iterm
+      set pin_slew [get_property $pin slew_max_rise]
+      if {$pin_slew ne "" && $pin_slew > $slew} {
+        set slew $pin_slew
+      }
+    }
+    if {$slew <= $::env(ECO_GATE_SLEW) || ![llength $loads]} continue
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $::env(ECO_GATE_BUF) -load_pins $loads -location $location \
+      -buffer_name gate_drive -net_name gate_drive_clock
+    [[lindex $iterms 0] getNet] setSigType CLOCK
+    puts [format "gate %s: %d loads at %.3f ns of slew get a %s" [$inst getName] [llength $loads] $slew $::env(ECO_GATE_BUF)]
+    incr gate_buffers
+  }
+  puts "gate drive buffers: $gate_buffers"
   set step [buffer_step $::env(CTS_DELAY_BUF)]
   puts "core delay buffers taken out: [trim_chain_heads $::env(ECO_CHAIN_TARGET) delaybuf_*_core_clk]"
   puts [format "core sink delay step %.3f ns" $step]

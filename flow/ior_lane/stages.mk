@@ -26,10 +26,14 @@ export RING_DELAY_BUF         = sg13g2_buf_4
 export RING_DELAY_MAX_BUFFERS = 16
 
 # Core delay chains and early core registers of the slow round
-# (eco_edits.tcl). The floor is the latest sinks' 3.0 ns less a 0.6 ns
-# window, which keeps the port registers within 0.5 ns of their mean.
-export ECO_CHAIN_TARGET       = 2.75
-export ECO_SINK_FLOOR         = 2.40
+# (eco_edits.tcl). Behind the core root gate the routed core registers lie
+# between 2.59 and 3.21 ns, apart from the payload gate's branch. The floor
+# is the latest sinks' 3.2 ns less a 0.55 ns window, which keeps the port
+# registers within 0.5 ns of their mean.
+export ECO_GATE_SLEW          = 0.40
+export ECO_GATE_BUF           = sg13g2_buf_16
+export ECO_CHAIN_TARGET       = 3.05
+export ECO_SINK_FLOOR         = 2.65
 export ECO_SINK_MAX_BUFFERS   = 3
 
 # Setup margin of the routed slow round (eco.tcl)
