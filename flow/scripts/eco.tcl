@@ -129,7 +129,10 @@ if {[dict size $nets]} {
 }
 
 # Each round of diodes needs another detailed route. The fillers make way
-# for the diodes and are placed again after them.
+# for the diodes and are placed again after them. Port nets are free again
+# for the diodes (scan_mode's first partition build broke the antenna rule
+# and stopped on ODB-0373).
+keep_port_nets 0
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS)} {incr round} {
   if {![check_antennas]} break
   remove_fillers
@@ -159,7 +162,6 @@ report_design_area
 
 # The database is written ahead of extraction, which drops the router's
 # patches. Each corner's parasitics go to the next stage.
-keep_port_nets 0
 write_db $::env(STAGE_OUT)
 
 set stem [file rootname $::env(STAGE_OUT)]
