@@ -48,11 +48,19 @@ $(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
 $(addprefix route-,$(FLOW_LEVELS)): route-%: cts-%
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=$* final
 
-.PHONY: abstract-ior_lane
+.PHONY: abstract-ior_lane tree-abstract-ior_lane
 abstract-ior_lane: route-ior_lane
 	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane abstract
 
-place-ior_top floorplan-ior_top: abstract-ior_lane
+# The top is built against the partition's views after its routed slow
+# round, which sets the partition's clock tree. The later rounds add hold
+# buffers and resize for setup, and sign-off reads the final views.
+tree-abstract-ior_lane: cts-ior_lane
+	$(MAKE) -f $(FLOW_ROOT)/flow/level.mk LEVEL=ior_lane ABSTRACT_STAGE=5_6_eco_slow \
+	  ABSTRACT_DIR=$(FLOW_ROOT)/build/flow/ior_lane/abstract_tree abstract
+
+place-ior_top floorplan-ior_top: tree-abstract-ior_lane
+route-ior_top: abstract-ior_lane
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -136,18 +136,19 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
 # ------------------------------------------------------------------------------
 
 .PHONY: abstract
-abstract: $(WORK_HOME)/abstract/$(DESIGN_NAME).lef
+abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
 
 # Views come from the routed database, each corner with its own extraction.
 # ABSTRACT_STAGE=4_4_shift_slow gives placed views with estimated wires, so
 # that the top can be placed while the partition routes.
 ABSTRACT_STAGE ?= 6_final
+ABSTRACT_DIR   ?= $(WORK_HOME)/abstract
 
-$(WORK_HOME)/abstract/$(DESIGN_NAME).lef: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
+$(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
 	@mkdir -p $(dir $@)
 	for corner in fast typ slow; do \
 	  VIEW_CORNER=$$corner STAGE=abstract STAGE_IN=$< STAGE_OUT=$@ \
-	    $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee $(WORK_HOME)/abstract/$$corner.log || exit 1; \
+	    $(OPENROAD) $(SCRIPTS)/abstract.tcl 2>&1 | tee $(ABSTRACT_DIR)/$$corner.log || exit 1; \
 	done
 
 # ------------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_256x64_c2_bm_bist
-LANE_DIR     := $(PROJECT_ROOT)/build/flow/ior_lane/abstract
+LANE_DIR     := $(PROJECT_ROOT)/build/flow/ior_lane/abstract_tree
 
 # ------------------------------------------------------------------------------
 # Design
