@@ -105,7 +105,7 @@ proc report_stage_timing {label} {
   foreach line [split [read $channel] \n] {
     if {[string match Startpoint:* $line]} break
     if {[regexp {^max_delay/setup group (.*)$} $line -> group]} continue
-    if {[regexp {(-[0-9.]+) \(VIOLATED\)} $line -> slack] && ![dict exists $failing $group]} {
+    if {[regexp {(-?[0-9.]+) \(VIOLATED\)} $line -> slack] && ![dict exists $failing $group]} {
       dict set failing $group [list 0 $slack]
     }
     if {[string match *VIOLATED* $line]} {
