@@ -40,18 +40,19 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 # Extra bench runs
 # ------------------------------------------------------------------------------
 
-# The design's twelve runs are all in use. These three count for coverage and
-# mutants: the merge rate with the shortest packets, wake-up from idle on each
-# lane and on all four, a reset of each domain at idle, and ring reads with
-# every root on scan_clk (capture mode). The partition is
-# tested where it stands, so the top's RTL comes with them as in the bench.
+# The design's twelve runs are all in use. These two count for coverage and
+# mutants only: the merge rate with the shortest packets, and ring reads with
+# every root on scan_clk (capture mode). Wake-up from idle and the resets at
+# idle run inside the markers and reset_ring runs, so gate-level simulation
+# covers them. The partition is tested where it stands, so the top's RTL comes
+# with the extra runs as in the bench.
 [[extra_bench]]
 top      = "ior_tb"
 files    = ["rtl/ior_reset_sync_edge.sv", "rtl/ior_sram_1p_256x64.sv", "rtl/ior_top.sv",
             "rtl/top_boundary.sv", "rtl/top_drain.sv", "rtl/top_epoch.sv", "rtl/top_merge.sv",
             "rtl/top_side.sv", "rtl/top_time_count.sv", "rtl/top_time_tap.sv",
             "tb/ior_tb_pkg.sv", "tb/ior_tb_adapter.sv", "tb/ior_tb.sv"]
-plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset", "+test=idle_capture"]
+plusargs = ["+test=rate", "+test=idle_capture"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

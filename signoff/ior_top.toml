@@ -63,13 +63,14 @@ extra_rules = false
 # Extra bench runs
 # ------------------------------------------------------------------------------
 
-# The design's twelve runs are all in use. These three count for coverage and
-# mutants: the merge rate with the shortest packets, wake-up from idle on each
-# lane and on all four, and a reset of each domain at idle.
+# The design's twelve runs are all in use. The merge rate with the shortest
+# packets counts for coverage and mutants only. Wake-up from idle and the
+# resets at idle run inside the markers and reset_ring runs, so gate-level
+# simulation covers them.
 [[extra_bench]]
 top      = "ior_tb"
 files    = ["tb/ior_tb_pkg.sv", "tb/ior_tb_adapter.sv", "tb/ior_tb.sv"]
-plusargs = ["+test=rate", "+test=idle_burst", "+test=idle_reset"]
+plusargs = ["+test=rate"]
 
 # ------------------------------------------------------------------------------
 # Port budgets

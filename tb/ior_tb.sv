@@ -1589,6 +1589,9 @@ module ior_tb;
     finish_traffic(12000);
     check_restarts(one_restart, exact);
     check_registers(1'b1, 4'hF, no_base);
+
+    // Every domain reset at idle
+    idle_reset(one_restart);
   endtask
 
   task automatic run_stalls();
@@ -1724,6 +1727,9 @@ module ior_tb;
     end
     check_restarts(one_restart, exact);
     check_registers(1'b1, 4'hF, no_base);
+
+    // Idle to burst to idle
+    idle_burst(one_restart);
   endtask
 
   task automatic run_errors();
@@ -2364,6 +2370,8 @@ module ior_tb;
     if (beats == 0)
       beat_pool[build_beats++] = {4'd1, address, 54'd0, 2'(lane), vector};
 
+    if (address_map.exists(address))
+      fail($sformatf("built packet %0d repeats address %010h", p, address));
     lane_packets[lane].push_back(p);
     address_map[address] = p;
     build_sequence[lane]++;
@@ -2397,6 +2405,34 @@ module ior_tb;
           for (int lane = 0; lane < LANES; lane++)
             for (int i = 0; i < rate_packets[phase]; i++)
               void'(add_packet(lane, rate_beats[phase], phase, rate_gap[phase]));
+      default:
+        fail($sformatf("no case is built for %s", name));
+    endcase
+    if (code_table[{2'(SYM_CONTROL), 1'b0, K28_5}] == '0)
+      fail("code table not loaded");
+    note($sformatf("case %s built: %0d packets", name, packet_count));
+  endtask
+
+  function automatic bit built_case(input string name);
+    return name == "rate";
+  endfunction
+
+  // Wake-up bursts go in behind a run's own case once its traffic is out.
+  // Every lane is held at group -1 first, and words, beats and sequence
+  // numbers carry on from the case's.
+  function automatic void add_wake_case(input string name);
+    int first;
+    first = packet_count;
+    for (int lane = 0; lane < LANES; lane++)
+      allowed_group[lane] = -1;
+    for (int p = 0; p < packet_count; p++) begin
+      build_words = (field_word(p) + field_words(p) > build_words) ? field_word(p) + field_words(p) : build_words;
+      build_beats = (field_beat(p) + field_beats(p) > build_beats) ? field_beat(p) + field_beats(p) : build_beats;
+      if (field_sequence(p) >= build_sequence[field_lane(p)])
+        build_sequence[field_lane(p)] = field_sequence(p) + 1;
+    end
+
+    case (name)
       // Groups 0 to 3 wake one lane each, group 4 all lanes
       "idle_burst":
         for (int group = 0; group <= LANES; group++)
@@ -2411,15 +2447,9 @@ module ior_tb;
             for (int i = 0; i < wake_packets; i++)
               void'(add_packet(lane, wake_beats[i], group));
       default:
-        fail($sformatf("no case is built for %s", name));
+        fail($sformatf("no wake-up case named %s", name));
     endcase
-    if (code_table[{2'(SYM_CONTROL), 1'b0, K28_5}] == '0)
-      fail("code table not loaded");
-    note($sformatf("case %s built: %0d packets", name, packet_count));
-  endtask
-
-  function automatic bit built_case(input string name);
-    return name inside {"rate", "idle_burst", "idle_reset"};
+    note($sformatf("%s: %0d packets added behind the case's %0d", name, packet_count - first, first));
   endfunction
 
   function automatic void set_start_slot(input int lane, input int slot);
@@ -2691,19 +2721,19 @@ module ior_tb;
     note($sformatf("%s: delivered, first beat %0d cycles after the pair", what, first_beat_latency));
   endtask
 
-  task automatic run_idle_burst();
+  // Wake-up of each lane alone and of all four, at the end of the markers
+  // run. The restarts expected are the run's own.
+  task automatic idle_burst(input int expected [LANES]);
     logic [31:0] value;
-    for (int lane = 0; lane < LANES; lane++)
-      allowed_group[lane] = -1;
-    power_up();
-    wait_trained();
+    add_wake_case("idle_burst");
     marker_mode = MARKERS_MANUAL;
-    stay_idle(IDLE_CYCLES, "after training");
+    stay_idle(IDLE_CYCLES, "before the first burst");
 
     // A ring access wakes the ring domain alone
     ring_read(STATION_TOP, 1, value);
-    if (value != 0)
-      fail($sformatf("top counts %0d epochs released before any marker", value));
+    if (int'(value) != releases_since_reset)
+      fail($sformatf("top counts %0d epochs released before the bursts, %0d seen", value,
+                     releases_since_reset));
 
     for (int lane = 0; lane < LANES; lane++) begin
       wake_burst(4'b0001 << lane, lane, 0, $sformatf("lane %0d waking alone", lane));
@@ -2717,20 +2747,21 @@ module ior_tb;
     marker_index++;
     expect_release(releases + 1, 40, "of an empty epoch after idle");
     check_first_beat("empty epoch after idle");
-    check_restarts(one_restart, exact);
+    check_restarts(expected, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
 
-  // Each domain's reset asserted while the block is idle, then a burst
-  task automatic run_idle_reset();
-    int expected [LANES] = '{2, 3, 2, 2};
+  // Each domain's reset asserted while the block is idle, then a burst, at
+  // the end of the reset_ring run. The receive reset restarts lane 1 once
+  // and the core reset every lane once, on top of the run's own restarts.
+  task automatic idle_reset(input int run_restarts [LANES]);
+    int expected [LANES];
     logic [31:0] value;
     for (int lane = 0; lane < LANES; lane++)
-      allowed_group[lane] = -1;
-    power_up();
-    wait_trained();
+      expected[lane] = run_restarts[lane] + 1 + int'(lane == 1);
+    add_wake_case("idle_reset");
     marker_mode = MARKERS_MANUAL;
-    stay_idle(IDLE_CYCLES, "after training");
+    stay_idle(IDLE_CYCLES, "before the resets");
 
     // Receive reset of lane 1
     #0.7;
@@ -2816,8 +2847,6 @@ module ior_tb;
       "offline_restart":   run_offline_restart();
       "ring_stopped_domain": run_ring_stopped_domain();
       "rate":              run_rate();
-      "idle_burst":        run_idle_burst();
-      "idle_reset":        run_idle_reset();
       default:             fail($sformatf("no run named %s", test_name));
     endcase
 
