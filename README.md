@@ -35,9 +35,11 @@ section 14.10):
   clock no longer blocks the ring (review items I6 and I7).
 
 The changed RTL passes the bench at both levels (twelve runs, plus extra runs
-for the merge rate, wake-up from idle, resets at idle and, at the partition,
-ring reads in capture mode) and both mutant bars, and its synthesis netlists
-give 12.68% idle power against 35.34% for the frozen RTL.
+for the merge rate and, at the partition, ring reads in capture mode) and both
+mutant bars, and its synthesis netlists give 12.68% idle power against 35.34%
+for the frozen RTL. Wake-up from idle runs at the end of the markers run and
+the resets at idle at the end of reset_ring, so gate-level simulation covers
+them.
 It is not yet built to GDS: its first partition build (run lane_idle) came out
 0.5 to 0.7 ns over the receive insertion limit and was stopped at global
 routing. RTL freeze is therefore not declared again, and the HEAD design is
@@ -75,7 +77,7 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3%; HEAD RTL by its own bench: lane 98.2% and 98.1%, top 98.2% and 97.5% | lane_skew, top_skew; HEAD bench |
 | Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 14 of 20; HEAD RTL 26 of 30, 15 of 20 | lane_skew; HEAD bench |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; HEAD RTL 27 of 30, 17 of 20 | top_skew; HEAD bench |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 16 of 20; HEAD RTL 26 of 30, 17 of 20 | top_skew; HEAD bench |
 | Partition utilization | 52% | 51.2% placed | lane_skew |
 | Partition outline | set by 52% utilization | 980.16 x 1,020.60 um (1.00 mm2) | lane_skew |
 | Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_skew |
@@ -90,10 +92,14 @@ Closed:
 - Full RTL of both levels and the self-checking testbench. On the frozen RTL
   the twelve runs pass at both levels on RTL and on both netlists of each
   level of runs lane_skew and top_skew, from signoff's three random starts and
-  from all ones. On the HEAD RTL they pass on RTL, with extra runs that count
-  for coverage and mutants (merge rate, wake-up from idle, resets at idle, and
-  at the partition ring reads in capture mode); coverage and both mutant
-  draws run in CI.
+  from all ones. On the HEAD RTL they pass on RTL and on the synthesis
+  netlists of both levels, from the same four starts, with extra runs that
+  count for coverage and mutants (merge rate, and at the partition ring reads
+  in capture mode); coverage and both mutant draws run in CI. For the top's
+  gate-level runs the partition's Liberty came from an abstract of its placed
+  stage. The partition is simulated as RTL there, so the views give only its
+  pins. No final netlist of the HEAD RTL exists, so gate-level simulation of
+  final netlists has not been run on it.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
