@@ -154,8 +154,8 @@ reason = "floor snapshot, held stable while the snapshot request is up"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["acc_write", "acc_addr"]
-reason = "ring command and address, held stable while the request is up"
+from   = ["u_core_bridge.write", "u_rx_bridge.write", "acc_addr"]
+reason = "ring command and address, held stable while the request is up; the station keeps one command per domain, which synthesis names after the bridge input it drives"
 
 [[crossing]]
 scheme = "qualified"
