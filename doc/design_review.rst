@@ -160,11 +160,12 @@ I1     Lanes send skips only and both sides are  high      Root gates at each pa
        clock nets (run top_scangate), and                  from the top's count (head_floor_idle,
        52.17% after it (run top_skew).                     Specification, sections 6.2 and 12).
                                                            The synthesis netlists give 12.68%
-                                                           (35.34% frozen). The first partition
-                                                           build, run lane_idle, came out 0.5 to
-                                                           0.7 ns over the receive insertion limit
-                                                           and was not routed, so no routed figure
-                                                           exists for this RTL.
+                                                           (35.34% frozen). The routed build of
+                                                           runs lane_root and top_root (the top
+                                                           before its repair rounds) gives 19.25%
+                                                           (18.08 of 93.91 mW); the top idles at
+                                                           32% of its own load, each partition at
+                                                           15%.
 I2     In shift mode each partition's scan_clk   medium    Each partition's scan_clk pin takes the   make flat-timing, shift   fixed in ior_top
        pin gets the scan clock about 2 ns                  core clock through a gate that only       mode
        before its core_clk pin, which comes                scan mode opens. The gate hangs on the

@@ -831,6 +831,33 @@ floor pipeline, the time registers and the snapshot path of every lane (about 52
 core and 270 receive registers a lane). The root gates of this section stop the
 partitions' share of both.
 
+12.2 Idle power with the root gates
+-----------------------------------
+
+With the root gates, the partition's final netlist (run lane_root) and the top's
+routed netlist before its repair rounds (run top_root, stage 5_4_extract) measure
+18.08 mW at idle against 93.91 mW at full load (19.25%), typical corner, with their
+typical parasitics. The target of 15% is not met. The following table splits both
+figures as in section 12.1.
+
+=================================  ========  ========  ===========================
+Group                              Idle, mW  Load, mW  Toggling at idle
+=================================  ========  ========  ===========================
+Top, all groups                    7.26      22.58
+Each partition, all groups         2.70      17.57 to 18.05
+Clock tree cells, all levels       14.18     52.61     1,294 of 9,805 cells
+Registers, all levels              3.51      28.72     1,237 of 19,226 clocked
+Clock gates, all levels            0.16      1.77      25 of 682 gates
+Other logic                        0.22      10.82
+=================================  ========  ========  ===========================
+
+Each partition now idles at about 15% of its own load, and the top at 32% of its
+own. The top's core tree up to the four core_clk pins and to the registers that
+must run (the time count, its Gray taps and the boundary compare) stays on the free
+clock by design, and the top's time taps still load their high half in every
+cycle, since Yosys's clockgate pass stops with an internal error on that enable. The figures of this build were not split further by level and group.
+The ring tree and its stations (0.80 mW) run at every load.
+
 13 Floorplan
 ============
 
@@ -1024,6 +1051,14 @@ within the window of one mean arrival. The partition's ring tree, whose 78 sinks
 arrive about 0.7 ns after its pin, therefore starts behind a chain of buffers that
 brings them to the mean arrival of the core and receive sinks, and the top balances
 its own ring sinks against that latency.
+
+With the root gates of section 12, the routed partition of run lane_root has its
+core sinks 2.51 to 3.09 ns after core_clk and its receive sinks 2.75 to 3.28 ns after
+rx_clk (slow corner), against 2.32 to 2.98 ns and 2.34 ns at most before them. The
+receive tree therefore misses its limit of 2.7 ns by 0.58 ns and its skew of 0.5 ns
+by 0.03 ns. Its registers sit behind up to three gate levels (root, unit and
+synthesis gates), each followed by a root buffer, and the mux and the root gate
+stand at the middle of their 1,440 sinks, where the tree builder places them.
 
 Port budgets count from the mean clock arrival at the registers, so insertion does
 not consume them, but each register on a port path must sit within the sign-off
@@ -1231,8 +1266,14 @@ the trees above the unit gates and the floor and time registers ran at idle
 I7). The root gates of section 12, head_floor_idle, the heartbeat snapshot and the
 ring station's per-domain requests are the changes. The outline and die stay as
 fixed above. RTL freeze is not declared again until both levels are rebuilt on the
-changed RTL and signed off, since the first partition build (run lane_idle) came
-out over the receive insertion limit.
+changed RTL and signed off. The first partition build (run lane_idle) came out over
+the receive insertion limit and was not routed. The second (run lane_root) is routed,
+but the floorplan stage sized it from the larger synthesized cell area (14,414 cells
+against 14,211) to 980.16 um by 1,035.72 um, 15.12 um taller than the outline fixed
+above, so its sign-off fails the outline goal. Its receive tree misses the limits of
+section 14.6. The next build must hold the frozen outline instead of deriving it.
+Its top (run top_root) was routed on the same die and had not finished its repair
+rounds when this was written.
 
 15 Protocol models
 ==================
@@ -1313,3 +1354,50 @@ ignore window           2 cycles after the release      the swap cycle and 2 cyc
                                                         captured while the sides still hold the
                                                         released marker, so no new marker is lost.
 ======================  ==============================  ===============================================
+
+16 Verification
+===============
+
+16.1 Testbench runs
+-------------------
+
+The top testbench checks every beat on both sides against the reference model's
+order, content and epoch, and the register values read over the ring against the
+traffic sent. Each run is chosen with +test=NAME. The design runs of the following
+table are those that sign-off runs on RTL and on the synthesis and final netlists of
+each level, the netlists from three random starts and from all ones.
+
+=====================  ==============================================================
+Run                    Content
+=====================  ==============================================================
+workload               four lanes at line rate, drain rate (FIGURE drain_mbps), power
+                       window of the full-load figure
+idle                   trained lanes sending skips, sides parked, power window of the
+                       idle figure
+reset_core             core reset during traffic and across a ring read
+reset_rx               receive resets during traffic and across a ring read
+reset_ring             ring reset, then a reset of each domain while the root gates
+                       are closed
+stalls                 side stalls of one cycle and longer, the common stall
+markers                marker capture, compare, mismatch and release, then wake-up
+                       from idle lane by lane and of all four lanes at once
+errors                 code, framing, orphan and abort records, counter saturation
+full                   full descriptor queues and payload banks, credit return
+drain_single_lane      one lane at full rate against the drain
+merge_order            merge order across lanes by stamp and floor
+offline_restart        watchdog, offline lane, credit restart, a stopped ring domain
+=====================  ==============================================================
+
+The merge rate run (rate) and, at the partition, ring reads in capture mode
+(idle_capture) are extra runs. They count for coverage and for the mutant draws but
+are not simulated on the netlists.
+
+16.2 Limits of the runs
+-----------------------
+
+Each run lasts at most about 0.5 ms of simulated time, so some states are never
+reached. The time count's bits 24 and up first toggle after 2^24 core cycles
+(146 ms), and neither the bench nor the unit benches preset the count, so a stuck
+bit above bit 23 of the count, its Gray copies or a stamp is not detected by
+simulation. The CRC and framing-drop counters do not reach their 16-bit saturation.
+Mutants in these places survive the draws and are listed in the run records.

@@ -38,3 +38,5 @@ top_freeze,2026-12-23 07:15,9373220,ior_top,final with GDS (6_final),0.135,0.000
 lane_skew,2026-12-23 09:32,ddb145e,ior_lane,final (6_final),0.573,0.000,0.042,0,0,688854,19998
 top_skew,2026-12-23 10:40,f474b8d,ior_top,final with GDS (6_final),0.116,0.000,0.058,0,0,4574611,19110
 lane_idle,2026-12-23 17:30,8fbc8a9,ior_lane,global route (GRT-0116 after 4_4_shift_slow),,,0.104,2,,680074,
+lane_root,2026-12-24 01:46,873de1e,ior_lane,final (6_final),0.485,0.000,0.054,0,0,699283,20541
+top_root,2026-12-24 03:30,873de1e,ior_top,routed repair rounds (5_5_eco_fast done; 5_6_eco_slow running),-0.640,,0.049,0,0,4630524,20717
