@@ -57,6 +57,9 @@ export CLOCK_GATE_MIN_FLOPS = 4
 # through the two side channels on Metal2 and Metal4. At 880 um the channels
 # were 48 um wide and global routing overflowed there.
 export CORE_WIDTH         = 960.0
+# Outline fixed at RTL freeze (980.16 x 1,020.60 um die), which the top's
+# floorplan and the locked die area assume. Utilization follows the netlist.
+export CORE_HEIGHT        = 997.92
 export CORE_MARGIN        = 10.0
 # Repair and timing-driven placement add buffers, in percent of the cell area
 # after the scan swap. The core is sized for the utilization after them.

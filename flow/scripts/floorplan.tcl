@@ -66,12 +66,19 @@ set core_width  [expr {$site_width * round($::env(CORE_WIDTH) / $site_width)}]
 set placed_area [expr {$cell_area * (1.0 + $::env(PLACE_GROWTH) / 100.0)}]
 set core_height [expr {($placed_area / $utilization + $macro_area) / $core_width}]
 set core_height [expr {$row_height * ceil($core_height / $row_height)}]
+
+# A hardened outline, once the top is planned around it, stays fixed
+if {[info exists ::env(CORE_HEIGHT)] && $::env(CORE_HEIGHT) ne ""} {
+  set core_height [expr {$row_height * round($::env(CORE_HEIGHT) / $row_height)}]
+}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
 puts [format "cells %.0f um2 (%d flops as scan), placed %.0f um2, macros %.0f um2" \
   $cell_area $flop_count $placed_area $macro_area]
-puts [format "core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% placed" \
+  $core_width $core_height $die_width $die_height \
+  [expr {100.0 * $placed_area / ($core_width * $core_height - $macro_area)}]]
 
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_width $die_height] \
