@@ -35,7 +35,8 @@ export ADDITIONAL_SLOW_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_slow_1p0
                               $(wildcard $(LANE_DIR)/ior_lane_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_fast_1p32V_m55C.lib) \
                               $(wildcard $(LANE_DIR)/ior_lane_fast.lib)
-export ADDITIONAL_TYP_LIBS  = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS  = $(foreach s,$(SRAMS),$(SRAM_DIR)/lib/$(s)_typ_1p20V_25C.lib) \
+                              $(wildcard $(LANE_DIR)/ior_lane_typ.lib)
 
 # Synthesis maps against the slow corner, where setup is signed off. It reads
 # the partition's SRAM views, only so that the partition's wrappers parse, and
