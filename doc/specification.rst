@@ -855,8 +855,35 @@ Each partition now idles at about 15% of its own load, and the top at 32% of its
 own. The top's core tree up to the four core_clk pins and to the registers that
 must run (the time count, its Gray taps and the boundary compare) stays on the free
 clock by design, and the top's time taps still load their high half in every
-cycle, since Yosys's clockgate pass stops with an internal error on that enable. The figures of this build were not split further by level and group.
+cycle, since Yosys's clockgate pass stops with an internal error on that enable.
 The ring tree and its stations (0.80 mW) run at every load.
+
+A split of the same idle run by cell shows where the clock tree's power goes. The
+tree builder balances the registers that stay on the free clock (synchronizers,
+watchdog, floor handshake, time count) against the gated branches with chains of
+sg13g2_buf_8 delay buffers, and these chains lie ahead of the root gates, so they
+run at idle. The following table gives the builder's delay buffers and the other
+tree buffers, summed over the four partitions and the top.
+
+===========================  =====  ==================  ========
+Cells                        Level  Toggling at idle    Idle, mW
+===========================  =====  ==================  ========
+delay buffers, core_clk      top    198 of 248          2.14
+delay buffers, core_clk      lanes  228 of 516          2.43
+delay buffers, rx_clk        lanes  176 of 308          1.60
+delay buffers, ring_clk      both   68 of 68            0.18
+other tree buffers           top    121 of 891          3.11
+other tree buffers           lanes  352 of 5,244        4.25
+===========================  =====  ==================  ========
+
+The delay buffers therefore take 6.35 of the 18.08 idle mW. The top's register
+tree, which holds its root gate and its free registers, hangs behind a chain of 21
+delay buffers from the core clock mux, and its longest chain has 51. In each
+partition, the register tree of the core root gate and the free core registers
+starts behind 20 delay buffers at the core_clk pin. Delay cells (sg13g2_dlygate4sd3_1) of the
+same delay in place of these chains, or chains moved behind the root gates with a
+short tree of their own for the free registers, would remove most of it. Neither
+is built yet.
 
 13 Floorplan
 ============
@@ -886,18 +913,21 @@ north   core_clk, core_rst_n, ring_*, scan_*
 The two epoch banks (784.5 um by 118.8 um) sit either side of the die's north
 centre in R0, with their pins facing south. The core clock pin and its mux sit in
 the gap between them. The merge and the drain are at the centre, above the
-partitions' north edges. Side A's input and output registers are at the west edge
-and side B's at the east edge.
+partitions' north edges. The placer keeps each side's input and output registers
+near the centre, beside the drain, and the side ports' nets run from the edge pins
+to them (section 14.8).
 
 13.2 Partition
 --------------
 
-The partition's core is 960 um wide and its height is set by a standard-cell
-utilization of 52%, counted as standard-cell area over core area less the macro
-footprints. The core was 880 um wide until the first routing, where the payload
-bank's side channels (48 um) overflowed. At 960 um they are 88 um wide. The
-plan's estimate of 900 um by 1,000 um assumed fewer flops than the RTL holds. The
-measured outlines are given in section 14.10. Both SRAMs keep their unrotated
+The partition's core is 960 um wide. Its height was set at RTL freeze by a
+standard-cell utilization of 52%, counted as standard-cell area over core area less
+the macro footprints, and is held at 997.92 um since then, because the top is
+planned around the partition's outline. Utilization therefore follows the netlist
+(53.0% for the HEAD RTL). The core was 880 um wide until the first routing, where
+the payload bank's side channels (48 um) overflowed. At 960 um they are 88 um wide.
+The plan's estimate of 900 um by 1,000 um assumed fewer flops than the RTL holds.
+The measured outlines are given in section 14.10. Both SRAMs keep their unrotated
 orientation, which lets Metal5 straps cross their Metal4 supply pins. Their pins lie
 along one long edge, which is the south edge in R0. The partition is arranged from
 south to north as follows:

@@ -219,6 +219,42 @@ foreach inst [$block getInsts] {
   puts "[$inst getName] scan_clk gate [$gate getName] on [$core_net getName]"
 }
 
+# The builder had padded the scan gates' clock pins with delay chains, which
+# the moves above leave without loads. They would toggle in every cycle.
+set dead_buffers 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL" || [$input_net getSigType] ne "CLOCK"} continue
+    set net [$output getNet]
+    set loads 0
+    if {$net ne "NULL"} {
+      set loads [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {!$loads} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} break
+  foreach inst $dead {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr dead_buffers [llength $dead]
+}
+puts "clock buffers without loads removed: $dead_buffers"
+
 # The port budgets' mean arrival moved with the pins, and the paths between
 # partitions and the top with it.
 read_sdc $::env(SDC_FILE)
