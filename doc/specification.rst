@@ -876,7 +876,10 @@ other tree buffers           top    121 of 891          3.11
 other tree buffers           lanes  352 of 5,244        4.25
 ===========================  =====  ==================  ========
 
-The delay buffers therefore take 6.35 of the 18.08 idle mW. The top's register
+The delay buffers therefore take 6.35 of the 18.08 idle mW. At the top, 100 of
+them (1.04 mW) sat in three chains with no load at all: the builder had padded the
+scan gates' clock pins, and the tree stage then moves those pins to the partitions'
+core_clk nets. The tree stage now removes clock buffers left without loads. The top's register
 tree, which holds its root gate and its free registers, hangs behind a chain of 21
 delay buffers from the core clock mux, and its longest chain has 51. In each
 partition, the register tree of the core root gate and the free core registers
