@@ -118,11 +118,13 @@ dict for {name net} $nets {
 }
 puts "changed cells: [llength $changed], nets rerouted: [dict size $nets]"
 
-# A round that changed nothing keeps its wires.
+# A round that changed nothing keeps its wires. The incremental global route
+# can still take the wires off nets that a repair tried and undid (149 in the
+# partition's last fast round, which changed no cell), so those are routed.
 set markers $::env(REPORT_DIR)/$::env(STAGE)_drc.rpt
 set route_args [list -output_drc $markers -output_maze $::env(REPORT_DIR)/$::env(STAGE)_maze.log \
   -drc_report_iter_step 10 -verbose 1]
-if {[dict size $nets]} {
+if {[dict size $nets] || ![design_is_routed]} {
   detailed_route {*}$route_args
 } else {
   close [open $markers w]
