@@ -52,8 +52,11 @@ $(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
 # against consumed_stamp[12] at 2.164 ns), and core_rst_n's paths to the
 # payload gate copies missed setup by 0.119 ns there. The margin covers that.
 export ECO_SETUP_MARGIN       = 0.45
-# Routed nets over 90% of the kit's slew limit at the slow corner (2.507 ns)
-# get drive buffers in the same stage, since its routing can move them.
-export ECO_SLEW_LIMIT         = 2.25
+# Routed nets over 1.5 ns of slew at the slow corner get drive buffers in the
+# same stage, since its routing can move them. The core root gate's enable
+# crosses the partition on two nets of weak drivers (a nand3_1 on 0.121 pF at
+# 1.63 ns, a nor2_2 on 0.295 pF at 1.90 ns), and resizing alone left it
+# 1.12 ns short on the frozen outline. At 1.5 ns about 40 nets qualify.
+export ECO_SLEW_LIMIT         = 1.5
 LAST_REPAIR := 5_10_eco_last
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
