@@ -135,14 +135,14 @@ $(STAGE_DIR)/6_final.gds: $(STAGE_DIR)/6_final.odb
 # Abstract for the level above
 # ------------------------------------------------------------------------------
 
-.PHONY: abstract
-abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
-
 # Views come from the routed database, each corner with its own extraction.
 # ABSTRACT_STAGE=4_4_shift_slow gives placed views with estimated wires, so
 # that the top can be placed while the partition routes.
 ABSTRACT_STAGE ?= 6_final
 ABSTRACT_DIR   ?= $(WORK_HOME)/abstract
+
+.PHONY: abstract
+abstract: $(ABSTRACT_DIR)/$(DESIGN_NAME).lef
 
 $(ABSTRACT_DIR)/$(DESIGN_NAME).lef: $(STAGE_DIR)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(SDC_FILE)
 	@mkdir -p $(dir $@)
