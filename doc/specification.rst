@@ -888,6 +888,12 @@ same delay in place of these chains, or chains moved behind the root gates with 
 short tree of their own for the free registers, would remove most of it. Neither
 is built yet.
 
+The next build (runs lane_outline and top_outline, the top measured after its routed
+slow round, stage 5_6_eco_slow) has those chains removed and gives 17.27 mW at idle
+against 92.84 mW at full load (18.60%). The top idles at 6.23 mW (28.5% of its own
+load) and each partition at 2.76 mW (15.4 to 15.8%). The clock tree cells take
+13.37 of the 17.27 idle mW, and 1,220 of their 9,217 cells toggle at idle.
+
 13 Floorplan
 ============
 
@@ -1303,10 +1309,10 @@ changed RTL and signed off. The first partition build (run lane_idle) came out o
 the receive insertion limit and was not routed. The second (run lane_root) is routed,
 but the floorplan stage sized it from the larger synthesized cell area (14,414 cells
 against 14,211) to 980.16 um by 1,035.72 um, 15.12 um taller than the outline fixed
-above, so its sign-off fails the outline goal. Its receive tree misses the limits of
-section 14.6. The next build must hold the frozen outline instead of deriving it.
-Its top (run top_root) was routed on the same die and had not finished its repair
-rounds when this was written.
+above, so its sign-off fails the outline goal. The floorplan stage now holds the
+partition's core at 997.92 um (CORE_HEIGHT), and the third build (run lane_outline)
+has the frozen outline at 53.0% placed utilization. Its receive tree misses the
+limits of section 14.6, as run lane_root's did.
 
 15 Protocol models
 ==================
