@@ -40,3 +40,5 @@ top_skew,2026-12-23 10:40,f474b8d,ior_top,final with GDS (6_final),0.116,0.000,0
 lane_idle,2026-12-23 17:30,8fbc8a9,ior_lane,global route (GRT-0116 after 4_4_shift_slow),,,0.104,2,,680074,
 lane_root,2026-12-24 01:46,873de1e,ior_lane,final (6_final),0.485,0.000,0.054,0,0,699283,20541
 top_root,2026-12-24 03:30,873de1e,ior_top,routed repair rounds (5_5_eco_fast done; 5_6_eco_slow running),-0.640,,0.049,0,0,4630524,20717
+lane_outline,2026-12-24 08:37,ad847c2,ior_lane,final (6_final),0.042,0.000,0.029,0,0,703748,20886
+top_outline,2026-12-24 10:46,11c30a1+6e086eb,ior_top,final (6_final; no GDS),0.111,0.000,0.051,0,0,4577078,

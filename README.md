@@ -40,17 +40,24 @@ mutant bars, and its synthesis netlists give 12.68% idle power against 35.34%
 for the frozen RTL. Wake-up from idle runs at the end of the markers run and
 the resets at idle at the end of reset_ring, so gate-level simulation covers
 them.
-The partition of the HEAD RTL is now built to GDS (run lane_root, flow of
-commit 873de1e): its whole `signoff run` passes 28 checks (setup +0.485 ns, hold +0.054 ns, DRC, LVS, IR drop, port skew, gate-level simulation 24 of 24 on both netlists, coverage and mutants) and fails two: goals, because the floorplan stage sized the partition from the HEAD RTL's larger cell area (14,414 synthesized cells against 14,211) to 980.16 um by 1,035.72 um, 15.12 um taller than the outline fixed at freeze, and record, whose stored figures are those of the frozen build. The
-receive tree misses its limits (insertion 3.28 ns against 2.7 ns, skew 0.53 ns
-against 0.5 ns at the slow corner), because the root gate and the mux stand at
-the middle of their sinks and the receive registers sit behind up to three gate
-levels. The top of the HEAD RTL (run top_root) is routed and was in its routed
-repair rounds when this status was written (stage 5_6_eco_slow running); it has no sign-off run,
-and the project's scripts that read the final top were not run on it. Idle
-power on the partition's final netlist and the top's routed netlist before its
-repair rounds is 19.25% of full load (typical), against 15%. RTL freeze is
-not declared again, and the HEAD design is not signed off.
+The partition of the HEAD RTL is built to GDS on the outline fixed at freeze
+(run lane_outline, flow of commit ad847c2; run lane_root had let the
+floorplan stage size it 15.12 um taller): its whole `signoff run` passes the
+outline goal, setup, hold, DRC, LVS, IR drop, crossings, coverage and gate-level
+simulation, and fails clocks on the receive tree (three registers on a clock net
+at 170.62 ps of slew against 150 ps, one of them a port register 0.66 ns from the
+mean against 0.5 ns); its last checks had not ended at this commit. The receive tree misses
+its limits (insertion 3.54 ns against 2.7 ns, sinks spread 0.82 ns against
+0.5 ns at the slow corner, read with the flow's timer), because the root gate
+and the mux stand at the middle of their sinks and the receive registers sit
+behind up to three gate levels. The top of the HEAD RTL (run top_outline) is
+built against the partition's views after its routed slow round and is routed
+to its final stage (setup +0.111 ns, hold +0.051 ns in the flow's slow timing;
+shift hold at the fast corner -0.025 ns after its last shift round); it has no
+GDS or sign-off run at this commit. Idle power on the partition's final
+netlist and the top's routed netlist after its slow round is 18.60% of full
+load (typical), against 15%. RTL freeze is not declared again, and the HEAD
+design is not signed off.
 
 The table gives the targets against the last signed-off build, runs lane_skew
 and top_skew (flow of f474b8d, RTL of 90ac3b1, records in `runs/`), except
@@ -62,8 +69,8 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane_skew |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS and levels included | top_skew |
-| Lane sign-off, HEAD RTL | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass (setup +0.485 ns, hold +0.054 ns, DRC, LVS, IR, port skew, gatesim 24 of 24, mutants); goals (outline 980.16 x 1,035.72 um against the frozen 1,020.60 um height) and record fail (open) | lane_root |
-| Top sign-off, HEAD RTL | SIGNOFF PASS | not run; routed, in its repair rounds at this commit | top_root |
+| Lane sign-off, HEAD RTL | SIGNOFF PASS | fails clocks (receive clock slew 170.62 ps against 150 ps on three registers, rx port skew 0.661 ns against 0.5 ns); outline goal, setup, hold, DRC, LVS, IR, crossings, coverage and gatesim 24 of 24 pass; mutants and the verdict had not ended at this commit (open) | lane_outline |
+| Top sign-off, HEAD RTL | SIGNOFF PASS | not run; routed to 6_final, flow setup +0.111 ns, shift hold -0.025 ns (fast) after its last shift round | top_outline |
 | Lane setup, slow corner | no negative slack | +0.573 ns in sign-off and in the flow's timing (derates in) | lane_skew |
 | Lane hold, both modes | no negative slack | +0.037 ns in sign-off (fast, shift), +0.054 ns (fast, func), +0.227 ns (slow) | lane_skew |
 | Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_skew |
@@ -76,13 +83,15 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 | Core skew across the hierarchy | 0.8 ns | 0.703 ns slow (4.172 to 4.875 ns), 0.316 ns fast | `make clock-skew` |
 | Core insertion to any sink | 5.1 ns | 4.875 ns slow | `make clock-skew` |
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.335 ns, 0.398 ns (slow) | `make clock-skew` |
-| Receive insertion and skew, HEAD RTL | 2.7 ns, 0.5 ns | 3.28 ns, 0.53 ns (slow, the partition's final extraction read with the flow's timer; `make clock-skew` not run) (open) | lane_root |
+| Receive insertion and skew, HEAD RTL | 2.7 ns, 0.5 ns | 3.563 ns, 0.820 ns (slow; 1.445 and 0.340 ns fast) (open) | `make clock-skew` (lane_outline, top_outline) |
+| Core insertion and skew across the hierarchy, HEAD RTL | 5.1 ns, 0.8 ns | 5.049 ns, 0.645 ns (slow) | `make clock-skew` (lane_outline, top_outline) |
+| Ring skew across stations, HEAD RTL | 0.5 ns | 2.425 ns slow, 0.995 ns fast: partition stations 5.08 to 5.25 ns, top station 2.82 to 3.00 ns (open) | `make clock-skew` (lane_outline, top_outline) |
 | Ring skew across stations | 0.5 ns | 0.294 ns slow | `make clock-skew` |
 | Flat timing across the hierarchy | no negative slack | setup +0.105 ns (slow, func); hold +0.059 ns (fast, func), +0.026 ns (fast, shift), +0.232 ns (slow) | `make flat-timing` |
 | Ready crossing (DR-8), pin to register | met with repeaters | a_ready 1.394 ns (slack +1.972 ns), b_ready 1.029 ns (+2.345 ns), slow, flat; partly on Metal3 | `make flat-timing`, `make ready-trace` |
 | Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.005 ns worst, 0.738 ns spread (slow); 0.720 and 0.278 ns fast | `make gray-spread` |
 | Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains | `make scan-shift` |
-| Idle standard-cell power | 15% of full load | HEAD RTL: 19.25% on the partition's final and the top's routed netlist before its repair rounds (18.08 of 93.91 mW, typical) (open); frozen RTL: 52.17% routed (45.48 of 87.18 mW); synthesis netlists 35.34% (frozen), 12.68% (HEAD) | `make idle-power` (lane_root, top_root; top_skew) |
+| Idle standard-cell power | 15% of full load | HEAD RTL: 18.60% on the partition's final and the top's routed netlist after its slow round (17.27 of 92.84 mW, typical) (open); 19.25% on runs lane_root and top_root; frozen RTL: 52.17% routed (45.48 of 87.18 mW); synthesis netlists 35.34% (frozen), 12.68% (HEAD) | `make idle-power` (lane_outline, top_outline; top_skew) |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3%; HEAD RTL by its own bench: lane 98.2% and 98.1%, top 98.2% and 97.5% | lane_skew, top_skew; HEAD bench |
@@ -152,16 +161,25 @@ Closed:
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
 - The HEAD RTL (root clock gates, idle floor and ring fixes) is not signed off
-  as a whole. Its partition (run lane_root) is routed, and its sign-off run fails on the outline goal (1,035.72 um high against the frozen 1,020.60 um) and on the record of figures, with the other 28 checks passing; its top
-  (run top_root) was routed and in its repair rounds at this commit, with no
-  sign-off run. The receive tree misses its insertion limit (3.28 ns against
-  2.7 ns) and its skew limit (0.53 ns against 0.5 ns); core insertion and skew
-  across the hierarchy are not measured on the HEAD build, since `make
-  clock-skew` needs the final top (the top's tree stage estimated 5.031 ns and
-  0.792 ns). RTL freeze is not declared again.
-- Idle power (review item I1): 19.25% of full load on the partition's final
-  netlist and the top's routed netlist before its repair rounds (run
-  top_root), against 15%; the frozen RTL's routed figure was 52.17%. This is
+  as a whole. Its partition on the frozen outline (run lane_outline) fails
+  sign-off's clock checks on the receive tree (three registers at 170.62 ps of
+  clock slew against 150 ps, a port register 0.66 ns from the mean against
+  0.5 ns); its top (run top_outline) is routed to its final stage with no GDS
+  or sign-off run, and its fast shift hold ended its last shift round at
+  -0.025 ns. The receive tree misses its insertion limit (3.54 ns against
+  2.7 ns) and its skew limit (0.82 ns against 0.5 ns). The top's slow round
+  measured core insertion 5.048 ns and spread 0.765 ns across the hierarchy
+  against the partition's views after its slow round, and `make clock-skew`
+  on the final netlists gives 5.049 ns and 0.645 ns (both met). The ring
+  sinks spread 2.425 ns across the stations against 0.5 ns: each partition
+  delays its ring tree to about 3.0 ns after its pin, and the top's ring pins
+  are not moved earlier to match (not yet looked into). RTL freeze is not
+  declared again.
+- Idle power (review item I1): 18.60% of full load on the partition's final
+  netlist and the top's routed netlist after its slow round (runs
+  lane_outline and top_outline), against 15%; the frozen RTL's routed figure
+  was 52.17%. The tree builder's delay chains ahead of the root gates take
+  about a third of the idle power (Specification, section 12.2). This is
   the second of the three attempts that the specification's target allows
   before it stays open with its best figure (the first, run lane_idle, gave no
   routed figure).
