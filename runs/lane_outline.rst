@@ -18,8 +18,8 @@ netlist is that of run lane_root (the RTL and the synthesis settings are
 unchanged). The whole ``signoff run`` passes the outline goal now, with setup,
 hold, DRC, LVS, IR drop, crossings, coverage and gate-level simulation, and fails
 clocks on the receive tree: one port register 0.66 ns from the mean (limit 0.5) and
-three clock pins at 170.62 ps of slew at the typical corner (limit 150). Its last
-checks had not ended when the project's files were committed.
+three clock pins at 170.62 ps of slew at the typical corner (limit 150). It ends in
+SIGNOFF FAIL with 27 checks passing.
 
 .. image:: lane_outline_ior_lane.png
 
@@ -104,7 +104,7 @@ bridge's request synchronizer), 0.3 ns after the rest.
 ==========
 
 ``signoff run signoff/ior_lane.toml -j 4 --record --out build/signoff/ior_lane``,
-as far as it had run at the commit:
+with its verdict:
 
 .. code-block:: text
 
@@ -121,14 +121,23 @@ as far as it had run at the commit:
            fail slew/shift/typ_1p20V_25C: 170.62 ps (at most 150), u_rx_bridge.req_sync$_DFF_P_/CLK; 3 of 4083 pins over
    PASS  coverage     3 of 3 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  goals        2 of 3 items passed
+           fail pending/*: nothing fails under the pending row ior_lane:goals: remove the row
+   FAIL  record       0 of 1 items passed
+           fail pending/*: nothing fails under the pending row ior_lane:record: remove the row
+   SIGNOFF FAIL ior_lane (not signed off): 27 passed; failed: clocks, goals, record
 
+Goals and record failed only on the pending list that the run read: the outline
+goal now passes and its row is removed, and record passed because ``--record``
+made this run's figures its own reference.
 The three receive registers of section 4 hang on a clock net whose slew is over the
 limit, which also makes them the latest receive sinks. Why the routed rounds'
 clock leaf repair (0.20 ns of slew at the slow corner) left this net alone was not
 looked into. A leaf buffer beside the three registers, as a scripted round on the routed
-database, is the fix still to be made. The record figures were written by the run
-but not kept, since the build is not signed off (runs/signoff.csv keeps those of run
-lane_skew).
+database, is the fix still to be made. The stored record figures were left as those of
+run lane_skew (runs/signoff.csv unchanged), since this build is not signed off, so
+the record row stays pending.
 
 6 Not done
 ==========

@@ -46,7 +46,9 @@ floorplan stage size it 15.12 um taller): its whole `signoff run` passes the
 outline goal, setup, hold, DRC, LVS, IR drop, crossings, coverage and gate-level
 simulation, and fails clocks on the receive tree (three registers on a clock net
 at 170.62 ps of slew against 150 ps, one of them a port register 0.66 ns from the
-mean against 0.5 ns); its last checks had not ended at this commit. The receive tree misses
+mean against 0.5 ns). The run ended in SIGNOFF FAIL with 27 checks passing;
+goals and record failed only because its pending list still named them while
+nothing failed under them (the goals row is now removed). The receive tree misses
 its limits (insertion 3.54 ns against 2.7 ns, sinks spread 0.82 ns against
 0.5 ns at the slow corner, read with the flow's timer), because the root gate
 and the mux stand at the middle of their sinks and the receive registers sit
@@ -69,7 +71,7 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane_skew |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS and levels included | top_skew |
-| Lane sign-off, HEAD RTL | SIGNOFF PASS | fails clocks (receive clock slew 170.62 ps against 150 ps on three registers, rx port skew 0.661 ns against 0.5 ns); outline goal, setup, hold, DRC, LVS, IR, crossings, coverage and gatesim 24 of 24 pass; mutants and the verdict had not ended at this commit (open) | lane_outline |
+| Lane sign-off, HEAD RTL | SIGNOFF PASS | fails clocks (receive clock slew 170.62 ps against 150 ps on three registers, rx port skew 0.661 ns against 0.5 ns); outline goal, setup, hold, DRC, LVS, IR, crossings, coverage and gatesim 24 of 24 pass; mutants pass; SIGNOFF FAIL on clocks, and on goals and record only because the run's pending list still named them with nothing failing (open) | lane_outline |
 | Top sign-off, HEAD RTL | SIGNOFF PASS | not run; routed to 6_final, flow setup +0.111 ns, shift hold -0.025 ns (fast) after its last shift round | top_outline |
 | Lane setup, slow corner | no negative slack | +0.573 ns in sign-off and in the flow's timing (derates in) | lane_skew |
 | Lane hold, both modes | no negative slack | +0.037 ns in sign-off (fast, shift), +0.054 ns (fast, func), +0.227 ns (slow) | lane_skew |
