@@ -50,5 +50,30 @@ $(eval $(call stage_rule,5_9_eco_fast,$(STAGE_DIR)/5_8_eco_shift_fast.odb,eco))
 export ECO_SETUP_MARGIN    ?= 0.10
 export ECO_PORT_HOLD_SLACK ?= 0.20
 export ECO_PORT_HOLD_CELL  ?= sg13g2_dlygate4sd1_1
-LAST_REPAIR := 5_10_eco_last
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
+
+# ------------------------------------------------------------------------------
+# Partition's final views
+# ------------------------------------------------------------------------------
+
+# The stages up to here read the partition's tree view. From here on they read
+# its final views, which sign-off reads too.
+FINAL_STAGES := 5_11_ring_delay 5_12_eco_shift_slow 5_13_eco_shift_fast 5_14_eco_fast 6_final
+$(foreach stage,$(FINAL_STAGES),$(STAGE_DIR)/$(stage).odb): \
+  LANE_DIR := $(PROJECT_ROOT)/build/flow/ior_lane/abstract
+
+# The partition's ring delay, the same cells, ahead of the top's own ring
+# sinks (ring_delay.tcl)
+export RING_CLOCK_MUX  = u_ring_clock_mux.u_mux
+export RING_DELAY_BUF  = sg13g2_buf_4
+export LANE_NETLIST    = $(PROJECT_ROOT)/build/flow/ior_lane/stages/6_final.v
+$(eval $(call stage_rule,5_11_ring_delay,$(STAGE_DIR)/5_10_eco_last.odb,ring_delay))
+
+# Hold against the final views. With the chains in, the partitions' ring
+# outputs reach the top station's frame registers 0.29 ns inside hold in shift
+# mode at the slow corner, and 0.04 ns at the fast corner in func mode; the
+# ring reset synchronizer's release misses by 0.19 ns in shift mode (slow).
+$(eval $(call stage_rule,5_12_eco_shift_slow,$(STAGE_DIR)/5_11_ring_delay.odb,eco))
+$(eval $(call stage_rule,5_13_eco_shift_fast,$(STAGE_DIR)/5_12_eco_shift_slow.odb,eco))
+$(eval $(call stage_rule,5_14_eco_fast,$(STAGE_DIR)/5_13_eco_shift_fast.odb,eco))
+LAST_REPAIR := 5_14_eco_fast
