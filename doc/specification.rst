@@ -1091,6 +1091,17 @@ arrive about 0.7 ns after its pin, therefore starts behind a chain of buffers th
 brings them to the mean arrival of the core and receive sinks, and the top balances
 its own ring sinks against that latency.
 
+The top's trees are built against the partition's view written after its routed
+slow round, before that chain exists (16 sg13g2_buf_4, 2.19 ns at the slow corner
+in the view's ring clock-to-output). The top therefore puts the same chain, the
+same cell the same number of times, ahead of each part of its ring tree that
+reaches no partition, in a routed round of its own, and its later rounds read the
+partition's final views. On the final netlists of runs lane_sinks and top_ring the
+ring sinks of all five stations lie within 4.939 to 5.260 ns at the slow corner
+(0.321 ns, limit 0.5 ns); without the chain the top station's sinks stood 2.4 ns
+ahead of the partitions' ones and the partitions' ring inputs missed hold by up
+to 0.953 ns on the final views.
+
 With the root gates of section 12, the routed partition of run lane_root has its
 core sinks 2.51 to 3.09 ns after core_clk and its receive sinks 2.75 to 3.28 ns after
 rx_clk (slow corner), against 2.32 to 2.98 ns and 2.34 ns at most before them. The
@@ -1098,6 +1109,13 @@ receive tree therefore misses its limit of 2.7 ns by 0.58 ns and its skew of 0.5
 by 0.03 ns. Its registers sit behind up to three gate levels (root, unit and
 synthesis gates), each followed by a root buffer, and the mux and the root gate
 stand at the middle of their 1,440 sinks, where the tree builder places them.
+On the final netlists of runs lane_sinks and top_ring, read across the hierarchy
+by ``make clock-skew``, the receive sinks lie 2.749 to 3.277 ns after rx_clk (slow),
+0.58 ns over the insertion limit and 0.03 ns over the skew limit, and 1.109 to
+1.348 ns at the fast corner. The partition's last round (clock_sinks.tcl) moves
+registers that arrive more than 0.3 ns after the free receive tree's median to
+nearby leaf nets; in run lane_outline three of them hung on one leaf net across
+the partition, 0.55 ns after the rest.
 
 Port budgets count from the mean clock arrival at the registers, so insertion does
 not consume them, but each register on a port path must sit within the sign-off

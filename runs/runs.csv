@@ -42,3 +42,4 @@ lane_root,2026-12-24 01:46,873de1e,ior_lane,final (6_final),0.485,0.000,0.054,0,
 top_root,2026-12-24 03:30,873de1e,ior_top,routed repair rounds (5_5_eco_fast done; 5_6_eco_slow running),-0.640,,0.049,0,0,4630524,20717
 lane_outline,2026-12-24 08:37,ad847c2,ior_lane,final (6_final),0.042,0.000,0.029,0,0,703748,20886
 top_outline,2026-12-24 10:46,11c30a1+6e086eb,ior_top,final (6_final; no GDS),0.111,0.000,0.051,0,0,4577078,
+lane_sinks,2026-12-24 16:10,4e87e45,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.042,0.000,0.035,0,0,703748,20884

@@ -1,22 +1,22 @@
 name,figure,value
-ior_lane,bench_drain_mbps,6979.3
+ior_lane,bench_drain_mbps,6951.2
 ior_lane,bench_idle_begin_ns,3131
 ior_lane,bench_idle_end_ns,17914
 ior_lane,bench_load_begin_ns,1391
 ior_lane,bench_load_end_ns,22547
-ior_lane,cell_area_um2,442485
+ior_lane,cell_area_um2,457379
 ior_lane,core_area_um2,958003
 ior_lane,die_area_um2,1.00035e+06
-ior_lane,excepted_endpoints,442
+ior_lane,excepted_endpoints,444
 ior_lane,exceptions,8
-ior_lane,hold_slack_ns,0.036629
+ior_lane,hold_slack_ns,0.035274
 ior_lane,max_delays_ns,6
 ior_lane,period_ns,8.696
-ior_lane,power_mw,10.5304
-ior_lane,setup_slack_ns,0.57302
-ior_lane,synth_cells,14211
-ior_lane,timed_endpoints,24825
-ior_lane,wire_length_um,1.28814e+06
+ior_lane,power_mw,7.06373
+ior_lane,setup_slack_ns,0.042165
+ior_lane,synth_cells,14414
+ior_lane,timed_endpoints,25445
+ior_lane,wire_length_um,1.34487e+06
 ior_top,bench_drain_mbps,6979.3
 ior_top,bench_idle_begin_ns,3131
 ior_top,bench_idle_end_ns,17914

@@ -41,22 +41,18 @@ for the frozen RTL. Wake-up from idle runs at the end of the markers run and
 the resets at idle at the end of reset_ring, so gate-level simulation covers
 them.
 The partition of the HEAD RTL is built to GDS on the outline fixed at freeze
-(run lane_outline, flow of commit ad847c2; run lane_root had let the
-floorplan stage size it 15.12 um taller): its whole `signoff run` passes the
-outline goal, setup, hold, DRC, LVS, IR drop, crossings, coverage and gate-level
-simulation, and fails clocks on the receive tree (three registers on a clock net
-at 170.62 ps of slew against 150 ps, one of them a port register 0.66 ns from the
-mean against 0.5 ns). The run ended in SIGNOFF FAIL with 27 checks passing;
-goals and record failed only because its pending list still named them while
-nothing failed under them (the goals row is now removed). The receive tree misses
-its limits (insertion 3.54 ns against 2.7 ns, sinks spread 0.82 ns against
-0.5 ns at the slow corner, read with the flow's timer), because the root gate
-and the mux stand at the middle of their sinks and the receive registers sit
-behind up to three gate levels. The top of the HEAD RTL (run top_outline) is
-built against the partition's views after its routed slow round and is routed
-to its final stage (setup +0.111 ns, hold +0.051 ns in the flow's slow timing;
-shift hold at the fast corner -0.025 ns after its last shift round); it has no
-GDS or sign-off run at this commit. Idle power on the partition's final
+(run lane_outline, flow of commit ad847c2), with one more routed round that moves
+three late receive registers off a leaf net that spanned the partition (run
+lane_sinks, flow of commit 4e87e45). Its whole `signoff run` ends in SIGNOFF PASS
+with 29 checks, and runs/signoff.csv holds its figures. The receive tree still misses its limits of the
+specification across the hierarchy (`make clock-skew`: 2.749 to 3.277 ns at the
+slow corner against 2.7 ns insertion and 0.5 ns skew), because the root gate and
+the mux stand at the middle of their sinks and the receive registers sit behind
+up to three gate levels; sign-off's own clock checks pass. The top of the HEAD
+RTL (run top_ring) is the build of run top_outline with the partition's ring
+delay chain mirrored ahead of its own ring sinks and hold rounds against the
+partition's final views, streamed to GDS; its whole sign-off run was still
+running at this commit. Idle power on the partition's final
 netlist and the top's routed netlist after its slow round is 18.60% of full
 load (typical), against 15%. RTL freeze is not declared again, and the HEAD
 design is not signed off.
@@ -71,7 +67,7 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 |---|---|---|---|
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane_skew |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS and levels included | top_skew |
-| Lane sign-off, HEAD RTL | SIGNOFF PASS | fails clocks (receive clock slew 170.62 ps against 150 ps on three registers, rx port skew 0.661 ns against 0.5 ns); outline goal, setup, hold, DRC, LVS, IR, crossings, coverage and gatesim 24 of 24 pass; mutants pass; SIGNOFF FAIL on clocks, and on goals and record only because the run's pending list still named them with nothing failing (open) | lane_outline |
+| Lane sign-off, HEAD RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks (clocks: rx port skew 0.397 ns, clock slew 123.03 ps typical; setup +0.042 ns, hold +0.035 ns) | lane_sinks |
 | Top sign-off, HEAD RTL | SIGNOFF PASS | not run; routed to 6_final, flow setup +0.111 ns, shift hold -0.025 ns (fast) after its last shift round | top_outline |
 | Lane setup, slow corner | no negative slack | +0.573 ns in sign-off and in the flow's timing (derates in) | lane_skew |
 | Lane hold, both modes | no negative slack | +0.037 ns in sign-off (fast, shift), +0.054 ns (fast, func), +0.227 ns (slow) | lane_skew |
