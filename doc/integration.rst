@@ -13,8 +13,8 @@ Gamelan-IOR Integration Notes
 Gamelan-IOR is delivered as one hardened block, ior_top, that holds four copies of
 the hardened lane partition ior_lane. The chip reads the block through the views in
 the following table. They are written by ``make views`` from the final databases of
-runs top_skew and lane_skew, without any flow stage run again, and the partition's
-own set is the one the top was built with.
+runs top_ring and lane_sinks (HEAD RTL), without any flow stage run again, and the
+partition's own set is the one the top's last rounds and sign-off read.
 
 =========================  ==================================================================
 View                       Content
@@ -34,7 +34,7 @@ The partition's set under the name ior_lane has the same form and is needed with
 the netlists and parasitics, which keep u_lane0 to u_lane3 as instances of ior_lane.
 Each view is read back once by the tool that uses it, and each read-back fails on a
 damaged copy (``make views-check-bad``). The following table gives what the read-back
-of run top_skew found.
+of run top_ring found.
 
 ==============================  =========================================================
 Read-back                       Result
@@ -42,12 +42,12 @@ Read-back                       Result
 LEF in OpenROAD                 4,140.96 x 2,071.44 um, the DEF's die; 433 signal pins
 Liberty in OpenSTA              435 pins at each corner (the LEF's, with VDD and VSS), 247
                                 clock-to-output, 183 setup and 177 hold arcs
-netlist and SPEF in OpenSTA     20,823 cells, every driver with loads annotated, at all
+netlist and SPEF in OpenSTA     21,330 cells, every driver with loads annotated, at all
                                 three corners
 boundary SDC in OpenSTA         no object missing; slow func setup +0.116 ns and fast func
-                                hold +0.059 ns on the netlist and SPEF
+                                hold +0.068 ns on the netlist and SPEF
 netlist with supplies           every supply pin on VDD or VSS
-GDS in KLayout                  one top cell of the die's size, 74 masters placed, none
+GDS in KLayout                  one top cell of the die's size, 73 masters placed, none
                                 empty, ior_lane included
 ==============================  =========================================================
 
@@ -61,7 +61,7 @@ register of the block, partitions included, as sign-off reads the layout.
 ==================
 
 The die is a 2:1 rectangle, fixed at RTL freeze, of 4,140.96 um by 2,071.44 um
-(8.58 mm2, run top_skew). The pins are on Metal3 on the west and east edges and on
+(8.58 mm2, runs top_skew and top_ring). The pins are on Metal3 on the west and east edges and on
 Metal4 on the north and south edges, as shown in the following table.
 
 ======  =====  ==================================================================================
@@ -122,20 +122,21 @@ scan_clk       north   25 MHz               tester, shift only
 
 The insertion delays from each clock pin to the block's sinks, SRAM clock pins
 included, are given in the following table. They were measured flat across the
-hierarchy by ``make clock-skew`` on the final databases of run top_skew.
+hierarchy by ``make clock-skew`` on the final databases of runs top_ring and
+lane_sinks. The receive tree is over both its limits at the slow corner (open).
 
 =============  ==============  ==============  ==========  ==========
 Clock          Slow (ns)       Fast (ns)       Limit       Skew limit
 =============  ==============  ==============  ==========  ==========
-core_clk       4.172 to 4.875  1.730 to 2.045  5.1 ns      0.8 ns
-laneN_rx_clk   1.937 to 2.335  0.797 to 1.019  2.7 ns      0.5 ns
-ring_clk       4.128 to 4.422  1.705 to 1.801              0.5 ns
+core_clk       4.405 to 5.052  1.829 to 2.189  5.1 ns      0.8 ns
+laneN_rx_clk   2.749 to 3.277  1.109 to 1.348  2.7 ns      0.5 ns
+ring_clk       4.939 to 5.260  1.997 to 2.121              0.5 ns
 =============  ==============  ==============  ==========  ==========
 
 Side and lane port budgets count from the mean clock arrival at the block's
-registers. That is 4.204 ns after the core_clk pin at the slow corner and 1.777 ns at
-the fast corner, midway between early and late, and 4.116 ns and 1.680 ns for
-ring_clk (boundary SDC headers of ``make views``, run top_skew). The chip's registers
+registers. That is 4.492 ns after the core_clk pin at the slow corner and 1.909 ns at
+the fast corner, midway between early and late, and 4.892 ns and 1.954 ns for
+ring_clk (boundary SDC headers of ``make views``, run top_ring). The chip's registers
 on these ports must be clocked at the block's pin arrival plus that mean, not at the
 block's pin.
 The window that the chip's clock may deviate from this point is derived in the
@@ -146,18 +147,18 @@ to use its whole budget.
 ==================  ==============================  ===========================
 Ports               Binding check                   Allowed deviation
 ==================  ==============================  ===========================
-side inputs         hold, fast                      at least -0.129 ns
-side inputs         setup, slow                     at most +1.094 ns
-side outputs        hold, fast                      at most +0.421 ns
-side outputs        setup, slow                     at least -0.832 ns
-laneN_credit, ack   hold, fast                      at most +0.327 ns
-ring inputs         hold, fast                      at least -0.084 ns
-ring outputs        hold, fast                      at most +0.994 ns
+side inputs         hold, fast                      at least -0.267 ns
+side inputs         setup, slow                     at most +0.795 ns
+side outputs        hold, fast                      at most +0.309 ns
+side outputs        setup, slow                     at least -1.126 ns
+laneN_credit, ack   hold, fast                      at most +0.236 ns
+ring inputs         hold, fast                      at least -0.147 ns
+ring outputs        hold, fast                      at most +1.233 ns
 ==================  ==============================  ===========================
 
 The chip's core_clk tree must therefore hold its registers on the side and lane
-ports within -0.129 ns to +0.327 ns of the block's mean core arrival, and its ring
-registers within -0.084 ns to +0.994 ns of the block's mean ring arrival. The receive
+ports within -0.267 ns to +0.236 ns of the block's mean core arrival, and its ring
+registers within -0.147 ns to +1.233 ns of the block's mean ring arrival. The receive
 data are held against laneN_rx_clk at the pin instead (section 7), so the PHY's
 clock and data need only match each other at the block's south edge. A receive clock
 may stop at any time. The lane then goes offline and recovers when the clock returns,
@@ -197,20 +198,20 @@ synchronizers within the 6.0 ns bound of a crossing, with no hold check.
 The block has 14 scan chains, one for each clock tree. scan_in[i] and scan_out[i] are
 chain i, numbered as in the Specification, section 11. The lengths in the following
 table are those that ``make scan-shift`` shifted through on the final netlists of runs
-lane_skew and top_skew.
+lane_sinks and top_ring.
 
 =========  ================  ============  ======
 Chain      Instance          Tree          Flops
 =========  ================  ============  ======
-3N         u_laneN           receive       1,429
-3N+1       u_laneN           core          2,476
-3N+2       u_laneN           ring          78
-12         top               core          2,724
-13         top               ring          74
+3N         u_laneN           receive       1,439
+3N+1       u_laneN           core          2,483
+3N+2       u_laneN           ring          161
+12         top               core          2,780
+13         top               ring          114
 =========  ================  ============  ======
 
-The block holds 18,730 scan flops. The longest chain, 12, takes 2,724 shift cycles,
-109 us at 25 MHz. The scan controls are used as shown in the following table.
+The block holds 19,226 scan flops. The longest chain, 12, takes 2,780 shift cycles,
+111 us at 25 MHz. The scan controls are used as shown in the following table.
 
 ===========  ==========  ===========  ===========================================================
 Phase        scan_mode   scan_enable  Notes
@@ -233,27 +234,27 @@ domains become paths on one clock and are not checked.
 
 The block's port budgets are the external delays of its constraints, given in the
 following table with the block's worst flat slack on the routed netlists of runs
-top_skew and lane_skew (``make boundary-timing``). Inputs are driven by an
+top_ring and lane_sinks (``make boundary-timing``). Inputs are driven by an
 sg13g2_buf_4 and outputs carry 20 fF. The budgets themselves are derived in the
 Interface Specification, section 7.
 
 =======================  ============  ================  ============  ===========  ==========
 Ports                    Clock         Input delay       Output delay  Setup, slow  Hold, fast
 =======================  ============  ================  ============  ===========  ==========
-laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.768       +1.015
+laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.602       +0.849
                          (at the pin)
-laneN_credit, laneN_ack  core_clk                        3.5 ns        +2.448       +0.327
-a_*, b_* inputs          core_clk      4.4 ns                          +1.094       +0.129
-a_*, b_* outputs         core_clk                        4.7 ns        +0.832       +0.421
-ring_in_*                ring_clk      16 ns                           +19.326      +0.084
-ring_out_*               ring_clk                        16 ns         +20.009      +0.994
-scan_in, scan_out        own tree      2.0 ns            2.0 ns        +3.250       +0.088
-core_rst_n, ring_rst_n   own clock     0.0 ns, bound                   +4.813
+laneN_credit, laneN_ack  core_clk                        3.5 ns        +3.805       +0.236
+a_*, b_* inputs          core_clk      4.4 ns                          +0.795       +0.267
+a_*, b_* outputs         core_clk                        4.7 ns        +1.126       +0.309
+ring_in_*                ring_clk      16 ns                           +18.540      +0.147
+ring_out_*               ring_clk                        16 ns         +19.633      +1.233
+scan_in, scan_out        own tree      2.0 ns            2.0 ns        +0.704       +0.182
+core_rst_n, ring_rst_n   own clock     0.0 ns, bound                   +4.094
                                        6.0 ns
 =======================  ============  ================  ============  ===========  ==========
 
 In shift mode every port has 10 ns of the 40 ns scan period outside the block,
-counted from the mean scan_clk arrival (4.397 ns slow, 1.832 ns fast). The scan
+counted from the mean scan_clk arrival (4.873 ns slow, 2.024 ns fast). The scan
 ports carry no traffic in functional mode and keep their 2.0 ns only to stay timed.
 
 The block's own constraints are written per level and mode, in the func and shift
@@ -268,33 +269,33 @@ clocks asynchronous in its own constraints.
 
 The top's Liberty model was timed in a wrapper with the boundary SDC of the func mode
 and compared with flat timing of both levels' netlists and parasitics at the same
-corner (``make boundary-timing``, databases of runs top_skew and lane_skew). The
+corner (``make boundary-timing``, databases of runs top_ring and lane_sinks). The
 following table gives the worst slack of each interface in ns, setup at the slow
 corner and hold at the fast corner, and the model's difference from flat timing.
 
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 Interface           Setup flat  Setup model  Difference  Hold flat  Hold model  Difference
 ==================  ==========  ===========  ==========  =========  ==========  ==========
-lane receive        4.768       4.945        +0.177      1.015      1.092       +0.077
-lane credit, ack    2.448       2.532        +0.084      0.327      0.335       +0.008
-side inputs         1.094       1.396        +0.302      0.129      0.233       +0.104
-side outputs        0.832       0.881        +0.049      0.421      0.418       -0.003
-ring inputs         19.326      19.646       +0.320      0.084      0.173       +0.089
-ring outputs        20.009      20.178       +0.169      0.994      0.942       -0.052
-resets              4.813       8.715        +3.902
-scan inputs         3.250       3.585        +0.335      0.088      0.191       +0.103
-scan outputs        3.502       3.512        +0.010      0.250      0.249       -0.001
+lane receive        4.602       4.879        +0.277      0.849      0.965       +0.116
+lane credit, ack    3.805       3.833        +0.028      0.236      0.239       +0.003
+side inputs         0.795       1.095        +0.300      0.267      0.377       +0.110
+side outputs        1.126       1.171        +0.045      0.309      0.306       -0.003
+ring inputs         18.540      18.867       +0.327      0.147      0.280       +0.133
+ring outputs        19.633      19.928       +0.295      1.233      1.140       -0.093
+resets              4.094       8.421        +4.327
+scan inputs         0.704       1.375        +0.671      0.354      0.485       +0.131
+scan outputs        3.962       3.987        +0.025      0.182      0.179       -0.003
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 
-The model follows flat timing on the outputs, within 0.17 ns at the slow corner and
-0.05 ns at the fast corner. On the inputs it reads both setup and hold better than
-flat timing, by up to 0.34 ns of setup and 0.27 ns of hold at the slow corner and
-0.14 ns and 0.10 ns at the fast corner. Both checks gaining at once points to the
+The model follows flat timing on the outputs, within 0.30 ns at the slow corner and
+0.10 ns at the fast corner. On the inputs it reads both setup and hold better than
+flat timing, by up to 0.67 ns of setup (the scan inputs) and 0.39 ns of hold at the
+slow corner and 0.24 ns and 0.13 ns at the fast corner. Both checks gaining at once points to the
 on-chip variation derates of 0.95 and 1.05. The wrapper applies them to the model's
 delay arcs, but the setup and hold arcs of its inputs are check arcs, which they do
 not reach, so the derated share of the input path and of the internal clock is lost.
 This cause was not confirmed further. A chip timed on the model must therefore keep
-0.35 ns of setup margin and 0.27 ns of hold margin on the block's inputs, or time the
+0.68 ns of setup margin and 0.39 ns of hold margin on the block's inputs, or time the
 block flat from its netlists and parasitics. The model times the raw resets against their recovery arcs without the
 6.0 ns crossing bound, so its reset slack is not comparable. It was written in
 functional mode only. In shift mode the partition's view times the receive chains'
@@ -304,19 +305,20 @@ ports against the lane clock ports, about 2.3 ns earlier than the layout clocks 
 =======
 
 The idle-to-load figure is taken from two bench runs on the routed netlists with
-typical parasitics at the typical corner (``make idle-power`` and ``make reports``,
-runs top_skew and lane_skew). Standard cells take 87.18 mW on the workload and 45.48
-mW at idle, 52.17% against the Specification's 15%. The SRAM macros add 8.12 mW on
-the workload. The following table gives the standard-cell power by level.
+typical parasitics at the typical corner (``make idle-power POWER_STAGE=6_final``
+and ``make reports``, runs top_ring and lane_sinks, HEAD RTL). Standard cells take
+92.86 mW on the workload and 17.21 mW at idle, 18.53% against the Specification's
+15% (open). The SRAM macros add 8.10 mW on the workload. The following table gives
+the standard-cell power by level.
 
 =========  =======  ========  ========  =======
 Level      Cells    Idle mW   Load mW   Idle %
 =========  =======  ========  ========  =======
-top        20,819   10.669    23.932    44.58
-u_lane0    20,073   8.701     15.995    54.40
-u_lane1    20,073   8.705     15.603    55.79
-u_lane2    20,073   8.702     15.781    55.14
-u_lane3    20,073   8.704     15.873    54.83
+top        21,326   6.293     21.970    28.64
+u_lane0    20,886   2.728     17.935    15.21
+u_lane1    20,886   2.729     17.464    15.63
+u_lane2    20,886   2.729     17.699    15.42
+u_lane3    20,886   2.729     17.793    15.34
 =========  =======  ========  ========  =======
 
 The following table gives it by clock domain. A cell is counted in the domain of the
@@ -327,9 +329,9 @@ domain of the data at its output. Cells that see several domains or none take un
 =============  =======  ========  ========  =======
 Domain         Cells    Idle mW   Load mW   Idle %
 =============  =======  ========  ========  =======
-core_clk       67,997   32.088    60.294    53.22
-laneN_rx_clk   5,575    3.156     6.552     48.16
-ring_clk       2,328    0.766     0.766     99.96
+core_clk       70,035   10.794    60.501    17.84
+laneN_rx_clk   5,546    1.387     7.917     17.52
+ring_clk       3,482    0.864     0.864     99.96
 =============  =======  ========  ========  =======
 
 The laneN_rx_clk row is lane 0, and lanes 1 to 3 are within 0.01 mW of it. The
@@ -338,16 +340,17 @@ following table gives the power by group.
 =================  =======  ========  ========  =======
 Group              Cells    Idle mW   Load mW   Idle %
 =================  =======  ========  ========  =======
-clock tree cells   9,219    33.109    46.235    71.61
-registers          18,730   10.941    28.629    38.22
-clock gates        639      0.826     1.612     51.25
-other logic        72,513   0.604     10.708    5.64
+clock tree cells   9,265    13.308    51.381    25.90
+registers          19,226   3.516     28.730    12.24
+clock gates        682      0.166     1.758     9.41
+other logic        75,687   0.220     10.992    2.00
 =================  =======  ========  ========  =======
 
-At idle 2,575 of the 9,219 clock tree cells and 45 of the 639 clock gates still
-toggle, 3,569 of the 18,730 registers are clocked and 721 change their output. The
-clock tree cells take 73% of the idle power, and the ring tree, which has no gate,
-runs at full power.
+At idle 1,268 of the 9,265 clock tree cells and 25 of the 682 clock gates still
+toggle, 1,237 of the 19,226 registers are clocked and 145 change their output. The
+clock tree cells take 77% of the idle power, most of them the tree builder's delay
+chains ahead of the root gates (Specification, section 12.2), and the ring tree,
+which has no gate, runs at full power.
 
 10 Adapter obligations
 ======================
@@ -409,25 +412,24 @@ The ring master must follow these rules:
 
 The limits below are the Specification's, and each stays open or untested as stated.
 
-1. Idle power is 52.17% of full load against 15% (section 9). Closing it needs an RTL
-   change after freeze, and the chip must budget for the idle figure.
-2. Hold margins are thin: +0.026 ns in flat timing in shift mode at the fast corner,
-   +0.037 ns in the partition's sign-off (fast, shift) and +0.072 ns in the top's
-   (fast, func), runs lane_skew and top_skew. The window of section 4 is derived from
-   flat functional slack only.
-3. The timing model reads the block's inputs up to 0.34 ns (setup) and 0.27 ns (hold)
+1. Idle power is 18.53% of full load against 15% (section 9), after the root clock
+   gates of the HEAD RTL, and the chip must budget for the idle figure.
+2. Hold margins are thin: +0.032 ns in flat timing at the fast corner in both modes
+   and +0.035 ns in the partition's sign-off (fast, both modes), runs lane_sinks and
+   top_ring. The window of section 4 is derived from flat functional slack only.
+3. The receive tree is over its limits across the hierarchy: 2.749 to 3.277 ns at the
+   slow corner against 2.7 ns insertion and 0.5 ns skew (section 4).
+4. The timing model reads the block's inputs up to 0.67 ns (setup) and 0.39 ns (hold)
    better than flat timing, and the raw resets differently (section 8).
    It was written in functional mode only, and its typical corner was not used by the
    top's own flow. The partition's view, which the top was built on, has the same
    form, and the top's flat timing is met with its derates.
-4. The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate, not
+5. The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate, not
    only on Metal5, and their layers were not traced again. Their flat setup slack is
    4.642 ns or more.
-5. The kit's extra DRC decks were not run on the top, and density rules are not
+6. The kit's extra DRC decks were not run on the top, and density rules are not
    checked at either level, since the block carries no metal fill. The chip's fill
    must respect the block's obstructions.
-6. A ring answer arriving after a station's time-out can be taken by the next frame,
-   and a ring acknowledge held by a stopped clock blocks the ring.
 7. The bench does not reach the saturation of the 16-bit counters or time-count bits
    24 and up, and no run drives a blocked packet's record.
 8. The SRAM cells inside the block are black boxes to the kit's DRC.

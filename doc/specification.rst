@@ -893,6 +893,10 @@ slow round, stage 5_6_eco_slow) has those chains removed and gives 17.27 mW at i
 against 92.84 mW at full load (18.60%). The top idles at 6.23 mW (28.5% of its own
 load) and each partition at 2.76 mW (15.4 to 15.8%). The clock tree cells take
 13.37 of the 17.27 idle mW, and 1,220 of their 9,217 cells toggle at idle.
+On the final netlists of both levels (runs lane_sinks and top_ring, whose top carries
+48 more ring delay buffers, section 14.6) the figure is 17.21 mW at idle against
+92.86 mW at full load (18.53%): the top 6.29 mW, each partition 2.73 mW, the clock
+tree cells 13.31 mW with 1,268 of their 9,265 cells toggling at idle.
 
 13 Floorplan
 ============
