@@ -1336,6 +1336,16 @@ partition's core at 997.92 um (CORE_HEIGHT), and the third build (run lane_outli
 has the frozen outline at 53.0% placed utilization. Its receive tree misses the
 limits of section 14.6, as run lane_root's did.
 
+RTL freeze is declared again at commit 3c9dbab, the last change of the RTL. Both
+levels built from it are signed off: the partition of run lane_outline with one more
+routed round for three late receive registers (run lane_sinks, SIGNOFF PASS with 29
+checks), and the top with the partition's ring delay mirrored ahead of its own ring
+sinks (run top_ring, SIGNOFF PASS with 30 checks). Two of the specification's targets
+stay open on this design, both in the flow rather than the RTL: idle power (18.53%
+of full load against 15%, section 12.2) and the receive tree's insertion and skew
+across the hierarchy (3.277 ns and 0.528 ns at the slow corner against 2.7 ns and
+0.5 ns, section 14.6).
+
 15 Protocol models
 ==================
 

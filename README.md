@@ -8,9 +8,9 @@ when both processor sides present the same epoch marker, delivers each epoch to
 side A and side B as identical 64-bit beats in the same cycles. The block is
 built in IHP SG13G2 for a 115 MHz core clock, with 10 SRAM macros.
 
-![Routed top with its four partitions, run top_skew](runs/top_skew_ior_top.png)
+![Routed top with its four partitions, run top_ring](runs/top_ring_ior_top.png)
 
-![Routed partition, run lane_skew](runs/lane_skew_ior_lane.png)
+![Routed partition, run lane_sinks](runs/lane_sinks_ior_lane.png)
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (start at `doc/specification.rst`).
@@ -49,17 +49,23 @@ specification across the hierarchy (`make clock-skew`: 2.749 to 3.277 ns at the
 slow corner against 2.7 ns insertion and 0.5 ns skew), because the root gate and
 the mux stand at the middle of their sinks and the receive registers sit behind
 up to three gate levels; sign-off's own clock checks pass. The top of the HEAD
-RTL (run top_ring) is the build of run top_outline with the partition's ring
-delay chain mirrored ahead of its own ring sinks and hold rounds against the
-partition's final views, streamed to GDS; its whole sign-off run was still
-running at this commit. Idle power on the partition's final
-netlist and the top's routed netlist after its slow round is 18.60% of full
-load (typical), against 15%. RTL freeze is not declared again, and the HEAD
-design is not signed off.
+RTL (run top_ring, flow of commit 4e87e45) is the build of run top_outline with
+the partition's ring delay chain mirrored ahead of its own ring sinks and hold
+rounds against the partition's final views, streamed to GDS; its whole `signoff
+run` ends in SIGNOFF PASS with 30 checks, DRC (main decks), LVS and levels
+included. Both levels of the HEAD RTL are therefore signed off by sign-off's
+own checks, and RTL freeze is declared again at commit 3c9dbab, the last
+change of the RTL (Specification, section 14.10). Two of the specification's
+targets stay open on this design: idle power, 18.53% of full load on the
+final netlists of both levels (typical) against 15%, and the receive tree's
+insertion and skew across the hierarchy. `make signoff` from a clean checkout
+and release 1.0 have not been run on it.
 
-The table gives the targets against the last signed-off build, runs lane_skew
-and top_skew (flow of f474b8d, RTL of 90ac3b1, records in `runs/`), except
-where a row names another run. The partition measures 980.16 um by 1,020.60 um
+The table gives the targets against two signed-off builds: rows marked HEAD
+RTL come from runs lane_sinks and top_ring (RTL of 3c9dbab, flow of 4e87e45),
+the other rows from runs lane_skew and
+top_skew (RTL of 90ac3b1, flow of f474b8d), except where a row names another
+run. Records are in `runs/`. The partition measures 980.16 um by 1,020.60 um
 (1.00 mm2, 51.2% placed), and the die that four of them in a row give is
 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2), with channels of 39.84 to 40.32 um.
 
@@ -68,7 +74,7 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 | Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | lane_skew |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC, LVS and levels included | top_skew |
 | Lane sign-off, HEAD RTL | SIGNOFF PASS | SIGNOFF PASS, 29 checks (clocks: rx port skew 0.397 ns, clock slew 123.03 ps typical; setup +0.042 ns, hold +0.035 ns) | lane_sinks |
-| Top sign-off, HEAD RTL | SIGNOFF PASS | not run; routed to 6_final, flow setup +0.111 ns, shift hold -0.025 ns (fast) after its last shift round | top_outline |
+| Top sign-off, HEAD RTL | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC (main decks), LVS and levels included (setup +0.116 ns, hold +0.078 ns, IR 0.085%) | top_ring |
 | Lane setup, slow corner | no negative slack | +0.573 ns in sign-off and in the flow's timing (derates in) | lane_skew |
 | Lane hold, both modes | no negative slack | +0.037 ns in sign-off (fast, shift), +0.054 ns (fast, func), +0.227 ns (slow) | lane_skew |
 | Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_skew |
@@ -81,15 +87,18 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 | Core skew across the hierarchy | 0.8 ns | 0.703 ns slow (4.172 to 4.875 ns), 0.316 ns fast | `make clock-skew` |
 | Core insertion to any sink | 5.1 ns | 4.875 ns slow | `make clock-skew` |
 | Receive insertion and skew | 2.7 ns, 0.5 ns | 2.335 ns, 0.398 ns (slow) | `make clock-skew` |
-| Receive insertion and skew, HEAD RTL | 2.7 ns, 0.5 ns | 3.563 ns, 0.820 ns (slow; 1.445 and 0.340 ns fast) (open) | `make clock-skew` (lane_outline, top_outline) |
-| Core insertion and skew across the hierarchy, HEAD RTL | 5.1 ns, 0.8 ns | 5.049 ns, 0.645 ns (slow) | `make clock-skew` (lane_outline, top_outline) |
-| Ring skew across stations, HEAD RTL | 0.5 ns | 2.425 ns slow, 0.995 ns fast: partition stations 5.08 to 5.25 ns, top station 2.82 to 3.00 ns (open) | `make clock-skew` (lane_outline, top_outline) |
+| Receive insertion and skew, HEAD RTL | 2.7 ns, 0.5 ns | 3.277 ns, 0.528 ns (slow; 1.348 and 0.239 ns fast) (open) | `make clock-skew` (lane_sinks, top_ring) |
+| Core insertion and skew across the hierarchy, HEAD RTL | 5.1 ns, 0.8 ns | 5.052 ns, 0.647 ns (slow); 2.189 ns, 0.360 ns (fast) | `make clock-skew` (lane_sinks, top_ring) |
+| Ring skew across stations, HEAD RTL | 0.5 ns | 0.321 ns slow (4.939 to 5.260 ns, all five stations), 0.125 ns fast | `make clock-skew` (lane_sinks, top_ring) |
 | Ring skew across stations | 0.5 ns | 0.294 ns slow | `make clock-skew` |
 | Flat timing across the hierarchy | no negative slack | setup +0.105 ns (slow, func); hold +0.059 ns (fast, func), +0.026 ns (fast, shift), +0.232 ns (slow) | `make flat-timing` |
+| Flat timing across the hierarchy, HEAD RTL | no negative slack | setup +0.042 ns (slow, func); hold +0.032 ns (fast, func and shift), +0.204 ns (slow, func), +0.108 ns (slow, shift) | `make flat-timing` (lane_sinks, top_ring) |
 | Ready crossing (DR-8), pin to register | met with repeaters | a_ready 1.394 ns (slack +1.972 ns), b_ready 1.029 ns (+2.345 ns), slow, flat; partly on Metal3 | `make flat-timing`, `make ready-trace` |
 | Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.005 ns worst, 0.738 ns spread (slow); 0.720 and 0.278 ns fast | `make gray-spread` |
+| Gray bits to the first synchronizer stage, HEAD RTL | 6.0 ns, spread 2.0 ns | 2.099 ns worst, 0.822 ns spread (slow); 0.768 and 0.262 ns fast | `make gray-spread` (lane_sinks, top_ring) |
 | Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains | `make scan-shift` |
-| Idle standard-cell power | 15% of full load | HEAD RTL: 18.60% on the partition's final and the top's routed netlist after its slow round (17.27 of 92.84 mW, typical) (open); 19.25% on runs lane_root and top_root; frozen RTL: 52.17% routed (45.48 of 87.18 mW); synthesis netlists 35.34% (frozen), 12.68% (HEAD) | `make idle-power` (lane_outline, top_outline; top_skew) |
+| Scan shift through every chain, HEAD RTL | every bit at its length | pass, 14 top chains and 3 partition chains, Verilator and Icarus | `make scan-shift` (lane_sinks, top_ring) |
+| Idle standard-cell power | 15% of full load | HEAD RTL: 18.53% on the final netlists of both levels (17.21 of 92.86 mW, typical) (open); 18.60% with the top after its slow round (lane_outline, top_outline); frozen RTL: 52.17% routed (45.48 of 87.18 mW); synthesis netlists 35.34% (frozen), 12.68% (HEAD) | `make idle-power POWER_STAGE=6_final` (lane_sinks, top_ring; top_skew) |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,979.3 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
 | Coverage | 90% of lines and branches | lane 97.7% and 97.1%, top 98.0% and 97.3%; HEAD RTL by its own bench: lane 98.2% and 98.1%, top 98.2% and 97.5% | lane_skew, top_skew; HEAD bench |
@@ -104,6 +113,13 @@ where a row names another run. The partition measures 980.16 um by 1,020.60 um
 
 Closed:
 
+- Both levels of the HEAD RTL (commit 3c9dbab) end their whole `signoff run`
+  in SIGNOFF PASS: the partition with 29 checks (run lane_sinks), the top with
+  30, DRC (main decks), LVS and levels included (run top_ring); runs/signoff.csv
+  holds their figures. On the same final databases `make flat-timing`,
+  `make gray-spread`, `make scan-shift`, `make utilization`, `make xcheck`,
+  `make views` and `make reports` pass or are written, and `make clock-skew`
+  meets core and ring across the hierarchy (the receive tree does not, below).
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
 - Full RTL of both levels and the self-checking testbench. On the frozen RTL
@@ -151,43 +167,42 @@ Closed:
   without supplies, SPEF and boundary SDC of both levels from their final
   databases and reads each back (`scripts/views.mk`); `make reports` writes the
   Gray-bus spread report and the idle-to-load power figure with its breakdown
-  by level, domain and group. Both ran on runs lane_skew and top_skew.
+  by level, domain and group. Both ran on runs lane_skew and top_skew, and
+  again on runs lane_sinks and top_ring (HEAD RTL).
 - The DR-8 ready crossings are traced on run top_skew (`make ready-trace`) and
   timed from pin to register in flat timing; the review row and the
   specification now state what was built.
 
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
-- The HEAD RTL (root clock gates, idle floor and ring fixes) is not signed off
-  as a whole. Its partition on the frozen outline (run lane_outline) fails
-  sign-off's clock checks on the receive tree (three registers at 170.62 ps of
-  clock slew against 150 ps, a port register 0.66 ns from the mean against
-  0.5 ns); its top (run top_outline) is routed to its final stage with no GDS
-  or sign-off run, and its fast shift hold ended its last shift round at
-  -0.025 ns. The receive tree misses its insertion limit (3.54 ns against
-  2.7 ns) and its skew limit (0.82 ns against 0.5 ns). The top's slow round
-  measured core insertion 5.048 ns and spread 0.765 ns across the hierarchy
-  against the partition's views after its slow round, and `make clock-skew`
-  on the final netlists gives 5.049 ns and 0.645 ns (both met). The ring
-  sinks spread 2.425 ns across the stations against 0.5 ns: each partition
-  delays its ring tree to about 3.0 ns after its pin, and the top's ring pins
-  are not moved earlier to match (not yet looked into). RTL freeze is not
-  declared again.
-- Idle power (review item I1): 18.60% of full load on the partition's final
-  netlist and the top's routed netlist after its slow round (runs
-  lane_outline and top_outline), against 15%; the frozen RTL's routed figure
-  was 52.17%. The tree builder's delay chains ahead of the root gates take
-  about a third of the idle power (Specification, section 12.2). This is
-  the second of the three attempts that the specification's target allows
-  before it stays open with its best figure (the first, run lane_idle, gave no
-  routed figure).
-- The DR-8 crossings run partly on Metal3 (A 1,491 of 2,244 um, B 852 of
-  1,699 um): the Metal5 guides written at global routing are lost, except on
-  the segments that the last ECO reroutes. Timing is met with repeaters.
-- Thin margins: flat hold in shift mode at the fast corner is +0.026 ns, and
-  the partition's sign-off hold is +0.037 ns (fast, shift).
-- The top's Liberty model reads input ports up to 0.34 ns (setup) and
-  0.27 ns (hold) better than flat timing (`doc/integration.rst`).
+- The receive tree misses its limits across the hierarchy on the final
+  netlists of the HEAD RTL (`make clock-skew`, runs lane_sinks and top_ring):
+  2.749 to 3.277 ns at the slow corner against 2.7 ns insertion and 0.5 ns
+  skew, because the receive root gate and the mux stand at the middle of their
+  sinks and the registers sit behind up to three gate levels. Sign-off's own
+  clock checks of the partition pass (rx port skew 0.397 ns).
+- Idle power (review item I1): 18.53% of full load on the final netlists of
+  both levels (runs lane_sinks and top_ring), against 15%; the frozen RTL's
+  routed figure was 52.17%. The tree builder's delay chains ahead of the root
+  gates take about a third of the idle power (Specification, section 12.2).
+  This is the second of the three attempts that the specification's target
+  allows before it stays open with its best figure (the first, run lane_idle,
+  gave no routed figure).
+- The top's trees are built against the partition's view from before its
+  shift round, which adds the partition's ring delay; a routed round of the top
+  mirrors that chain afterwards (run top_ring). The ring stations then meet
+  their skew (0.321 ns), but the tree builder never balances them itself.
+- The DR-8 crossings run partly on Metal3 (run top_ring, `make ready-trace`:
+  A 1,288 of 2,038 um, B 869 of 1,900 um; run top_skew: A 1,491 of 2,244 um,
+  B 852 of 1,699 um): the Metal5 guides written at global routing are lost,
+  except on the segments that a later round reroutes. Timing is met with
+  repeaters.
+- Thin margins: flat hold at the fast corner is +0.032 ns in both modes, and
+  the partition's sign-off hold is +0.035 ns (fast, both modes), runs
+  lane_sinks and top_ring.
+- The top's Liberty model reads input ports up to 0.67 ns (setup) and
+  0.39 ns (hold) better than flat timing at the slow corner (run top_ring,
+  `doc/integration.rst`).
 - Back-to-back interrupt packets on four lanes are held back by their credits
   (the merge pops one head every 3 core cycles, 38.33 M descriptors/s); DMA
   writes of one beat and more are not (Specification, section 14.4).
@@ -195,9 +210,10 @@ Open, each with its figure and cause in `signoff/pending` or the review table:
   saturation of the CRC and framing-drop counters (65,535 bad packets a lane);
   the code-error counter's saturation is tested. Mutant survivors that change
   nothing at the pins are argued in the run records, not proved.
-- Release 1.0 is not made, `make views` and `make reports` were not run on
-  the HEAD build, and `make signoff` was not run as a whole: each waits for
-  the top of the HEAD RTL to finish its rounds and pass sign-off.
+- Release 1.0 is not made, and `make signoff` has not been run from a clean
+  checkout on the HEAD design (a full rebuild of both levels takes longer than
+  the time that was left). `make views`, `make reports` and the project's
+  scripts ran on the final databases of runs lane_sinks and top_ring.
 
 ## Building and testing
 
