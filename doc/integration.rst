@@ -96,9 +96,9 @@ following table gives the measured drops.
 =========  =========  ==================  =========
 Level      Limit      Measured            Run
 =========  =========  ==================  =========
-top        1.5%       0.117% (1.41 mV)    top_skew
-partition  1.5%       0.215% (2.58 mV)    lane_skew
-block      3%         0.332% (sum)        both
+top        1.5%       0.085% (1.02 mV)    top_ring
+partition  1.5%       0.144% (1.73 mV)    lane_sinks
+block      3%         0.229% (sum)        both
 =========  =========  ==================  =========
 
 The supply current is about 80 mA on the workload (95.30 mW at the typical corner,
