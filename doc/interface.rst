@@ -52,8 +52,11 @@ scan_out           out   14     scan_clk       0      chain outputs (tied to 0 b
 
 The ports of ior_lane are listed in the following table. All outputs are
 registered. Inputs from the top are registered at the partition pins before use,
-except the clocks, the resets, the scan controls and time_gray, which feeds the
-receive synchronizer and, separately, one core register.
+except the clocks, the resets, the scan controls, time_gray, which feeds the
+receive synchronizer and, separately, one core register, and three that pass
+through logic first: ring_in_data and ring_in_frame feed the ring station's frame
+decode and hop count, head_pop passes one gate to the head_valid register, and
+time_high feeds the compare that enables its own pin register.
 
 ================  ====  =====  ========  =====  =====  ===================================================
 Port              Dir   Width  Clock     Side   Reset  Description
@@ -253,8 +256,9 @@ is still shown in cycle t, head_valid is low in cycle t+1, and the next head, if
 there is one, is shown from cycle t+2. head_pop while head_valid is low is ignored.
 head_floor never decreases while head_floor_valid is high.
 
-head_floor_idle is high while the lane is online and its core root gate is closed.
-The lane then holds no record and no descriptor, and its receive stages have been
+head_floor_idle is high while the lane is online and its core root gate is closed,
+one core cycle late: it rises in the cycle after the gate closes and is still high
+in the first cycle in which the gate is open again. The lane then holds no record and no descriptor, and its receive stages have been
 quiet for at least 8 receive cycles, so no stamp it takes later is older than 16
 cycles before the top's time count. head_floor is not updated while
 head_floor_idle is high and may be stale when it falls, which only delays the

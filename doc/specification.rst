@@ -1040,7 +1040,9 @@ The drain sends one 64-bit beat per core cycle, 7.36 Gb/s. The four lanes carry
 interrupt beats and packet overhead. The target for the workload run of the top
 testbench is a measured drain rate (FIGURE drain_mbps) of at least 6,400 Mb/s.
 
-The merge pops at most one descriptor every 3 core cycles (section 8.1). The
+While all lanes are online, the merge pops at most one descriptor every 3 core
+cycles (section 8.1); a pop from a lane that then goes offline can be followed by
+another lane's pop two cycles later. The
 shortest DMA packet (one beat) takes 22 symbols with its SOP and EOP, 11 receive
 cycles or 12.65 core cycles, so four lanes of DMA writes of any length offer at most
 one packet every 3.16 core cycles and pass at line rate. An interrupt packet takes 14
