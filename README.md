@@ -206,6 +206,16 @@ Open, each with its figure and cause in `signoff/pending` or the review table:
 - Back-to-back interrupt packets on four lanes are held back by their credits
   (the merge pops one head every 3 core cycles, 38.33 M descriptors/s); DMA
   writes of one beat and more are not (Specification, section 14.4).
+- Read against the RTL this session, without a bench run: while a lane's
+  receive side sleeps and its core side stays awake (payload beats still in
+  the bank), the heartbeat snapshots carry a frozen count, so the lane's
+  head_floor stands still until head_floor_idle rises; no document states a
+  rate at which the floor must advance. The margin that Specification 6.2
+  gives for the idle bound (count - 1, 10 cycles) was not reproduced from its
+  own figures (about count - 3 against a bound of count - 17); the bound holds
+  either way. Two RTL comments disagree with the RTL (lane_elastic.sv on the
+  heartbeat's only user, ior_lane.sv on the time synchronizer's clock); the
+  frozen RTL was left unchanged.
 - The bench does not reach time-count bits 24 and up (2^24 cycles) or the
   saturation of the CRC and framing-drop counters (65,535 bad packets a lane);
   the code-error counter's saturation is tested. Mutant survivors that change
