@@ -99,7 +99,26 @@ the workload (4.58 mW of it in the clock group), cell area 457,379 um2, wire len
 1,344,868 um. The pending rows ior_lane:clocks and ior_lane:record were removed
 before the run.
 
-5 Not done
+5 Release bars
+==============
+
+``signoff run signoff/ior_lane.toml -j 7 --release --out build/signoff/release_ior_lane``
+on the same databases:
+
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 1 (all): rtl/ior_clock_gate.sv:12: u_rx.u_align.u_symbol_clock_gate.scan_mode stuck at 1 at pin SCE of u_rx_root_gate.u_gate
+           note: survivor 18 (all): rtl/ior_clock_mux.sv:12: u_rx_clock_mux.clk_scan stuck at 0 at pin A1 of u_rx_clock_mux.u_mux
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL ior_lane (not signed off): 29 passed; failed: mutants
+
+At a release only the design's own twelve runs count; the extra run with ring reads
+in capture mode, which catches the two scan mutants above, does not. Both stay as
+misses until one of the twelve runs reaches them.
+
+6 Not done
 ==========
 
 The receive tree still misses the insertion and skew limits of the specification as

@@ -133,7 +133,14 @@ clock slew 100.19 ps (typical), IR drop 0.085% (1.02 mV), 0 DRC violations, powe
 39.66 mW on the workload (the top's own cells and SRAM), coverage 98.17% of lines and
 97.48% of branches, 65,919 logic cells in all levels.
 
-6 Not done
+6 Release bars
+==============
+
+``signoff run signoff/ior_top.toml -j 7 --release --out build/signoff/release_ior_top``
+on the same databases ends in SIGNOFF PASS with 31 checks, record included. The
+partition's release run fails its mutant bar (run lane_sinks).
+
+7 Not done
 ==========
 
 The receive tree misses its insertion and skew limits across the hierarchy, and idle

@@ -109,6 +109,24 @@ run. Records are in `runs/`. The partition measures 980.16 um by 1,020.60 um
 | Die | 2:1, channels at most 60 um | 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | top_skew |
 | Cells | 13,000 a partition, 10,000 top, 62,000 block | 13,263 logic (19,998 routed) a partition; 11,497 logic at the top; 64,549 logic in all levels | lane_skew, top_skew |
 
+## Release
+
+Release 1.0 is not made. `make signoff` from a clean checkout has not been run
+on the HEAD design. As a trial of the release bars, `signoff run --release` was
+run on the final databases of runs lane_sinks and top_ring (this checkout's
+build, flow of 4e87e45, RTL of 3c9dbab):
+
+- ior_lane: SIGNOFF FAIL, 29 passed; failed: mutants. At a release only the
+  design's own twelve runs count, and they catch 25 of 30 of the partition's
+  draw (83.3% against 85%). The survivors include the receive root gate's
+  scan_mode input stuck at 1 and the receive clock mux's scan clock stuck at 0,
+  which only the extra run with ring reads in capture mode catches. This is a
+  release miss until the twelve runs reach them.
+- ior_top: SIGNOFF PASS, 31 checks, record included.
+
+The design is therefore not released, and is signed off only by the two
+whole runs without release bars (runs lane_sinks and top_ring).
+
 ## Closed and open
 
 Closed:
@@ -222,7 +240,8 @@ Open, each with its figure and cause in `signoff/pending` or the review table:
   nothing at the pins are argued in the run records, not proved.
 - Release 1.0 is not made, and `make signoff` has not been run from a clean
   checkout on the HEAD design (a full rebuild of both levels takes longer than
-  the time that was left). `make views`, `make reports` and the project's
+  the time that was left). `signoff run --release` on this build fails the
+  partition on its mutant bar (25 of 30 by the design's own runs; see Release). `make views`, `make reports` and the project's
   scripts ran on the final databases of runs lane_sinks and top_ring.
 
 ## Building and testing
