@@ -114,9 +114,10 @@ on the same databases:
    PASS  record       20 of 20 items passed
    SIGNOFF FAIL ior_lane (not signed off): 29 passed; failed: mutants
 
-At a release only the design's own twelve runs count; the extra run with ring reads
-in capture mode, which catches the two scan mutants above, does not. Both stay as
-misses until one of the twelve runs reaches them.
+At a release only the design's own twelve runs count. The extra run with ring reads
+in capture mode catches survivor 18 in the run without release bars and does not
+count here; survivor 1 survives both runs, as do survivors 5, 10 and 21. They stay
+as misses until one of the twelve runs reaches them.
 
 6 Not done
 ==========

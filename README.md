@@ -118,10 +118,11 @@ build, flow of 4e87e45, RTL of 3c9dbab):
 
 - ior_lane: SIGNOFF FAIL, 29 passed; failed: mutants. At a release only the
   design's own twelve runs count, and they catch 25 of 30 of the partition's
-  draw (83.3% against 85%). The survivors include the receive root gate's
-  scan_mode input stuck at 1 and the receive clock mux's scan clock stuck at 0,
-  which only the extra run with ring reads in capture mode catches. This is a
-  release miss until the twelve runs reach them.
+  draw (83.3% against 85%). The one more survivor than in the run without
+  release bars is the receive clock mux's scan clock stuck at 0, which only the
+  extra run with ring reads in capture mode catches; the receive root gate's
+  scan_mode input stuck at 1 survives both. This is a release miss until the
+  twelve runs reach them.
 - ior_top: SIGNOFF PASS, 31 checks, record included.
 
 The design is therefore not released, and is signed off only by the two
