@@ -236,6 +236,7 @@ module ior_lane #(
   logic        consumed;
   logic [2:0]  consumed_status;
   logic [31:0] consumed_stamp;
+  logic        consumed_drop;
   logic [31:0] time_low;
   logic [4:0]  reserved;
   logic        restart_wait;
@@ -366,6 +367,7 @@ module ior_lane #(
     .consumed            (consumed),
     .consumed_status     (consumed_status),
     .consumed_stamp      (consumed_stamp),
+    .consumed_drop       (consumed_drop),
     .time_low            (time_low),
     .restart_wait        (restart_wait),
     .head_floor          (head_floor),
@@ -440,6 +442,7 @@ module ior_lane #(
     .consumed        (consumed),
     .consumed_status (consumed_status),
     .consumed_stamp  (consumed_stamp),
+    .consumed_drop   (consumed_drop),
     .pushed          (push),
     .flush           (flush_busy),
     .restart_req     (restart_req),

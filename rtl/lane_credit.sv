@@ -13,6 +13,7 @@ module lane_credit #(
   input  logic        consumed,
   input  logic [2:0]  consumed_status,
   input  logic [31:0] consumed_stamp,
+  input  logic        consumed_drop,
   input  logic        pushed,
   input  logic        flush,
   input  logic        restart_req,
@@ -68,7 +69,9 @@ module lane_credit #(
   assign uncertain = (consumed_status == STATUS_FRAMING) | (consumed_status == STATUS_ORPHAN)
                    | (consumed_status == STATUS_ABORT) | (consumed_status == STATUS_RESTART);
 
-  assign restart_trigger = restart_req | (consumed & uncertain);
+  // A dropped packet (consumed_drop) gets no ack, so the adapter's acks
+  // would no longer name their packets without a restart.
+  assign restart_trigger = restart_req | (consumed & uncertain) | consumed_drop;
 
   // A restart acknowledge counts only while the latest request is out and
   // was seen by the receive side before the K28.3 arrived. A stale one would

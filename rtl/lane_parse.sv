@@ -47,6 +47,7 @@ module lane_parse #(
   output logic        consumed,
   output logic [2:0]  consumed_status,
   output logic [31:0] consumed_stamp,
+  output logic        consumed_drop,
   output logic [31:0] time_low,
   input  logic        restart_wait,
 
@@ -68,6 +69,8 @@ module lane_parse #(
   // Codes
   // --------------------------------------------------------------------------
   localparam logic [2:0] STATUS_GOOD        = 3'd0;
+  localparam logic [2:0] STATUS_CODE        = 3'd1;
+  localparam logic [2:0] STATUS_OVERFLOW    = 3'd7;
   localparam logic [2:0] STATUS_RESTART     = 3'd5;
   localparam logic [2:0] STATUS_RESTART_ACK = 3'd6;
 
@@ -466,6 +469,15 @@ module lane_parse #(
   assign consumed        = rec_pop;
   assign consumed_status = record_status;
   assign consumed_stamp  = record_stamp;
+
+  // A record consumed outside a restart wait that drops its packet without an
+  // ack: CODE and OVERFLOW, and GOOD records that fail the CRC, header or
+  // length check. The adapter counts every ack against its oldest packet, so
+  // such a drop starts a credit restart like a FRAMING record.
+  assign consumed_drop = ~restart_wait
+                       & (((state == STATE_COMMIT) & ~packet_good)
+                          | ((state == STATE_DROP)
+                             & ((record_status == STATUS_CODE) | (record_status == STATUS_OVERFLOW))));
   assign time_low        = now[31:0];
 
   assign push_time = stamp_zero ? 56'd0 : {stamp_high, record_stamp};

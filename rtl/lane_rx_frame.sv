@@ -59,8 +59,10 @@ module lane_rx_frame (
   localparam logic [2:0] STATUS_RESTART_ACK = 3'd6;
   localparam logic [2:0] STATUS_OVERFLOW    = 3'd7;
 
-  // ABORT at byte 269 or in the 192nd cycle after the SOP. An SOP within 8
-  // cycles of a flush is ignored, so its data ends as an orphan run.
+  // ABORT at byte 269, or at the 385th symbol counted from the SOP (the SOP
+  // is the first) when no EOP or SOP has ended the packet by its 384th
+  // symbol: 192 receive cycles of line time at every symbol offset. An SOP
+  // within 8 cycles of a flush is ignored, so its data ends as an orphan run.
   localparam logic [8:0] MAX_BYTES = 9'd268;
   localparam logic [7:0] MAX_AGE   = 8'd191;
   localparam logic [3:0] GUARD     = 4'd8;
@@ -251,6 +253,7 @@ module lane_rx_frame (
   logic [31:0] run_stamp_q;
   logic [8:0]  bytes_q;
   logic [7:0]  age_q;
+  logic        late_q;
   logic [6:0]  words_q;
   logic [1:0]  pack_count_q;
   logic [23:0] pack_q;
@@ -284,7 +287,10 @@ module lane_rx_frame (
   assign record_stuck  = record_valid && record_full;
   assign link_lost     = !valid_q && linked_q;
   assign restart_seen  = restart_toggle != toggle_seen_q;
-  assign age_abort     = valid_q && frame_q.in_packet && age_q == MAX_AGE;
+  // age_q counts the words after the SOP's word. A packet whose SOP was
+  // symbol 1 of its word (late_q) may still end with symbol 0 of word 192.
+  assign age_abort     = valid_q && frame_q.in_packet && age_q == MAX_AGE
+                         && !(late_q && step0.packet_end);
   assign live          = valid_q && !age_abort && !restart_seen;
   assign guard_active  = guard_q != 4'd0;
   assign ack_allowed   = frame_q.waiting && !owed_q && !record_stuck && !hold_valid_q && ack_guard_q == 7'd0;
@@ -477,6 +483,7 @@ module lane_rx_frame (
       run_stamp_q       <= '0;
       bytes_q           <= '0;
       age_q             <= '0;
+      late_q            <= 1'b0;
       words_q           <= '0;
       pack_count_q      <= '0;
       pack_q            <= '0;
@@ -518,6 +525,7 @@ module lane_rx_frame (
       if (start0 || start1) begin
         run_stamp_q <= time_now;
         age_q       <= '0;
+        late_q      <= start1;
         overflow_q  <= 1'b0;
         blocked_q   <= 1'b0;
       end else if (live && (step0.orphan_start || step1.orphan_start)) begin

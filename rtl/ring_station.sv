@@ -145,14 +145,13 @@ module ring_station #(
   // request still up after a time-out keeps its own command, and the other
   // domain can be served meanwhile. acc_wdata also carries the read data of
   // the reply. It is overwritten at the edge that lowers acc_req, long after
-  // the target sampled it.
+  // the target sampled it. The command has no reset: a ring reset withdraws
+  // the request, but a bridge that has already seen it takes the command
+  // two of its own edges later, so the command must not change under it.
+  // It is qualified by the request everywhere it is read.
   for (genvar d = 0; d < DOMAINS; d++) begin : g_command
-    always_ff @(posedge ring_clk or negedge ring_rst_n) begin
-      if (!ring_rst_n) begin
-        acc_write[d] <= 1'b0;
-        acc_addr[d]  <= '0;
-        acc_wdata[d] <= '0;
-      end else if (raise[d]) begin
+    always_ff @(posedge ring_clk) begin
+      if (raise[d]) begin
         acc_write[d] <= frame_write;
         acc_addr[d]  <= frame_addr;
         acc_wdata[d] <= frame_data;

@@ -155,7 +155,7 @@ reason = "floor snapshot, held stable while the snapshot request is up"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_core_bridge.write", "u_rx_bridge.write", "acc_addr"]
-reason = "ring command and address, held stable while the request is up; the station keeps one command per domain, which synthesis names after the bridge input it drives"
+reason = "ring command and address, held stable while the request is up and not reset by ring_rst_n, so a bridge that saw the request before a ring reset takes it unchanged; the station keeps one command per domain, which synthesis names after the bridge input it drives"
 
 [[crossing]]
 scheme = "qualified"

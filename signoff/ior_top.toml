@@ -99,7 +99,7 @@ reason = "ring access request and the register bridge's acknowledge, four-phase"
 scheme = "qualified"
 from   = ["acc_write", "acc_addr", "acc_wdata"]
 to     = ["reg_wr", "reg_rd", "reg_addr", "reg_wdata"]
-reason = "ring command, address and write data, held stable while the request is up"
+reason = "ring command, address and write data, held stable while the request is up and not reset by ring_rst_n, so a bridge that saw the request before a ring reset takes it unchanged"
 
 [[crossing]]
 scheme = "qualified"
