@@ -29,6 +29,7 @@ EDIT_K28_3_SLOT0 = 11
 EDIT_K28_3_SLOT1 = 12
 EDIT_ORPHAN_K28_3 = 13
 EDIT_ORPHAN_ERROR = 14
+EDIT_CODE_SOP = 15
 
 # Gap that holds a packet until the restart caused by the one before it
 GAP_WAIT = 4095
@@ -62,6 +63,7 @@ class Case:
         self.words = []
         self.beats = []
         self.sequence = [0, 0, 0, 0]
+        self.last_outcome = [DELIVER] * 4
         self.addresses = set()
 
     def address(self, beats):
@@ -91,8 +93,10 @@ class Case:
         if edit == EDIT_EMPTY:
             data = b""
         symbols = model.data_symbols(data)
-        if edit in (EDIT_CODE, EDIT_DISPARITY):
+        if edit in (EDIT_CODE, EDIT_DISPARITY, EDIT_CODE_SOP) and position < len(data):
             symbols[position] = model.Symbol(0, error=True)
+        if edit == EDIT_CODE_SOP:
+            symbols[position + 2] = model.Symbol(model.SOP, True)
         if edit == EDIT_K23_7:
             symbols[position] = model.Symbol(0xF7, True)
         # The slot edits move K28.3 to the next byte when the adapter sends
@@ -114,7 +118,19 @@ class Case:
             end = [model.Symbol(model.RESTART_ACK, True)]
         if edit == EDIT_ORPHAN_ERROR:
             end = [model.Symbol(0, error=True), model.Symbol(model.EOP, True)]
+        # A code error at the position after the last byte replaces the EOP
+        if edit == EDIT_CODE and position == len(data):
+            end = [model.Symbol(0, error=True)]
         return [start] + symbols + end
+
+    @staticmethod
+    def first_outcome(frame):
+        status = frame.records[0][0]
+        delivered, reason = model.parse_record(status, frame.records[0][2])
+        if delivered:
+            return DELIVER
+        return {"CRC": DROP_CRC, "CODE": DROP_CODE, "FRAMING": DROP_FRAMING,
+                "ORPHAN": DROP_ORPHAN, "ABORT": DROP_ABORT, "HEADER": DROP_HEADER}[reason]
 
     def outcome(self, packet, edit, position):
         # EDIT_CUT_SOP is closed by the next packet's start, which is what the
@@ -128,16 +144,17 @@ class Case:
         if edit == EDIT_CUT_STALL:
             return DROP_ABORT
         frame.push(model.Symbol(model.SKIP, True))
-        status = frame.records[0][0]
-        delivered, reason = model.parse_record(status, frame.records[0][2])
-        if delivered:
-            return DELIVER
-        return {"CRC": DROP_CRC, "CODE": DROP_CODE, "FRAMING": DROP_FRAMING,
-                "ORPHAN": DROP_ORPHAN, "ABORT": DROP_ABORT, "HEADER": DROP_HEADER}[reason]
+        return self.first_outcome(frame)
 
-    def add(self, packet, edit=EDIT_NONE, position=0, gap=0, group=0, start=0):
+    def settle(self, lane):
+        # Gap of the next packet on a lane: one behind a drop waits for the
+        # credit restart that the drop causes, so it is not voided by it
+        return GAP_WAIT if self.last_outcome[lane] != DELIVER else 0
+
+    def add(self, packet, edit=EDIT_NONE, position=0, gap=0, group=0, start=0, outcome=None):
         lane = packet.lane
-        outcome = self.outcome(packet, edit, position)
+        if outcome is None:
+            outcome = self.outcome(packet, edit, position)
         words = packet.wire_words()
         expected = packet.beats_out() if outcome == DELIVER else []
         entry = (lane << 124 | outcome << 120 | edit << 116 | group << 112 |
@@ -148,7 +165,22 @@ class Case:
         self.words.extend(words)
         self.beats.extend(expected)
         self.sequence[lane] += 1
+        self.last_outcome[lane] = outcome
         return outcome
+
+    def add_joined(self, first, second, skips, gap=0, group=0):
+        # The first packet's EOP and the second's SOP both arrive as code
+        # errors, with skips between, so both end in one CODE record
+        end = len(first.wire_bytes())
+        frame = model.RxFrame()
+        symbols = (self.symbols(first, EDIT_CODE, end) + [model.Symbol(model.SKIP, True)] * skips +
+                   self.symbols(second, EDIT_SOP_CODE, 0) + [model.Symbol(model.SKIP, True)])
+        for symbol in symbols:
+            frame.push(symbol)
+        assert len(frame.records) == 1
+        outcome = self.first_outcome(frame)
+        self.add(first, EDIT_CODE, end, gap=gap, group=group, outcome=outcome)
+        self.add(second, EDIT_SOP_CODE, 0, gap=skips, group=group, outcome=outcome)
 
     def traffic(self, lane, count, group=0, start=0, interrupt_share=0.25, beats=None,
                 first_gap=None):
@@ -237,7 +269,7 @@ def errors():
         packet = case.packet(0)
         if index in (2, 5, 9):
             packet.crc_xor = 1 << rng.randrange(32)
-        case.add(packet)
+        case.add(packet, gap=case.settle(0))
     case.add(case.packet(0, beats=33))
     case.traffic(0, 4, first_gap=GAP_WAIT)
 
@@ -265,26 +297,27 @@ def errors():
     for index in range(14):
         packet = case.packet(3)
         size = len(packet.wire_bytes())
+        gap = case.settle(3)
         if index in (1, 6, 11):
-            case.add(packet, EDIT_CODE, rng.randrange(size))
+            case.add(packet, EDIT_CODE, rng.randrange(size), gap=gap)
         elif index in (3, 8):
-            case.add(packet, EDIT_DISPARITY, rng.randrange(size))
+            case.add(packet, EDIT_DISPARITY, rng.randrange(size), gap=gap)
         elif index == 12:
             packet.header_type = 0x03
-            case.add(packet)
+            case.add(packet, gap=gap)
         elif index == 13:
             packet = case.packet(3, beats=4)
             packet.header_beats = 5
-            case.add(packet)
+            case.add(packet, gap=gap)
         else:
-            case.add(packet)
+            case.add(packet, gap=gap)
 
     # Control symbols inside packets on lane 3
     for index in range(6):
         packet = case.packet(3)
         size = len(packet.wire_bytes())
         edit = [EDIT_K23_7, EDIT_SKIP, EDIT_K28_3, EDIT_SKIP, EDIT_NONE, EDIT_SKIP][index]
-        case.add(packet, edit, rng.randrange(1, size))
+        case.add(packet, edit, rng.randrange(1, size), gap=case.settle(3))
     case.traffic(3, 4)
 
     # CRC and code errors, K28.3 in both symbol slots and a DMA header with
@@ -292,19 +325,19 @@ def errors():
     for lane in range(4):
         packet = case.packet(lane, beats=rng.randint(2, 8))
         packet.crc_xor = 1 << rng.randrange(32)
-        case.add(packet)
-        case.traffic(lane, 1)
+        case.add(packet, gap=case.settle(lane))
+        case.traffic(lane, 1, first_gap=GAP_WAIT)
         packet = case.packet(lane, beats=rng.randint(2, 8))
         case.add(packet, EDIT_CODE, rng.randrange(8, len(packet.wire_bytes()) - 1))
-        case.traffic(lane, 1)
+        case.traffic(lane, 1, first_gap=GAP_WAIT)
         for edit in (EDIT_K28_3_SLOT0, EDIT_K28_3_SLOT1):
             packet = case.packet(lane, beats=rng.randint(2, 8))
             case.add(packet, edit, rng.randrange(8, len(packet.wire_bytes()) - 2))
-            case.traffic(lane, 1)
+            case.traffic(lane, 1, first_gap=GAP_WAIT)
         packet = case.packet(lane, beats=rng.randint(1, 8))
         packet.vector = rng.randrange(1, 256)
         case.add(packet)
-        case.traffic(lane, 1)
+        case.traffic(lane, 1, first_gap=GAP_WAIT)
 
     # Orphan runs ended by K28.3 or by a code error in either slot, each
     # followed by its restart
@@ -371,6 +404,18 @@ def lane_unit():
     case.traffic(0, 20, group=1, beats=32)
     case.traffic(0, 4, group=2, beats=32)
     case.traffic(0, 4, group=2, interrupt_share=1.0)
+
+    # A 32-beat write with a code error at data byte 1 and an SOP at byte 3
+    # (a CODE record, then a GOOD one that fails its check), then the bank
+    # filled again. The bench releases each group once the restart before it
+    # has completed.
+    case.add(case.packet(0, beats=32), EDIT_CODE_SOP, 1, group=3)
+    case.traffic(0, 20, group=4, beats=32)
+
+    # Three pairs joined into one CODE record each, then interrupts
+    for index in range(3):
+        case.add_joined(case.packet(0, beats=2), case.packet(0, beats=2), 4, group=5 + index)
+    case.traffic(0, 4, group=8, interrupt_share=1.0)
     return case
 
 

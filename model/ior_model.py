@@ -283,7 +283,7 @@ class RxFrame:
             return
         if symbol.control and symbol.value == SOP:
             if self.in_packet:
-                self.close(FRAMING)
+                self.close(CODE if self.error else FRAMING)
             self.in_packet = True
             return
         if symbol.control and symbol.value == EOP:
@@ -332,9 +332,18 @@ def parse_record(status, data):
     return False, "HEADER"
 
 
-def restarts_credits(status):
-    """Records that leave the adapter's packet count uncertain."""
-    return status in (FRAMING, ORPHAN, ABORT, RESTART)
+def restarts_credits(status, reason, waiting):
+    """A consumed record that starts a credit restart.
+
+    FRAMING, ORPHAN, ABORT and RESTART records leave the adapter's packet
+    count uncertain and always restart. Any other record that drops its
+    packet gets no ack, so it restarts too, but only outside a restart wait.
+    """
+    if status in (FRAMING, ORPHAN, ABORT, RESTART):
+        return True
+    if status == RESTART_ACK_RECORD:
+        return False
+    return reason != "GOOD" and not waiting
 
 
 def lane_counter(status, reason):
@@ -495,7 +504,23 @@ def self_test():
         frame.push(symbol)
     assert [r[0] for r in frame.records] == [FRAMING, CODE]
     assert frame.code_errors == 1
-    assert restarts_credits(FRAMING) and not restarts_credits(CODE)
+
+    # A code error and then an SOP inside a packet end it as CODE
+    frame = RxFrame()
+    for symbol in [Symbol(SOP, True), Symbol(1), Symbol(0, error=True), Symbol(2), Symbol(3),
+                   Symbol(SOP, True), Symbol(4), Symbol(5), Symbol(6), Symbol(7), Symbol(EOP, True)]:
+        frame.push(symbol)
+    assert [r[0] for r in frame.records] == [CODE, GOOD]
+
+    # Restarts: always after FRAMING, ORPHAN, ABORT and RESTART, after other
+    # drops only outside a restart wait, never after a delivered packet
+    for waiting in (False, True):
+        assert restarts_credits(FRAMING, "FRAMING", waiting)
+        assert restarts_credits(RESTART, "RESTART", waiting)
+        assert not restarts_credits(GOOD, "GOOD", waiting)
+        assert not restarts_credits(RESTART_ACK_RECORD, "RESTART_ACK", waiting)
+        for status, reason in ((CODE, "CODE"), (OVERFLOW, "OVERFLOW"), (GOOD, "CRC"), (GOOD, "HEADER")):
+            assert restarts_credits(status, reason, waiting) == (not waiting)
     assert lane_counter(GOOD, "HEADER") == 3 and lane_counter(GOOD, "CRC") == 2
     assert lane_counter(GOOD, "GOOD") is None
 

@@ -705,11 +705,25 @@ module ior_tb;
   // ==========================================================================
   // Run control
   // ==========================================================================
+  // The adapters' view against delivery: every packet taken as acknowledged
+  // was delivered, unless a core reset lost it, and none came out unacknowledged
+  function automatic void check_acked();
+    for (int p = 0; p < packet_count; p++) begin
+      if (acked[p] && !delivered[p] && !optional[p])
+        fail($sformatf("lane %0d packet %0d taken as acknowledged by the adapter, never delivered",
+                       field_lane(p), field_sequence(p)));
+      if (delivered[p] && !acked[p])
+        fail($sformatf("lane %0d packet %0d delivered, never acknowledged to the adapter",
+                       field_lane(p), field_sequence(p)));
+    end
+  endfunction
+
   task automatic wait_cycles(input longint count);
     repeat (count) @(negedge core_clk);
   endtask
 
   task automatic finish_run();
+    check_acked();
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1763,6 +1777,10 @@ module ior_tb;
     check_restarts(expected, at_least);
     check_registers(1'b1, 4'hF, base);
 
+    // Drops that must restart the credits
+    directed_case("ack_after_drop");
+    directed_case("joined_code");
+
     // A write clears a counter whatever the data
     ring_write(1, 2, 32'hFFFF_FFFF);
     ring_read(1, 2, value);
@@ -1842,7 +1860,9 @@ module ior_tb;
   localparam int UNCREDITED_PACKETS = 20;
 
   task automatic run_full();
-    int two_for_lane0 [LANES] = '{2, 1, 1, 1};
+    // Lane 0 also restarts at the first packet sent without a credit that
+    // is dropped, and at the record behind it that leaves the count uncertain
+    int three_for_lane0 [LANES] = '{3, 1, 1, 1};
     int sent_before;
     longint limit;
     longint quiet;
@@ -1885,7 +1905,7 @@ module ior_tb;
     if (closing_entries.size() == 0 || closing_entries[0] != 256)
       fail($sformatf("first epoch holds %0d entries, expected a full bank of 256",
                      closing_entries.size() > 0 ? closing_entries[0] : -1));
-    check_restarts(two_for_lane0, exact);
+    check_restarts(three_for_lane0, exact);
     check_registers(1'b1, 4'hF, no_base);
   endtask
 
@@ -1973,6 +1993,9 @@ module ior_tb;
       fail("interrupt stamped after the long write was delivered first");
     check_restarts(two_for_lane3, exact);
     check_registers(1'b1, 4'hF, no_base);
+
+    // Packet age at the limit
+    directed_case("age_limit");
   endtask
 
   function automatic int newer_deliveries(input longint since, input int skip_lane);
@@ -2313,6 +2336,238 @@ module ior_tb;
   endtask
 
   // ==========================================================================
+  // Dropped packets and the credit count
+  // ==========================================================================
+  // These cases go in behind a run's own case once its traffic is out, on
+  // lane 0, with the other lanes idle. Each group is released on its own.
+  localparam int DROP_LANE = 0;
+
+  // Variables, so that Verilator does not unroll the loops around them
+  int drop_writes  = 4;
+  int joined_pairs = 3;
+  int age_writes   = 4;
+
+  // CRC errors, framing drops and code errors of a lane
+  task automatic read_error_counts(input int lane, output int counts [3]);
+    logic [31:0] value;
+    ring_read(lane + 1, 2, value);
+    counts[0] = int'(value);
+    ring_read(lane + 1, 3, value);
+    counts[1] = int'(value);
+    ring_read(lane + 1, 9, value);
+    counts[2] = int'(value);
+  endtask
+
+  // A packet voided in flight may also end as a CODE record, one more
+  // framing drop each
+  task automatic check_error_counts(input int lane, input int start [3], input int crc, input int framing,
+                                    input int voided_extra, input int code, input string what);
+    int after [3];
+    read_error_counts(lane, after);
+    if (after[0] - start[0] != crc || after[1] - start[1] < framing ||
+        after[1] - start[1] > framing + voided_extra || after[2] - start[2] != code)
+      fail($sformatf("%s: lane %0d counted %0d CRC errors, %0d framing drops and %0d code errors, expected %0d, %0d to %0d and %0d",
+                     what, lane, after[0] - start[0], after[1] - start[1], after[2] - start[2], crc, framing,
+                     framing + voided_extra, code));
+  endtask
+
+  task automatic wait_sent(input int lane, input int p, input longint timeout);
+    longint limit;
+    limit = core_cycle + timeout;
+    while (!(sent[p] && !in_packet[lane]) && core_cycle < limit)
+      wait_cycles(1);
+    if (!sent[p] || in_packet[lane])
+      fail($sformatf("lane %0d packet %0d not sent within %0d cycles", lane, field_sequence(p), timeout));
+  endtask
+
+  // The lane's reserved credits against the adapter's, once the grants
+  // have settled
+  task automatic check_reserved(input int lane, input int full, input string what);
+    logic [31:0] value;
+    longint limit;
+    limit = core_cycle + 2000;
+    while (credits_held[lane] != full && core_cycle < limit)
+      wait_cycles(1);
+    wait_cycles(50);
+    ring_read(lane + 1, 0, value);
+    if (int'(value[15:8]) != credits_held[lane] || credits_held[lane] != full)
+      fail($sformatf("%s: lane %0d reserves %0d credits, adapter holds %0d, %0d when idle", what, lane,
+                     value[15:8], credits_held[lane], full));
+  endtask
+
+  task automatic wait_full_credits(input int lane, output int full);
+    wait_credits(lane, 3000);
+    wait_cycles(100);
+    full = credits_held[lane];
+    if (full < 4)
+      fail($sformatf("lane %0d holds only %0d credits", lane, full));
+  endtask
+
+  // Four 2-beat writes sent back to back, with one bit of the second one's
+  // CRC flipped. The drop restarts the credits, so the adapter's acks keep
+  // naming their packets: the first write is acknowledged, and the two
+  // behind the drop are voided and sent again.
+  task automatic ack_after_drop();
+    int lane;
+    int first;
+    int earlier;
+    int full;
+    int counts [3];
+    lane = DROP_LANE;
+    continue_case();
+    first = packet_count;
+    for (int i = 0; i < drop_writes; i++)
+      void'(add_packet(lane, 2, 1, 0, EDIT_NONE, 0, (i == 1) ? OUT_CRC : OUT_DELIVER,
+                       (i == 1) ? 32'h0000_0400 : 32'h0));
+    wait_full_credits(lane, full);
+    read_error_counts(lane, counts);
+    earlier = restarts[lane];
+
+    allowed_group[lane] = 1;
+    finish_traffic(6000);
+    if (restarts[lane] != earlier + 1)
+      fail($sformatf("ack after drop: lane %0d made %0d credit restarts for one CRC error, expected 1", lane,
+                     restarts[lane] - earlier));
+    if (!was_voided[first + 2])
+      fail($sformatf("ack after drop: lane %0d packet %0d, sent behind the CRC error, was not voided", lane,
+                     field_sequence(first + 2)));
+    check_error_counts(lane, counts, 1, 0, int'(was_voided[first + 2]) + int'(was_voided[first + 3]), 0,
+                       "ack after drop");
+    check_reserved(lane, full, "ack after drop");
+    allowed_group[lane] = 15;
+    note($sformatf("ack after drop: lane %0d restarted once, %0d acks in all", lane, acks[lane]));
+  endtask
+
+  // Three pairs of 2-beat writes, the first's EOP and the second's SOP each
+  // received as a code error with four skips between. A pair ends in one
+  // CODE record for two credits spent, so each must restart the credits, or
+  // the lane keeps reserved a credit the adapter has spent. A good
+  // interrupt follows.
+  task automatic joined_code();
+    int lane;
+    int second [$];
+    int earlier;
+    int full;
+    int counts [3];
+    lane = DROP_LANE;
+    continue_case();
+    for (int pair = 0; pair < joined_pairs; pair++) begin
+      void'(add_packet(lane, 2, 1 + pair, 0, EDIT_CODE, 28, OUT_CODE));
+      second.push_back(add_packet(lane, 2, 1 + pair, 4, EDIT_SOP_CODE, 0, OUT_CODE));
+    end
+    void'(add_packet(lane, 0, joined_pairs + 1));
+    wait_full_credits(lane, full);
+    read_error_counts(lane, counts);
+    earlier = restarts[lane];
+
+    for (int pair = 0; pair < joined_pairs; pair++) begin
+      longint limit;
+      allowed_group[lane] = 1 + pair;
+      wait_sent(lane, second[pair], 2000);
+      limit = core_cycle + 1000;
+      while (restarts[lane] == earlier + pair && core_cycle < limit)
+        wait_cycles(1);
+      check_reserved(lane, full, $sformatf("joined code, pair %0d", pair + 1));
+    end
+    allowed_group[lane] = joined_pairs + 1;
+    finish_traffic(6000);
+    if (restarts[lane] != earlier + joined_pairs)
+      fail($sformatf("joined code: lane %0d made %0d credit restarts for three pairs, expected 3", lane,
+                     restarts[lane] - earlier));
+    check_error_counts(lane, counts, 0, 3, 0, 6, "joined code");
+    allowed_group[lane] = 15;
+    note($sformatf("joined code: lane %0d restarted once for each pair", lane));
+  endtask
+
+  // 32-beat writes of 268 bytes with skips spread inside, 384 or 385 symbols
+  // from SOP to EOP, each length with its SOP in both slots of the word. A
+  // packet is aborted in the receive cycle that carries its 385th symbol.
+  // An aborted 384-symbol write would be sent again and again, so the run
+  // ends there.
+  task automatic age_limit();
+    int lane;
+    int packet [$];
+    int earlier;
+    int full;
+    int counts [3];
+    int symbols;
+    longint limit;
+    lane = DROP_LANE;
+    continue_case();
+    for (int k = 0; k < age_writes; k++) begin
+      packet.push_back(add_packet(lane, 32, 1 + k, 0, EDIT_NONE, 0, (k < 2) ? OUT_DELIVER : OUT_ABORT));
+      spread[packet[k]] = (k < 2) ? 114 : 115;
+    end
+    void'(add_packet(lane, 0, 5));
+    wait_full_credits(lane, full);
+    read_error_counts(lane, counts);
+
+    for (int k = 0; k < age_writes; k++) begin
+      earlier = restarts[lane];
+      symbols = 270 + spread[packet[k]];
+      set_start_slot(lane, k % 2);
+      allowed_group[lane] = 1 + k;
+      wait_sent(lane, packet[k], 3000);
+      limit = core_cycle + 1000;
+      while (!acked[packet[k]] && restarts[lane] == earlier && core_cycle < limit)
+        wait_cycles(1);
+      if (k < 2 && (!acked[packet[k]] || restarts[lane] != earlier)) begin
+        fail($sformatf("age limit: lane %0d packet of %0d symbols, SOP in adapter slot %0d, not taken (%0d restarts)",
+                       lane, symbols, k % 2, restarts[lane] - earlier));
+        finish_run();
+      end
+      if (k >= 2 && restarts[lane] != earlier + 1)
+        fail($sformatf("age limit: lane %0d packet of %0d symbols, SOP in adapter slot %0d, not aborted", lane,
+                       symbols, k % 2));
+      wait_credits(lane, 3000);
+    end
+    set_start_slot(lane, -1);
+    allowed_group[lane] = 5;
+    finish_traffic(6000);
+    check_error_counts(lane, counts, 0, 2, 0, 0, "age limit");
+    check_reserved(lane, full, "age limit");
+    allowed_group[lane] = 15;
+    note($sformatf("age limit: lane %0d took both 384-symbol writes and aborted both of 385", lane));
+  endtask
+
+  // The cases run in a process of their own, so that each is built once
+  // however many runs call it
+  string directed_name = "";
+  bit    directed_busy = 1'b0;
+  event  directed_start;
+
+  initial forever begin
+    @(directed_start);
+    case (directed_name)
+      "ack_after_drop": ack_after_drop();
+      "joined_code":    joined_code();
+      "age_limit":      age_limit();
+      default:          fail($sformatf("no directed case named %s", directed_name));
+    endcase
+    directed_busy = 1'b0;
+  end
+
+  task automatic directed_case(input string name);
+    directed_name = name;
+    directed_busy = 1'b1;
+    -> directed_start;
+    wait (!directed_busy);
+  endtask
+
+  task automatic run_directed();
+    int base [LANES];
+    logic [31:0] value;
+    power_up();
+    wait_trained();
+    for (int lane = 0; lane < LANES; lane++) begin
+      ring_read(lane + 1, 9, value);
+      base[lane] = int'(value);
+    end
+    directed_case(test_name);
+    check_registers(1'b1, 4'hF, base);
+  endtask
+
+  // ==========================================================================
   // Cases built in the bench
   // ==========================================================================
   logic [31:0] build_state = 32'h6A09_E667;
@@ -2334,10 +2589,13 @@ module ior_tb;
   int build_beats = 0;
   int build_sequence [LANES] = '{0, 0, 0, 0};
 
-  // One good packet on the wire, an interrupt for 0 beats and a DMA write
+  // One packet on the wire, an interrupt for 0 beats and a DMA write
   // otherwise. Bits 17:8 of the address hold the packet's index, so no two
-  // packets share a beat address.
-  function automatic int add_packet(input int lane, input int beats, input int group, input int gap = 0);
+  // packets share a beat address. A packet that must be dropped has no
+  // beats in the pool.
+  function automatic int add_packet(input int lane, input int beats, input int group, input int gap = 0,
+                                    input int edit = EDIT_NONE, input int position = 0,
+                                    input int outcome = OUT_DELIVER, input logic [31:0] crc_flip = '0);
     logic [63:0] header;
     logic [63:0] payload;
     logic [39:0] address;
@@ -2352,9 +2610,9 @@ module ior_tb;
     vector = (beats == 0) ? random[7:0] : 8'h00;
     header = {address, vector, 8'(beats), (beats == 0) ? 8'h02 : 8'h01};
 
-    packet_table[p] = {4'(lane), 4'(OUT_DELIVER), 4'(EDIT_NONE), 4'(group), 12'(build_sequence[lane]),
-                       12'd0, 12'(gap), 20'd0, 20'(build_words), 8'(3 + 2 * beats), 20'(build_beats),
-                       8'((beats == 0) ? 1 : beats)};
+    packet_table[p] = {4'(lane), 4'(outcome), 4'(edit), 4'(group), 12'(build_sequence[lane]),
+                       12'(position), 12'(gap), 20'd0, 20'(build_words), 8'(3 + 2 * beats), 20'(build_beats),
+                       8'((outcome != OUT_DELIVER) ? 0 : (beats == 0) ? 1 : beats)};
     crc = 32'hFFFF_FFFF;
     word_pool[build_words++] = header[31:0];
     word_pool[build_words++] = header[63:32];
@@ -2364,10 +2622,11 @@ module ior_tb;
       word_pool[build_words++] = payload[31:0];
       word_pool[build_words++] = payload[63:32];
       crc = crc_word(crc_word(crc, payload[31:0]), payload[63:32]);
-      beat_pool[build_beats++] = {4'd0, address + 40'(8 * k), payload};
+      if (outcome == OUT_DELIVER)
+        beat_pool[build_beats++] = {4'd0, address + 40'(8 * k), payload};
     end
-    word_pool[build_words++] = ~crc;
-    if (beats == 0)
+    word_pool[build_words++] = ~crc ^ crc_flip;
+    if (beats == 0 && outcome == OUT_DELIVER)
       beat_pool[build_beats++] = {4'd1, address, 54'd0, 2'(lane), vector};
 
     if (address_map.exists(address))
@@ -2420,9 +2679,7 @@ module ior_tb;
   // Wake-up bursts go in behind a run's own case once its traffic is out.
   // Every lane is held at group -1 first, and words, beats and sequence
   // numbers carry on from the case's.
-  function automatic void add_wake_case(input string name);
-    int first;
-    first = packet_count;
+  function automatic void continue_case();
     for (int lane = 0; lane < LANES; lane++)
       allowed_group[lane] = -1;
     for (int p = 0; p < packet_count; p++) begin
@@ -2431,6 +2688,12 @@ module ior_tb;
       if (field_sequence(p) >= build_sequence[field_lane(p)])
         build_sequence[field_lane(p)] = field_sequence(p) + 1;
     end
+  endfunction
+
+  function automatic void add_wake_case(input string name);
+    int first;
+    first = packet_count;
+    continue_case();
 
     case (name)
       // Groups 0 to 3 wake one lane each, group 4 all lanes
@@ -2820,7 +3083,8 @@ module ior_tb;
     if (built_case(test_name))
       build_case(test_name);
     else
-      load_case(test_name inside {"ring_stopped_domain", "idle_capture"} ? "idle" : test_name);
+      load_case(test_name inside {"ring_stopped_domain", "idle_capture", "ack_after_drop", "joined_code",
+                                  "age_limit"} ? "idle" : test_name);
     watchdog_ns = (test_name inside {"offline_restart", "errors"}) ? 1_000_000 : 300_000;
 
     fork
@@ -2847,6 +3111,9 @@ module ior_tb;
       "offline_restart":   run_offline_restart();
       "ring_stopped_domain": run_ring_stopped_domain();
       "rate":              run_rate();
+      "ack_after_drop",
+      "joined_code",
+      "age_limit":         run_directed();
       default:             fail($sformatf("no run named %s", test_name));
     endcase
 

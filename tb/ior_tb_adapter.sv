@@ -70,12 +70,21 @@ module ior_tb_adapter
     acks = 0;
   end
 
-  // A restart voids every packet not acknowledged yet, and good ones are sent again
+  // A restart voids every packet not acknowledged yet, and good ones are sent
+  // again. The oldest of them may be the drop that caused the restart. A CRC,
+  // code or header drop behind it is consumed in the restart wait, where it
+  // is not counted and starts no restart of its own.
   function automatic void void_unacked();
     foreach (unacked[i]) begin
-      voided[unacked[i]] = 1'b1;
-      was_voided[unacked[i]] = 1'b1;
-      retry.push_back(unacked[i]);
+      int p;
+      p = unacked[i];
+      if (field_outcome(p) == OUT_DELIVER) begin
+        voided[p] = 1'b1;
+        was_voided[p] = 1'b1;
+        retry.push_back(p);
+      end else if (i > 0 && field_outcome(p) inside {OUT_CRC, OUT_CODE, OUT_HEADER}) begin
+        was_voided[p] = 1'b1;
+      end
     end
     unacked.delete();
     retry.sort();
@@ -143,9 +152,15 @@ module ior_tb_adapter
     end else if (credit_seen) begin
       granted++;
     end else if (ack_seen) begin
+      // Each ack accepts the oldest packet sent and not yet acknowledged,
+      // whatever its fate, so an ack that names a bad packet means the lane
+      // dropped one without a restart
       if (unacked.size() == 0) begin
         fail($sformatf("lane %0d ack with no packet outstanding", LANE));
       end else begin
+        if (field_outcome(unacked[0]) != OUT_DELIVER)
+          fail($sformatf("lane %0d ack taken for packet %0d, which must be dropped (outcome %0d)", LANE,
+                         field_sequence(unacked[0]), field_outcome(unacked[0])));
         acked[unacked[0]] = 1'b1;
         void'(unacked.pop_front());
       end
@@ -169,7 +184,7 @@ module ior_tb_adapter
   int          current = -1;
   int          symbol_count = 0;
   int          symbol_index = 0;
-  logic [9:0]  symbols [304];
+  logic [9:0]  symbols [400];
   logic [19:0] previous_word = '0;
   int          bit_delay = 0;
   int          slips_applied = 0;
@@ -177,6 +192,8 @@ module ior_tb_adapter
   real         rx_period_ns = 10.0;
   real         last_edge_ns = 0.0;
   bit          link_reset_seen = 1'b1;
+  int          held_reported = 0;
+  int          sum_reported = 0;
 
   // Symbol slot in which every packet must start, or -1 for either. The
   // bench sets it by name to place an SOP after idle in a chosen slot.
@@ -222,8 +239,10 @@ module ior_tb_adapter
     orphan = edit == EDIT_ORPHAN_K28_3 || edit == EDIT_ORPHAN_ERROR;
     symbols[symbol_count++] = (edit == EDIT_SOP_CODE || orphan) ? {2'(SYM_CODE), 8'h00} : {2'(SYM_CONTROL), K27_7};
     for (int i = 0; i < length; i++) begin
-      if (edit == EDIT_CODE && i == position)
+      if ((edit == EDIT_CODE || edit == EDIT_CODE_SOP) && i == position)
         symbols[symbol_count++] = {2'(SYM_CODE), 8'h00};
+      else if (edit == EDIT_CODE_SOP && i == position + 2)
+        symbols[symbol_count++] = {2'(SYM_CONTROL), K27_7};
       else if (edit == EDIT_DISPARITY && i == position)
         symbols[symbol_count++] = {2'(SYM_DISPARITY), 8'h00};
       else if (edit == EDIT_K23_7 && i == position)
@@ -234,6 +253,8 @@ module ior_tb_adapter
         symbols[symbol_count++] = {2'(SYM_DATA), wire_byte(p, i)};
       if (edit == EDIT_SKIP && i + 1 == position)
         symbols[symbol_count++] = {2'(SYM_CONTROL), K28_5};
+      repeat ((i + 1) * spread[p] / length - i * spread[p] / length)
+        symbols[symbol_count++] = {2'(SYM_CONTROL), K28_5};
     end
     if (edit == EDIT_EXTRA_BYTE)
       symbols[symbol_count++] = {2'(SYM_DATA), 8'h5A};
@@ -241,6 +262,8 @@ module ior_tb_adapter
       symbols[symbol_count++] = {2'(SYM_CONTROL), K28_5};
     if (edit == EDIT_ORPHAN_K28_3)
       symbols[symbol_count++] = {2'(SYM_CONTROL), K28_3};
+    else if (edit == EDIT_CODE && position == length)
+      symbols[symbol_count++] = {2'(SYM_CODE), 8'h00};
     else if (edit != EDIT_CUT_SOP && edit != EDIT_CUT_STALL) begin
       if (orphan)
         symbols[symbol_count++] = {2'(SYM_CODE), 8'h00};
@@ -280,8 +303,7 @@ module ior_tb_adapter
     voided[p] = 1'b0;
     sop_cycle[p] = core_cycle;
     sop_ns[p] = $realtime + rx_period_ns * real'(10 * slot + (bit_delay + initial_delay) % 20) / 20.0;
-    if (field_outcome(p) == OUT_DELIVER)
-      unacked.push_back(p);
+    unacked.push_back(p);
     load_packet(p);
     in_packet = 1'b1;
     if (trace)
@@ -422,10 +444,13 @@ module ior_tb_adapter
 
       // A packet sent without a credit ends one of the lane's count when it
       // is consumed, so the two counts part until the next restart request.
-      if (held() > MAX_CREDITS && !count_void)
+      // Each new excess is reported once.
+      if (held() > MAX_CREDITS && !count_void && held() != held_reported)
         fail($sformatf("lane %0d adapter holds %0d credits", LANE, held()));
-      if (held() + unacked.size() > MAX_CREDITS + 2 && !count_void)
+      held_reported = (held() > MAX_CREDITS && !count_void) ? held() : 0;
+      if (held() + unacked.size() > MAX_CREDITS + 2 && !count_void && held() + unacked.size() != sum_reported)
         fail($sformatf("lane %0d credits and unacked packets reach %0d", LANE, held() + unacked.size()));
+      sum_reported = (held() + unacked.size() > MAX_CREDITS + 2 && !count_void) ? held() + unacked.size() : 0;
 
       // One bit of delay per slip
       if (slips_applied != slips) begin

@@ -39,6 +39,7 @@ package ior_tb_pkg;
   localparam int EDIT_K28_3_SLOT1  = 12;
   localparam int EDIT_ORPHAN_K28_3 = 13;
   localparam int EDIT_ORPHAN_ERROR = 14;
+  localparam int EDIT_CODE_SOP     = 15;
 
   localparam int GAP_WAIT = 4095;
 
@@ -77,9 +78,10 @@ package ior_tb_pkg;
   function automatic int field_beat(int p);      return int'(packet_table[p][27:8]);    endfunction
   function automatic int field_beats(int p);     return int'(packet_table[p][7:0]);     endfunction
 
-  // Records that leave the packet count uncertain start a credit restart
+  // Every dropped packet starts a credit restart, CRC, code and header drops
+  // only outside a restart wait
   function automatic bit restart_outcome(int p);
-    return field_outcome(p) inside {OUT_FRAMING, OUT_ORPHAN, OUT_ABORT};
+    return field_outcome(p) != OUT_DELIVER;
   endfunction
 
   function automatic logic [39:0] field_address(int p);
@@ -114,6 +116,7 @@ package ior_tb_pkg;
   bit     delivered [MAX_PACKETS];
   longint sop_cycle [MAX_PACKETS];
   int     delivery_index [MAX_PACKETS];
+  int     spread    [MAX_PACKETS];
 
   function automatic void fail(string text);
     error_count++;
@@ -139,6 +142,7 @@ package ior_tb_pkg;
       delivered[p] = 1'b0;
       sop_cycle[p] = 0;
       delivery_index[p] = -1;
+      spread[p] = 0;
     end
   endfunction
 

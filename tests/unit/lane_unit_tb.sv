@@ -106,6 +106,7 @@ module lane_unit_tb;
   );
 
   int allowed_group = -1;
+  int capacity = DESC_DEPTH < 16 ? DESC_DEPTH : 16;
   int credits_held;
   int restarts;
   int acks;
@@ -137,6 +138,7 @@ module lane_unit_tb;
   // ==========================================================================
   bit          popping = 1'b0;
   int          popped = 0;
+  int          head_index = 0;
   bit          pop_last = 1'b0;
   logic [55:0] sop_time [MAX_PACKETS];
   int          sop_seen = 0;
@@ -212,16 +214,19 @@ module lane_unit_tb;
       take_head();
   end
 
+  // Dropped packets never reach the head
   task automatic take_head();
     int          p;
     logic [107:0] first;
     logic [55:0] stamp_low;
     logic [55:0] stamp_high;
-    if (popped >= lane_packets[0].size()) begin
+    while (head_index < lane_packets[0].size() && field_outcome(lane_packets[0][head_index]) != OUT_DELIVER)
+      head_index++;
+    if (head_index >= lane_packets[0].size()) begin
       fail("head shown with every packet already popped");
       return;
     end
-    p = lane_packets[0][popped];
+    p = lane_packets[0][head_index];
     first = beat_pool[field_beat(p)];
 
     if (head_desc[39:0] != first[103:64])
@@ -251,6 +256,7 @@ module lane_unit_tb;
     head_pop <= 1'b1;
     pop_last = 1'b1;
     popped++;
+    head_index++;
   endtask
 
   // ==========================================================================
@@ -260,7 +266,8 @@ module lane_unit_tb;
     repeat (count) @(negedge core_clk);
   endtask
 
-  task automatic wait_stalled(input int packets_before, input int expected, input string what);
+  task automatic wait_stalled(input int packets_before, input int acks_before, input int expected,
+                              input string what);
     int quiet;
     int limit;
     quiet = 0;
@@ -270,9 +277,9 @@ module lane_unit_tb;
       limit--;
       quiet = (credits_held == 0 && !in_packet) ? quiet + 1 : 0;
     end
-    if (next_packet - packets_before != expected || acks - packets_before != expected)
+    if (next_packet - packets_before != expected || acks - acks_before != expected)
       fail($sformatf("%s: %0d packets sent and %0d acknowledged with nothing popped, expected %0d",
-                     what, next_packet - packets_before, acks - packets_before, expected));
+                     what, next_packet - packets_before, acks - acks_before, expected));
     $display("NOTE  %s: lane stalled after %0d packets", what, next_packet - packets_before);
   endtask
 
@@ -287,14 +294,40 @@ module lane_unit_tb;
       fail($sformatf("only %0d of %0d packets reached the head", popped, count));
   endtask
 
-  function automatic int group_end(input int group);
+  // Packets up to a group, all or only those delivered
+  function automatic int group_end(input int group, input bit delivered_only = 1'b0);
     int count;
     count = 0;
     for (int i = 0; i < lane_packets[0].size(); i++)
-      if (field_group(lane_packets[0][i]) <= group)
+      if (field_group(lane_packets[0][i]) <= group &&
+          (!delivered_only || field_outcome(lane_packets[0][i]) == OUT_DELIVER))
         count++;
     return count;
   endfunction
+
+  // After a group that ends in a drop the lane restarts its credits, and
+  // the adapter then holds exactly what the grant rule allows
+  task automatic check_restart(input int group, input int earlier, input int expected, input string what);
+    int limit;
+    allowed_group = group;
+    while (next_packet < group_end(group) || in_packet)
+      wait_cycles(1);
+    limit = 3000;
+    while (restarts == earlier && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    limit = 3000;
+    while (credits_held != capacity && limit > 0) begin
+      wait_cycles(1);
+      limit--;
+    end
+    wait_cycles(300);
+    if (restarts != earlier + expected || credits_held != capacity)
+      fail($sformatf("%s: %0d credit restarts, expected %0d, and the adapter holds %0d credits where the lane grants %0d",
+                     what, restarts - earlier, expected, credits_held, capacity));
+    $display("NOTE  %s: %0d restarts, %0d credits", what, restarts - earlier, credits_held);
+  endtask
 
   initial begin
     logic [55:0] jumps [4];
@@ -334,14 +367,14 @@ module lane_unit_tb;
 
     // Queue full of interrupts
     allowed_group = 0;
-    wait_stalled(0, DESC_DEPTH, "interrupts");
+    wait_stalled(0, 0, DESC_DEPTH, "interrupts");
     popping = 1'b1;
     wait_popped(group_end(0));
 
     // Payload bank full of 32-beat writes
     popping = 1'b0;
     allowed_group = 1;
-    wait_stalled(group_end(0), DESC_DEPTH < 16 ? DESC_DEPTH : 16, "32-beat writes");
+    wait_stalled(group_end(0), acks, capacity, "32-beat writes");
     popping = 1'b1;
     wait_popped(group_end(1));
 
@@ -356,13 +389,36 @@ module lane_unit_tb;
       while (in_packet)
         wait_cycles(1);
     end
-    wait_popped(lane_packets[0].size());
+    wait_popped(group_end(2, 1'b1));
+
+    // A code error at data byte 1 and an SOP at byte 3 of a 32-beat write
+    // give a CODE record and a GOOD one that fails its check. Only one credit
+    // was spent, and the bank must still hold every packet the adapter may
+    // send after the restart.
+    check_restart(3, restarts, 1, "code error and SOP inside a write");
+    popping = 1'b0;
+    allowed_group = 4;
+    wait_stalled(group_end(3), acks, capacity, "32-beat writes after the code error");
+    popping = 1'b1;
+    wait_popped(group_end(4, 1'b1));
+
+    // Pairs whose EOP and SOP between them are both code errors end in one
+    // CODE record for two credits spent
+    for (int pair = 0; pair < 3; pair++)
+      check_restart(5 + pair, restarts, 1, $sformatf("pair %0d joined by code errors", pair + 1));
+    allowed_group = 8;
+    wait_popped(group_end(8, 1'b1));
     wait_cycles(400);
 
     for (int p = 0; p < packet_count; p++)
-      if (!delivered[p])
+      if (field_outcome(p) == OUT_DELIVER && !delivered[p])
         fail($sformatf("packet %0d not delivered", field_sequence(p)));
-    if (credits_held != (DESC_DEPTH < 16 ? DESC_DEPTH : 16))
+      else if (field_outcome(p) != OUT_DELIVER && delivered[p])
+        fail($sformatf("packet %0d delivered though it must be dropped", field_sequence(p)));
+      else if (acked[p] != delivered[p])
+        fail($sformatf("packet %0d %s", field_sequence(p), delivered[p] ? "delivered with no ack taken"
+                                                                        : "taken as acknowledged, not delivered"));
+    if (credits_held != capacity)
       fail($sformatf("adapter holds %0d credits when idle", credits_held));
     $display("lane DESC_DEPTH %0d: %0d packets, %0d credits when idle", DESC_DEPTH, popped, credits_held);
     if (error_count == 0)

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# unit.mk : unit benches of top_merge and ior_lane
+# unit.mk : unit benches of top_merge, ior_lane and the ring station
 # ----------------------------------------------------------------------------
 
 BUILD      ?= build
@@ -16,9 +16,9 @@ LANE_FILES := $(SRAM_MODEL)/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
               tests/unit/unit_cells.sv tb/ior_tb_pkg.sv tb/ior_tb_adapter.sv \
               tests/unit/lane_unit_tb.sv
 
-.PHONY: unit unit-merge unit-lane
+.PHONY: unit unit-merge unit-lane unit-ring
 
-unit: unit-merge unit-lane
+unit: unit-merge unit-lane unit-ring
 
 # ----------------------------------------------------------------------------
 # Merge comparison across 2^31 and 2^32
@@ -48,3 +48,14 @@ unit-lane:
 	  fi; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Ring reset under an access, command bits skewed into the bridge
+# ----------------------------------------------------------------------------
+unit-ring:
+	@mkdir -p $(UNIT_DIR)
+	verilator $(UNIT_FLAGS) --top-module ring_unit_tb -Mdir $(UNIT_DIR)/ring -o ring_unit_tb \
+	  tests/unit/ring_unit_tb.sv > $(UNIT_DIR)/ring.build.log 2>&1
+	$(UNIT_DIR)/ring/ring_unit_tb > $(UNIT_DIR)/ring.log 2>&1; \
+	  grep -v '^- ' $(UNIT_DIR)/ring.log | tail -1 | grep -qx 'UNIT PASS' || \
+	  { grep 'ERROR\|UNIT' $(UNIT_DIR)/ring.log; exit 1; }
