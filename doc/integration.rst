@@ -362,20 +362,24 @@ An I/O adapter on lane N must follow these rules:
 2. It counts one credit for each pulse of laneN_credit alone, sends a packet only
    while it holds a credit, and spends one credit per packet.
 3. It sends packets in the format of the Specification, section 5.2, of at most 268
-   bytes and within 192 receive cycles from SOP to EOP, skips included.
+   bytes and within 192 receive cycles from SOP to EOP, skips included
+   (Specification, section 14.2).
 4. Each pulse of laneN_ack alone accepts the oldest packet not yet acknowledged.
 5. A cycle with laneN_credit and laneN_ack both high is a restart request. The
    adapter then stops sending, discards all credits it holds, takes all packets
-   sent without an ack as not delivered, sends K28.3 and waits for new credits.
+   sent without an ack as not delivered, and sends K28.3, each after at least 8
+   skips, repeatedly until the first new credit.
 6. It answers each restart request, repeats included, and sends K28.3 only after it
    has seen the request. Once a newer request arrives it stops answering an older
    one.
-7. From a request at laneN_credit and laneN_ack to its K28.3 at laneN_rx_data, less
-   than 64 receive cycles pass.
+7. From a request at laneN_credit and laneN_ack to its first K28.3 at
+   laneN_rx_data, less than 64 receive cycles pass.
 8. It sends K28.3 only in answer to a restart request and never inside a packet.
 
 A restart voids every credit the adapter held and every packet it sent without an
 ack before the request. Whether such a packet is sent again is the adapter's choice.
+The lane pulses ack for every packet it delivers and, outside a restart wait, sends
+a restart request after every packet it drops (Specification, section 7.2).
 
 11 Processor side obligations
 =============================
@@ -405,7 +409,7 @@ The ring master must follow these rules:
    ring cycles, for example lane register 8 or 9 while the lane's receive clock is
    stopped. The data of such a reply are 0, and a write may still take effect later.
 4. After a ring reset it starts its first frame as given in the Interface
-   Specification, section 8.
+   Specification, section 8, and discards any frame of fewer than 6 bytes.
 
 13 Limits and open items
 ========================
@@ -424,9 +428,11 @@ The limits below are the Specification's, and each stays open or untested as sta
    It was written in functional mode only, and its typical corner was not used by the
    top's own flow. The partition's view, which the top was built on, has the same
    form, and the top's flat timing is met with its derates.
-5. The ready crossings of DR-8 were routed partly on Metal3 in run top_scangate, not
-   only on Metal5, and their layers were not traced again. Their flat setup slack is
-   4.642 ns or more.
+5. The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5. In
+   run top_ring (``make ready-trace``) a_ready has 1,288 of its 2,038 um on Metal3
+   and b_ready 869 of 1,900 um. Run top_ring gives no flat slack from pin to
+   register. That of run top_skew is +1.972 ns (A) and +2.345 ns (B) of setup at the
+   slow corner (Specification, section 14.8).
 6. The kit's extra DRC decks were not run on the top, and density rules are not
    checked at either level, since the block carries no metal fill. The chip's fill
    must respect the block's obstructions.

@@ -134,13 +134,15 @@ credit  ack     Meaning
 The pulses follow these rules:
 
 - At most one credit is granted every second cycle, and an ack that is owed goes out
-  before a grant.
+  before a grant (an ack is owed from the cycle after its descriptor is pushed).
 - An ack is pulsed for each packet pushed into the descriptor queue, in packet order.
-- A restart request is sent at the end of every flush and after every consumed
-  FRAMING, ORPHAN, ABORT or RESTART record, but never while a flush runs. A flush
-  follows every core reset, receive reset and watchdog expiry. The request is
-  repeated 4097 core cycles after the last one until a K28.3 received after the guard of 72
-  receive cycles completes the restart.
+- A restart request is sent at the end of every flush, after every consumed
+  FRAMING, ORPHAN, ABORT or RESTART record and, outside a restart wait, after every
+  consumed record that drops its packet (CODE, OVERFLOW, or GOOD failing the CRC,
+  header or length check), but never while a flush runs. A flush follows every core
+  reset, receive reset and watchdog expiry. The request is repeated 4097 core cycles
+  after the last one until a K28.3 received after the guard of 72 receive cycles
+  completes the restart.
 - No credit is granted from the cycle in which the lane sees a receive reset, a
   watchdog expiry or the start of a flush, until the restart has completed. After a
   core reset no credit is granted before the first restart has completed.
@@ -149,7 +151,7 @@ The pulses follow these rules:
   and before the restart has completed gets no ack and is not delivered.
 
 The restart and its guard are specified in the Specification, section 7.2, and the
-obligations of the adapter in the Integration Notes, section 7.
+obligations of the adapter in the Integration Notes, section 10.
 
 4 Side ports
 ============
@@ -224,12 +226,15 @@ the lower lane. An offline lane's remaining entries are never placed ahead of an
 older entry of an online lane, but their order against newer entries of other lanes
 is not guaranteed (Specification, section 9.2). A bad packet is not delivered.
 
-The stamp is taken by the lane's receive side from its synchronized time count. The
-delay from an SOP at the pins to its stamp is the same in all lanes to within 4 core
-cycles, given by the bit offset of alignment, the symbol position in the word and the
-synchronizer. Packets whose SOPs reach the pins of different lanes more than 8 core
-cycles (70 ns) apart are therefore delivered in the order of their SOPs, and closer
-ones may be delivered in either order.
+The stamp is taken by the lane's receive side from its synchronized time count. An
+SOP is at the pins at the receive edge that samples the last bit of its K27.7 group.
+The delay from an SOP at the pins to its stamp is the same in all lanes to within 4
+core cycles while the receive clocks run, given by the bit offset of alignment, the
+symbol position in the word and the synchronizer. Packets whose SOPs reach the pins
+of different lanes more than 8 core cycles (70 ns) apart are therefore delivered in
+the order of their SOPs, and closer ones may be delivered in either order. A receive
+clock that pauses within 6 receive cycles after an SOP delays that stamp by the
+pause.
 
 5 Partition interfaces to the top
 =================================
@@ -262,7 +267,10 @@ in the first cycle in which the gate is open again. The lane then holds no recor
 quiet for at least 8 receive cycles, so no stamp it takes later is older than 16
 cycles before the top's time count. head_floor is not updated while
 head_floor_idle is high and may be stale when it falls, which only delays the
-merge.
+merge. While a lane's receive root gate is closed and its core root gate open
+(payload still in the bank), the snapshots carry a frozen count and head_floor does
+not advance, so newer heads of other lanes wait until that payload has been
+released.
 
 5.2 Payload read port
 ---------------------
@@ -325,8 +333,10 @@ written data). While busy it forwards nothing and drops whole any frame that sta
 in that time. A frame addressed beyond position 4 leaves the ring with its hop count
 reduced by 5.
 
-If the register's domain does not answer within 64 ring cycles, the station sends
-the frame on with hop count 0xFE and data 0. This happens, for example, for lane
+If the register's domain does not answer within 64 ring cycles, counted from the
+frame's last byte at the station, the station sends the frame on with hop count 0xFE
+and data 0. The first byte of that reply is launched at the 66th ring edge after the
+edge that samples the frame's last byte. This happens, for example, for lane
 registers 8 and 9 while the lane's receive clock is stopped. The station is idle
 again within 16 ring cycles of the reply's last byte, whether or not the domain
 answers later, so a domain whose clock has stopped never holds up frames for other
@@ -341,8 +351,11 @@ waits for it within the same 64 ring cycles and is answered with 0xFE if the
 domain stays busy, in which case it is not performed. A lane station keeps one
 request for its core domain and one for its receive domain, so the lane's core
 registers stay readable while its receive domain is busy. A ring reset withdraws
-the posted requests. An access that a stopped domain had already started before
-the ring reset may then answer the first request to that domain after it.
+the posted requests. The command and write data of each domain are not cleared by
+the ring reset, because they are read only with the request, so an access whose
+request the register bridge had already seen may still be performed once, unchanged,
+after a ring reset. An access that a stopped domain had already started before the
+ring reset may then answer the first request to that domain after it.
 
 With the register's domain clocked and out of reset, the reply starts within 16 ring
 cycles of the frame's last byte, and the station is idle again within 16 ring cycles
@@ -366,7 +379,9 @@ counter clear it, whatever the data, and counters wrap at their width.
 Addr  Name              Bits    Domain  Reset  Access        Description
 ====  ================  ======  ======  =====  ============  ==============================================
 0     status            0       core    0      R, W1C        marker mismatch, sticky
-0                       1       core    0      R             an epoch is draining
+0                       1       core    0      R             an epoch is draining, from the release of an
+                                                             epoch until the drain has issued its closing
+                                                             token
 1     epochs_released   31:0    core    0      R, W clears   releases since reset
 2     beats_delivered   31:0    core    0      R, W clears   beats transferred on side A, closing beats
                                                              included
@@ -447,7 +462,8 @@ core_rst_n        a_ready, b_ready and the markers are first sampled at edge 3. 
 laneN_rx_rst_n    symbols are dropped until the lane's restart has completed with K28.3 after the guard. The
                   first packet is sent with the first credit granted after that.
 ring_rst_n        a frame whose first byte is sampled at edge 3 or later is taken. The tail of a frame cut by
-                  the reset performs no access, and the master retries the frame after its own time-out.
+                  the reset performs no access and may leave the ring as a frame of fewer than 6 bytes, which
+                  the master discards. The master retries the frame after its own time-out.
 ================  =========================================================================================
 
 9 Order where requests meet
@@ -476,7 +492,8 @@ ring access against traffic             the order is free. A counter read return
                                         reads 0 or 1 afterwards.
 queue pop against push                  both take effect. A push into an empty queue shows as the head two cycles
                                         later at the earliest.
-credit against ack                      the ack goes first, and the credit follows in a later cycle
+credit against ack                      an owed ack goes first, and the credit follows in a later cycle. An ack
+                                        is owed from the cycle after its descriptor is pushed.
 restart request against ack             acks owed for consumed packets go first, then the request
 restart request against flush           the request waits for the end of the flush, which sends one
 mismatch clear against new mismatch     the status bit stays set

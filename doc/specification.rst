@@ -195,7 +195,8 @@ aligned. A known K symbol in the wrong place is not a code error. It marks the
 packet's record instead, as listed below.
 
 - K28.3 inside a packet makes the packet a CODE record.
-- SOP inside a packet ends the first packet as a FRAMING record and starts the next.
+- SOP inside a packet ends the first packet as a FRAMING record, or as a CODE record
+  if it also holds a code error (section 5.3), and starts the next.
 - EOP or K28.3 outside a packet ends an orphan run, and is otherwise dropped.
 
 Skips may appear between packets and inside a packet. A skip inside a packet is
@@ -248,33 +249,39 @@ words    7     words written to the elastic buffer for this record (0 to 127)
 status   3     one of the codes below
 =======  ====  ================================================================
 
-The status codes are given in the following table. The records marked with a
-restart in the last column leave the adapter's packet count uncertain and start a
-credit restart when the parser consumes them (section 7.2).
+The status codes are given in the following table, with what the core side does
+when the parser consumes each record. A restart marked "outside a wait" is started
+only when the record is consumed while no credit restart is under way (section 7.2).
 
 ====  ===========  ====================================================================  =========================================
 Code  Status       Cause                                                                 Core side
 ====  ===========  ====================================================================  =========================================
 0     GOOD         SOP to EOP without code error, a whole number of words, at most 268   check header, length and CRC, then
-                   bytes                                                                 deliver or drop
-1     CODE         code or disparity error, unknown K symbol or K28.3 inside the         drop
+                   bytes                                                                 deliver, or drop, then credit restart
+                                                                                         outside a wait
+1     CODE         code or disparity error, unknown K symbol or K28.3 inside the         drop, then credit restart outside a wait
                    packet, or a packet cut by a restart request
 2     FRAMING      EOP not on a word boundary, SOP inside a packet (ends the first       drop, then credit restart
                    packet, the new SOP starts the next), or an empty packet (SOP
                    followed at once by EOP or SOP)
 3     ORPHAN       run of data symbols outside a packet, ended by the next SOP, EOP or   drop, counts as one packet, then credit
                    K28.3 (words = 0, nothing written)                                    restart
-4     ABORT        packet longer than 268 bytes or older than 192 receive cycles         drop, then credit restart
+4     ABORT        packet longer than 268 bytes, or not ended by its 384th symbol        drop, then credit restart
+                   (section 14.2)
 5     RESTART      alignment lost, or a record lost because the record queue was full    credit restart
                    (no packet)
 6     RESTART_ACK  K28.3 received after the guard of the restart wait                    restart complete if fresh (section 7.2)
-7     OVERFLOW     elastic buffer or record queue full during the packet                 drop
+7     OVERFLOW     elastic buffer or record queue full during the packet                 drop, then credit restart outside a wait
 ====  ===========  ====================================================================  =========================================
 
 Skips and code errors inside an orphan run are dropped and do not end it. One
 packet with a damaged SOP thus yields exactly one ORPHAN record. A packet in progress
 with at least one data byte when the receive side sees a restart request is cut
 with a CODE record. An orphan run cut in the same way writes nothing.
+
+A packet that holds both a code error and an SOP inside it ends as a CODE record,
+because the code check comes first. Both records start a credit restart, so the
+adapter's count stays right either way.
 
 6 Timestamps and the floor
 ==========================
@@ -386,11 +393,15 @@ the following events:
 - the end of the flush that follows a receive reset, a core reset or a watchdog
   expiry
 - a consumed FRAMING, ORPHAN, ABORT or RESTART record
+- outside a restart wait, a consumed record that drops its packet: CODE and
+  OVERFLOW records, and GOOD records that fail the CRC, header or length check
 
 A data symbol corrupted into an SOP, or a lost SOP or EOP, would otherwise leave the
-adapter's count one off in either direction, and these records are the ones such
-faults produce. CODE and OVERFLOW records, and GOOD records that fail the CRC,
-header or length check, only drop the packet and end its credit.
+adapter's packet count one off in either direction, and FRAMING, ORPHAN, ABORT and
+RESTART records are the ones such faults produce. The adapter counts each ack against
+its oldest packet not yet acknowledged, so a packet dropped without an ack would leave
+its count one off. A CODE, OVERFLOW or failed GOOD record consumed during a restart
+wait starts no new restart, because the restart under way already voids its packet.
 
 On a trigger the lane stops granting and sends a restart request, one cycle with
 credit and ack both high. Acks still owed for pushed descriptors are pulsed before
@@ -415,7 +426,7 @@ consumes is dropped, good packets included. A good packet dropped in this way ge
 no ack, is not delivered and is not counted in the lane registers. A restart therefore voids
 exactly the credits the adapter held and the packets it sent without an ack before
 the request. The adapter's obligations are listed in the Gamelan-IOR Integration
-Notes, section 7.
+Notes, section 10.
 
 Because a core reset and a receive reset both end in a flush, any reset of a
 lane's logic ends in a credit restart. The adapter's count is therefore cleared by
@@ -648,6 +659,9 @@ core_rst_n            All core registers reset: lane queues, payload pointers, c
 ring_rst_n            Only frames on the ring are lost. Registers and counters live in the domain that uses them
                       and keep their values. A station takes a frame from the first ring cycle after its reset
                       ends. The tail of a frame cut by the reset is taken as a short frame and performs no access.
+                      The reset withdraws the posted requests, but the station's command and data registers have
+                      no reset, so an access whose request a register bridge had already seen may still be
+                      performed once after it.
 watchdog              No reset. After 256 core cycles without a floor snapshot, lane N goes offline and flushes as
                       after its receive reset, but its receive side keeps its alignment (section 9.2).
 ====================  ===========================================================================================
@@ -710,7 +724,9 @@ reset release                    per domain    reset synchronizer in the destina
 ===============================  ============  ==================================================
 
 Elastic buffer data cross through the two-port SRAM and are read only after the
-write pointer that covers them has been synchronized. Each crossing path is bounded
+write pointer that covers them has been synchronized. The ring station's command and
+data registers have no reset. A ring reset withdraws a request but leaves its command
+stable under a register bridge that has already seen it. Each crossing path is bounded
 by set_max_delay 6.0 ns with -ignore_clock_latency and has its hold check removed.
 The bits of a Gray bus must also arrive within 2.0 ns of each other, measured as
 launch clock arrival plus data delay minus capture clock arrival, at the slow and
@@ -1004,7 +1020,13 @@ because each write cycle removes 8 bytes.
 
 A packet carries at most 32 beats, so the 512-beat payload bank holds 16 packets. The
 credit rule limits a lane to 16 credited packets in flight, which is also the depth
-of the record queue. A packet is aborted at 192 receive cycles. The longest packet
+of the record queue.
+
+The age of a packet is counted in symbols, its SOP being the first. A packet is not
+aborted for its age when its EOP, or an SOP that ends it, is at most its 384th
+symbol, at every symbol offset in the receive word. If nothing has ended it by then,
+it is aborted (ABORT record) in the receive cycle that carries its 385th symbol. The
+384 symbols are 192 receive cycles of line time, skips included. The longest packet
 takes 135 cycles, which leaves 57 cycles for skips inside a packet.
 
 The payload of an entry is released 4 cycles after its last read request (section
@@ -1054,7 +1076,7 @@ receive cycle of skips between packets.
 The rate run of the top testbench sends back-to-back packets on all four lanes and
 measures the pops from the entry counts of the epochs. Back-to-back interrupts are
 merged at 0.3333 descriptors per core cycle (38.33 million per second at 115 MHz).
-This is 67% of the line rate, and the adapters wait for a credit 40% of the time.
+This is 67% of the line rate, and the adapters wait for a credit 33% of the time.
 With one receive cycle of skips between them the merge rate is the same, 77% of that
 line rate. DMA writes of 1, 2 and 3 beats pass at 0.317, 0.233
 and 0.183 descriptors per core cycle with no credit wait. Packets shorter than a
