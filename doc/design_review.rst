@@ -98,14 +98,15 @@ C2     Lane 3's receive clock stops during       high      A watchdog of 256 cor
                                                            merge only by a head it still shows, and
                                                            a ring access to its receive registers
                                                            ends in the station's time-out.
-C3     A bit slip loses alignment mid-packet.    high      Alignment loss and every FRAMING, ORPHAN  +test=offline_restart,    bench runs pass
-       The packet and its credit are lost, and             or ABORT record force a credit restart.   +test=errors
-       repeated slips use up the adapter's                 The receive side ignores K28.3 for 72
-       credits.                                            receive cycles after each request, and
-                                                           the core side takes a RESTART_ACK only
-                                                           if it is stamped 32 core cycles after
-                                                           the latest request. No credit is
-                                                           granted during a flush.
+C3     A bit slip loses alignment mid-packet.    high      Alignment loss, every FRAMING, ORPHAN     +test=offline_restart,    bench runs pass
+       The packet and its credit are lost, and             or ABORT record, and outside a restart    +test=errors
+       repeated slips use up the adapter's                 wait every other dropped packet force a
+       credits.                                            credit restart. The receive side ignores
+                                                           K28.3 for 72 receive cycles after each
+                                                           request, and the core side takes a
+                                                           RESTART_ACK only if it is stamped 32
+                                                           core cycles after the latest request.
+                                                           No credit is granted during a flush.
 C4     The side ports carry no kind, so a side   high      a_kind and b_kind mark each beat as DMA,  +test=workload, which     bench run passes
        cannot tell a closing beat or an                    interrupt or closing.                     checks a_kind
        interrupt from DMA data.

@@ -856,16 +856,16 @@ routed netlist before its repair rounds (run top_root, stage 5_4_extract) measur
 typical parasitics. The target of 15% is not met. The following table splits both
 figures as in section 12.1.
 
-=================================  ========  ========  ===========================
-Group                              Idle, mW  Load, mW  Toggling at idle
-=================================  ========  ========  ===========================
+=================================  ========  ==============  ===========================
+Group                              Idle, mW  Load, mW        Toggling at idle
+=================================  ========  ==============  ===========================
 Top, all groups                    7.26      22.58
 Each partition, all groups         2.70      17.57 to 18.05
-Clock tree cells, all levels       14.18     52.61     1,294 of 9,805 cells
-Registers, all levels              3.51      28.72     1,237 of 19,226 clocked
-Clock gates, all levels            0.16      1.77      25 of 682 gates
+Clock tree cells, all levels       14.18     52.61           1,294 of 9,805 cells
+Registers, all levels              3.51      28.72           1,237 of 19,226 clocked
+Clock gates, all levels            0.16      1.77            25 of 682 gates
 Other logic                        0.22      10.82
-=================================  ========  ========  ===========================
+=================================  ========  ==============  ===========================
 
 Each partition now idles at about 15% of its own load, and the top at 32% of its
 own. The top's core tree up to the four core_clk pins and to the registers that
@@ -1476,16 +1476,32 @@ reset_ring             ring reset, then a reset of each domain while the root ga
 stalls                 side stalls of one cycle and longer, the common stall
 markers                marker capture, compare, mismatch and release, then wake-up
                        from idle lane by lane and of all four lanes at once
-errors                 code, framing, orphan and abort records, counter saturation
+errors                 code, framing, orphan and abort records, counter saturation, a
+                       CRC error among four writes (ack_after_drop), EOP and SOP lost
+                       to code errors in three packet pairs (joined_code)
 full                   full descriptor queues and payload banks, credit return
 drain_single_lane      one lane at full rate against the drain
-merge_order            merge order across lanes by stamp and floor
+merge_order            merge order across lanes by stamp and floor, packets of 384 and
+                       385 symbols with the SOP in either slot (age_limit)
 offline_restart        watchdog, offline lane, credit restart, a stopped ring domain
 =====================  ==============================================================
+
+In every run the adapter model counts each ack against its oldest packet not yet
+acknowledged, and a packet taken as acknowledged but not delivered, or delivered
+without an ack, fails the run. The runs named in parentheses can also be chosen on
+their own.
 
 The merge rate run (rate) and, at the partition, ring reads in capture mode
 (idle_capture) are extra runs. They count for coverage and for the mutant draws but
 are not simulated on the netlists.
+
+The unit benches (``make unit``) run the lane alone at DESC_DEPTH 8, 16 and 24
+(credits after split and joined records among them), the merge comparison across
+2^31 and 2^32, and the ring stations of one and two domains with their register
+bridges, each command bit passed to the bridge through its own delay, under 133
+ring resets around the bridge's capture edge. The last checks that a bridge
+performs either no access or exactly the access sent, once. Its skew comes from
+behavioural delays, not from the layout.
 
 16.2 Limits of the runs
 -----------------------
