@@ -60,21 +60,4 @@ export ECO_SETUP_MARGIN       = 0.45
 export ECO_SLEW_LIMIT         = 1.5
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
 
-# ------------------------------------------------------------------------------
-# Late receive registers
-# ------------------------------------------------------------------------------
-
-# Registers of the free receive tree more than 0.30 ns after its median move
-# to the nearest leaf net of the tree that drives fewer than 8 pins (the
-# kit's fanout limit) and whose registers arrive within 0.15 ns of the median
-# (clock_sinks.tcl). In run lane_outline the rounds' slew repair had left
-# three far-apart registers on one leaf net, 0.55 ns after the rest. A net
-# whose driver lies more than 500 um from the register gets a leaf buffer
-# beside it.
-export ECO_SINK_NET           = rx_clock_regs
-export ECO_SINK_LATE          = 0.30
-export ECO_SINK_WINDOW        = 0.15
-export ECO_SINK_FANOUT        = 8
-export ECO_SINK_REACH         = 500
-LAST_REPAIR := 5_11_clock_sinks
-$(eval $(call stage_rule,5_11_clock_sinks,$(STAGE_DIR)/5_10_eco_last.odb,clock_sinks))
+LAST_REPAIR := 5_10_eco_last
