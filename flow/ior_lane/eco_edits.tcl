@@ -149,3 +149,16 @@ if {$::env(STAGE) eq "5_6_eco_slow"} {
   puts "core sink delay buffers: [delay_early_registers core_clk $::env(ECO_SINK_FLOOR) $step \
     $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS)]"
 }
+
+# Core sinks after the last ECO
+#
+# The last ECO's slew buffers and resizing can move a branch of the core tree
+# ahead of the floor again. The slow round after it repeats the sink delay
+# alone.
+if {$::env(STAGE) eq "5_11_eco_slow"} {
+  source $::env(ROOT)/flow/scripts/clock_branches.tcl
+  set step [buffer_step $::env(CTS_DELAY_BUF)]
+  puts [format "core sink delay step %.3f ns" $step]
+  puts "core sink delay buffers: [delay_early_registers core_clk $::env(ECO_SINK_FLOOR) $step \
+    $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS)]"
+}

@@ -60,4 +60,26 @@ export ECO_SETUP_MARGIN       = 0.45
 export ECO_SLEW_LIMIT         = 1.5
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
 
-LAST_REPAIR := 5_10_eco_last
+# ------------------------------------------------------------------------------
+# Core sinks after the last ECO
+# ------------------------------------------------------------------------------
+
+# The payload staging registers hang on the bank gate's own branch, and after
+# the last ECO four of them arrived at 2.26 to 2.33 ns against a mean of
+# 2.79 ns over the core port registers, 0.53 ns early (run lane_mend). A
+# slow round puts every core register ahead of ECO_SINK_FLOOR behind delay
+# buffers again (eco_edits.tcl), and a fast round repairs hold after it.
+$(eval $(call stage_rule,5_11_eco_slow,$(STAGE_DIR)/5_10_eco_last.odb,eco))
+$(eval $(call stage_rule,5_12_eco_fast,$(STAGE_DIR)/5_11_eco_slow.odb,eco))
+
+# ------------------------------------------------------------------------------
+# Last routed ECO, shift mode
+# ------------------------------------------------------------------------------
+
+# The last ECO again in shift mode at both corners, for hold at the input
+# port registers (eco_last_edits.tcl). The threshold is the flow's shift hold
+# margin.
+export ECO_PORT_HOLD_SLACK    = 0.10
+export ECO_PORT_HOLD_CELL     = sg13g2_dlygate4sd1_1
+LAST_REPAIR := 5_13_eco_shift_last
+$(eval $(call stage_rule,5_13_eco_shift_last,$(STAGE_DIR)/5_12_eco_fast.odb,eco_last))

@@ -191,3 +191,47 @@ proc buffer_block_outputs {cell min_um} {
   }
   return $inserted
 }
+
+# Register inputs behind a net's buffers and delay cells
+proc buffered_loads {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[buffered_loads [[$inst findITerm X] getNet]]
+    } else {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Each register fed from one of the given input ports with less than
+# ECO_PORT_HOLD_SLACK of hold slack gets an ECO_PORT_HOLD_CELL at its D pin.
+# Returns the number of delay cells.
+proc delay_port_registers {ports} {
+  set delayed 0
+  foreach bterm [$::block getBTerms] {
+    regsub {\[\d+\]$} [$bterm getName] {} port
+    if {$port ni $ports} continue
+    foreach iterm [buffered_loads [$bterm getNet]] {
+      if {[[$iterm getMTerm] getName] ne "D"} continue
+      set pin [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/D]
+      set slack [get_property $pin slack_min]
+      if {$slack eq "" || $slack >= $::env(ECO_PORT_HOLD_SLACK)} continue
+      set location [lmap value [[$iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+
+      # A ready crossing's net keeps its do-not-touch mark, lifted for the edit
+      set net [$iterm getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      insert_buffer -buffer_cell $::env(ECO_PORT_HOLD_CELL) -load_pins $pin -location $location \
+        -buffer_name port_hold -net_name port_hold_net
+      $net setDoNotTouch $held
+      puts [format "%s: hold slack %.3f ns" [get_full_name $pin] $slack]
+      incr delayed
+    }
+  }
+  return $delayed
+}
