@@ -58,7 +58,7 @@ $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
 
 # The stages up to here read the partition's tree view. From here on they read
 # its final views, which sign-off reads too.
-FINAL_STAGES := 5_11_ring_delay 5_12_eco_shift_slow 5_13_eco_shift_fast 5_14_eco_fast 6_final
+FINAL_STAGES := 5_11_ring_delay 5_12_eco_shift_slow 5_13_eco_shift_fast 5_14_eco_fast 5_15_eco_last 6_final
 $(foreach stage,$(FINAL_STAGES),$(STAGE_DIR)/$(stage).odb): \
   LANE_DIR := $(PROJECT_ROOT)/build/flow/ior_lane/abstract
 
@@ -76,4 +76,10 @@ $(eval $(call stage_rule,5_11_ring_delay,$(STAGE_DIR)/5_10_eco_last.odb,ring_del
 $(eval $(call stage_rule,5_12_eco_shift_slow,$(STAGE_DIR)/5_11_ring_delay.odb,eco))
 $(eval $(call stage_rule,5_13_eco_shift_fast,$(STAGE_DIR)/5_12_eco_shift_slow.odb,eco))
 $(eval $(call stage_rule,5_14_eco_fast,$(STAGE_DIR)/5_13_eco_shift_fast.odb,eco))
-LAST_REPAIR := 5_14_eco_fast
+
+# The last ECO again on the final views, since the rounds above repair hold
+# only. In run top_mend the merge's head_pop[3], fed from a partition's
+# head_floor_idle through the merge's fanout buffers, missed setup by
+# 0.060 ns after 5_11_ring_delay on the partition's final views.
+$(eval $(call stage_rule,5_15_eco_last,$(STAGE_DIR)/5_14_eco_fast.odb,eco_last))
+LAST_REPAIR := 5_15_eco_last
