@@ -96,13 +96,13 @@ following table gives the measured drops.
 =========  =========  ==================  =========
 Level      Limit      Measured            Run
 =========  =========  ==================  =========
-top        1.5%       0.085% (1.02 mV)    top_ring
-partition  1.5%       0.144% (1.73 mV)    lane_sinks
-block      3%         0.229% (sum)        both
+top        1.5%       0.088% (1.06 mV)    top_mend
+partition  1.5%       0.0995% (1.19 mV)   lane_mend
+block      3%         0.187% (sum)        both
 =========  =========  ==================  =========
 
-The supply current is about 80 mA on the workload (95.30 mW at the typical corner,
-section 9).
+The supply current is about 83 mA on the workload (99.15 mW at the typical corner,
+SRAM macros included, section 9).
 
 4 Clocks
 ========

@@ -912,7 +912,9 @@ load) and each partition at 2.76 mW (15.4 to 15.8%). The clock tree cells take
 On the final netlists of both levels (runs lane_sinks and top_ring, whose top carries
 48 more ring delay buffers, section 14.6) the figure is 17.21 mW at idle against
 92.86 mW at full load (18.53%): the top 6.29 mW, each partition 2.73 mW, the clock
-tree cells 13.31 mW with 1,268 of their 9,265 cells toggling at idle.
+tree cells 13.31 mW with 1,268 of their 9,265 cells toggling at idle. On the final
+netlists of runs lane_mend and top_mend (RTL of commit 850a88c) it is 17.25 mW at
+idle against 91.05 mW at full load (18.94%), 13.49 mW of it in the clock group.
 
 13 Floorplan
 ============
@@ -1124,11 +1126,11 @@ slow round, before that chain exists (16 sg13g2_buf_4, 2.19 ns at the slow corne
 in the view's ring clock-to-output). The top therefore puts the same chain, the
 same cell the same number of times, ahead of each part of its ring tree that
 reaches no partition, in a routed round of its own, and its later rounds read the
-partition's final views. On the final netlists of runs lane_sinks and top_ring the
-ring sinks of all five stations lie within 4.939 to 5.260 ns at the slow corner
-(0.321 ns, limit 0.5 ns); without the chain the top station's sinks stood 2.4 ns
+partition's final views. On the final netlists of runs lane_mend and top_mend the
+ring sinks of all five stations lie within 4.746 to 5.012 ns at the slow corner
+(0.265 ns, limit 0.5 ns); without the chain the top station's sinks stood 2.4 ns
 ahead of the partitions' ones and the partitions' ring inputs missed hold by up
-to 0.953 ns on the final views.
+to 0.953 ns on the final views (run top_ring).
 
 With the root gates of section 12, the routed partition of run lane_root has its
 core sinks 2.51 to 3.09 ns after core_clk and its receive sinks 2.75 to 3.28 ns after
@@ -1137,13 +1139,16 @@ receive tree therefore misses its limit of 2.7 ns by 0.58 ns and its skew of 0.5
 by 0.03 ns. Its registers sit behind up to three gate levels (root, unit and
 synthesis gates), each followed by a root buffer, and the mux and the root gate
 stand at the middle of their 1,440 sinks, where the tree builder places them.
-On the final netlists of runs lane_sinks and top_ring, read across the hierarchy
-by ``make clock-skew``, the receive sinks lie 2.749 to 3.277 ns after rx_clk (slow),
-0.58 ns over the insertion limit and 0.03 ns over the skew limit, and 1.109 to
-1.348 ns at the fast corner. The partition's last round (clock_sinks.tcl) moves
-registers that arrive more than 0.3 ns after the free receive tree's median to
-nearby leaf nets; in run lane_outline three of them hung on one leaf net across
-the partition, 0.55 ns after the rest.
+On the final netlists of runs lane_mend and top_mend, read across the hierarchy
+by ``make clock-skew``, the receive sinks lie 2.806 to 3.306 ns after rx_clk (slow),
+0.61 ns over the insertion limit and at the skew limit (0.500 ns), and 1.119 to
+1.343 ns at the fast corner. The core sinks of both levels lie 4.057 to 5.168 ns
+after core_clk (slow), 1.111 ns apart against 0.8 ns and 0.068 ns over the
+insertion limit. Each partition's core registers lie 2.46 to 3.16 ns behind its
+pin (the latest the core register bridge's, core_ack and head_floor_idle), and one
+of its SRAM clock pins arrives about 2.1 ns after the pin, 0.3 ns ahead of its
+earliest register. On runs lane_sinks and top_ring the same tree
+spanned 4.405 to 5.052 ns (0.647 ns).
 
 Port budgets count from the mean clock arrival at the registers, so insertion does
 not consume them, but each register on a port path must sit within the sign-off
@@ -1163,7 +1168,7 @@ split as 1.5% inside the partition and 1.5% at the top.
 ---------------
 
 The enable of both sides' output registers is the AND of the two registered readies
-(section 8.4). In run top_skew the side logic, the two ready registers included, is
+(section 8.4). In run top_mend the side logic, the two ready registers included, is
 placed beside the drain near the die's centre and not at the edges given in section
 13.1. The registered readies therefore reach both enables and the drain's copies
 within about 250 um, and the die is crossed instead by each side's ready input, from
@@ -1176,32 +1181,26 @@ segment Metal5 guides, and hold repair has put a delay cell (sg13g2_dlygate4sd1_
 in front of each register. In the final database only the segment nearest each
 register still has Metal5 guides. The other segments have Metal3 guides and are
 routed on Metal3, and the cause has not been found. The following table gives both
-crossings of run top_skew, with layers from make ready-trace and timing from make
+crossings of run top_mend, with layers from make ready-trace and timing from make
 flat-timing at the slow corner in functional mode, flat.
 
 ===============================  ==================  ==================
 Figure                           a_ready             b_ready
 ===============================  ==================  ==================
-Pin to register, Manhattan       2,281 um            1,714 um
+Pin to register, Manhattan       2,029 um            1,810 um
 Repeaters                        3                   2
-Segments between repeaters       747, 764, 804 um    849, 871 um
-Wire on Metal3                   1,491 um            852 um
-Wire on Metal5                   753 um              847 um
-Port to D pin                    1.401 ns            1.037 ns
-Delay cell in front of D         0.356 ns            0.320 ns
-Setup slack                      +1.972 ns           +2.345 ns
-Hold slack                       +0.807 ns           +0.518 ns
+Segments between repeaters       663, 677, 670 um    887, 919 um
+Wire on Metal3                   1,295 um            879 um
+Wire on Metal5                   636 um              883 um
+Setup slack                      +1.898 ns           +1.703 ns
+Hold slack                       +0.913 ns           +1.092 ns
 ===============================  ==================  ==================
 
-The timing holds on Metal3 because the repeaters keep every segment short. A Metal3
-segment adds 0.016 to 0.029 ns of wire delay, against 0.24 to 0.30 ns in the
-repeater that drives it. The Metal5 segments are the slowest stages, with 0.174 and
-0.188 pF against 0.072 to 0.104 pF on Metal3, 0.37 to 0.38 ns in their repeaters
-and 0.059 to 0.082 ns of wire. The side inputs keep their 4.4 ns outside the block,
-and the register's clock arrives 0.34 ns before the mean arrival that the input delay
-counts from. From the register, the stall enable of the own side has +4.763 ns (A)
-and +5.497 ns (B) of setup slack, and that of the other side +5.619 ns (A) and
-+4.642 ns (B). The side outputs return from the centre to the edges as output paths.
+The timing holds on Metal3 because the repeaters keep every segment short. The side
+inputs keep their 4.4 ns outside the block. From the register, the stall enable of
+the own side has +5.016 ns (A) and +5.169 ns (B) of setup slack, and that of the
+other side +5.131 ns (A) and +5.054 ns (B). The side outputs return from the centre
+to the edges as output paths.
 
 14.9 Partition port budgets
 ---------------------------
@@ -1360,15 +1359,14 @@ partition's core at 997.92 um (CORE_HEIGHT), and the third build (run lane_outli
 has the frozen outline at 53.0% placed utilization. Its receive tree misses the
 limits of section 14.6, as run lane_root's did.
 
-RTL freeze is declared again at commit 3c9dbab, the last change of the RTL. Both
-levels built from it are signed off: the partition of run lane_outline with one more
-routed round for three late receive registers (run lane_sinks, SIGNOFF PASS with 29
-checks), and the top with the partition's ring delay mirrored ahead of its own ring
-sinks (run top_ring, SIGNOFF PASS with 30 checks). Two of the specification's targets
-stay open on this design, both in the flow rather than the RTL: idle power (18.53%
-of full load against 15%, section 12.2) and the receive tree's insertion and skew
-across the hierarchy (3.277 ns and 0.528 ns at the slow corner against 2.7 ns and
-0.5 ns, section 14.6).
+RTL freeze is declared at commit 850a88c. Its credit restart (section 7.2), packet
+age limit (section 14.2) and ring command (section 9.1) differ from the RTL of runs
+lane_sinks and top_ring, which were signed off on commit 3c9dbab. Both levels were
+built again from synthesis on it: the partition in run lane_mend
+(SIGNOFF PASS with 29 checks) and the top in run top_mend (SIGNOFF PASS with 30 checks). Three of
+the specification's targets stay open on this design, all in the flow rather than
+the RTL: idle power (18.94% of full load against 15%, section 12.2), and the core
+and receive trees' insertion and skew across the hierarchy (section 14.6).
 
 15 Protocol models
 ==================

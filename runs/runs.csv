@@ -45,3 +45,4 @@ top_outline,2026-12-24 10:46,11c30a1+6e086eb,ior_top,final (6_final; no GDS),0.1
 lane_sinks,2026-12-24 16:10,4e87e45,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.042,0.000,0.035,0,0,703748,20884
 top_ring,2026-12-24 17:00,4e87e45,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.116,0.000,0.078,0,0,4579147,21324
 lane_mend,2026-12-25 05:26,7c6fa73,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.260,0.000,0.063,0,0,696217,20352
+top_mend,2026-12-25 06:07,5893f44,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.100,0.000,0.031,0,0,4575618,21300
