@@ -955,7 +955,7 @@ The partition's core is 960 um wide. Its height was set at RTL freeze by a
 standard-cell utilization of 52%, counted as standard-cell area over core area less
 the macro footprints, and is held at 997.92 um since then, because the top is
 planned around the partition's outline. Utilization therefore follows the netlist
-(53.0% for the HEAD RTL). The core was 880 um wide until the first routing, where
+(53.0% for the RTL of runs lane_mend and top_mend). The core was 880 um wide until the first routing, where
 the payload bank's side channels (48 um) overflowed. At 960 um they are 88 um wide.
 The plan's estimate of 900 um by 1,000 um assumed fewer flops than the RTL holds.
 The measured outlines are given in section 14.10. Both SRAMs keep their unrotated
