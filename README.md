@@ -54,7 +54,7 @@ The table gives the targets on runs lane_mend and top_mend (RTL of 850a88c), wit
 the project's own scripts run on their final databases. Earlier builds, among them
 the frozen RTL's signed-off runs lane_skew and top_skew and the root-gate RTL's runs
 lane_sinks and top_ring, are recorded in `runs/`. The partition measures 980.16 um
-by 1,020.60 um (1.00 mm2, 53.0% placed), and the die that four of them in a row
+by 1,020.60 um (1.00 mm2, 52.6% placed), and the die that four of them in a row
 give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2).
 
 | Target (the specification's) | Limit | Measured | Run |
