@@ -150,15 +150,38 @@ if {$::env(STAGE) eq "5_6_eco_slow"} {
     $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS)]"
 }
 
-# Core sinks after the last ECO
+# Clock trees after the last ECO
 #
-# The last ECO's slew buffers and resizing can move a branch of the core tree
-# ahead of the floor again. The slow round after it repeats the sink delay
-# alone.
+# The last ECO's slew buffers and resizing move branches of the trees again,
+# and the core tree must stay within its limits across the hierarchy, SRAM
+# clock pins included. The slow round after it
+# - gives the slow nets on the paths of receive sinks later than
+#   ECO_LATE_CEILING the strongest buffer: a leaf buffer of the last rounds
+#   put six receive registers 0.3 ns after the rest (run lane_mend);
+# - makes the free delay chains of both trees, which toggle while the
+#   partition idles, of ECO_CHAIN_CELL, and trims every chain back to its
+#   latest leaf before, core chains to ECO_CHAIN_TARGET at most: a leaf
+#   buffer behind the free core chain put the core register bridge's
+#   registers, core_ack and head_floor_idle 0.2 ns after the latest core
+#   register (run lane_mend);
+# - puts every core register and SRAM clock pin ahead of ECO_SINK_FLOOR
+#   behind delay buffers: the payload bank's clock pin arrived 0.3 ns ahead of
+#   the earliest core register (run lane_mend).
 if {$::env(STAGE) eq "5_11_eco_slow"} {
   source $::env(ROOT)/flow/scripts/clock_branches.tcl
   set step [buffer_step $::env(CTS_DELAY_BUF)]
+  foreach clock $::env(ECO_LATE_CLOCKS) {
+    puts "late $clock branch buffers resized: [strengthen_late_paths $clock $::env(ECO_LATE_CEILING) \
+      $::env(CLOCK_SLEW_SLOW) [lindex $::env(CTS_BUF_LIST) end]]"
+  }
+  set core_chains [resize_free_chains delaybuf_*_core_clk $::env(ECO_CHAIN_CELL)]
+  set rx_chains   [resize_free_chains delaybuf_*_rx_clk $::env(ECO_CHAIN_CELL)]
+  lassign [chain_trims $core_chains $::env(ECO_CHAIN_TARGET)] core_trims core_shifts
+  lassign [chain_trims $rx_chains 1e9] rx_trims rx_shifts
+  # The floor reads the arrivals before the chain buffers come out, with
+  # the delay that they take out
   puts [format "core sink delay step %.3f ns" $step]
   puts "core sink delay buffers: [delay_early_registers core_clk $::env(ECO_SINK_FLOOR) $step \
-    $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS)]"
+    $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS) 1 $core_shifts]"
+  puts "chain buffers taken out: [remove_chain_buffers [concat $core_trims $rx_trims]]"
 }

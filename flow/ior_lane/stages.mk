@@ -61,14 +61,22 @@ export ECO_SLEW_LIMIT         = 1.5
 $(eval $(call stage_rule,5_10_eco_last,$(STAGE_DIR)/5_9_eco_fast.odb,eco_last))
 
 # ------------------------------------------------------------------------------
-# Core sinks after the last ECO
+# Clock trees after the last ECO
 # ------------------------------------------------------------------------------
 
-# The payload staging registers hang on the bank gate's own branch, and after
-# the last ECO four of them arrived at 2.26 to 2.33 ns against a mean of
-# 2.79 ns over the core port registers, 0.53 ns early (run lane_mend). A
-# slow round puts every core register ahead of ECO_SINK_FLOOR behind delay
-# buffers again (eco_edits.tcl), and a fast round repairs hold after it.
+# The last ECO's buffers and resizing move branches of the trees again. A
+# slow round (eco_edits.tcl) speeds the paths of receive sinks later than
+# ECO_LATE_CEILING, makes the free delay chains of ECO_CHAIN_CELL and trims
+# them back, and puts every core register and SRAM clock pin ahead of
+# ECO_SINK_FLOOR behind delay buffers; a fast round repairs hold after it.
+# After the last ECO, four payload staging registers arrived 0.53 ns ahead of
+# the core port registers' mean, the bank's clock pin 0.3 ns ahead of the
+# earliest core register and six receive registers 0.3 ns after the rest
+# (run lane_mend). A buffer of sg13g2_buf_2 takes 0.11 ns in a chain against
+# 0.10 ns for the builder's sg13g2_buf_8, for about a third of the power.
+export ECO_LATE_CLOCKS        = rx_clk
+export ECO_LATE_CEILING       = 3.20
+export ECO_CHAIN_CELL         = sg13g2_buf_2
 $(eval $(call stage_rule,5_11_eco_slow,$(STAGE_DIR)/5_10_eco_last.odb,eco))
 $(eval $(call stage_rule,5_12_eco_fast,$(STAGE_DIR)/5_11_eco_slow.odb,eco))
 
@@ -81,5 +89,11 @@ $(eval $(call stage_rule,5_12_eco_fast,$(STAGE_DIR)/5_11_eco_slow.odb,eco))
 # margin.
 export ECO_PORT_HOLD_SLACK    = 0.10
 export ECO_PORT_HOLD_CELL     = sg13g2_dlygate4sd1_1
-LAST_REPAIR := 5_13_eco_shift_last
 $(eval $(call stage_rule,5_13_eco_shift_last,$(STAGE_DIR)/5_12_eco_fast.odb,eco_last))
+
+# One delay cell was not enough where a register started far below the
+# threshold: time_gray[25] into its first synchronizer stage came from
+# -0.121 ns to +0.027 ns at the fast corner (run lane_trees). The shift
+# round of the last ECO runs once more on its extraction.
+LAST_REPAIR := 5_14_eco_shift_last
+$(eval $(call stage_rule,5_14_eco_shift_last,$(STAGE_DIR)/5_13_eco_shift_last.odb,eco_last))

@@ -275,6 +275,214 @@ proc trim_chain_heads {target pattern} {
 }
 
 # ------------------------------------------------------------------------------
+# Free delay chains
+# ------------------------------------------------------------------------------
+
+# Whether a clock reaches a cell through no clock gate, so that it toggles
+# while the design idles
+proc ungated {inst} {
+  set iterm [$inst findITerm A]
+  for {set depth 0} {$depth < 200 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      return 0
+    }
+    set iterm [$inst findITerm A]
+  }
+  return 1
+}
+
+# The tree builder's delay chains of buffers that no clock gate stops run
+# through every idle cycle, and they drew most of the idle power of the
+# partition's clock trees. Each chain whose head matches pattern is found as
+# in trim_chain_heads, with its leaves and their latest arrival. Where no
+# clock gate stops it, every buffer of the chain but its last, which keeps
+# driving the branch, becomes cell. Resizing keeps every net, so the
+# resized chains are timed on the routed extraction. Returns the chains.
+proc resize_free_chains {pattern cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set chains {}
+  foreach inst [$::block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match delaybuf_* [[$driver getInst] getName]] &&
+        [single_load [$driver getNet]] ne "NULL"} continue
+    set chain [list $inst]
+    while 1 {
+      set load [single_load [[[lindex $chain end] findITerm X] getNet]]
+      if {$load eq "NULL" || ![string match delaybuf_* [[$load getInst] getName]]} break
+      lappend chain [$load getInst]
+    }
+    set leaves [clock_leaves [[[lindex $chain end] findITerm X] getNet]]
+    lappend chains [list $chain $leaves [latest_leaf $leaves] [ungated $inst]]
+  }
+  set resized 0
+  foreach entry $chains {
+    lassign $entry chain leaves before free
+    if {!$free} continue
+    foreach buffer [lrange $chain 0 end-1] {
+      $buffer swapMaster $master
+      incr resized
+    }
+  }
+  puts "[lindex [split $pattern *] 1] chain buffers resized: $resized of [llength $chains] chains"
+  return $chains
+}
+
+# The buffers that come off the head of each chain of resize_free_chains,
+# for as long as their own delay does not take its latest leaf ahead of its
+# arrival before the resizing, or ahead of ceiling where that is earlier.
+# Chains behind a clock gate are only taken back to ceiling. A chain can feed
+# another: chains are taken from the root down, and the delay taken out of a
+# chain counts for every chain below it. Nothing is edited here. Returns the
+# buffers and, for each leaf "instance/pin", the delay taken out above it.
+proc chain_trims {chains ceiling} {
+  set owner [dict create]
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    foreach buffer [lindex $chains $index 0] {
+      dict set owner [$buffer getName] $index
+    }
+  }
+  set order {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set above {}
+    set iterm [[lindex $chains $index 0 0] findITerm A]
+    for {set depth 0} {$depth < 200 && $iterm ne "NULL"} {incr depth} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {[dict exists $owner [$inst getName]]} {
+        lappend above [dict get $owner [$inst getName]]
+      }
+      set iterm [$inst findITerm A]
+      if {$iterm eq "NULL"} {
+        set iterm [$inst findITerm CLK]
+      }
+    }
+    lappend order [list $index [lsort -unique $above]]
+  }
+  set order [lsort -command {apply {{a b} {expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $order]
+
+  set taken  [dict create]
+  set buffers {}
+  set shifts [dict create]
+  foreach item $order {
+    lassign $item index above
+    lassign [lindex $chains $index] chain leaves before free
+    set target $ceiling
+    if {$free && $before < $target} {
+      set target $before
+    }
+    set upstream 0.0
+    foreach chain_above $above {
+      if {[dict exists $taken $chain_above]} {
+        set upstream [expr {$upstream + [dict get $taken $chain_above]}]
+      }
+    }
+    set latest [expr {[latest_leaf $leaves] - $upstream}]
+    set excess [expr {$latest - $target}]
+    set removed 0.0
+    set count 0
+    foreach buffer $chain {
+      set name  [$buffer getName]
+      set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+      if {$excess < $delay / 2.0} break
+      lappend buffers $buffer
+      set excess  [expr {$excess - $delay}]
+      set removed [expr {$removed + $delay}]
+      incr count
+    }
+    dict set taken $index $removed
+    if {$count} {
+      foreach leaf $leaves {
+        set key "[[$leaf getInst] getName]/[[$leaf getMTerm] getName]"
+        set shift 0.0
+        if {[dict exists $shifts $key]} {
+          set shift [dict get $shifts $key]
+        }
+        dict set shifts $key [expr {$shift - $removed}]
+      }
+    }
+    puts [format "chain at %s (%s, %d buffers): latest leaf %.3f ns before, %.3f ns resized, %d to take out, %.3f ns left" \
+      [[lindex $chain 0] getName] [expr {$free ? "free" : "gated"}] [llength $chain] $before $latest $count [expr {$target + $excess}]]
+  }
+  return [list $buffers $shifts]
+}
+
+# Takes buffers out of their chains, each buffer's loads joining its input
+# net. The nets that took over a buffer's loads are kept in trimmed_nets for
+# routing. Returns the number taken out.
+proc remove_chain_buffers {buffers} {
+  foreach buffer $buffers {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    lappend ::trimmed_nets $input
+  }
+  return [llength $buffers]
+}
+
+# ------------------------------------------------------------------------------
+# Late branches
+# ------------------------------------------------------------------------------
+
+# A sink of clock that arrives after ceiling is late through a slow net on
+# its path. Each buffer of its clock path below the nearest clock gate whose
+# output reaches a load at more than limit of slew becomes cell. Resizing
+# keeps every net, so the new arrivals are timed on the routed extraction.
+# Returns the number of buffers resized.
+proc strengthen_late_paths {clock ceiling limit cell} {
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "no cell $cell"
+  }
+  set chosen [dict create]
+  foreach pin [get_pins -quiet [all_registers -clock_pins -clock $clock]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival <= $ceiling} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} break
+      set slew 0.0
+      foreach load [[$driver getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set value [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] slew_max_rise]
+        if {$value ne "" && $value > $slew} {
+          set slew $value
+        }
+      }
+      if {$slew > $limit && [[$inst getMaster] getName] ne $cell} {
+        dict set chosen [$inst getName] [list $inst $slew]
+      }
+      set iterm [$inst findITerm A]
+    }
+  }
+  dict for {name entry} $chosen {
+    lassign $entry inst slew
+    puts [format "late branch: %s (%s, %.3f ns of slew at its loads) becomes %s" $name \
+      [[$inst getMaster] getName] $slew $cell]
+    $inst swapMaster $master
+  }
+  return [dict size $chosen]
+}
+
+# ------------------------------------------------------------------------------
 # Routed sink delay
 # ------------------------------------------------------------------------------
 
@@ -306,15 +514,22 @@ proc buffer_step {cell} {
 # gap (rounded, at most passes), one chain for the registers of one net that
 # need the same count. Arrivals are read once, before any edit, from the
 # routed extraction: the new nets have no parasitics until the next one.
-# Returns the number of buffers.
-proc delay_early_registers {clock floor step cell passes} {
+# With macros set, SRAM clock pins are delayed as well, the buffers placed at
+# the pin. Shifts, by "instance/pin", are added to the arrivals read: the
+# change from edits that are not yet made. Returns the number of buffers.
+proc delay_early_registers {clock floor step cell passes {macros 0} {shifts {}}} {
   set groups [dict create]
   foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins -clock $clock]] {
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival >= $floor} continue
+    if {$arrival eq ""} continue
     set iterm  [sta::sta_to_db_pin $pin]
+    set key    "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $shifts $key]} {
+      set arrival [expr {$arrival + [dict get $shifts $key]}]
+    }
+    if {$arrival >= $floor} continue
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] || [$master isBlock]} continue
+    if {[$master isBlock] ? !$macros : ![$master isSequential]} continue
     set count [expr {min($passes, int(floor(($floor - $arrival) / $step + 0.5)))}]
     if {$count < 1} continue
     dict lappend groups [list [[$iterm getNet] getName] $count] $iterm
@@ -329,6 +544,9 @@ proc delay_early_registers {clock floor step cell passes} {
     set pins {}
     foreach iterm $iterms {
       lassign [[$iterm getInst] getLocation] x y
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        lassign [$iterm getAvgXY] ok x y
+      }
       lappend xs $x
       lappend ys $y
       lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
