@@ -185,3 +185,9 @@ if {$::env(STAGE) eq "5_11_eco_slow"} {
     $::env(CTS_DELAY_BUF) $::env(ECO_SINK_MAX_BUFFERS) 1 $core_shifts]"
   puts "chain buffers taken out: [remove_chain_buffers [concat $core_trims $rx_trims]]"
 }
+
+# Crossings between the partition's trees in shift mode (stages.mk)
+if {$::env(STAGE) eq "5_13_eco_shift_fast"} {
+  source $::env(ROOT)/flow/scripts/electrical.tcl
+  puts "crossing hold delay cells: [delay_crossing_registers $::env(ECO_CROSS_HOLD_SLACK) $::env(ECO_PORT_HOLD_CELL)]"
+}

@@ -80,6 +80,19 @@ export ECO_CHAIN_CELL         = sg13g2_buf_2
 $(eval $(call stage_rule,5_11_eco_slow,$(STAGE_DIR)/5_10_eco_last.odb,eco))
 $(eval $(call stage_rule,5_12_eco_fast,$(STAGE_DIR)/5_11_eco_slow.odb,eco))
 
+# The slow round moves core and receive registers against the ring tree. In
+# shift mode, where every tree runs on scan_clk, the core register bridge's
+# read data into the ring station's write data (acc_wdata) came out at
+# +0.04 ns of hold in the partition and -0.050 ns in u_lane0 of the flat top
+# (run lane_trees), whose clock pins differ from the partition's view by
+# about 0.09 ns there. A shift round at the fast corner repairs hold, and
+# first gives each register whose worst hold path starts at a register of
+# another clock port, with less than ECO_CROSS_HOLD_SLACK, a delay cell
+# (eco_edits.tcl). 4,026 endpoints lie under 0.20 ns in shift mode, so the
+# flow's margin is not raised for all of them.
+export ECO_CROSS_HOLD_SLACK   = 0.20
+$(eval $(call stage_rule,5_13_eco_shift_fast,$(STAGE_DIR)/5_12_eco_fast.odb,eco))
+
 # ------------------------------------------------------------------------------
 # Last routed ECO, shift mode
 # ------------------------------------------------------------------------------
@@ -89,11 +102,11 @@ $(eval $(call stage_rule,5_12_eco_fast,$(STAGE_DIR)/5_11_eco_slow.odb,eco))
 # margin.
 export ECO_PORT_HOLD_SLACK    = 0.10
 export ECO_PORT_HOLD_CELL     = sg13g2_dlygate4sd1_1
-$(eval $(call stage_rule,5_13_eco_shift_last,$(STAGE_DIR)/5_12_eco_fast.odb,eco_last))
+$(eval $(call stage_rule,5_14_eco_shift_last,$(STAGE_DIR)/5_13_eco_shift_fast.odb,eco_last))
 
-# One delay cell was not enough where a register started far below the
-# threshold: time_gray[25] into its first synchronizer stage came from
-# -0.121 ns to +0.027 ns at the fast corner (run lane_trees). The shift
-# round of the last ECO runs once more on its extraction.
-LAST_REPAIR := 5_14_eco_shift_last
-$(eval $(call stage_rule,5_14_eco_shift_last,$(STAGE_DIR)/5_13_eco_shift_last.odb,eco_last))
+# The shift round of the last ECO runs a second time on its own extraction,
+# for a register that one delay cell leaves under the threshold (one cell
+# took time_gray[25] from -0.121 ns only to +0.027 ns in a build without the
+# shift round at the fast corner; in run lane_trees it found none).
+LAST_REPAIR := 5_15_eco_shift_last
+$(eval $(call stage_rule,5_15_eco_shift_last,$(STAGE_DIR)/5_14_eco_shift_last.odb,eco_last))

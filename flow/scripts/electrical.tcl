@@ -235,3 +235,62 @@ proc delay_port_registers {ports} {
   }
   return $delayed
 }
+
+# The partition port whose tree clocks a register clock pin: the clock path
+# is followed up through buffers, gates (CLK) and muxes (A0) to the net that
+# a port drives.
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 200 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+      return [[lindex $bterms 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set iterm "NULL"
+    foreach name {A CLK A0} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL"} break
+    }
+  }
+  return ""
+}
+
+# In shift mode every tree runs on scan_clk, and a register launched from one
+# of the partition's clock ports into a register of another sees the top's
+# own difference between the two pins on top of the partition's hold slack.
+# Each register D pin whose worst hold path comes from a register of another
+# clock port, with less than threshold of hold slack, gets a cell in front of
+# it. Returns the number of cells.
+proc delay_crossing_registers {threshold cell} {
+  set delayed 0
+  set seen [dict create]
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $threshold] {
+    set end   [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    set end_iterm [sta::sta_to_db_pin $end]
+    if {$end_iterm eq "NULL" || [[$end_iterm getMTerm] getName] ne "D"} continue
+    set start_iterm [sta::sta_to_db_pin $start]
+    if {$start_iterm eq "NULL" || ![[[$start_iterm getInst] getMaster] isSequential]} continue
+    set start_clock [[$start_iterm getInst] findITerm CLK]
+    set end_clock   [[$end_iterm getInst] findITerm CLK]
+    if {$start_clock eq "NULL" || $end_clock eq "NULL"} continue
+    set from [clock_port $start_clock]
+    set to   [clock_port $end_clock]
+    if {$from eq "" || $to eq "" || $from eq $to} continue
+    set name [get_full_name $end]
+    if {[dict exists $seen $name]} continue
+    dict set seen $name 1
+    set slack [get_property $path slack]
+    set location [lmap value [[$end_iterm getInst] getLocation] {ord::dbu_to_microns $value}]
+    insert_buffer -buffer_cell $cell -load_pins $end -location $location \
+      -buffer_name cross_hold -net_name cross_hold_net
+    puts [format "%s (%s to %s): hold slack %.3f ns" $name $from $to $slack]
+    incr delayed
+  }
+  return $delayed
+}
