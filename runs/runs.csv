@@ -46,3 +46,4 @@ lane_sinks,2026-12-24 16:10,4e87e45,ior_lane,final (6_final) and whole sign-off:
 top_ring,2026-12-24 17:00,4e87e45,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.116,0.000,0.078,0,0,4579147,21324
 lane_mend,2026-12-25 05:26,7c6fa73,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.260,0.000,0.063,0,0,696217,20352
 top_mend,2026-12-25 06:07,5893f44,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.100,0.000,0.031,0,0,4575618,21300
+lane_trees,2026-12-25 11:22,cbdd66c,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.133,0.000,0.094,0,0,696841,20484

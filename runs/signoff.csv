@@ -4,19 +4,19 @@ ior_lane,bench_idle_begin_ns,3131
 ior_lane,bench_idle_end_ns,17914
 ior_lane,bench_load_begin_ns,1391
 ior_lane,bench_load_end_ns,22547
-ior_lane,cell_area_um2,449848
+ior_lane,cell_area_um2,450472
 ior_lane,core_area_um2,958003
 ior_lane,die_area_um2,1.00035e+06
 ior_lane,excepted_endpoints,444
 ior_lane,exceptions,8
-ior_lane,hold_slack_ns,0.062924
+ior_lane,hold_slack_ns,0.094431
 ior_lane,max_delays_ns,6
 ior_lane,period_ns,8.696
-ior_lane,power_mw,6.89491
-ior_lane,setup_slack_ns,0.260031
+ior_lane,power_mw,6.22864
+ior_lane,setup_slack_ns,0.132585
 ior_lane,synth_cells,14353
 ior_lane,timed_endpoints,25291
-ior_lane,wire_length_um,1.30823e+06
+ior_lane,wire_length_um,1.31064e+06
 ior_top,bench_drain_mbps,6951.2
 ior_top,bench_idle_begin_ns,3131
 ior_top,bench_idle_end_ns,17914
