@@ -13,7 +13,7 @@ Gamelan-IOR Integration Notes
 Gamelan-IOR is delivered as one hardened block, ior_top, that holds four copies of
 the hardened lane partition ior_lane. The chip reads the block through the views in
 the following table. They are written by ``make views`` from the final databases of
-runs top_mend and lane_mend, without any flow stage run again, and the partition's
+runs top_trees and lane_trees, without any flow stage run again, and the partition's
 own set is the one the top's last rounds and sign-off read.
 
 =========================  ==================================================================
@@ -34,7 +34,7 @@ The partition's set under the name ior_lane has the same form and is needed with
 the netlists and parasitics, which keep u_lane0 to u_lane3 as instances of ior_lane.
 Each view is read back once by the tool that uses it, and each read-back fails on a
 damaged copy (``make views-check-bad``). The following table gives what the read-back
-of run top_mend found.
+of run top_trees found.
 
 ==============================  =========================================================
 Read-back                       Result
@@ -44,7 +44,7 @@ Liberty in OpenSTA              435 pins at each corner (the LEF's, with VDD and
                                 clock-to-output, 183 setup and 177 hold arcs
 netlist and SPEF in OpenSTA     21,300 cells, every driver with loads annotated, at all
                                 three corners
-boundary SDC in OpenSTA         no object missing; slow func setup +0.100 ns and fast func
+boundary SDC in OpenSTA         no object missing; slow func setup +0.129 ns and fast func
                                 hold +0.050 ns on the netlist and SPEF
 netlist with supplies           every supply pin on VDD or VSS
 GDS in KLayout                  one top cell of the die's size, 73 masters placed, none
@@ -96,12 +96,12 @@ following table gives the measured drops.
 =========  =========  ==================  =========
 Level      Limit      Measured            Run
 =========  =========  ==================  =========
-top        1.5%       0.088% (1.06 mV)    top_mend
-partition  1.5%       0.0995% (1.19 mV)   lane_mend
-block      3%         0.187% (sum)        both
+top        1.5%       0.088% (1.06 mV)    top_trees
+partition  1.5%       0.091% (1.09 mV)    lane_trees
+block      3%         0.178% (sum)        both
 =========  =========  ==================  =========
 
-The supply current is about 83 mA on the workload (99.15 mW at the typical corner,
+The supply current is about 80 mA on the workload (96.58 mW at the typical corner,
 SRAM macros included, section 9).
 
 4 Clocks
@@ -122,22 +122,22 @@ scan_clk       north   25 MHz               tester, shift only
 
 The insertion delays from each clock pin to the block's sinks, SRAM clock pins
 included, are given in the following table. They were measured flat across the
-hierarchy by ``make clock-skew`` on the final databases of runs top_mend and
-lane_mend. The core and receive trees are over their limits at the slow corner
+hierarchy by ``make clock-skew`` on the final databases of runs top_trees and
+lane_trees. The receive tree is over its insertion limit at the slow corner
 (open).
 
 =============  ==============  ==============  ==========  ==========
 Clock          Slow (ns)       Fast (ns)       Limit       Skew limit
 =============  ==============  ==============  ==========  ==========
-core_clk       4.057 to 5.168  1.670 to 2.130  5.1 ns      0.8 ns
-laneN_rx_clk   2.806 to 3.306  1.119 to 1.343  2.7 ns      0.5 ns
-ring_clk       4.746 to 5.012  1.914 to 2.085              0.5 ns
+core_clk       4.385 to 5.072  1.783 to 2.140  5.1 ns      0.8 ns
+laneN_rx_clk   2.775 to 3.179  1.104 to 1.301  2.7 ns      0.5 ns
+ring_clk       4.746 to 5.012  1.915 to 2.085              0.5 ns
 =============  ==============  ==============  ==========  ==========
 
 Side and lane port budgets count from the mean clock arrival at the block's
-registers. That is 4.457 ns after the core_clk pin at the slow corner and 1.851 ns at
-the fast corner, midway between early and late, and 4.677 ns and 1.896 ns for
-ring_clk (boundary SDC headers of ``make views``, run top_mend). The chip's registers
+registers. That is 4.494 ns after the core_clk pin at the slow corner and 1.878 ns at
+the fast corner, midway between early and late, and 4.678 ns and 1.896 ns for
+ring_clk (boundary SDC headers of ``make views``, run top_trees). The chip's registers
 on these ports must be clocked at the block's pin arrival plus that mean, not at the
 block's pin.
 The window that the chip's clock may deviate from this point is derived in the
@@ -148,18 +148,18 @@ to use its whole budget.
 ==================  ==============================  ===========================
 Ports               Binding check                   Allowed deviation
 ==================  ==============================  ===========================
-side inputs         hold, fast                      at least -0.262 ns
-side inputs         setup, slow                     at most +0.910 ns
-side outputs        hold, fast                      at most +0.306 ns
-side outputs        setup, slow                     at least -1.165 ns
-laneN_credit, ack   hold, fast                      at most +0.400 ns
+side inputs         hold, fast                      at least -0.287 ns
+side inputs         setup, slow                     at most +0.871 ns
+side outputs        hold, fast                      at most +0.280 ns
+side outputs        setup, slow                     at least -1.204 ns
+laneN_credit, ack   hold, fast                      at most +0.364 ns
 ring inputs         hold, fast                      at least -0.137 ns
-ring outputs        hold, fast                      at most +1.219 ns
+ring outputs        hold, fast                      at most +1.221 ns
 ==================  ==============================  ===========================
 
 The chip's core_clk tree must therefore hold its registers on the side and lane
-ports within -0.262 ns to +0.306 ns of the block's mean core arrival, and its ring
-registers within -0.137 ns to +1.219 ns of the block's mean ring arrival. The receive
+ports within -0.287 ns to +0.280 ns of the block's mean core arrival, and its ring
+registers within -0.137 ns to +1.221 ns of the block's mean ring arrival. The receive
 data are held against laneN_rx_clk at the pin instead (section 7), so the PHY's
 clock and data need only match each other at the block's south edge. A receive clock
 may stop at any time. The lane then goes offline and recovers when the clock returns,
@@ -199,7 +199,7 @@ synchronizers within the 6.0 ns bound of a crossing, with no hold check.
 The block has 14 scan chains, one for each clock tree. scan_in[i] and scan_out[i] are
 chain i, numbered as in the Specification, section 11. The lengths in the following
 table are those that ``make scan-shift`` shifted through on the final netlists of runs
-lane_mend and top_mend.
+lane_trees and top_trees.
 
 =========  ================  ============  ======
 Chain      Instance          Tree          Flops
@@ -235,27 +235,27 @@ domains become paths on one clock and are not checked.
 
 The block's port budgets are the external delays of its constraints, given in the
 following table with the block's worst flat slack on the routed netlists of runs
-top_mend and lane_mend (``make boundary-timing``). Inputs are driven by an
+top_trees and lane_trees (``make boundary-timing``). Inputs are driven by an
 sg13g2_buf_4 and outputs carry 20 fF. The budgets themselves are derived in the
 Interface Specification, section 7.
 
 =======================  ============  ================  ============  ===========  ==========
 Ports                    Clock         Input delay       Output delay  Setup, slow  Hold, fast
 =======================  ============  ================  ============  ===========  ==========
-laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.210       +0.853
+laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.210       +0.851
                          (at the pin)
-laneN_credit, laneN_ack  core_clk                        3.5 ns        +3.027       +0.400
-a_*, b_* inputs          core_clk      4.4 ns                          +0.910       +0.262
-a_*, b_* outputs         core_clk                        4.7 ns        +1.165       +0.306
-ring_in_*                ring_clk      16 ns                           +19.011      +0.137
-ring_out_*               ring_clk                        16 ns         +19.519      +1.219
-scan_in, scan_out        own tree      2.0 ns            2.0 ns        +1.489       +0.050
+laneN_credit, laneN_ack  core_clk                        3.5 ns        +3.120       +0.364
+a_*, b_* inputs          core_clk      4.4 ns                          +0.871       +0.287
+a_*, b_* outputs         core_clk                        4.7 ns        +1.204       +0.280
+ring_in_*                ring_clk      16 ns                           +19.009      +0.137
+ring_out_*               ring_clk                        16 ns         +19.517      +1.221
+scan_in, scan_out        own tree      2.0 ns            2.0 ns        +1.582       +0.050
 core_rst_n, ring_rst_n   own clock     0.0 ns, bound                   +4.736
                                        6.0 ns
 =======================  ============  ================  ============  ===========  ==========
 
 In shift mode every port has 10 ns of the 40 ns scan period outside the block,
-counted from the mean scan_clk arrival (4.808 ns slow, 1.967 ns fast). The scan
+counted from the mean scan_clk arrival (4.825 ns slow, 1.980 ns fast). The scan
 ports carry no traffic in functional mode and keep their 2.0 ns only to stay timed.
 
 The block's own constraints are written per level and mode, in the func and shift
@@ -270,28 +270,29 @@ clocks asynchronous in its own constraints.
 
 The top's Liberty model was timed in a wrapper with the boundary SDC of the func mode
 and compared with flat timing of both levels' netlists and parasitics at the same
-corner (``make boundary-timing``, databases of runs top_mend and lane_mend). The
+corner (``make boundary-timing``, databases of runs top_trees and lane_trees). The
 following table gives the worst slack of each interface in ns, setup at the slow
 corner and hold at the fast corner, and the model's difference from flat timing.
 
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 Interface           Setup flat  Setup model  Difference  Hold flat  Hold model  Difference
 ==================  ==========  ===========  ==========  =========  ==========  ==========
-lane receive        4.210       4.795        +0.585      0.853      0.963       +0.110
-lane credit, ack    3.027       3.107        +0.080      0.400      0.401       +0.001
-side inputs         0.910       1.235        +0.325      0.262      0.369       +0.107
-side outputs        1.165       1.212        +0.047      0.306      0.302       -0.004
-ring inputs         19.011      19.312       +0.301      0.137      0.252       +0.115
-ring outputs        19.519      19.797       +0.278      1.219      1.132       -0.087
+lane receive        4.210       4.852        +0.642      0.851      0.961       +0.110
+lane credit, ack    3.120       3.161        +0.041      0.364      0.376       +0.012
+side inputs         0.871       1.196        +0.325      0.287      0.395       +0.108
+side outputs        1.204       1.251        +0.047      0.280      0.277       -0.003
+ring inputs         19.009      19.311       +0.302      0.137      0.252       +0.115
+ring outputs        19.517      19.795       +0.278      1.221      1.133       -0.088
 resets              4.736       8.850        +4.114
-scan inputs         1.489       2.135        +0.646      0.050      0.159       +0.109
-scan outputs        3.905       3.983        +0.078      0.154      0.151       -0.003
+scan inputs         1.582       2.231        +0.649      0.050      0.159       +0.109
+scan outputs        3.897       3.936        +0.039      0.129      0.125       -0.004
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 
-The model follows flat timing on the outputs, within 0.08 ns at the slow corner and
-0.09 ns at the fast corner. On the inputs it reads both setup and hold better than
-flat timing, by up to 0.65 ns of setup (the lane receive inputs 0.59 ns, the scan
-inputs 0.65 ns) and 0.32 ns of hold at the slow corner and 0.16 ns and 0.12 ns at
+The model follows flat timing on the core and scan outputs, within 0.05 ns at the
+slow corner and 0.01 ns at the fast corner, and reads the ring outputs 0.28 ns better
+(setup, slow) and 0.09 ns worse (hold, fast). On the inputs it reads both setup and
+hold better than flat timing, by up to 0.65 ns of setup (the lane receive inputs
+0.64 ns, the scan inputs 0.65 ns) and 0.32 ns of hold at the slow corner and 0.16 ns and 0.12 ns at
 the fast corner. Both checks gaining at once points to the
 on-chip variation derates of 0.95 and 1.05. The wrapper applies them to the model's
 delay arcs, but the setup and hold arcs of its inputs are check arcs, which they do
@@ -308,19 +309,19 @@ ports against the lane clock ports, about 2.3 ns earlier than the layout clocks 
 
 The idle-to-load figure is taken from two bench runs on the routed netlists with
 typical parasitics at the typical corner (``make idle-power POWER_STAGE=6_final``
-and ``make reports``, runs top_mend and lane_mend). Standard cells take 91.05 mW on
-the workload and 17.25 mW at idle, 18.94% against the Specification's 15% (open).
+and ``make reports``, runs top_trees and lane_trees). Standard cells take 88.48 mW on
+the workload and 14.48 mW at idle, 16.37% against the Specification's 15% (open).
 The SRAM macros add 8.10 mW on the workload. The following table gives the
 standard-cell power by level.
 
 =========  =======  ========  ========  =======
 Level      Cells    Idle mW   Load mW   Idle %
 =========  =======  ========  ========  =======
-top        21,296   6.559     22.066    29.72
-u_lane0    20,352   2.672     17.441    15.32
-u_lane1    20,352   2.673     16.997    15.72
-u_lane2    20,352   2.672     17.231    15.51
-u_lane3    20,352   2.673     17.320    15.43
+top        21,296   6.556     22.064    29.72
+u_lane0    20,486   1.981     16.799    11.79
+u_lane1    20,486   1.982     16.354    12.12
+u_lane2    20,486   1.981     16.589    11.94
+u_lane3    20,486   1.982     16.678    11.88
 =========  =======  ========  ========  =======
 
 The following table gives it by clock domain. A cell is counted in the domain of the
@@ -331,9 +332,9 @@ domain of the data at its output. Cells that see several domains or none take un
 =============  =======  ========  ========  =======
 Domain         Cells    Idle mW   Load mW   Idle %
 =============  =======  ========  ========  =======
-core_clk       68,087   11.255    59.407    18.94
-laneN_rx_clk   5,567    1.295     7.755     16.70
-ring_clk       3,468    0.811     0.811     99.96
+core_clk       68,239   9.669     57.994    16.67
+laneN_rx_clk   5,617    1.000     7.465     13.39
+ring_clk       3,532    0.811     0.811     99.96
 =============  =======  ========  ========  =======
 
 The laneN_rx_clk row is lane 0, and lanes 1 to 3 are within 0.01 mW of it. The
@@ -342,17 +343,18 @@ following table gives the power by group.
 =================  =======  ========  ========  =======
 Group              Cells    Idle mW   Load mW   Idle %
 =================  =======  ========  ========  =======
-clock tree cells   8,758    13.325    49.899    26.70
+clock tree cells   8,762    10.558    47.313    22.32
 registers          19,230   3.512     28.674    12.25
-clock gates        682      0.165     1.768     9.31
-other logic        74,024   0.246     10.713    2.29
+clock gates        682      0.165     1.768     9.32
+other logic        74,556   0.248     10.729    2.31
 =================  =======  ========  ========  =======
 
-At idle 1,246 of the 8,758 clock tree cells and 25 of the 682 clock gates still
+At idle 1,210 of the 8,762 clock tree cells and 25 of the 682 clock gates still
 toggle, 1,237 of the 19,230 registers are clocked and 145 change their output. The
-clock tree cells take 77% of the idle power, most of them the tree builder's delay
-chains ahead of the root gates (Specification, section 12.2), and the ring tree,
-which has no gate, runs at full power.
+clock tree cells take 73% of the idle power: the top's free register tree and delay
+chains ahead of its root gate, the partitions' free chains, now of sg13g2_buf_2
+(Specification, section 12.2), and the ring tree, which has no gate and runs at full
+power.
 
 10 Adapter obligations
 ======================
@@ -418,25 +420,26 @@ The ring master must follow these rules:
 
 The limits below are the Specification's, and each stays open or untested as stated.
 
-1. Idle power is 18.94% of full load against 15% (runs lane_mend and top_mend, make
-   idle-power), after the root clock gates, and the chip must budget for the idle
-   figure.
-2. Margins are thin: flat hold +0.006 ns at the fast corner in shift mode and
-   +0.050 ns in functional mode, flat setup +0.031 ns at the slow corner, and
-   +0.063 ns of hold in the partition's sign-off (fast, shift), runs lane_mend and
-   top_mend. The window of section 4 is derived from flat functional slack only.
-3. The core and receive trees are over their limits across the hierarchy at the
-   slow corner: core 4.057 to 5.168 ns against 5.1 ns insertion and 0.8 ns skew,
-   receive 2.806 to 3.306 ns against 2.7 ns and 0.5 ns (section 4).
+1. Idle power is 16.37% of full load against 15% (runs lane_trees and top_trees,
+   make idle-power), after the root clock gates, and the chip must budget for the
+   idle figure.
+2. Margins are thin: flat hold +0.027 ns at the fast corner in shift mode and
+   +0.050 ns in functional mode, flat setup +0.108 ns at the slow corner, and the
+   core tree's insertion across the hierarchy 0.028 ns inside its limit (runs
+   lane_trees and top_trees). The window of section 4 is derived from flat
+   functional slack only.
+3. The receive tree is over its insertion limit across the hierarchy at the slow
+   corner: 2.775 to 3.179 ns against 2.7 ns, within its skew limit of 0.5 ns
+   (section 4).
 4. The timing model reads the block's inputs up to 0.65 ns (setup) and 0.32 ns (hold)
    better than flat timing, and the raw resets differently (section 8).
    It was written in functional mode only, and its typical corner was not used by the
    top's own flow. The partition's view, which the top was built on, has the same
    form, and the top's flat timing is met with its derates.
 5. The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5. In
-   run top_mend (``make ready-trace``) a_ready has 1,295 of its 2,033 um on Metal3
-   and b_ready 879 of 1,857 um. Flat setup slack from pin to register is +1.898 ns
-   (A) and +1.703 ns (B) at the slow corner (Specification, section 14.8).
+   run top_trees (``make ready-trace``) a_ready has 1,295 of its 2,033 um on Metal3
+   and b_ready 879 of 1,857 um. Flat setup slack from pin to register is +1.859 ns
+   (A) and +1.664 ns (B) at the slow corner (Specification, section 14.8).
 6. The kit's extra DRC decks were not run on the top, and density rules are not
    checked at either level, since the block carries no metal fill. The chip's fill
    must respect the block's obstructions.

@@ -899,10 +899,14 @@ core_clk nets. The tree stage now removes clock buffers left without loads. The 
 tree, which holds its root gate and its free registers, hangs behind a chain of 21
 delay buffers from the core clock mux, and its longest chain has 51. In each
 partition, the register tree of the core root gate and the free core registers
-starts behind 20 delay buffers at the core_clk pin. Delay cells (sg13g2_dlygate4sd3_1) of the
-same delay in place of these chains, or chains moved behind the root gates with a
-short tree of their own for the free registers, would remove most of it. Neither
-is built yet.
+starts behind 20 delay buffers at the core_clk pin. In each partition, the slow
+round after the last ECO now makes every buffer of a chain that no clock gate stops
+an sg13g2_buf_2, its last buffer apart, and then trims the chain back to its
+arrival before (section 14.6). In a chain an sg13g2_buf_2 takes 0.11 ns against
+0.10 ns for an sg13g2_buf_8, for about a third of the power. The top's chains and
+its free register tree are not changed. Delay cells of the same delay in place of the
+chains, or chains moved behind the root gates with a short tree of their own for the
+free registers, are not built.
 
 The next build (runs lane_outline and top_outline, the top measured after its routed
 slow round, stage 5_6_eco_slow) has those chains removed and gives 17.27 mW at idle
@@ -913,8 +917,9 @@ On the final netlists of both levels (runs lane_sinks and top_ring, whose top ca
 48 more ring delay buffers, section 14.6) the figure is 17.21 mW at idle against
 92.86 mW at full load (18.53%): the top 6.29 mW, each partition 2.73 mW, the clock
 tree cells 13.31 mW with 1,268 of their 9,265 cells toggling at idle. On the final
-netlists of runs lane_mend and top_mend (RTL of commit 850a88c) it is 17.25 mW at
-idle against 91.05 mW at full load (18.94%), 13.49 mW of it in the clock group.
+netlists of runs lane_trees and top_trees (RTL of commit 850a88c, the partitions'
+free chains of sg13g2_buf_2) it is 14.48 mW at idle against 88.48 mW at full load
+(16.37%), 10.72 mW of it in the clock group. The target of 15% is not met.
 
 13 Floorplan
 ============
@@ -1126,7 +1131,7 @@ slow round, before that chain exists (16 sg13g2_buf_4, 2.19 ns at the slow corne
 in the view's ring clock-to-output). The top therefore puts the same chain, the
 same cell the same number of times, ahead of each part of its ring tree that
 reaches no partition, in a routed round of its own, and its later rounds read the
-partition's final views. On the final netlists of runs lane_mend and top_mend the
+partition's final views. On the final netlists of runs lane_trees and top_trees the
 ring sinks of all five stations lie within 4.746 to 5.012 ns at the slow corner
 (0.265 ns, limit 0.5 ns); without the chain the top station's sinks stood 2.4 ns
 ahead of the partitions' ones and the partitions' ring inputs missed hold by up
@@ -1139,16 +1144,21 @@ receive tree therefore misses its limit of 2.7 ns by 0.58 ns and its skew of 0.5
 by 0.03 ns. Its registers sit behind up to three gate levels (root, unit and
 synthesis gates), each followed by a root buffer, and the mux and the root gate
 stand at the middle of their 1,440 sinks, where the tree builder places them.
-On the final netlists of runs lane_mend and top_mend, read across the hierarchy
-by ``make clock-skew``, the receive sinks lie 2.806 to 3.306 ns after rx_clk (slow),
-0.61 ns over the insertion limit and at the skew limit (0.500 ns), and 1.119 to
-1.343 ns at the fast corner. The core sinks of both levels lie 4.057 to 5.168 ns
-after core_clk (slow), 1.111 ns apart against 0.8 ns and 0.068 ns over the
-insertion limit. Each partition's core registers lie 2.46 to 3.16 ns behind its
-pin (the latest the core register bridge's, core_ack and head_floor_idle), and one
-of its SRAM clock pins arrives about 2.1 ns after the pin, 0.3 ns ahead of its
-earliest register. On runs lane_sinks and top_ring the same tree
-spanned 4.405 to 5.052 ns (0.647 ns).
+The partition's slow round after its last ECO keeps both trees within a window
+behind the pins. Buffers on the path of a receive sink later than 3.20 ns whose
+net reaches a load at more than 0.20 ns of slew become sg13g2_buf_16. The delay
+chains are trimmed back to their arrival before the round, core chains to 3.05 ns
+at most, and every core register and SRAM clock pin ahead of 2.65 ns goes behind
+delay buffers. Routed, each partition's core sinks lie 2.630 to 3.252 ns behind
+its core_clk pin, the payload bank's clock pin the earliest, and its receive
+sinks 2.756 to 3.160 ns behind rx_clk (slow, the partition alone).
+
+On the final netlists of runs lane_trees and top_trees, read across the hierarchy
+by ``make clock-skew``, the core sinks of both levels, SRAM clock pins included,
+lie 4.385 to 5.072 ns after core_clk at the slow corner (0.687 ns apart, within
+5.1 ns and 0.8 ns) and 1.783 to 2.140 ns at the fast corner. The receive sinks lie
+2.775 to 3.179 ns after rx_clk (slow), 0.479 ns over the insertion limit and
+0.404 ns apart, and 1.104 to 1.301 ns at the fast corner.
 
 Port budgets count from the mean clock arrival at the registers, so insertion does
 not consume them, but each register on a port path must sit within the sign-off
@@ -1168,7 +1178,7 @@ split as 1.5% inside the partition and 1.5% at the top.
 ---------------
 
 The enable of both sides' output registers is the AND of the two registered readies
-(section 8.4). In run top_mend the side logic, the two ready registers included, is
+(section 8.4). In run top_trees the side logic, the two ready registers included, is
 placed beside the drain near the die's centre and not at the edges given in section
 13.1. The registered readies therefore reach both enables and the drain's copies
 within about 250 um, and the die is crossed instead by each side's ready input, from
@@ -1181,7 +1191,7 @@ segment Metal5 guides, and hold repair has put a delay cell (sg13g2_dlygate4sd1_
 in front of each register. In the final database only the segment nearest each
 register still has Metal5 guides. The other segments have Metal3 guides and are
 routed on Metal3, and the cause has not been found. The following table gives both
-crossings of run top_mend, with layers from make ready-trace and timing from make
+crossings of run top_trees, with layers from make ready-trace and timing from make
 flat-timing at the slow corner in functional mode, flat.
 
 ===============================  ==================  ==================
@@ -1192,14 +1202,14 @@ Repeaters                        3                   2
 Segments between repeaters       663, 677, 670 um    887, 919 um
 Wire on Metal3                   1,295 um            879 um
 Wire on Metal5                   636 um              883 um
-Setup slack                      +1.898 ns           +1.703 ns
-Hold slack                       +0.913 ns           +1.092 ns
+Setup slack                      +1.859 ns           +1.664 ns
+Hold slack                       +0.948 ns           +1.127 ns
 ===============================  ==================  ==================
 
 The timing holds on Metal3 because the repeaters keep every segment short. The side
 inputs keep their 4.4 ns outside the block. From the register, the stall enable of
-the own side has +5.016 ns (A) and +5.169 ns (B) of setup slack, and that of the
-other side +5.131 ns (A) and +5.054 ns (B). The side outputs return from the centre
+the own side has +5.015 ns (A) and +5.169 ns (B) of setup slack, and that of the
+other side +5.131 ns (A) and +5.053 ns (B). The side outputs return from the centre
 to the edges as output paths.
 
 14.9 Partition port budgets
@@ -1362,11 +1372,13 @@ limits of section 14.6, as run lane_root's did.
 RTL freeze is declared at commit 850a88c. Its credit restart (section 7.2), packet
 age limit (section 14.2) and ring command (section 9.1) differ from the RTL of runs
 lane_sinks and top_ring, which were signed off on commit 3c9dbab. Both levels were
-built again from synthesis on it: the partition in run lane_mend
-(SIGNOFF PASS with 29 checks) and the top in run top_mend (SIGNOFF PASS with 30 checks). Three of
-the specification's targets stay open on this design, all in the flow rather than
-the RTL: idle power (18.94% of full load against 15%, section 12.2), and the core
-and receive trees' insertion and skew across the hierarchy (section 14.6).
+built again from synthesis on it (runs lane_mend and top_mend). The partition was
+then taken on from its routed database with new rounds after its last ECO (run
+lane_trees, SIGNOFF PASS with 29 checks), and the top's rounds on the partition's
+final views ran again against it (run top_trees, SIGNOFF PASS with 30 checks). Two of
+the specification's targets stay open on this design, both in the flow rather than
+the RTL: idle power (16.37% of full load against 15%, section 12.2) and the receive
+tree's insertion across the hierarchy (section 14.6).
 
 15 Protocol models
 ==================

@@ -47,3 +47,4 @@ top_ring,2026-12-24 17:00,4e87e45,ior_top,final (6_final) and whole sign-off: SI
 lane_mend,2026-12-25 05:26,7c6fa73,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.260,0.000,0.063,0,0,696217,20352
 top_mend,2026-12-25 06:07,5893f44,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.100,0.000,0.031,0,0,4575618,21300
 lane_trees,2026-12-25 11:22,cbdd66c,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.133,0.000,0.094,0,0,696841,20484
+top_trees,2026-12-25 12:17,cbdd66c,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.129,0.000,0.030,0,0,4575618,21300

@@ -27,11 +27,11 @@ ior_top,core_area_um2,8.44253e+06
 ior_top,die_area_um2,8.57775e+06
 ior_top,excepted_endpoints,372
 ior_top,exceptions,8
-ior_top,hold_slack_ns,0.030567
+ior_top,hold_slack_ns,0.030463
 ior_top,max_delays_ns,6
 ior_top,period_ns,8.696
-ior_top,power_mw,39.1762
-ior_top,setup_slack_ns,0.099956
+ior_top,power_mw,36.5094
+ior_top,setup_slack_ns,0.128638
 ior_top,synth_cells,13359
 ior_top,timed_endpoints,19077
-ior_top,wire_length_um,3.20438e+06
+ior_top,wire_length_um,3.20437e+06

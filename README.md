@@ -8,9 +8,9 @@ when both processor sides present the same epoch marker, delivers each epoch to
 side A and side B as identical 64-bit beats in the same cycles. The block is
 built in IHP SG13G2 for a 115 MHz core clock, with 10 SRAM macros.
 
-![Routed top with its four partitions, run top_mend](runs/top_mend_ior_top.png)
+![Routed top with its four partitions, run top_trees](runs/top_trees_ior_top.png)
 
-![Routed partition, run lane_mend](runs/lane_mend_ior_lane.png)
+![Routed partition, run lane_trees](runs/lane_trees_ior_lane.png)
 
 The specification, interface, integration notes, protocol models and review
 table are in `doc/` (start at `doc/specification.rst`).
@@ -38,20 +38,25 @@ command bit into the bridge (`make unit`). In every run the adapter model
 counts each ack against its oldest unacknowledged packet.
 
 `flow/ior_lane/clock_sinks.tcl` (late receive registers moved to nearby leaf
-nets) is not part of the build, since run lane_mend has no late receive register.
+nets) is not part of the build, since the partition has no late receive register.
 It runs with the flow of commit 9230412 (run lane_sinks).
 
-Both levels were built again from synthesis on this RTL: the partition in run
-lane_mend (flow of commit 7c6fa73) and the top in run top_mend (flow of commit
-5893f44). Both whole `signoff run`s end in SIGNOFF PASS: the partition with 29
-checks, the top with 30, DRC (main decks), LVS and levels included, and
-runs/signoff.csv holds their figures. Three of the specification's targets stay
-open on this design: the core and receive trees' insertion and skew across the
-hierarchy (`make clock-skew`) and idle power (`make idle-power`). `make signoff`
-from a clean checkout and release 1.0 have not been run on it.
+Both levels were built again from synthesis on this RTL (runs lane_mend and
+top_mend). The partition was then taken on from its routed database after its last
+ECO with the rounds of commit cbdd66c (run lane_trees): a slow round keeps the core
+and receive trees within their window across the hierarchy, SRAM clock pins
+included, and makes the free delay chains, which run while the root gates are shut,
+of sg13g2_buf_2; a shift round at the fast corner repairs hold after it. The top's
+rounds on the partition's final views ran again against it (run top_trees, flow of
+commit cbdd66c). Both whole `signoff run`s end in SIGNOFF PASS: the partition with
+29 checks, the top with 30, DRC (main decks), LVS and levels included, and
+runs/signoff.csv holds their figures. Two of the specification's targets stay open
+on this design: the receive tree's insertion across the hierarchy (`make
+clock-skew`) and idle power (`make idle-power`). `make signoff` from a clean
+checkout and release 1.0 have not been run on it.
 
-The table gives the targets on runs lane_mend and top_mend (RTL of 850a88c), with
-the project's own scripts run on their final databases. Earlier builds, among them
+The table gives the targets on runs lane_trees and top_trees (RTL of 850a88c, flow
+of cbdd66c), with the project's own scripts run on their final databases. Earlier builds, among them
 the frozen RTL's signed-off runs lane_skew and top_skew and the root-gate RTL's runs
 lane_sinks and top_ring, are recorded in `runs/`. The partition measures 980.16 um
 by 1,020.60 um (1.00 mm2, 52.6% placed), and the die that four of them in a row
@@ -59,77 +64,86 @@ give is 4,140.96 um by 2,071.44 um (2:1, 8.58 mm2).
 
 | Target (the specification's) | Limit | Measured | Run |
 |---|---|---|---|
-| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane_mend |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC (main decks), LVS and levels included | top_mend |
-| Lane setup, slow corner | no negative slack | +0.260 ns in sign-off | lane_mend |
-| Lane hold, both modes | no negative slack | +0.063 ns (fast, shift), +0.095 ns (fast, func), +0.226 ns (slow, func) in sign-off | lane_mend |
-| Lane port skew | 0.5 ns (func), 1.2 ns (shift) | core 0.396 ns, receive 0.142 ns, ring 0.059 ns (slow, func) | lane_mend |
-| Clock slew at register pins | 150 ps (typical) | 141.94 ps in the partition | lane_mend |
-| Lane static IR drop | 1.5% | 0.0995% (1.19 mV) | lane_mend |
-| Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_mend |
-| Top setup, slow corner | no negative slack | +0.100 ns in sign-off | top_mend |
-| Top hold, both modes | no negative slack | +0.031 ns (fast, shift), +0.069 ns (fast, func), +0.214 ns (slow, func) in sign-off | top_mend |
-| Top static IR drop | 1.5% | 0.088% (1.06 mV); block 0.187% of 3% | top_mend |
-| Top DRC and LVS | kit decks, no waiver | 0 violations on the main decks (extra decks not run), LVS clean | top_mend |
-| Core insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 5.168 ns, 1.111 ns (slow, 4.057 to 5.168 ns) (open); 2.130 ns, 0.461 ns (fast) | `make clock-skew` |
-| Receive insertion and skew | 2.7 ns, 0.5 ns | 3.306 ns, 0.500 ns (slow) (open); 1.343 ns, 0.224 ns (fast) | `make clock-skew` |
-| Ring skew across the five stations | 0.5 ns | 0.265 ns (slow, 4.746 to 5.012 ns), 0.171 ns (fast) | `make clock-skew` |
-| Flat timing across the hierarchy | no negative slack | setup +0.031 ns (slow, func); hold +0.050 ns (fast, func), +0.006 ns (fast, shift), +0.211 ns (slow, func), +0.135 ns (slow, shift) | `make flat-timing` |
-| Ready crossing (DR-8), pin to register | met with repeaters | setup +1.898 ns (a_ready), +1.703 ns (b_ready), slow, flat; Metal3 1,295 of 2,033 um and 879 of 1,857 um | `make flat-timing`, `make ready-trace` |
-| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.446 ns worst, 0.866 ns spread (slow); 0.835 and 0.194 ns (fast) | `make gray-spread` |
+| Lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | lane_trees |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, DRC (main decks), LVS and levels included | top_trees |
+| Lane setup, slow corner | no negative slack | +0.133 ns in sign-off | lane_trees |
+| Lane hold, both modes | no negative slack | +0.094 ns (fast, shift), +0.094 ns (fast, func), +0.201 ns (slow, func) in sign-off | lane_trees |
+| Lane port skew | 0.5 ns (func), 1.2 ns (shift) | core 0.274 ns, receive 0.137 ns, ring 0.059 ns (slow, func) | lane_trees |
+| Clock slew at register pins | 150 ps (typical) | 141.34 ps in the partition | lane_trees |
+| Lane static IR drop | 1.5% | 0.091% (1.09 mV) | lane_trees |
+| Lane DRC and LVS | kit decks, no waiver | 0 violations, LVS clean | lane_trees |
+| Top setup, slow corner | no negative slack | +0.129 ns in sign-off | top_trees |
+| Top hold, both modes | no negative slack | +0.030 ns (fast, shift), +0.069 ns (fast, func), +0.214 ns (slow, func) in sign-off | top_trees |
+| Top static IR drop | 1.5% | 0.088% (1.06 mV); block 0.178% of 3% | top_trees |
+| Top DRC and LVS | kit decks, no waiver | 0 violations on the main decks (extra decks not run), LVS clean | top_trees |
+| Core insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 5.072 ns, 0.687 ns (slow, 4.385 to 5.072 ns, SRAM clock pins included); 2.140 ns, 0.356 ns (fast) | `make clock-skew` |
+| Receive insertion and skew | 2.7 ns, 0.5 ns | 3.179 ns (open), 0.404 ns (slow, 2.775 to 3.179 ns); 1.301 ns, 0.197 ns (fast) | `make clock-skew` |
+| Ring skew across the five stations | 0.5 ns | 0.265 ns (slow, 4.746 to 5.012 ns), 0.170 ns (fast) | `make clock-skew` |
+| Flat timing across the hierarchy | no negative slack | setup +0.108 ns (slow, func); hold +0.050 ns (fast, func), +0.027 ns (fast, shift), +0.201 ns (slow, func), +0.202 ns (slow, shift) | `make flat-timing` |
+| Ready crossing (DR-8), pin to register | met with repeaters | setup +1.859 ns (a_ready), +1.664 ns (b_ready), slow, flat; Metal3 1,295 of 2,033 um and 879 of 1,857 um | `make flat-timing`, `make ready-trace` |
+| Gray bits to the first synchronizer stage | 6.0 ns, spread 2.0 ns | 2.608 ns worst, 0.887 ns spread (slow); 0.933 and 0.296 ns (fast) | `make gray-spread` |
 | Scan shift through every chain | every bit at its length | pass, 14 top chains and 3 partition chains (Verilator), partition also in Icarus with four states | `make scan-shift` |
 | Unknown outputs after reset | none | pass | `make xcheck` |
-| Idle standard-cell power | 15% of full load | 18.94% (17.25 of 91.05 mW, typical, final netlists) (open) | `make idle-power POWER_STAGE=6_final` |
+| Idle standard-cell power | 15% of full load | 16.37% (14.48 of 88.48 mW, typical, final netlists) (open) | `make idle-power POWER_STAGE=6_final` |
 | Drain rate over released epochs | at least 6,400 Mb/s | 6,951.2 Mb/s (`FIGURE drain_mbps`) | bench, workload |
 | Marker to first beat | at most 12 core cycles | 11 edges (empty epoch 9) | bench and drain model |
-| Coverage | 90% of lines and branches | lane 98.1% and 97.9%, top 98.1% and 97.4% | lane_mend, top_mend |
-| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | lane_mend |
-| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | top_mend |
+| Coverage | 90% of lines and branches | lane 98.1% and 97.9%, top 98.1% and 97.4% | lane_trees, top_trees |
+| Mutants caught, partition draw | 85% of 30, 70% of 20 | 26 of 30, 15 of 20 | lane_trees |
+| Mutants caught, top draw | 85% of 30, 70% of 20 | 27 of 30, 17 of 20 | top_trees |
 | Partition utilization | 52% | 52.6% placed | `make utilization` |
 | Partition outline and die | set by 52%; 2:1, channels at most 60 um | 980.16 x 1,020.60 um; die 4,140.96 x 2,071.44 um (8.58 mm2), channels 39.84 to 40.32 um | `make utilization` |
-| Cells | 13,000 a partition, 10,000 top, 62,000 block | 14,353 synthesized (20,352 routed) a partition; 13,359 synthesized (21,300 routed) at the top; 65,773 in all levels | lane_mend, top_mend |
+| Cells | 13,000 a partition, 10,000 top, 62,000 block | 14,353 synthesized (20,484 routed) a partition; 13,359 synthesized (21,300 routed) at the top; 65,773 in all levels | lane_trees, top_trees |
 
 ## Release
 
 Release 1.0 is not made. `make signoff` from a clean checkout and `signoff run
 --release` have not been run on the RTL of 850a88c. At a release only the
-design's own twelve runs count for the mutant bars. In the whole run of lane_mend
+design's own twelve runs count for the mutant bars. In the whole run of lane_trees
 they catch 83.3% of the partition's first draw and 75.0% of its control draw,
 against 85% and 70%, so the partition would miss the first bar (the extra runs
-raise it to 26 of 30). The top's own runs catch 90.0% and 85.0% (run top_mend).
+raise it to 26 of 30). The top's own runs catch 90.0% and 85.0% (run top_trees).
 
 ## Closed and open
 
 Closed:
 
 - The partition of the mended RTL (commit 850a88c) ends its whole `signoff run`
-  in SIGNOFF PASS with 29 checks (run lane_mend), and the top ends its whole
+  in SIGNOFF PASS with 29 checks (run lane_trees), and the top ends its whole
   `signoff run` in SIGNOFF PASS with 30 checks, DRC (main decks), LVS and levels
-  included (run top_mend). runs/signoff.csv holds the figures of both runs.
+  included (run top_trees). runs/signoff.csv holds the figures of both runs.
+- The core tree across the hierarchy, SRAM clock pins included, meets its limits
+  at both corners (`make clock-skew`: 4.385 to 5.072 ns at the slow corner, skew
+  0.687 ns, against 5.1 ns and 0.8 ns; 4.057 to 5.168 ns on runs lane_mend and
+  top_mend). The partition's slow round after its last ECO puts its SRAM clock
+  pins behind delay buffers with its early registers and trims its delay chains
+  back, the free core chain to 3.05 ns behind the pin.
 - Credit accounting after dropped packets, the packet age limit at both symbol
   offsets, and the ring command under a ring reset (Specification, sections 7.2
   and 14.2; Interface Specification, section 6.2), each with a directed run that
   fails on the RTL of commit 3c9dbab (ack_after_drop, joined_code, age_limit, and
   the ring unit bench).
-- On the final databases of runs lane_mend and top_mend, `make flat-timing`,
+- On the final databases of runs lane_trees and top_trees, `make flat-timing`,
   `make gray-spread`, `make scan-shift`, `make utilization` and `make xcheck`
-  pass, `make clock-skew` meets the ring across all five stations and every
-  tree at the fast corner, `make ready-trace` traces the DR-8 crossings, and
+  pass, `make clock-skew` meets the core tree and the ring across all five
+  stations and every tree at the fast corner, `make ready-trace` traces the DR-8
+  crossings, and
   `make views`, `make reports` and `make boundary-timing` write the hand-off
   views and reports whose figures the Integration Notes give.
 - Specification, interface, integration notes and review table, the protocol
   models (`make model`), the Python reference model and generated cases.
 - Full RTL of both levels and the self-checking testbench: the twelve runs pass
   on RTL and on the synthesis and final netlists of the partition (run
-  lane_mend) and of the top (run top_mend), from signoff's three random starts
+  lane_trees) and of the top (run top_trees), from signoff's three random starts
   and from all ones. Coverage and both mutant draws run in CI.
 - Constraints per level and mode, synthesis with clock gating, the project's
   floorplan, macro, pin, grid, scan, port buffer, placement, clock tree, hold
   repair in both modes, routing, repair rounds on the routed database (with a
-  level's own edits: the partition's ring tree delay, core chain trim and core
-  sink delay, the top's partition pin drivers, ring delay and side port delay
-  cells), last routed ECO stages at both levels, the partition's last ECO in
-  shift mode, extraction and final stages (`flow/`). Both levels are routed
+  level's own edits: the partition's ring tree delay, core chain trim, core and
+  SRAM sink delay, free delay chains of sg13g2_buf_2, late receive branches and
+  delay cells for registers fed across its clock ports in shift mode, the top's
+  partition pin drivers, ring delay and side port delay cells), last routed ECO
+  stages at both levels, the partition's last ECO in shift mode, extraction and
+  final stages (`flow/`). Both levels are routed
   with no router or antenna violation and streamed to GDS.
 - signoff's DRC on the top runs the kit's main decks with the partition's
   passing DRC taken for its cells. The kit's extra decks are left out above
@@ -148,27 +162,23 @@ Closed:
 
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
-- The core tree across the hierarchy misses its limits at the slow corner on the
-  final netlists of runs lane_mend and top_mend (`make clock-skew`: 4.057 to
-  5.168 ns, skew 1.111 ns against 0.8 ns, insertion 0.068 ns over 5.1 ns). Each
-  partition's core registers lie 2.46 to 3.16 ns behind its pin (the latest the
-  core register bridge's, core_ack and head_floor_idle), and one of its SRAM
-  clock pins arrives about 2.1 ns after that pin, 0.3 ns ahead of its earliest
-  register. On runs lane_sinks and top_ring the same tree met its limits
-  (0.647 ns). Sign-off's own clock checks of both levels pass.
-- The receive tree misses its insertion across the hierarchy (2.806 to 3.306 ns at
-  the slow corner against 2.7 ns, skew 0.500 ns against 0.5 ns), because the
-  receive root gate and the mux stand at the middle of their sinks and the
-  registers sit behind up to three gate levels.
-- Idle power (review item I1): 18.94% of full load on the final netlists of runs
-  lane_mend and top_mend, against 15%. The tree builder's delay chains ahead of
-  the root gates take about a third of the idle power (Specification, section
-  12.2). This is the second of the three attempts that the specification's
-  target allows before it stays open with its best figure (the first, run
-  lane_idle, gave no routed figure).
-- Thin margins: flat hold at the fast corner is +0.006 ns in shift mode and
-  +0.050 ns in functional mode, flat setup +0.031 ns (slow), and the top's
-  sign-off hold +0.031 ns (fast, shift).
+- The receive tree misses its insertion across the hierarchy (2.775 to 3.179 ns
+  at the slow corner against 2.7 ns, skew 0.404 ns within 0.5 ns; 3.306 ns on
+  runs lane_mend and top_mend), because the receive root gate and the mux stand
+  at the middle of their sinks and the registers sit behind up to three gate
+  levels.
+- Idle power (review item I1): 16.37% of full load on the final netlists of runs
+  lane_trees and top_trees, against 15% (18.94% on runs lane_mend and top_mend).
+  Most of what is left runs in clock tree cells while the root gates are shut:
+  the top's free register tree and delay chains, which are not changed, and the
+  partitions' free chains, now of sg13g2_buf_2 (Specification, section 12.2).
+  This is the third of the three attempts that the specification's target
+  allows before it stays open with its best figure (the first, run lane_idle,
+  gave no routed figure).
+- Thin margins: flat hold at the fast corner is +0.027 ns in shift mode and
+  +0.050 ns in functional mode, flat setup +0.108 ns (slow), the core tree's
+  insertion across the hierarchy 0.028 ns inside 5.1 ns, and the top's sign-off
+  hold +0.030 ns (fast, shift).
 - The DR-8 crossings run partly on Metal3: the Metal5 guides written at global
   routing are lost except on the segment nearest each register. Timing is met
   with repeaters.
