@@ -156,9 +156,9 @@ Closed:
   utilization and channel report and the idle-to-load power figure
   (`scripts/power.mk`), the scan shift simulation through every chain and the
   four-state reset simulation (`scripts/sim.mk`).
-- CI: `.ci/run` on a clean clone of commit 5bde22b with an empty HOME passed
-  here in 57 minutes ("ci: 7 passed, 0 failed"). The later commits change the
-  routed flow stages, documents and run records, which `make test` does not run.
+- CI: `.ci/run` on a clean clone of commit fb51c45 with an empty HOME passed
+  here in 68 minutes, beside a sign-off run ("ci: 7 passed, 0 failed"). The
+  later commits change documents and run records only.
 
 Open, each with its figure and cause in `signoff/pending` or the review table:
 
