@@ -13,7 +13,7 @@ NUM_CORES  ?= 4
 # ----------------------------------------------------------------------------
 # CI entry point
 # ----------------------------------------------------------------------------
-test: lock bench mutants unit place-ior_lane early check-floorplan
+test: lock bench eco-bench mutants unit place-ior_lane early check-floorplan
 
 lock:
 	signoff lock
@@ -35,29 +35,31 @@ include flow/flow.mk
 -include scripts/power.mk
 -include scripts/sim.mk
 -include scripts/views.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off of every level, outside CI
 # ----------------------------------------------------------------------------
 
-# Every level is rebuilt to GDS, then each check runs even when an earlier one
-# fails, and the target fails at the end if any did. The own scripts read the
-# final databases, netlists and parasitics, except the partition's utilization,
-# which is the placed figure the floorplan is sized by. Tree, hold and port
-# buffers add about 10 points to it after routing.
+# Every level is rebuilt to GDS and the restart repeat ECO is made on it
+# (eco/eco.mk). Each check then runs on the edited design even when an
+# earlier one fails, and the target fails at the end if any did. The own
+# scripts read the final databases, netlists and parasitics, except the
+# partition's utilization, which is the placed figure the floorplan is sized
+# by. Tree, hold and port buffers add about 10 points to it after routing.
+ECO_LEVELS   := ior_lane_eco ior_top_eco
 FINAL_CHECKS := flat-timing gray-spread clock-skew check-timing-scripts-bad \
                 utilization check-power-scripts-bad idle-power \
-                scan-shift scan-shift-four-state-ior_top xcheck check-sim-scripts-bad
-FINAL_VARS   := UTIL_LANE_STAGE=3_3_place UTIL_TOP_STAGE=6_final POWER_STAGE=6_final \
-                SCAN_LANE_DB=$(BUILD)/flow/ior_lane/stages/6_final.odb \
-                SCAN_TOP_DB=$(BUILD)/flow/ior_top/stages/6_final.odb
+                scan-shift scan-shift-four-state-ior_top eco-xcheck check-sim-scripts-bad
+FINAL_VARS    = $(ECO_CHECK_VARS)
 
 signoff:
 	$(MAKE) route-ior_lane abstract-ior_lane
 	$(MAKE) route-ior_top
+	$(MAKE) eco
 	@mkdir -p $(BUILD)/signoff
 	@failed=""; \
-	for level in $(LEVELS); do \
+	for level in $(ECO_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(NUM_CORES) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || failed="$$failed signoff:$$level"; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
