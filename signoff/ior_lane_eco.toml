@@ -42,6 +42,13 @@ max    = 0
 figure = "nets_rerouted"
 max    = 146
 
+# The patched testbench must fail on the frozen RTL
+[[fault]]
+name  = "eco_rtl_patch_missing"
+patch = "tests/cases/eco_rtl_patch_missing.patch"
+build = "make eco-src"
+fails = "bench:run/test=offline_restart"
+
 # ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
