@@ -15,21 +15,31 @@ ECO_ROOT   := $(CURDIR)
 ECO_SCRIPT := eco/restart_repeat.tcl
 ECO_FROZEN := $(BUILD)/flow/ior_lane/stages/6_final.odb
 
-.PHONY: eco eco-src eco-synth eco-ior_lane eco-ior_top eco-bench eco-signoff
+.PHONY: eco eco-src eco-synth eco-ior_lane eco-ior_top eco-bench eco-signoff FORCE
 
 eco: eco-ior_top eco-synth
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------------------------
 
+# The list of patches is kept in a file, so that a patch taken away also
+# makes the copy again.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
 eco-src: $(ECO_SRC)/patched
 
-$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv eco/*.patch)
+$(ECO_DIR)/patches: FORCE
+	@mkdir -p $(ECO_DIR)
+	@echo "$(ECO_PATCHES)" | cmp -s - $@ || echo "$(ECO_PATCHES)" > $@
+
+$(ECO_SRC)/patched: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES) $(ECO_DIR)/patches
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	for patch in eco/*.patch; do \
+	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
@@ -73,10 +83,14 @@ $(ECO_LANE)/6_final.odb: $(ECO_LANE)/eco.odb flow/scripts/final.tcl
 	  SCRIPT=$(ECO_ROOT)/flow/scripts/final.tcl 2>&1 | tee $(ECO_LANE)/6_final.log
 	flow/scripts/check_log.sh $(ECO_LANE)/6_final.log || { rm -f $@; exit 1; }
 
+# The flow's rules take the database as old (-o), so each target is removed
+# first and made again.
 $(ECO_LANE)/6_final.gds: $(ECO_LANE)/6_final.odb
+	rm -f $@
 	$(ECO_LEVEL) STAGE_DIR=$(ECO_ROOT)/$(ECO_LANE) -o $(ECO_ROOT)/$< $(ECO_ROOT)/$@
 
 $(ECO_LANE)/abstract/ior_lane.lef: $(ECO_LANE)/6_final.gds
+	rm -f $@
 	$(ECO_LEVEL) STAGE_DIR=$(ECO_ROOT)/$(ECO_LANE) ABSTRACT_DIR=$(ECO_ROOT)/$(ECO_LANE)/abstract \
 	  -o $(ECO_ROOT)/$(ECO_LANE)/6_final.odb abstract
 
@@ -98,6 +112,7 @@ $(ECO_TOP)/6_final.def: $(ECO_TOP_FROZEN)/6_final.odb
 	ln -sfn $(ECO_ROOT)/$(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP)/6_final.odb
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.def $(ECO_LANE)/abstract/ior_lane.lef
+	rm -f $@
 	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=ior_top NUM_CORES=$(NUM_CORES) \
 	  STAGE_DIR=$(ECO_ROOT)/$(ECO_TOP) ADDITIONAL_GDS="$(ECO_TOP_GDS)" \
 	  -o $(ECO_ROOT)/$(ECO_TOP)/6_final.odb $(ECO_ROOT)/$@
@@ -172,3 +187,10 @@ eco-views: eco
 	  BOUNDARY_DIR=$(ECO_DIR)/views/boundary views
 	$(MAKE) --no-print-directory VIEWS_FROM=$(ECO_VIEWS_FROM) VIEWS_OUT=$(ECO_DIR)/views \
 	  REPORTS_DIR=$(ECO_DIR)/reports REPORTS_VCD_DIR=$(ECO_DIR)/checks/power/6_final reports
+
+# Layout pictures of the run records
+.PHONY: eco-images
+eco-images: eco
+	$(ECO_LEVEL) STAGE_DIR=$(ECO_ROOT)/$(ECO_LANE) IMAGE_STAGE=6_final -o $(ECO_ROOT)/$(ECO_LANE)/6_final.odb \
+	  image RUN=lane_repeat
+	$(MAKE) --no-print-directory -f flow/level.mk LEVEL=ior_top NUM_CORES=$(NUM_CORES) top-image RUN=top_repeat
