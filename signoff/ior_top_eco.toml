@@ -23,19 +23,9 @@ gds   = "build/eco/ior_top/6_final.gds"
 # ECO
 # ------------------------------------------------------------------------------
 
-[frozen]
-start  = "build/flow/ior_top/stages/6_final.odb"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order",
-          "outline"]
-reason = "the restart repeat ECO edits the partitions only; the top's cells and wires stay as built"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# The ECO leaves the top's database as built, so there is no [frozen] table:
+# signoff refuses a start that is the final layout itself. The partition's
+# configuration freezes what the ECO edits, and levels reads its run.
 
 # ------------------------------------------------------------------------------
 # Modes
