@@ -53,11 +53,11 @@ DR-7   An asynchronous core reset drops a_valid  medium    u_core_reset_sync ass
        8.3 ns and b_valid 9.2 ns after an edge,            the core reset at a core edge, two edges
        so B takes a beat that A does not.                  after the pin, so every core register
                                                            enters reset in the same cycle.
-DR-8   The ready crossing the die was planned    medium    Each side's ready runs from its edge      make flat-timing, rows    run top_trees, slow,
-       on TopMetal1, which runs north to south             pin to its register beside the drain      DR-8 ready a and b        flat: setup +1.859 ns
+DR-8   The ready crossing the die was planned    medium    Each side's ready runs from its edge      make flat-timing, rows    run top_repeat, slow,
+       on TopMetal1, which runs north to south             pin to its register beside the drain      DR-8 ready a and b        flat: setup +1.860 ns
        only, while TopMetal2 carries power.                over sg13g2_buf_4 repeaters, in wire      crossing, and make        (A) and +1.664 ns
                                                            segments of 0.66 to 0.92 mm. Metal5 was   ready-trace               (B), hold +0.948 and
-                                                           planned, but run top_trees routes 1,295                             +1.127 ns, met;
+                                                           planned, but run top_repeat routes 1,295                            +1.127 ns, met;
                                                            um of A's crossing on Metal3 and 636 um                             Metal5 guides kept
                                                            on Metal5, and 879 um and 883 um of                                 on one segment per
                                                            B's. Each segment is short enough that                              side only (open)
@@ -167,7 +167,7 @@ I1     Lanes send skips only and both sides are  high      Root gates at each pa
                                                            (18.08 of 93.91 mW); the top idles at
                                                            32% of its own load, each partition at
                                                            15%. The final netlists of runs
-                                                           lane_trees and top_trees, whose
+                                                           lane_repeat and top_repeat, whose
                                                            partitions' free delay chains are of
                                                            sg13g2_buf_2, give 16.37% (14.48 of
                                                            88.48 mW).

@@ -13,7 +13,7 @@ Gamelan-IOR Integration Notes
 Gamelan-IOR is delivered as one hardened block, ior_top, that holds four copies of
 the hardened lane partition ior_lane. The chip reads the block through the views in
 the following table. They are written by ``make views`` from the final databases of
-runs top_trees and lane_trees, without any flow stage run again, and the partition's
+runs top_repeat and lane_repeat (``make eco-views``), without any flow stage run again, and the partition's
 own set is the one the top's last rounds and sign-off read.
 
 =========================  ==================================================================
@@ -34,7 +34,7 @@ The partition's set under the name ior_lane has the same form and is needed with
 the netlists and parasitics, which keep u_lane0 to u_lane3 as instances of ior_lane.
 Each view is read back once by the tool that uses it, and each read-back fails on a
 damaged copy (``make views-check-bad``). The following table gives what the read-back
-of run top_trees found.
+of run top_repeat found.
 
 ==============================  =========================================================
 Read-back                       Result
@@ -96,8 +96,8 @@ following table gives the measured drops.
 =========  =========  ==================  =========
 Level      Limit      Measured            Run
 =========  =========  ==================  =========
-top        1.5%       0.088% (1.06 mV)    top_trees
-partition  1.5%       0.091% (1.09 mV)    lane_trees
+top        1.5%       0.088% (1.06 mV)    top_repeat
+partition  1.5%       0.091% (1.09 mV)    lane_repeat
 block      3%         0.178% (sum)        both
 =========  =========  ==================  =========
 
@@ -122,8 +122,8 @@ scan_clk       north   25 MHz               tester, shift only
 
 The insertion delays from each clock pin to the block's sinks, SRAM clock pins
 included, are given in the following table. They were measured flat across the
-hierarchy by ``make clock-skew`` on the final databases of runs top_trees and
-lane_trees. The receive tree is over its insertion limit at the slow corner
+hierarchy by ``make clock-skew`` on the final databases of runs top_repeat and
+lane_repeat. The receive tree is over its insertion limit at the slow corner
 (open).
 
 =============  ==============  ==============  ==========  ==========
@@ -137,7 +137,7 @@ ring_clk       4.746 to 5.012  1.915 to 2.085              0.5 ns
 Side and lane port budgets count from the mean clock arrival at the block's
 registers. That is 4.494 ns after the core_clk pin at the slow corner and 1.878 ns at
 the fast corner, midway between early and late, and 4.678 ns and 1.896 ns for
-ring_clk (boundary SDC headers of ``make views``, run top_trees). The chip's registers
+ring_clk (boundary SDC headers of ``make views``, run top_repeat). The chip's registers
 on these ports must be clocked at the block's pin arrival plus that mean, not at the
 block's pin.
 The window that the chip's clock may deviate from this point is derived in the
@@ -199,7 +199,7 @@ synchronizers within the 6.0 ns bound of a crossing, with no hold check.
 The block has 14 scan chains, one for each clock tree. scan_in[i] and scan_out[i] are
 chain i, numbered as in the Specification, section 11. The lengths in the following
 table are those that ``make scan-shift`` shifted through on the final netlists of runs
-lane_trees and top_trees.
+lane_repeat and top_repeat.
 
 =========  ================  ============  ======
 Chain      Instance          Tree          Flops
@@ -235,7 +235,7 @@ domains become paths on one clock and are not checked.
 
 The block's port budgets are the external delays of its constraints, given in the
 following table with the block's worst flat slack on the routed netlists of runs
-top_trees and lane_trees (``make boundary-timing``). Inputs are driven by an
+top_repeat and lane_repeat (``make boundary-timing``). Inputs are driven by an
 sg13g2_buf_4 and outputs carry 20 fF. The budgets themselves are derived in the
 Interface Specification, section 7.
 
@@ -245,10 +245,10 @@ Ports                    Clock         Input delay       Output delay  Setup, sl
 laneN_rx_data            laneN_rx_clk  4.0 max, 1.0 min                +4.210       +0.851
                          (at the pin)
 laneN_credit, laneN_ack  core_clk                        3.5 ns        +3.120       +0.364
-a_*, b_* inputs          core_clk      4.4 ns                          +0.871       +0.287
+a_*, b_* inputs          core_clk      4.4 ns                          +0.872       +0.287
 a_*, b_* outputs         core_clk                        4.7 ns        +1.204       +0.280
 ring_in_*                ring_clk      16 ns                           +19.009      +0.137
-ring_out_*               ring_clk                        16 ns         +19.517      +1.221
+ring_out_*               ring_clk                        16 ns         +19.518      +1.221
 scan_in, scan_out        own tree      2.0 ns            2.0 ns        +1.582       +0.050
 core_rst_n, ring_rst_n   own clock     0.0 ns, bound                   +4.736
                                        6.0 ns
@@ -270,7 +270,7 @@ clocks asynchronous in its own constraints.
 
 The top's Liberty model was timed in a wrapper with the boundary SDC of the func mode
 and compared with flat timing of both levels' netlists and parasitics at the same
-corner (``make boundary-timing``, databases of runs top_trees and lane_trees). The
+corner (``make boundary-timing``, databases of runs top_repeat and lane_repeat). The
 following table gives the worst slack of each interface in ns, setup at the slow
 corner and hold at the fast corner, and the model's difference from flat timing.
 
@@ -279,13 +279,13 @@ Interface           Setup flat  Setup model  Difference  Hold flat  Hold model  
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 lane receive        4.210       4.852        +0.642      0.851      0.961       +0.110
 lane credit, ack    3.120       3.161        +0.041      0.364      0.376       +0.012
-side inputs         0.871       1.196        +0.325      0.287      0.395       +0.108
+side inputs         0.872       1.196        +0.324      0.287      0.395       +0.108
 side outputs        1.204       1.251        +0.047      0.280      0.277       -0.003
 ring inputs         19.009      19.311       +0.302      0.137      0.252       +0.115
-ring outputs        19.517      19.795       +0.278      1.221      1.133       -0.088
+ring outputs        19.518      19.796       +0.278      1.221      1.133       -0.088
 resets              4.736       8.850        +4.114
 scan inputs         1.582       2.231        +0.649      0.050      0.159       +0.109
-scan outputs        3.897       3.936        +0.039      0.129      0.125       -0.004
+scan outputs        3.898       3.936        +0.038      0.129      0.125       -0.004
 ==================  ==========  ===========  ==========  =========  ==========  ==========
 
 The model follows flat timing on the core and scan outputs, within 0.05 ns at the
@@ -309,7 +309,8 @@ ports against the lane clock ports, about 2.3 ns earlier than the layout clocks 
 
 The idle-to-load figure is taken from two bench runs on the routed netlists with
 typical parasitics at the typical corner (``make idle-power POWER_STAGE=6_final``
-and ``make reports``, runs top_trees and lane_trees). Standard cells take 88.48 mW on
+and ``make reports`` on the edited partition, run by ``make eco-checks`` and ``make
+eco-views``, runs top_repeat and lane_repeat). Standard cells take 88.48 mW on
 the workload and 14.48 mW at idle, 16.37% against the Specification's 15% (open).
 The SRAM macros add 8.10 mW on the workload. The following table gives the
 standard-cell power by level.
@@ -318,10 +319,10 @@ standard-cell power by level.
 Level      Cells    Idle mW   Load mW   Idle %
 =========  =======  ========  ========  =======
 top        21,296   6.556     22.064    29.72
-u_lane0    20,486   1.981     16.799    11.79
-u_lane1    20,486   1.982     16.354    12.12
-u_lane2    20,486   1.981     16.589    11.94
-u_lane3    20,486   1.982     16.678    11.88
+u_lane0    20,488   1.981     16.798    11.79
+u_lane1    20,488   1.982     16.354    12.12
+u_lane2    20,488   1.981     16.588    11.94
+u_lane3    20,488   1.981     16.677    11.88
 =========  =======  ========  ========  =======
 
 The following table gives it by clock domain. A cell is counted in the domain of the
@@ -332,7 +333,7 @@ domain of the data at its output. Cells that see several domains or none take un
 =============  =======  ========  ========  =======
 Domain         Cells    Idle mW   Load mW   Idle %
 =============  =======  ========  ========  =======
-core_clk       68,239   9.669     57.994    16.67
+core_clk       68,247   9.669     57.993    16.67
 laneN_rx_clk   5,617    1.000     7.465     13.39
 ring_clk       3,532    0.811     0.811     99.96
 =============  =======  ========  ========  =======
@@ -343,10 +344,10 @@ following table gives the power by group.
 =================  =======  ========  ========  =======
 Group              Cells    Idle mW   Load mW   Idle %
 =================  =======  ========  ========  =======
-clock tree cells   8,762    10.558    47.313    22.32
+clock tree cells   8,762    10.557    47.311    22.31
 registers          19,230   3.512     28.674    12.25
-clock gates        682      0.165     1.768     9.32
-other logic        74,556   0.248     10.729    2.31
+clock gates        682      0.165     1.767     9.32
+other logic        74,564   0.248     10.729    2.31
 =================  =======  ========  ========  =======
 
 At idle 1,210 of the 8,762 clock tree cells and 25 of the 682 clock gates still
@@ -420,13 +421,13 @@ The ring master must follow these rules:
 
 The limits below are the Specification's, and each stays open or untested as stated.
 
-1. Idle power is 16.37% of full load against 15% (runs lane_trees and top_trees,
+1. Idle power is 16.37% of full load against 15% (runs lane_repeat and top_repeat,
    make idle-power), after the root clock gates, and the chip must budget for the
    idle figure.
 2. Margins are thin: flat hold +0.027 ns at the fast corner in shift mode and
    +0.050 ns in functional mode, flat setup +0.108 ns at the slow corner, and the
    core tree's insertion across the hierarchy 0.028 ns inside its limit (runs
-   lane_trees and top_trees). The window of section 4 is derived from flat
+   lane_repeat and top_repeat). The window of section 4 is derived from flat
    functional slack only.
 3. The receive tree is over its insertion limit across the hierarchy at the slow
    corner: 2.775 to 3.179 ns against 2.7 ns, within its skew limit of 0.5 ns
@@ -437,8 +438,8 @@ The limits below are the Specification's, and each stays open or untested as sta
    top's own flow. The partition's view, which the top was built on, has the same
    form, and the top's flat timing is met with its derates.
 5. The ready crossings of DR-8 are routed partly on Metal3, not only on Metal5. In
-   run top_trees (``make ready-trace``) a_ready has 1,295 of its 2,033 um on Metal3
-   and b_ready 879 of 1,857 um. Flat setup slack from pin to register is +1.859 ns
+   run top_repeat (``make ready-trace``) a_ready has 1,295 of its 2,033 um on Metal3
+   and b_ready 879 of 1,857 um. Flat setup slack from pin to register is +1.860 ns
    (A) and +1.664 ns (B) at the slow corner (Specification, section 14.8).
 6. The kit's extra DRC decks were not run on the top, and density rules are not
    checked at either level, since the block carries no metal fill. The chip's fill

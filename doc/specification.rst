@@ -917,8 +917,8 @@ On the final netlists of both levels (runs lane_sinks and top_ring, whose top ca
 48 more ring delay buffers, section 14.6) the figure is 17.21 mW at idle against
 92.86 mW at full load (18.53%): the top 6.29 mW, each partition 2.73 mW, the clock
 tree cells 13.31 mW with 1,268 of their 9,265 cells toggling at idle. On the final
-netlists of runs lane_trees and top_trees (RTL of commit 850a88c, the partitions'
-free chains of sg13g2_buf_2) it is 14.48 mW at idle against 88.48 mW at full load
+netlists of runs lane_repeat and top_repeat (RTL of commit 850a88c with the ECO of
+section 14.10, the partitions' free chains of sg13g2_buf_2) it is 14.48 mW at idle against 88.48 mW at full load
 (16.37%), 10.72 mW of it in the clock group. The target of 15% is not met.
 
 13 Floorplan
@@ -1131,7 +1131,7 @@ slow round, before that chain exists (16 sg13g2_buf_4, 2.19 ns at the slow corne
 in the view's ring clock-to-output). The top therefore puts the same chain, the
 same cell the same number of times, ahead of each part of its ring tree that
 reaches no partition, in a routed round of its own, and its later rounds read the
-partition's final views. On the final netlists of runs lane_trees and top_trees the
+partition's final views. On the final netlists of runs lane_repeat and top_repeat the
 ring sinks of all five stations lie within 4.746 to 5.012 ns at the slow corner
 (0.265 ns, limit 0.5 ns); without the chain the top station's sinks stood 2.4 ns
 ahead of the partitions' ones and the partitions' ring inputs missed hold by up
@@ -1153,7 +1153,7 @@ delay buffers. Routed, each partition's core sinks lie 2.630 to 3.252 ns behind
 its core_clk pin, the payload bank's clock pin the earliest, and its receive
 sinks 2.756 to 3.160 ns behind rx_clk (slow, the partition alone).
 
-On the final netlists of runs lane_trees and top_trees, read across the hierarchy
+On the final netlists of runs lane_repeat and top_repeat, read across the hierarchy
 by ``make clock-skew``, the core sinks of both levels, SRAM clock pins included,
 lie 4.385 to 5.072 ns after core_clk at the slow corner (0.687 ns apart, within
 5.1 ns and 0.8 ns) and 1.783 to 2.140 ns at the fast corner. The receive sinks lie
@@ -1178,7 +1178,7 @@ split as 1.5% inside the partition and 1.5% at the top.
 ---------------
 
 The enable of both sides' output registers is the AND of the two registered readies
-(section 8.4). In run top_trees the side logic, the two ready registers included, is
+(section 8.4). In run top_repeat the side logic, the two ready registers included, is
 placed beside the drain near the die's centre and not at the edges given in section
 13.1. The registered readies therefore reach both enables and the drain's copies
 within about 250 um, and the die is crossed instead by each side's ready input, from
@@ -1191,7 +1191,7 @@ segment Metal5 guides, and hold repair has put a delay cell (sg13g2_dlygate4sd1_
 in front of each register. In the final database only the segment nearest each
 register still has Metal5 guides. The other segments have Metal3 guides and are
 routed on Metal3, and the cause has not been found. The following table gives both
-crossings of run top_trees, with layers from make ready-trace and timing from make
+crossings of run top_repeat, with layers from make ready-trace and timing from make
 flat-timing at the slow corner in functional mode, flat.
 
 ===============================  ==================  ==================
@@ -1202,7 +1202,7 @@ Repeaters                        3                   2
 Segments between repeaters       663, 677, 670 um    887, 919 um
 Wire on Metal3                   1,295 um            879 um
 Wire on Metal5                   636 um              883 um
-Setup slack                      +1.859 ns           +1.664 ns
+Setup slack                      +1.860 ns           +1.664 ns
 Hold slack                       +0.948 ns           +1.127 ns
 ===============================  ==================  ==================
 
@@ -1371,14 +1371,15 @@ limits of section 14.6, as run lane_root's did.
 
 RTL freeze is declared at commit 850a88c. Its credit restart (section 7.2), packet
 age limit (section 14.2) and ring command (section 9.1) differ from the RTL of runs
-lane_sinks and top_ring, which were signed off on commit 3c9dbab. Both levels were
-built again from synthesis on it (runs lane_mend and top_mend). The partition was
-then taken on from its routed database with new rounds after its last ECO (run
-lane_trees, SIGNOFF PASS with 29 checks), and the top's rounds on the partition's
-final views ran again against it (run top_trees, SIGNOFF PASS with 30 checks). Two of
-the specification's targets stay open on this design, both in the flow rather than
-the RTL: idle power (16.37% of full load against 15%, section 12.2) and the receive
-tree's insertion across the hierarchy (section 14.6).
+lane_sinks and top_ring, which were signed off on commit 3c9dbab. Both levels are
+built from synthesis on it with the flow of commit cbdd66c (runs lane_trees and
+top_trees). One change is made on the frozen design as an ECO: a repeat of a restart
+request that falls due in the cycle in which a RESTART_ACK completes the restart is
+not sent (section 7.2). Its RTL and testbench changes are patches in eco/, and the
+ECO adds two gates to the partition's routed database (runs lane_repeat and
+top_repeat). Two of the specification's targets stay open on this design, both in
+the flow rather than the RTL: idle power (16.37% of full load against 15%, section
+12.2) and the receive tree's insertion across the hierarchy (section 14.6).
 
 15 Protocol models
 ==================
@@ -1493,7 +1494,8 @@ full                   full descriptor queues and payload banks, credit return
 drain_single_lane      one lane at full rate against the drain
 merge_order            merge order across lanes by stamp and floor, packets of 384 and
                        385 symbols with the SOP in either slot (age_limit)
-offline_restart        watchdog, offline lane, credit restart, a stopped ring domain
+offline_restart        watchdog, offline lane, credit restart, a restart acknowledge
+                       consumed as the request's repeat falls due, a stopped ring domain
 =====================  ==============================================================
 
 In every run the adapter model counts each ack against its oldest packet not yet
@@ -1516,7 +1518,7 @@ behavioural delays, not from the layout.
 16.2 Limits of the runs
 -----------------------
 
-Each run lasts at most about 0.5 ms of simulated time, so some states are never
+Each run lasts at most about 0.7 ms of simulated time, so some states are never
 reached. The time count's bits 24 and up first toggle after 2^24 core cycles
 (146 ms), and neither the bench nor the unit benches preset the count, so a stuck
 bit above bit 23 of the count, its Gray copies or a stamp is not detected by

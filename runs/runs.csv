@@ -48,3 +48,5 @@ lane_mend,2026-12-25 05:26,7c6fa73,ior_lane,final (6_final) and whole sign-off: 
 top_mend,2026-12-25 06:07,5893f44,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.100,0.000,0.031,0,0,4575618,21300
 lane_trees,2026-12-25 11:22,cbdd66c,ior_lane,final (6_final) and whole sign-off: SIGNOFF PASS,0.133,0.000,0.094,0,0,696841,20484
 top_trees,2026-12-25 12:17,cbdd66c,ior_top,final (6_final) and whole sign-off: SIGNOFF PASS,0.129,0.000,0.030,0,0,4575618,21300
+lane_repeat,2026-12-25 17:55,4320cb7,ior_lane,ECO on the final database of run lane_trees and whole sign-off: SIGNOFF PASS,0.133,0.000,0.094,0,0,696859,20486
+top_repeat,2026-12-25 18:35,9728915,ior_top,stream with the partition of run lane_repeat and whole sign-off: SIGNOFF PASS,0.129,0.000,0.030,0,0,4575618,21300
